@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and the
+design's own hazards. A second reading of the plan added the cases C1 to C5.
+Each row gives the failing case, its severity, the fix (or the reason for
+none) and the testbench run or flow run that covers it. The runs are those of
+``tb/adwa_acq_tb.sv`` and the flow stages in ``flow/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Forward pass 11 gives two spectrum points a cycle. With one product
+       lane it takes about 2,048 cycles, and a transform about 12,600, over
+       the limit of 11,600.
+     - serious
+     - Two conjugate-product lanes in ``spectral_multiply``.
+     - ``workload`` (``transform_cycles``, results against the model)
+   * - R2
+     - A 2 ms sum of products with forward exponents 9 and 8 weights the two
+       milliseconds unequally, and two near-full-scale products saturate.
+     - serious
+     - E1 is kept with CG. The smaller-exponent term is aligned with RNE, the
+       sum is halved and the interval carries max(E1, E2) + 1.
+     - ``coherent2``, with a burst that gives the milliseconds different
+       exponents
+   * - R3
+     - A slot's first bin takes about 35,200 cycles (load, replica transform,
+       forward and inverse transform on one butterfly).
+     - serious
+     - No change to the engine, because the replica spectrum is an input of a
+       bin's processing. Its computation is slot setup, with its own bound of
+       12,400 cycles, and ``bin_cycles`` counts bins after a slot's first.
+     - ``workload`` (``bin_cycles``, ``slot_setup_cycles``)
+   * - R4
+     - (A) A slot of G05 ends, a slot of G12 starts, and the late scan of G05
+       aborted G12. (B) Under backpressure a second bin of G05 is scanned
+       after the first detected and aborts the next slot. (C) A slot ends
+       normally while a higher-priority slot of the same satellite waits, and
+       the pick skipped it.
+     - serious
+     - Bins carry their slot and satellite. A detection retires that
+       satellite's slots, drops its bin waiting for a scan, and aborts only a
+       bin in flight of the same satellite. The pick excludes only the active
+       slot's satellite.
+     - ``detect`` (A, C), ``backpressure`` (B)
+   * - R5
+     - The twiddle octant needs 257 values with W^0. With entries 0 to 255 an
+       8-bit index wraps at 45° and nine passes of every transform are wrong.
+     - serious
+     - Store W^1 to W^256, bypass W^0, and make 90° a swap with saturating
+       negation.
+     - ``extremes`` (0°, 45°, 90°, 135°), ``workload``
+   * - R6
+     - A hand-off figure taken at the result port passes a design that waits
+       for the detecting word to be taken.
+     - moderate
+     - The detection is the scan's registered decision. The figure is the
+       larger of the port measurement and the HANDOFF_MAX counter.
+     - ``detect``, with ``result_ready`` high and held low
+   * - R7
+     - A compute reset after beat 100 of a replay leaves beat 101 waiting in
+       the source, and every later load is shifted.
+     - serious
+     - Loaders count beats and drain an aborted request. The sources are
+       reset with ``compute_rst_n``.
+     - ``reset_compute``, ``detect`` with the source stalled mid-load
+   * - R8
+     - A fabric reset clears a held crossing register while the compute side
+       samples it, and a torn write lands in a slot.
+     - serious
+     - The held address, write-data and read-data registers take no reset and
+       load only for a new request. Only handshake flops reset.
+     - ``reset_fabric``, ``reset_compute``, ``reset_both`` (reset in each
+       cycle of a transfer), sign-off's crossings check
+   * - R9
+     - The capture path has no ready, so beats during a fabric reset are lost
+       if its stages reset.
+     - serious
+     - Its two stages take no reset and forward every beat two fabric cycles
+       later.
+     - ``reset_fabric`` with continuous capture traffic
+   * - R10
+     - The half-scale rule lets a 45° butterfly saturate
+       (16,384 + 0.7071 × 32,767 is over full scale).
+     - moderate
+     - No change, because it is the requirement's rule and sums saturate.
+     - ``extremes``, bit-exact against the model
+   * - R11
+     - Metal1 and Metal5 both run horizontally, so Metal5 stripes reach only
+       the rail beneath them.
+     - serious
+     - Followpins join TopMetal1 through via stacks at every crossing. Metal5
+       stripes run only over the macros.
+     - CI flow's unconnected-supply check, sign-off grid and ir
+   * - R12
+     - 24 slots of about 129 bits are some 240,000 µm² with their select
+       logic, against 150,100 µm² in the west column's fourth row.
+     - moderate
+     - Flops are estimated at 63.5 µm², the scheduler also takes band B west,
+       and the outline is recomputed from the first synthesis.
+     - first synthesis and placement density, recorded in ``runs/``
+   * - C1
+     - The NCO phase at the start of a 2 ms interval's second millisecond was
+       undefined. Restarting it at zero cancels a satellite 500 Hz off a whole
+       kilohertz.
+     - serious
+     - The phase is zero at the start of each interval and runs on into the
+       second millisecond.
+     - ``coherent2`` at 500 Hz Doppler
+   * - C2
+     - The pick left out every slot whose satellite had a bin waiting for its
+       scan, so a lower-priority slot of another satellite ran 7.7 ms ahead.
+     - serious
+     - Only the active slot's satellite is excluded. After a normal slot end
+       the pick resettles over all ready slots.
+     - ``detect``
+   * - C3
+     - A detection met a replay request that the capture memory had not yet
+       accepted. Holding it breaks the 6-cycle hand-off, changing it breaks
+       valid/ready.
+     - serious
+     - The sources sample request fields only at acceptance. An unaccepted
+       request is withdrawn and replaced, and an accepted one is drained.
+     - ``detect`` with ``replay_request_ready`` held low
+   * - C4
+     - A slot rewritten while its last bin waits for the scan changed the
+       threshold and window used to judge that bin.
+     - serious
+     - Every bin carries its own threshold, window, Doppler index and epoch.
+     - ``backpressure``
+   * - C5
+     - Nothing supplied the epoch that a replay request must name.
+     - serious
+     - Each slot holds a start epoch. Every bin replays epochs E0 onwards, and
+       the result header carries it.
+     - ``workload``, ``coherent2``

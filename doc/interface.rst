@@ -1,0 +1,473 @@
+Adwa-ACQ interface
+==================
+
+This document gives what is seen at the ports and in the registers of
+``adwa_acq``, fully enough to verify the block from it. The processing rules
+and number formats are in :doc:`specification`.
+
+Ports
+-----
+
+Every port is timed against its own clock. A valid/ready transfer takes place
+at a rising edge at which both valid and ready are high. Valid never waits for
+ready, and the fields stay stable while valid is high and ready low, except
+for a request that an abort withdraws (see `Replay and replica requests`_).
+
+Fields that a valid qualifies (``replay_request_channel``,
+``replay_request_epoch``, ``replica_request_satellite`` and ``result_data``)
+are 0 after a reset and hold their last value while their valid is low.
+``reg_rdata`` is 0 in every cycle in which ``reg_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 14 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``compute_clk``
+     - in
+     - 1
+     -
+     - compute clock, 122.88 MHz
+   * - ``compute_rst_n``
+     - in
+     - 1
+     -
+     - compute reset, active low, asynchronous assertion
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 100 MHz
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     -
+     - fabric reset, active low, asynchronous assertion
+   * - ``scan_enable``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+   * - ``replay_request_valid``
+     - out
+     - 1
+     - compute
+     - replay request
+   * - ``replay_request_ready``
+     - in
+     - 1
+     - compute
+     - capture memory takes the request
+   * - ``replay_request_channel``
+     - out
+     - 4
+     - compute
+     - capture channel to replay
+   * - ``replay_request_epoch``
+     - out
+     - 16
+     - compute
+     - millisecond epoch to replay, in the capture memory's numbering
+   * - ``replay_valid``
+     - in
+     - 1
+     - compute
+     - sample beat valid
+   * - ``replay_ready``
+     - out
+     - 1
+     - compute
+     - engine takes the beat
+   * - ``replay_data``
+     - in
+     - 64
+     - compute
+     - eight 4-bit I/Q samples
+   * - ``replica_request_valid``
+     - out
+     - 1
+     - compute
+     - replica request
+   * - ``replica_request_ready``
+     - in
+     - 1
+     - compute
+     - code generator takes the request
+   * - ``replica_request_satellite``
+     - out
+     - 8
+     - compute
+     - satellite whose code is needed
+   * - ``replica_valid``
+     - in
+     - 1
+     - compute
+     - chip beat valid
+   * - ``replica_ready``
+     - out
+     - 1
+     - compute
+     - engine takes the beat
+   * - ``replica_data``
+     - in
+     - 32
+     - compute
+     - 32 one-bit code samples
+   * - ``result_valid``
+     - out
+     - 1
+     - compute
+     - result word valid
+   * - ``result_ready``
+     - in
+     - 1
+     - compute
+     - tracking allocator takes the word
+   * - ``result_data``
+     - out
+     - 64
+     - compute
+     - result word
+   * - ``reg_req``
+     - in
+     - 1
+     - fabric
+     - register request
+   * - ``reg_ack``
+     - out
+     - 1
+     - fabric
+     - register acknowledge, one cycle
+   * - ``reg_we``
+     - in
+     - 1
+     - fabric
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - fabric
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - fabric
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - fabric
+     - read data, valid with ``reg_ack``
+   * - ``irq``
+     - out
+     - 1
+     - fabric
+     - interrupt, active high level
+   * - ``capture_in_data``
+     - in
+     - 128
+     - fabric
+     - capture write data
+   * - ``capture_in_byte_enable``
+     - in
+     - 16
+     - fabric
+     - capture byte enables
+   * - ``capture_in_valid``
+     - in
+     - 1
+     - fabric
+     - capture write valid
+   * - ``capture_out_data``
+     - out
+     - 128
+     - fabric
+     - ``capture_in_data`` two fabric cycles later
+   * - ``capture_out_byte_enable``
+     - out
+     - 16
+     - fabric
+     - ``capture_in_byte_enable`` two fabric cycles later
+   * - ``capture_out_valid``
+     - out
+     - 1
+     - fabric
+     - ``capture_in_valid`` two fabric cycles later
+
+Replay and replica requests
+---------------------------
+
+A replay request names a channel and an epoch. The capture memory answers an
+accepted request with exactly 256 beats on ``replay_data``, and answers
+requests in the order it accepted them. It may accept a new request while the
+beats of an earlier one are still outstanding. The code generator answers an
+accepted replica request with exactly 64 beats, in order, in the same way.
+
+Both sources sample the request fields only at the edge at which valid and
+ready are both high. Before that, the engine may drop valid or change the
+fields, which it does when a detection aborts the bin that raised the request.
+The engine drains the beats of an aborted request that was accepted by
+counting them, holding ready high and discarding the data. Both sources must
+be reset with ``compute_rst_n``.
+
+Result words
+------------
+
+Every bin gives three result words, in this order, without other words in
+between. Word 0 carries the decision.
+
+.. list-table:: Word 0, header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 01
+   * - 61
+     - detection
+   * - 60:56
+     - slot index
+   * - 55:48
+     - satellite
+   * - 47:38
+     - Doppler bin index k
+   * - 37:22
+     - start epoch of the bin
+   * - 21:0
+     - 0
+
+.. list-table:: Words 1 and 2, peaks
+   :header-rows: 1
+
+   * - Bits
+     - Word 1
+     - Word 2
+   * - 63:62
+     - 10
+     - 11
+   * - 61:59
+     - 0
+     - 0
+   * - 58:48
+     - code phase of peak 1
+     - code phase of peak 3
+   * - 47:32
+     - sum of peak 1
+     - sum of peak 3
+   * - 31:27
+     - 0
+     - 0
+   * - 26:16
+     - code phase of peak 2
+     - code phase of peak 4
+   * - 15:0
+     - sum of peak 2
+     - sum of peak 4
+
+Peak 1 is the largest. The result queue holds eight words. The peak scan
+registers a bin's decision only when the queue has room for the bin's three
+words, so a decision never waits inside the block, and with the queue empty
+word 0 is presented in the cycle in which the decision is registered.
+
+Register port
+-------------
+
+The port is a request/acknowledge handshake on ``fabric_clk``. The fabric
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds
+them until the cycle in which ``reg_ack`` is high. ``reg_ack`` is high for
+exactly one cycle for each request, and ``reg_rdata`` is valid in that cycle
+(0 for a write). The fabric drops ``reg_req`` in the cycle after the
+acknowledge and keeps it low for at least one cycle before the next request.
+An access takes about ten fabric cycles, because every access crosses to the
+compute domain and back.
+
+Addresses are word addresses. Reads of unmapped addresses return 0, and writes
+to them are acknowledged and ignored. Bits not listed read as 0.
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - R
+     - 0xADA0_0100
+   * - 0x0001
+     - CONTROL
+     - RW
+     - bit 0: engine enable
+   * - 0x0002
+     - STATUS
+     - R
+     - bit 0: engine busy; bit 1: scan pending; bit 2: a slot is active; bits 12:8: active slot
+   * - 0x0003
+     - IRQ_STATUS
+     - RW1C
+     - bit 0: detection; bit 1: slot ended; bit 2: engine idle; bit 3: access error
+   * - 0x0004
+     - IRQ_ENABLE
+     - RW
+     - bits 3:0, one for each IRQ_STATUS bit
+   * - 0x0005
+     - CONFIG
+     - R
+     - bits 7:0: number of slots
+   * - 0x0010
+     - TRANSFORM_LAST
+     - R
+     - cycles of the last transform
+   * - 0x0011
+     - TRANSFORM_MAX
+     - R
+     - longest transform
+   * - 0x0012
+     - HANDOFF_LAST
+     - R
+     - cycles of the last hand-off
+   * - 0x0013
+     - HANDOFF_MAX
+     - R
+     - longest hand-off
+   * - 0x0014
+     - SETUP_LAST
+     - R
+     - cycles of the last slot setup
+   * - 0x0015
+     - SETUP_MAX
+     - R
+     - longest slot setup
+   * - 0x0016
+     - BIN_COUNT
+     - R
+     - bins reported since reset
+   * - 0x0017
+     - COUNTER_CLEAR
+     - W
+     - writing bit 0 as 1 clears 0x0010 to 0x0016
+   * - 0x0100 to 0x01FF
+     - TWIDDLE[j]
+     - RW
+     - twiddle entry j (see the specification)
+
+``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+The detection bit is set by every detection, the slot-ended bit whenever a
+slot leaves the ready or active state, the engine-idle bit when the engine
+finishes its work and finds no ready slot, and the access-error bit by a
+refused twiddle access.
+
+A hand-off is counted from the cycle in which the scan registers a detection
+that aborts the bin in flight to the next cycle in which
+``replay_request_valid`` is high for the next slot's first request. A counter
+saturates at 2^32 − 1.
+
+.. list-table:: Slot registers, at 0x1000 + 16·s + offset for slot s
+   :header-rows: 1
+   :widths: 10 22 8 60
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0
+     - SLOT_CONTROL
+     - RW
+     - bit 0: enable; bits 7:4: priority (15 highest); bit 8: 2 ms coherent integration; bits 15:12: noncoherent count N − 1; bits 21:16: power shift σ; bits 27:24: capture channel
+   * - 1
+     - SLOT_SATELLITE
+     - RW
+     - bits 7:0: satellite; bits 15:8: aiding uncertainty (smaller is better)
+   * - 2
+     - SLOT_WINDOW
+     - RW
+     - bits 10:0: code-phase window start W0; bits 26:16: window length L − 1
+   * - 3
+     - SLOT_DOPPLER_START
+     - RW
+     - carrier frequency word F0 of bin 0
+   * - 4
+     - SLOT_DOPPLER_STEP
+     - RW
+     - frequency word step ΔF
+   * - 5
+     - SLOT_DOPPLER_COUNT
+     - RW
+     - bits 9:0: number of bins K − 1
+   * - 6
+     - SLOT_THRESHOLD
+     - RW
+     - bits 15:0: detection threshold
+   * - 7
+     - SLOT_EPOCH
+     - RW
+     - bits 15:0: start epoch E0
+   * - 8
+     - SLOT_STATUS
+     - R
+     - bits 2:0: state (0 idle, 1 ready, 2 active, 3 done, 4 detected, 5 retired)
+
+The enable bit reads 1 while the slot is ready or active. The frequency word
+of a Doppler f in hertz is round(f / 2.048 MHz × 2^32) modulo 2^32.
+
+Concurrent requests
+-------------------
+
+Where two requests meet on one register or resource the outcome is fixed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Firmware writes a slot that is active
+     - The settings are stored and read back, but the search in progress keeps
+       the copy it took, and every bin keeps its own threshold and window.
+       Clearing enable lets the bin in flight finish.
+   * - Firmware enables a slot in the cycle in which the engine takes a pick
+     - The new slot joins the next pick, three cycles later at most.
+   * - A detection and a firmware write to a slot of the same satellite in
+       one cycle
+     - The write is applied first and the detection then retires the slot if
+       it is ready or active.
+   * - Twiddle write or read while CONTROL.enable is 1 or the engine is busy
+     - Refused: acknowledged, a write is dropped and a read returns 0, and
+       IRQ_STATUS.access_error is set. The table can be changed only while the
+       engine is stopped.
+   * - A detection while another bin waits for its scan
+     - The bins are scanned in the order in which they finished. A waiting bin
+       of the detected satellite is dropped without a result. A waiting bin of
+       another satellite is scanned and reported.
+   * - Result backpressure
+     - The queue fills, the scan waits before registering its decision, and a
+       bin waits before loading into a noncoherent store that has not been
+       scanned. No result word is lost or reordered.
+   * - A register access during a compute reset
+     - Waits, and completes exactly once after the reset ends.
+   * - An access interrupted by a fabric reset
+     - Not acknowledged. Takes effect once or not at all, never torn.
+   * - Two slots with equal priority and uncertainty
+     - The lower slot index wins.

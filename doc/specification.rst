@@ -1,0 +1,504 @@
+Adwa-ACQ specification
+======================
+
+Adwa-ACQ is the acquisition engine of an automotive GNSS receiver. A scheduler
+holds up to 32 search slots and gives the engine to one slot at a time. The
+engine searches one Doppler bin of that slot over all 2,048 code phases at
+once. It wipes the carrier off 1 ms of replayed samples, transforms them,
+multiplies them by the conjugate spectrum of the satellite's replica code,
+transforms back and accumulates the power. A peak scan keeps the four
+strongest code phases of each bin and reports a detection when the strongest
+passes the slot's threshold.
+
+The block is closed as one flat level, ``adwa_acq``, on IHP SG13G2 at
+122.88 MHz, with eight SRAM macros of the kit. Because ``adwa_acq`` is the only
+level, its sign-off timing is the flat timing of the block.
+
+The ports, the register map and the result words are given in
+:doc:`interface`. The Python reference model in ``model/`` implements every
+rule of this document bit for bit, and the testbench compares the RTL against
+it.
+
+Signals and samples
+-------------------
+
+The engine searches GPS, QZSS and SBAS L1 C/A and GLONASS L1OF. Every signal
+channel of the capture memory is resampled to 2.048 Msps, so 1 ms is exactly
+2,048 samples for every system. The capture memory numbers its channels and
+its milliseconds (epochs), and a slot names both. GLONASS frequency channels
+are separate capture channels, so the engine needs no per-system logic apart
+from the replica code, which the code generator supplies.
+
+A satellite is identified by an 8-bit number: bits 7:6 give the system
+(0 GPS, 1 QZSS, 2 SBAS, 3 GLONASS) and bits 5:0 the number within the system.
+The engine uses the identifier only to compare satellites and to name the
+replica.
+
+Processing of one bin
+---------------------
+
+A bin is one Doppler frequency of one slot. A bin consists of N noncoherent
+intervals (N = 1 to 16), and each interval of C milliseconds (C = 1 or 2) of
+coherent integration. The epochs of a bin are E0 to E0 + N·C − 1, where E0 is
+the slot's start epoch. Every bin of a slot replays the same epochs.
+
+All phases share one radix-2 butterfly that completes one butterfly a cycle.
+The forward transform is decimation in frequency (natural order in,
+bit-reversed out) and the inverse transform is decimation in time
+(bit-reversed in, natural order out), so no reordering pass is needed.
+
+.. list-table:: Phases of one interval
+   :header-rows: 1
+   :widths: 35 25 20 20
+
+   * - Phase
+     - Reads
+     - Writes
+     - Cycles
+   * - Load: wipe-off, 4 samples a cycle
+     - replay port
+     - WS
+     - 512 and fill
+   * - Forward passes 1 to 10
+     - WS, TW
+     - WS
+     - 10 × (1,024 + drain)
+   * - Forward pass 11 and conjugate product
+     - WS, REP (CG in a second millisecond)
+     - WS (CG in a first millisecond)
+     - 1,024 + drain
+   * - Inverse passes 1 to 10
+     - WS, TW
+     - WS
+     - 10 × (1,024 + drain)
+   * - Inverse pass 11, power and noncoherent add
+     - WS, NC
+     - NC
+     - 1,024 + drain
+   * - Peak scan (overlaps the next bin)
+     - NC
+     - result port
+     - 2,048 and fill
+
+With 2 ms of coherent integration an interval runs the load and the forward
+transform twice and the inverse transform once.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A pass cannot start before the last output of the pass before it has been
+written, because that output decides the block exponent. The butterfly
+pipeline from the first read address to the last write must therefore stay
+within 24 cycles, so that a pass change costs at most 30 cycles and a
+transform at most 11 × (1,024 + 30) = 11,594 cycles, within the limit of
+11,600. A bin at 1 ms coherent integration and N = 1 then takes about
+512 + 2 × 11,550 ≈ 23,600 cycles, within the limit of 26,000 (4,720 bins a
+second at 122.88 MHz).
+
+The transform time is counted from the cycle in which pass 1 issues its first
+read to the cycle in which pass 11 issues its last write, both included.
+
+Slot setup
+~~~~~~~~~~
+
+The replica spectrum is computed once for each slot, ahead of its first bin.
+The replica (64 beats of 32 one-bit samples) is loaded into CG while the first
+bin's samples are loaded into WS. CG is then transformed, and the outputs of
+its last pass are quantized and written to REP. Then the first bin's forward
+transform starts on WS. Slot setup is counted from the cycle in which
+``replica_request_valid`` rises to the cycle of the last write into REP, and
+must not exceed 12,400 cycles when the code generator answers at once and
+never stalls. The first bin of a slot therefore takes at most 12,400 cycles
+more than the bin limit. ``bin_cycles`` is measured only between bins after a
+slot's first.
+
+Scheduling bins
+~~~~~~~~~~~~~~~
+
+The engine keeps the slot it takes until the slot ends: every Doppler bin
+k = 0 to K − 1 of the slot is searched in order, with the carrier frequency
+word F(k) = F0 + k·ΔF (modulo 2^32). A bin's load starts only when the
+noncoherent store that it will use has been scanned, so with result
+backpressure the engine waits instead of overwriting unscanned sums. The
+noncoherent stores NC0 and NC1 are used in turn, bin after bin, across slots.
+
+The replay request of a millisecond may be issued before the working store is
+free. At most two replay requests and one replica request are outstanding at
+any time.
+
+Number formats
+--------------
+
+All data are two's complement unless stated. RNE(x / 2^s) denotes division by
+a power of two rounded to the nearest integer, with ties to the even integer.
+sat16 clamps to −32,768 to 32,767.
+
+Samples and wipe-off
+~~~~~~~~~~~~~~~~~~~~
+
+A replay beat carries eight samples. Sample j of beat b is sample n = 8b + j of
+the millisecond. Its in-phase part is ``replay_data[8j+3:8j]`` and its
+quadrature part ``replay_data[8j+7:8j+4]``, each 4-bit two's complement
+(−8 to 7).
+
+The carrier NCO is a 32-bit phase accumulator. At sample n of an interval the
+phase is φ(n) = n·F mod 2^32, where F is the bin's frequency word. The phase is
+zero at the first sample of every interval and runs on without a break into
+the second millisecond of a 2 ms interval (n = 2,048 to 4,095), because that
+millisecond is the next epoch of the same signal. A restart would reverse the
+sign of the second product for a satellite half a cycle per millisecond off a
+whole kilohertz and cancel the coherent sum.
+
+The carrier table is indexed by i = φ(n)[31:26] and holds, for i = 0 to 63,
+c(i) = floor(127·cos(2πi/64) + 0.5) and s(i) = floor(127·sin(2πi/64) + 0.5).
+The wiped-off sample is
+
+  I' = sI·c(i) + sQ·s(i),  Q' = sQ·c(i) − sI·s(i)
+
+and is written to the working store as 8·I' and 8·Q' (16 bits each). The
+largest magnitude is 8 × 8 × (127 + 127) = 16,256, which never exceeds half
+scale.
+
+Replica
+~~~~~~~
+
+A replica beat carries 32 one-bit samples. Bit i of beat b is sample
+n = 32b + i of the code, sampled at 2.048 Msps. A 0 bit loads I = +16,384 and a
+1 bit loads I = −16,384, with Q = 0, into CG.
+
+After the replica's forward transform, each component X of a pass 11 output is
+quantized to R = clamp(RNE(X / 2^8), −127, 127) and written to REP. The
+replica's block exponent is not kept, because it scales every bin of the slot
+alike.
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+Firmware writes one octant of the twiddle table at boot. Entry j (0 to 255)
+holds W^(j+1), with θ(k) = 2πk/2048:
+
+  bits 31:16 = C(j) = min(32,767, floor(32,768·cos θ(j+1) + 0.5)),
+  bits 15:0 = S(j) = floor(32,768·sin θ(j+1) + 0.5).
+
+The table therefore runs from W^1 to W^256 (45°) inclusive. For an index k
+from 0 to 1,023 the engine expands (c, s) = (cos θ(k), sin θ(k)) as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - c
+     - s
+   * - 0
+     - bypass (multiply by 1)
+     -
+   * - 1 to 256
+     - C(k − 1)
+     - S(k − 1)
+   * - 257 to 511
+     - S(511 − k)
+     - C(511 − k)
+   * - 512
+     - swap with negation (multiply by ∓j)
+     -
+   * - 513 to 1,023
+     - −s of k − 512
+     - c of k − 512
+
+The forward transform multiplies by c − js, the inverse by c + js. W^0 is a
+bypass because +1.0 has no 16-bit code. At k = 512 the forward multiply by −j
+gives (b, −a) for an operand a + jb, and the inverse multiply by +j gives
+(−b, a). A negated −32,768 saturates to 32,767 where the result is stored in
+16 bits.
+
+A complex multiply of an operand (a, b) by (wr, wi) is
+re = RNE((a·wr − b·wi) / 2^15), im = RNE((a·wi + b·wr) / 2^15), each computed
+exactly before the one rounding.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+A pass halves every input component, h(v) = RNE(v / 2), when any component of
+any output of the previous pass had a magnitude over 2^14 (v > 16,384 or
+v < −16,384). The load counts as the pass before forward pass 1, and the
+product (or the coherent sum) as the pass before inverse pass 1. Every halving
+adds one to the exponent of the transform.
+
+Forward butterfly
+~~~~~~~~~~~~~~~~~
+
+Forward pass p (1 to 11) has span h = 2^(11−p). For every group start g (a
+multiple of 2h) and j = 0 to h − 1 it takes x at position g + j and y at
+g + j + h, with k = j·2^(p−1):
+
+  x' = sat16(x + y),  d = x − y (17 bits),  y' = sat16(d·W^k)
+
+where the multiply is the complex multiply above with (wr, wi) = (c, −s), the
+bypass for k = 0 and the forward swap for k = 512. Pass 11 has k = 0 only.
+
+Inverse butterfly
+~~~~~~~~~~~~~~~~~
+
+Inverse pass q (1 to 11) has span h = 2^(q−1). For every group start g and
+j = 0 to h − 1 it takes x at g + j and y at g + j + h, with k = j·2^(11−q):
+
+  t = y·conj(W^k) (17 bits, not saturated),  x' = sat16(x + t),  y' = sat16(x − t)
+
+with (wr, wi) = (c, s), the bypass for k = 0 and the inverse swap for
+k = 512. Pass 1 has k = 0 only. The output of pass 11 is in natural order, so
+position τ is code phase τ.
+
+Conjugate product
+~~~~~~~~~~~~~~~~~
+
+Forward pass 11 makes two spectrum points a cycle, and both are multiplied by
+the conjugate replica point R of the same storage position in two product
+lanes:
+
+  P = (sat16(RNE((Xr·Rr + Xi·Ri) / 2^7)), sat16(RNE((Xi·Rr − Xr·Ri) / 2^7)))
+
+In a 1 ms interval P is written to WS and the interval's forward exponent is
+the transform's exponent E.
+
+In a 2 ms interval the first millisecond's P1 is written to CG with its
+exponent E1. In the second millisecond's pass 11, P2 (exponent E2) and P1 are
+aligned: the term with the smaller exponent is divided by 2^|E1 − E2| with
+RNE. The aligned terms are added and halved with one rounding,
+S = RNE((A1 + A2) / 2), which cannot overflow. S is written to WS, and the
+interval's forward exponent is max(E1, E2) + 1.
+
+Power and noncoherent sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inverse pass 11 gives Z at code phase τ. With E the interval's forward
+exponent plus the inverse transform's exponent and σ the slot's power shift
+(0 to 63):
+
+  p = Zr² + Zi² (unsigned, up to 2^31),  s = σ − 2E,
+  v = min(65,535, RNE(p / 2^s)) for s ≥ 0, and min(65,535, p·2^(−s)) for s < 0.
+
+The first interval of a bin writes v. Every later interval writes
+min(65,535, old + v). Every interval of every bin is then on one scale,
+2^(2E − σ) times the transform's own.
+
+Peak scan
+~~~~~~~~~
+
+The scan reads the 2,048 sums of a finished bin and keeps the four largest
+inside the slot's code-phase window: phases (W0 + i) mod 2,048 for
+i = 0 to L − 1. Sums are ranked by value, and equal values by the smaller code
+phase, so the result does not depend on the scan order. Entries that the
+window cannot fill (L < 4) read as sum 0 and phase 0. The bin is a detection
+when the largest sum is greater than the slot's threshold. The scan takes one
+sum a cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``ws0``, ``ws1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - working store, 2,048 complex points in two banks
+   * - ``cg0``, ``cg1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - first-millisecond products, and the replica's working store
+   * - ``rep``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - replica spectrum, four 8-bit I/Q points a word
+   * - ``nc0``, ``nc1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - noncoherent sums of one bin each, four 16-bit sums a word
+   * - ``tw``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - twiddle octant
+
+A WS or CG word holds the two points of positions 2w and 2w + 1, each as
+I in bits 15:0 and Q in bits 31:16 of its half (position 2w in bits 31:0).
+The word index w (10 bits) is split into a bank, b = parity(w), and an
+address a = w[8:0], so that in every pass the two words of a pair of
+butterflies lie in different banks and each bank does one read and one write
+every two cycles.
+
+A REP word at address a holds the replica points of positions 4a to 4a + 3,
+8-bit R in bits 7:0 and 8-bit I in bits 15:8 of each 16-bit field, position
+4a in bits 15:0.
+
+An NC word at address a holds the sums of code phases 2a, 2a + 1,
+2a + 1,024 and 2a + 1,025, in bits 15:0, 31:16, 47:32 and 63:48.
+
+The macros are single-port. Their clock-to-output at the slow corner is 6.4 to
+6.6 ns, so each read lands in a read-capture register inside the memory
+wrapper: a read issued in cycle t is available to logic in cycle t + 2. A_DLY
+is tied high, the BIST inputs low and the bit mask high. In ``test_mode`` the
+wrapper holds the memory enable low.
+
+Scheduler
+---------
+
+Each slot holds the settings listed in :doc:`interface` and a state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - idle
+     - not enabled
+   * - ready
+     - enabled, bins left, waiting for the engine
+   * - active
+     - owns the engine
+   * - done
+     - every bin searched without a detection
+   * - detected
+     - a bin of this slot passed its threshold
+   * - retired
+     - another slot of the same satellite detected it
+
+Setting the enable bit of a slot that is not ready or active makes it ready
+from its first bin. Clearing it makes a ready slot idle, and lets an active
+slot finish its bin in flight and then go idle.
+
+The pick runs continuously in a registered tree of three stages. Among ready
+slots it takes the highest priority, then the smallest aiding uncertainty,
+then the lowest index. While a slot is active, the pick leaves out every slot
+whose satellite is the active slot's. When the engine is free and the settled
+pick names a slot that is still ready, the engine takes it and copies its
+settings. Settings written to a slot while it is active take effect only when
+it is next enabled.
+
+Every bin carries its slot, its satellite, its Doppler index, its start epoch,
+its threshold and its code-phase window to the peak scan, so a rewritten slot
+never changes how an earlier bin is judged.
+
+A detection of satellite S acts in the cycle after the scan registers it:
+
+1. The slot of the bin becomes detected, and every other ready or active slot
+   holding S becomes retired.
+2. A bin of S that is waiting for its scan is dropped, with no result.
+3. If the bin in flight belongs to S, it is aborted and the engine takes the
+   pick, which already leaves out S. The next slot's first
+   ``replay_request_valid`` is asserted at most 6 cycles after the cycle in
+   which the scan registered the detection.
+
+Otherwise the bin in flight goes on. When a slot ends without a detection
+there is no latency limit, and the pick resettles without the exclusion, so a
+ready slot of the same satellite with a higher priority comes first.
+
+An aborted load does not cut a replay or replica response short. The loaders
+count the beats of every accepted request and drain the rest of an aborted
+one. A request that was not yet accepted is withdrawn and replaced, because
+the sources sample request fields only when valid and ready are both high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Source
+   * - ``compute_clk``
+     - 8.138 ns (122.88 MHz, 60 times the sample rate)
+     - 250 / 50 ps
+     - GNSS PLL
+   * - ``fabric_clk``
+     - 10.0 ns
+     - 300 / 50 ps
+     - memory fabric, asynchronous to ``compute_clk``
+
+Timing holds at the slow corner (1.08 V, 125 C) and at the fast corner. The
+sign-off modes are ``func`` and ``scan``. In ``scan`` both clocks run at 40 ns
+(25 MHz) with ``scan_enable`` and ``test_mode`` at 1.
+
+The register port, the register crossing and ``irq`` are on ``fabric_clk``,
+and so is the capture path. Everything else is on ``compute_clk``. Every
+crossing goes through a two-stage synchronizer, or is a bus held stable and
+qualified by one.
+
+Resets
+~~~~~~
+
+``compute_rst_n`` and ``fabric_rst_n`` are active low, asserted
+asynchronously and released through a two-stage reset synchronizer in their
+own domain. In ``test_mode`` the synchronizers pass the raw port. Each reset
+must be held low for at least 160 ns (16 fabric cycles, 20 compute cycles)
+with both clocks running. That clears the synchronizers and lets the other
+domain see the reset through its own handshake synchronizer.
+
+A compute reset alone clears the slot table, the control and interrupt
+registers, the counters, the engine, the loaders, the peak scan and the result
+queue. The SRAM contents, including the twiddle table, are kept. During the
+reset ``replay_ready``, ``replica_ready``, ``replay_request_valid``,
+``replica_request_valid`` and ``result_valid`` are low, and the register port
+acknowledges nothing. The replay and replica sources are reset with
+``compute_rst_n``, so no stale beat waits when the domain leaves reset. A
+register access that is pending or arrives during a compute reset completes
+exactly once after the reset ends, on the registers as the reset left them.
+
+A fabric reset alone clears the fabric side of the register crossing and the
+``irq`` output register. The search goes on, and the interrupt status, which
+lives on the compute side, drives ``irq`` again once the reset ends. An access
+interrupted by a fabric reset is never acknowledged. It takes effect once if
+its request had already crossed to the compute side, and not at all
+otherwise, and it is never torn: the address, write-data and read-data
+registers of the crossing take no reset and load only for a new request.
+
+The capture path takes no reset. Its two stages forward every beat exactly two
+fabric cycles later, in reset or not.
+
+Scan
+~~~~
+
+Scan is inserted by the flow: eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``), seven on ``compute_clk`` and one on ``fabric_clk``. No
+chain crosses clocks or ends on the first stage of a synchronizer. Clock gates
+take ``scan_enable`` as their test enable. SRAMs are not scanned.
+
+Power
+-----
+
+Power counts the block's own cells, the capture path excluded. Every unit has a
+clock gate at its root that closes when the unit has no work, and register
+groups with an enable have their own gate. Multiplier and squarer inputs are
+registers that load only with a valid operand. The targets are in the README.
+
+Verification
+------------
+
+The testbench prints these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure line
+     - Meaning
+     - Limit
+   * - ``FIGURE bin_cycles N``
+     - longest interval between consecutive bins' first result words of one
+       slot, at 1 ms coherent integration and N = 1, after the slot's first bin
+     - 26,000
+   * - ``FIGURE transform_cycles N``
+     - longest transform, from the TRANSFORM_MAX counter, checked against
+       port timing
+     - 11,600
+   * - ``FIGURE handoff_cycles N``
+     - from a detection to the next slot's first ``replay_request_valid``, the
+       larger of the port measurement and the HANDOFF_MAX counter
+     - 6
+   * - ``FIGURE slot_setup_cycles N``
+     - longest slot setup, from the SETUP_MAX counter
+     - 12,400
+
+The detection is the cycle in which the peak scan registers its threshold
+decision. With the result queue empty this is the cycle in which the
+detection's first result word is first presented, so the port measurement
+holds only then. The counter covers the runs in which ``result_ready`` is held
+low.
