@@ -39,8 +39,9 @@ Processing of one bin
 
 A bin is one Doppler frequency of one slot. A bin consists of N noncoherent
 intervals (N = 1 to 16), and each interval of C milliseconds (C = 1 or 2) of
-coherent integration. The epochs of a bin are E0 to E0 + N·C − 1, where E0 is
-the slot's start epoch. Every bin of a slot replays the same epochs.
+coherent integration. The epochs of a bin are E0 to E0 + N·C − 1 (modulo 2^16), where E0
+is the slot's start epoch. Interval i, millisecond m replays epoch
+E0 + i·C + m. Every bin of a slot replays the same epochs.
 
 All phases share one radix-2 butterfly that completes one butterfly a cycle.
 The forward transform is decimation in frequency (natural order in,
@@ -208,8 +209,9 @@ from 0 to 1,023 the engine expands (c, s) = (cos θ(k), sin θ(k)) as follows:
 The forward transform multiplies by c − js, the inverse by c + js. W^0 is a
 bypass because +1.0 has no 16-bit code. At k = 512 the forward multiply by −j
 gives (b, −a) for an operand a + jb, and the inverse multiply by +j gives
-(−b, a). A negated −32,768 saturates to 32,767 where the result is stored in
-16 bits.
+(−b, a). In the forward butterfly the swap acts on the 17-bit difference,
+which is then saturated to 16 bits. In the inverse butterfly the swapped
+term stays in the 17-bit t, and only x ± t is saturated.
 
 A complex multiply of an operand (a, b) by (wr, wi) is
 re = RNE((a·wr − b·wi) / 2^15), im = RNE((a·wi + b·wr) / 2^15), each computed
@@ -287,8 +289,9 @@ Peak scan
 The scan reads the 2,048 sums of a finished bin and keeps the four largest
 inside the slot's code-phase window: phases (W0 + i) mod 2,048 for
 i = 0 to L − 1. Sums are ranked by value, and equal values by the smaller code
-phase, so the result does not depend on the scan order. Entries that the
-window cannot fill (L < 4) read as sum 0 and phase 0. The bin is a detection
+phase number (not the position in a window that wraps), so the result does
+not depend on the scan order. Entries that the window cannot fill (L < 4)
+read as sum 0 and phase 0 and rank below every sum in the window. The bin is a detection
 when the largest sum is greater than the slot's threshold. The scan takes one
 sum a cycle.
 
@@ -325,8 +328,8 @@ butterflies lie in different banks and each bank does one read and one write
 every two cycles.
 
 A REP word at address a holds the replica points of positions 4a to 4a + 3,
-8-bit R in bits 7:0 and 8-bit I in bits 15:8 of each 16-bit field, position
-4a in bits 15:0.
+the 8-bit real part in bits 7:0 and the 8-bit imaginary part in bits 15:8
+of each 16-bit field, position 4a in bits 15:0.
 
 An NC word at address a holds the sums of code phases 2a, 2a + 1,
 2a + 1,024 and 2a + 1,025, in bits 15:0, 31:16, 47:32 and 63:48.
@@ -378,8 +381,8 @@ never changes how an earlier bin is judged.
 
 A detection of satellite S acts in the cycle after the scan registers it:
 
-1. The slot of the bin becomes detected, and every other ready or active slot
-   holding S becomes retired.
+1. The slot of the bin becomes detected, also when it had already ended as
+   done, and every other ready or active slot holding S becomes retired.
 2. A bin of S that is waiting for its scan is dropped, with no result.
 3. If the bin in flight belongs to S, it is aborted and the engine takes the
    pick, which already leaves out S. The next slot's first
