@@ -298,10 +298,13 @@ exactly one cycle for each request, and ``reg_rdata`` is valid in that cycle
 (0 for a write). The fabric drops ``reg_req`` in the cycle after the
 acknowledge and keeps it low for at least one cycle before the next request.
 An access takes about ten fabric cycles, because every access crosses to the
-compute domain and back.
+compute domain and back. ``reg_req`` must be low while ``fabric_rst_n`` is
+low. A request that is high when the fabric reset ends is taken as a new
+request two fabric cycles later.
 
 Addresses are word addresses. Reads of unmapped addresses return 0, and writes
-to them are acknowledged and ignored. Bits not listed read as 0.
+to them are acknowledged and ignored. Slot offsets 9 to 15, and slots at or
+above the number of slots, are unmapped. Bits not listed read as 0.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -372,10 +375,15 @@ to them are acknowledged and ignored. Bits not listed read as 0.
      - RW
      - twiddle entry j (see the specification)
 
+Clearing CONTROL.enable stops further takes. The active slot runs to its end.
+
 ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+An event that sets a status bit wins over a write that clears it in the same
+cycle.
 The detection bit is set by every detection, the slot-ended bit whenever a
 slot leaves the ready or active state, the engine-idle bit when the engine
-finishes its work and finds no ready slot, and the access-error bit by a
+becomes not busy with no slot active and either CONTROL.enable clear or no
+slot ready (not on leaving reset), and the access-error bit by a
 refused twiddle access.
 
 A hand-off is counted from the cycle in which the scan registers a detection

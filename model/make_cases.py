@@ -294,16 +294,16 @@ SCENARIOS = [
     ),
     Scenario(
         "registers",
-        "One small slot at the last index (31) for the register runs: G03 on channel 0 in one bin at "
+        "One small slot at the last index (15, with 16 slots) for the register runs: G03 on channel 0 in one bin at "
         "1500 Hz with a code-phase window of 400 phases from 200. The bin detects, which sets the "
         "detection and slot-ended interrupt bits.",
         {
-            31: slot(15, 3, 0, 1500, 500, 1, 6000, 33, epoch=3, uncertainty=255, window_start=200,
+            15: slot(15, 3, 0, 1500, 500, 1, 6000, 33, epoch=3, uncertainty=255, window_start=200,
                      window_length=400),
         },
-        {31: {0}},
-        [(31, 0, True)],
-        {31: "detected"},
+        {15: {0}},
+        [(15, 0, True)],
+        {15: "detected"},
     ),
     Scenario(
         "reset",
