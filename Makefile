@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/adwa_acq.toml
 
-.PHONY: all model cases bench mutants signoff-function ci clean
+.PHONY: all model cases bench mutants ci ci-flow clean
 
 all: cases bench
 
@@ -26,6 +26,12 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 -include flow/flow.mk
+
+# Continuous integration: function, then the flow through placement
+ci: model cases mutants ci-flow
+	@echo "ci: all steps passed"
+
+ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf build/*

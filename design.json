@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=idle",

@@ -88,10 +88,10 @@ module acq_sequencer (
 );
 
   typedef enum logic [1:0] {
+    SETUP_DONE,
     SETUP_LOAD,
     SETUP_READY,
-    SETUP_RUN,
-    SETUP_DONE
+    SETUP_RUN
   } setup_state_t;
 
   typedef enum logic [2:0] {

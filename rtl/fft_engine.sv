@@ -178,7 +178,7 @@ module fft_engine (
       inverse_q <= 1'b0;
       replica_q <= 1'b0;
       product_cg_q <= 1'b0;
-      pass <= 4'd1;
+      pass <= 4'd0;
       reading <= 1'b0;
       phase <= 1'b0;
       read_pair <= '0;

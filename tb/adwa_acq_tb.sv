@@ -68,8 +68,10 @@ module adwa_acq_tb;
   // Clocks and resets
   logic compute_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic compute_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic compute_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+  logic armed = 1'b0;
+  int   armed_fabric_cycles = 0;
 
   // Design ports
   logic         replay_request_valid;
@@ -217,6 +219,7 @@ module adwa_acq_tb;
     .seed          (seed * 13 + 5),
     .ready_percent (result_ready_percent),
     .hold_ready    (result_hold),
+    .armed         (armed),
     .taken_count   (results_taken)
   );
 
@@ -224,6 +227,7 @@ module adwa_acq_tb;
     .clock                (fabric_clk),
     .reset_n              (fabric_rst_n),
     .compute_reset_n      (compute_rst_n),
+    .armed                (armed),
     .request              (reg_req),
     .write_enable         (reg_we),
     .address              (reg_addr),
@@ -253,7 +257,6 @@ module adwa_acq_tb;
   logic [31:0] slot_file [0:MAX_SLOTS*8-1];
   logic [63:0] expect_words [0:EXPECT_LINES-1];
   int          expect_base [0:MAX_SLOTS-1];
-  int          expect_used;
 
   // ---------------------------------------------------------------------------
   // Scheduler model
@@ -271,13 +274,11 @@ module adwa_acq_tb;
   logic [7:0]  record_satellite [0:MAX_RECORDS-1];
   longint      record_take [0:MAX_RECORDS-1];
   int          record_requests [0:MAX_RECORDS-1];
-  longint      record_last_request [0:MAX_RECORDS-1];
   int          record_next_bin [0:MAX_RECORDS-1];
   bit          record_closed [0:MAX_RECORDS-1];
   bit          record_stopped [0:MAX_RECORDS-1];
   int          record_stop_bins [0:MAX_RECORDS-1];
   longint      record_last_word [0:MAX_RECORDS-1];
-  longint      record_first_word [0:MAX_RECORDS-1];
 
   // Result stream position
   int          word_phase = 0;
@@ -308,10 +309,8 @@ module adwa_acq_tb;
   int          handoff_port_last = -1;
   int          handoffs_measured = 0;
   int          handoffs_expected = 0;
-  longint      setup_port_min = 0;
   longint      setup_port_max = 0;
   int          setups_measured = 0;
-  int          transforms_done = 0;
 
   // Hand-off tracking
   bit          handoff_armed = 1'b0;
@@ -341,6 +340,7 @@ module adwa_acq_tb;
   logic [19:0] last_replay_fields = '0;
   bit          replay_fields_fresh = 1'b1;
   longint      replay_rise = 0;
+  longint      replay_complete = 0;
   logic        last_replica_request_valid = 1'b0;
   logic        last_replica_request_accepted = 1'b0;
   logic [7:0]  last_replica_fields = '0;
@@ -555,7 +555,6 @@ module adwa_acq_tb;
     int previous;
     int states [0:MAX_SLOTS-1];
     int list_record [$];
-    int list_bin [$];
     logic [31:0] candidates;
     bit full;
     bit needs_cause;
@@ -565,9 +564,9 @@ module adwa_acq_tb;
     full = 1'b0;
     needs_cause = 1'b0;
     if (previous >= record_head && !record_closed[previous]) begin
-      // A slot ends no sooner than two transforms after its last replay request, else it was aborted
+      // A slot ends no sooner than two transforms after its last sample beat, else it was aborted
       full = record_requests[previous] >= bins_of(record_slot[previous]) * milliseconds_of(record_slot[previous])
-             && cycle - record_last_request[previous] >= 2 * TRANSFORM_FLOOR;
+             && cycle - replay_complete >= 2 * TRANSFORM_FLOOR;
       if (full) begin
         if (state[record_slot[previous]] == ACTIVE) begin
           state[record_slot[previous]] = DONE;
@@ -582,8 +581,8 @@ module adwa_acq_tb;
     end
 
     if (trace && previous >= 0)
-      $display("%0t trace: take after record %0d (slot %0d): %0d requests, last %0d cycles ago, closed %b, full %b, cause needed %b",
-               $realtime, previous, record_slot[previous], record_requests[previous], cycle - record_last_request[previous],
+      $display("%0t trace: take after record %0d (slot %0d): %0d requests, last beat %0d cycles ago, closed %b, full %b, cause needed %b",
+               $realtime, previous, record_slot[previous], record_requests[previous], cycle - replay_complete,
                record_closed[previous], full, needs_cause);
 
     // Detections that may have been decided before the take
@@ -595,7 +594,6 @@ module adwa_acq_tb;
       if (r == previous && full && k == bins_of(record_slot[r]) - 1)
         continue;
       list_record.push_back(r);
-      list_bin.push_back(k);
     end
 
     candidates = '0;
@@ -636,13 +634,11 @@ module adwa_acq_tb;
     record_satellite[record_total] = satellite;
     record_take[record_total] = cycle;
     record_requests[record_total] = 0;
-    record_last_request[record_total] = cycle;
     record_next_bin[record_total] = 0;
     record_closed[record_total] = 1'b0;
     record_stopped[record_total] = 1'b0;
     record_stop_bins[record_total] = 0;
     record_last_word[record_total] = 0;
-    record_first_word[record_total] = 0;
     state[first] = ACTIVE;
     record_total++;
     model_events++;
@@ -744,7 +740,6 @@ module adwa_acq_tb;
           state[first] = ACTIVE;
         end
         record_requests[q]++;
-        record_last_request[q] = request.accepted;
         matched = 1'b1;
         break;
       end
@@ -807,9 +802,7 @@ module adwa_acq_tb;
       end
       if (k == 0) begin
         longint port_time;
-        record_first_word[r] = cycle;
         port_time = cycle - record_take[r];
-        setup_port_min = setups_measured == 0 || port_time < setup_port_min ? port_time : setup_port_min;
         setup_port_max = setups_measured == 0 || port_time > setup_port_max ? port_time : setup_port_max;
         setups_measured++;
       end
@@ -864,7 +857,7 @@ module adwa_acq_tb;
         if (record_total > record_head || word_phase != 0)
           model_reset();
       end
-      monitor_started = 1'b1;
+      monitor_started = armed;
       last_replay_request_valid = 1'b0;
       last_replay_request_accepted = 1'b0;
       last_replay_fields = '0;
@@ -928,6 +921,8 @@ module adwa_acq_tb;
         $display("%0t trace: replay beat %0d taken", $realtime, replay_beat);
       if (trace && replica_valid && replica_ready && (replica_beat == 0 || replica_beat == 63))
         $display("%0t trace: replica beat %0d taken", $realtime, replica_beat);
+      if (replay_valid && replay_ready && replay_beat == 255)
+        replay_complete = cycle;
       if (replay_request_valid && replay_request_ready) begin
         replay_request_t request;
         if (trace)
@@ -1018,7 +1013,9 @@ module adwa_acq_tb;
   // Fabric port monitor
 
   always @(posedge fabric_clk) begin : fabric_monitor
-    if (fabric_cycle > 2) begin
+    if (armed)
+      armed_fabric_cycles++;
+    if (armed_fabric_cycles > 2) begin
       if (irq !== 1'b0 && irq !== 1'b1)
         fail("irq is unknown");
       if (!fabric_rst_n && irq)
@@ -1045,6 +1042,10 @@ module adwa_acq_tb;
     while (master_busy)
       @(posedge fabric_clk);
     master_busy = 1'b1;
+
+    // A refused twiddle access sets the access error before its acknowledge
+    if (address >= TWIDDLE && address < TWIDDLE + 16'd256 && engine_enabled)
+      irq_known = 1'b0;
     u_master.access(write, address, data, value, completed);
     master_busy = 1'b0;
     if (!completed)
@@ -1111,7 +1112,6 @@ module adwa_acq_tb;
       if (slot_file[s * 8][0])
         used += 3 * bins_of(s);
     end
-    expect_used = used;
     if (used > 0) begin
       $readmemh($sformatf("tests/cases/%s/expect.hex", name), expect_words);
       for (int i = 0; i < used; i++)
@@ -1125,8 +1125,20 @@ module adwa_acq_tb;
 
   // Hold both resets for their minimum length and release them apart
   task automatic power_on();
+
+    // Pulse the resets first, so that the synchronized resets also fall with an edge that every flop sees
+    #1.0;
     compute_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    #(RESET_NS);
+    compute_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    #(8.0 * fabric_period);
+
+    // Judge the ports from the second assertion on
+    compute_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    armed = 1'b1;
     #(RESET_NS + 5.0 + real'(random_range(0, 400)) / 100.0);
     compute_rst_n = 1'b1;
     #(real'(random_range(0, 1000)) / 100.0);
@@ -1243,7 +1255,7 @@ module adwa_acq_tb;
       end
       if (cycle - start > limit_cycles)
         fail($sformatf("watchdog: the search did not end within %0d cycles (STATUS %h, %0d bins reported)", limit_cycles, value, bins_reported));
-      if (cycle - last_progress > 200000 && !result_hold)
+      if (cycle - last_progress > 150000 && !result_hold)
         fail($sformatf("watchdog: no result word for %0d cycles (STATUS %h; replay requests %0d, beat %0d, outstanding %0d; replica requests %0d, beat %0d)",
                        cycle - last_progress, value, replay_accepted, replay_beat, replay_outstanding, replica_accepted, replica_beat));
     end
@@ -1385,6 +1397,24 @@ module adwa_acq_tb;
     $finish;
   endtask
 
+  // Clear the enable of the slot just taken: its first bin finishes and the slot goes idle
+  task automatic stop_first_bin();
+    int r;
+    int s;
+    wait (record_total > record_head);
+    r = record_total - 1;
+    s = record_slot[r];
+    record_stopped[r] = 1'b1;
+    record_stop_bins[r] = 1;
+    state[s] = IDLE;
+    irq_slot_ended = 1'b1;
+    reg_write(slot_address(s, SLOT_CONTROL), slot_file[s * 8 + SLOT_CONTROL] & ~32'h1);
+    $display("%0t stop: slot %0d cleared while its first bin is in flight", $realtime, s);
+    wait_search(3000000);
+    if (record_next_bin[r] != 1)
+      fail($sformatf("slot %0d reported %0d bins after its enable was cleared in its first bin", s, record_next_bin[r]));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
 
@@ -1461,7 +1491,8 @@ module adwa_acq_tb;
     reg_read(TRANSFORM_MAX, transform_max);
     transforms = record_total;
     for (int r = 0; r < record_total; r++)
-      transforms += 2 * record_next_bin[r] * (milliseconds_of(record_slot[r]) > 1 ? 1 : 1);
+      transforms += record_next_bin[r] * (int'(slot_file[record_slot[r] * 8][15:12]) + 1)
+                    * (slot_file[record_slot[r] * 8][8] ? 3 : 2);
     busy = int'(longint'(transforms) * longint'(transform_max) * 100 / (ended - started));
     $display("partial: %0d transforms of at most %0d cycles in %0d cycles, FFT busy about %0d%%", transforms, transform_max, ended - started, busy);
     finish_search(1'b0, 1'b0, 1'b0);
@@ -1650,8 +1681,6 @@ module adwa_acq_tb;
     logic [31:0] value;
     logic [15:0] unmapped [$];
     int first;
-    int stop_record;
-    int stop_reported;
 
     load_vectors("registers");
     power_on();
@@ -1791,37 +1820,17 @@ module adwa_acq_tb;
     start_search();
     wait (record_total > 0 && record_requests[0] > 0);
     first = record_slot[0];
-    reg_write(slot_address(first, SLOT_THRESHOLD), 32'h0000_0000);
+    reg_write(slot_address(first, SLOT_THRESHOLD), 32'h0000_FFFF);
     reg_write(slot_address(first, SLOT_DOPPLER_START), ~slot_file[first * 8 + SLOT_DOPPLER_START]);
     reg_write(slot_address(first, SLOT_EPOCH), slot_file[first * 8 + SLOT_EPOCH] ^ 32'h3);
-    reg_expect(slot_address(first, SLOT_THRESHOLD), 32'h0);
+    reg_write(slot_address(first, SLOT_WINDOW), slot_file[first * 8 + SLOT_WINDOW] ^ 32'h0300_0155);
+    reg_expect(slot_address(first, SLOT_THRESHOLD), 32'h0000_FFFF);
     reg_expect(slot_address(first, SLOT_DOPPLER_START), ~slot_file[first * 8 + SLOT_DOPPLER_START]);
     reg_expect(slot_address(first, SLOT_STATUS), ACTIVE);
     reg_expect(TWIDDLE + 16'd9, 32'h0);
     irq_access_error = 1'b1;
 
-    // Clear the enable of the active slot after its first bin
-    stop_record = -1;
-    if (bins_of(first) >= 3) begin
-      wait (record_next_bin[0] >= 1 || record_closed[0]);
-      if (!record_closed[0]) begin
-        stop_record = 0;
-        stop_reported = record_next_bin[0];
-        reg_write(slot_address(first, SLOT_CONTROL), slot_file[first * 8 + SLOT_CONTROL] & ~32'h1);
-        record_stopped[0] = 1'b1;
-        record_stop_bins[0] = bins_of(first);
-        state[first] = IDLE;
-        irq_slot_ended = 1'b1;
-        $display("%0t registers: slot %0d stopped after %0d bins", $realtime, first, stop_reported);
-      end
-    end
     wait_search(3000000);
-    if (stop_record >= 0) begin
-      if (record_next_bin[0] > stop_reported + 2)
-        fail($sformatf("slot %0d reported %0d bins after its enable was cleared", first, record_next_bin[0] - stop_reported));
-      if (record_next_bin[0] >= bins_of(first))
-        fail($sformatf("slot %0d searched all its bins after its enable was cleared", first));
-    end
     finish_search(1'b0, 1'b0, 1'b0);
 
     // Counter clear
@@ -2057,6 +2066,14 @@ module adwa_acq_tb;
       reset_in_search(1'b0, 1'b1, longint'(random_range(10000, 30000)), 1'b0);
     end
     wait_search(3000000);
+
+    // Search again, and clear the slot's enable in its first bin
+    if (!hit_compute) begin
+      finish_search(1'b0, 1'b0, 1'b0);
+      program_slots();
+      start_search();
+      stop_first_bin();
+    end
     finish_search(1'b0, 1'b0, 1'b0);
   endtask
 
@@ -2096,7 +2113,13 @@ module adwa_acq_tb;
       end
       begin
         // Watchdog
-        limit_us = test_name == "backpressure" ? 40000.0 : 25000.0;
+        case (test_name)
+          "idle": limit_us = 200.0;
+          "registers": limit_us = 2000.0;
+          "coherent2", "extremes", "reset_compute", "reset_fabric", "reset_both": limit_us = 3000.0;
+          "backpressure": limit_us = 7000.0;
+          default: limit_us = 5000.0;
+        endcase
         #(limit_us * 1000.0);
         fail($sformatf("watchdog: run %s did not end within %.0f us", test_name, limit_us));
       end

@@ -4,6 +4,7 @@ module register_master (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        compute_reset_n,
+  input  logic        armed,
   output logic        request,
   output logic        write_enable,
   output logic [15:0] address,
@@ -112,7 +113,7 @@ module register_master (
       if (acknowledge)
         acknowledges++;
     end
-    if (!reset_n)
+    if (!reset_n && armed)
       started = 1'b1;
     last_acknowledge = acknowledge;
   end

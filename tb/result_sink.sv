@@ -9,6 +9,7 @@ module result_sink (
   input  int          seed,
   input  int          ready_percent,
   input  logic        hold_ready,
+  input  logic        armed,
   output int          taken_count
 );
 
@@ -41,7 +42,7 @@ module result_sink (
       if (started && result_data !== 64'd0)
         fail($sformatf("result_data is %h during the compute reset", result_data));
       fresh = 1'b1;
-      started = 1'b1;
+      started = armed;
       result_ready <= 1'b0;
       random_state = seed | 1;
     end else if (started) begin
