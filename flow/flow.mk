@@ -1,0 +1,87 @@
+# Adwa-ACQ physical-design flow, from synthesis to detailed placement
+
+ADWA_ROOT := $(CURDIR)
+FLOW_BUILD := build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_THREADS ?= 8
+OPENROAD_RUN = /usr/bin/time -f "%C: %e s, %M kB" openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# RTL file list, from design.json; ADWA_RTL_FILES on the command line overrides it
+ADWA_RTL_FILES ?= $(shell $(PYTHON) -c 'import json,os; print(" ".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))' 2>/dev/null)
+export ADWA_ROOT ADWA_RTL_FILES
+
+# ORFS for synthesis only
+ORFS_WORK := $(ADWA_ROOT)/$(FLOW_BUILD)/orfs
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ADWA_ROOT)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS)
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/adwa_acq/base
+
+# Inputs of each stage; a stage reruns only when the content of one of them changes
+FLOW_COMMON := flow/load.tcl constraints/adwa_acq_func.sdc constraints/adwa_acq_common.sdc
+SYNTH_INPUTS = $(ADWA_RTL_FILES) flow/config.mk flow/synth.tcl
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+PINS_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+SCAN_INPUTS = $(FLOW_BUILD)/3_pins.odb flow/scan.tcl $(FLOW_COMMON)
+GRID_INPUTS = $(FLOW_BUILD)/4_scan.odb flow/grid.tcl $(FLOW_COMMON)
+GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/5_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+DETAIL_PLACE_INPUTS = $(FLOW_BUILD)/6_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+
+# Write a stage's input digest, and touch it only when it differs
+define content_digest
+$(FLOW_STAMPS)/$(1).sha256: $(3) FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $$($(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+$(eval $(call content_digest,synth,SYNTH_INPUTS,))
+$(eval $(call content_digest,floorplan,FLOORPLAN_INPUTS,$(FLOW_BUILD)/1_synth.v))
+$(eval $(call content_digest,pins,PINS_INPUTS,$(FLOW_BUILD)/2_floorplan.odb))
+$(eval $(call content_digest,scan,SCAN_INPUTS,$(FLOW_BUILD)/3_pins.odb))
+$(eval $(call content_digest,grid,GRID_INPUTS,$(FLOW_BUILD)/4_scan.odb))
+$(eval $(call content_digest,global_place,GLOBAL_PLACE_INPUTS,$(FLOW_BUILD)/5_grid.odb))
+$(eval $(call content_digest,detail_place,DETAIL_PLACE_INPUTS,$(FLOW_BUILD)/6_global_place.odb))
+
+.PHONY: FORCE synth floorplan pins scan grid global_place detail_place flow-early check-floorplan check-floorplan-bad
+FORCE:
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pins: $(FLOW_BUILD)/3_pins.odb
+scan: $(FLOW_BUILD)/4_scan.odb
+grid: $(FLOW_BUILD)/5_grid.odb
+global_place: $(FLOW_BUILD)/6_global_place.odb
+detail_place: $(FLOW_BUILD)/7_detail_place.odb
+
+# Synthesis in ORFS, with the project's own script
+$(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha256
+	@test -n "$(ADWA_RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(ORFS_MAKE) clean_synth
+	set -o pipefail; $(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/adwa_acq/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth_stat.txt
+
+# OpenROAD stages, each from the database before it
+$(FLOW_BUILD)/%.odb:
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	ADWA_FLOW_SDC=1 ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/$*.log \
+	  flow/$$(echo $* | cut -d_ -f2-).tcl
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256 $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/3_pins.odb: $(FLOW_STAMPS)/pins.sha256 $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_STAMPS)/scan.sha256 $(FLOW_BUILD)/3_pins.odb
+$(FLOW_BUILD)/5_grid.odb: $(FLOW_STAMPS)/grid.sha256 $(FLOW_BUILD)/4_scan.odb
+$(FLOW_BUILD)/6_global_place.odb: $(FLOW_STAMPS)/global_place.sha256 $(FLOW_BUILD)/5_grid.odb
+$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_STAMPS)/detail_place.sha256 $(FLOW_BUILD)/6_global_place.odb
+
+# Early sign-off on the placed database
+flow-early: $(FLOW_BUILD)/7_detail_place.odb
+	signoff run signoff/adwa_acq.toml --early $<
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $<
+
+# Show the check failing on the placed database with the edits of a bad case
+check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
+	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/bad_floorplan.tcl

@@ -1,0 +1,42 @@
+# Adwa-ACQ global placement
+
+source flow/load.tcl
+load_stage 5_grid.odb
+
+# Aim the placer a tenth above the density that the cells need
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 10.0
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area - 2 * $halo * ([$master getWidth] + [$master getHeight]) / double($dbu)}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set density [expr {min(0.9, max(0.5, $cell_area / $free_area + 0.10))}]
+puts [format "flow: %.0f um2 of cells in %.0f um2 free, placed at a density of %.2f" $cell_area $free_area $density]
+
+# Place the cells, read-capture registers inside their strips
+global_placement -density $density -routability_driven -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+estimate_parasitics -placement
+
+# Repair setup at both corners before legalizing
+repair_timing -setup -repair_tns 100 -max_passes 500
+report_worst_slack -max
+report_tns
+
+save_stage 6_global_place.odb
