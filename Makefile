@@ -16,7 +16,7 @@ model:
 cases:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x flow tests/cases build/cases
 
 # Top-level testbench on the RTL, through the sign-off tool
 bench:

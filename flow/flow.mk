@@ -84,4 +84,4 @@ check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 
 # Show the check failing on the placed database with the edits of a bad case
 check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
-	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/bad_floorplan.tcl
+	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/flow/bad_floorplan.tcl
