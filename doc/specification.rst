@@ -98,6 +98,10 @@ second at 122.88 MHz).
 
 The transform time is counted from the cycle in which pass 1 issues its first
 read to the cycle in which pass 11 issues its last write, both included.
+Every transform is counted: the replica's, and each forward and inverse
+transform of a bin. The butterfly loop takes 11 cycles from a read request to
+its write request, so a pass takes 1,034 cycles and a transform 11,380.
+An aborted transform or setup is not recorded.
 
 Slot setup
 ~~~~~~~~~~
@@ -123,9 +127,13 @@ noncoherent store that it will use has been scanned, so with result
 backpressure the engine waits instead of overwriting unscanned sums. The
 noncoherent stores NC0 and NC1 are used in turn, bin after bin, across slots.
 
-The replay request of a millisecond may be issued before the working store is
-free. At most two replay requests and one replica request are outstanding at
-any time.
+The replay request of the next millisecond is issued once the previous load
+has been written, before the working store is free. At most two replay
+requests and one replica request are outstanding at any time. A slot ends when
+its last bin's inverse pass 11 finishes, before that bin's scan. An aborted bin
+does not advance the alternation of the noncoherent stores, so the next bin
+reuses its store. A store counts as scanned once its decision is registered or
+its bin is dropped.
 
 Number formats
 --------------
@@ -464,6 +472,31 @@ Scan is inserted by the flow: eight chains (``scan_in[7:0]``,
 ``scan_out[7:0]``), seven on ``compute_clk`` and one on ``fabric_clk``. No
 chain crosses clocks or ends on the first stage of a synchronizer. Clock gates
 take ``scan_enable`` as their test enable. SRAMs are not scanned.
+
+Floorplan and clocking
+----------------------
+
+The outline follows from the first synthesis at 16 slots. The standard cells
+take about 1,030,000 µm² once every flop is a scan flop, and the macros
+1,100,200 µm² (seven of 784.48 × 191.34 µm and one of 416.64 × 118.78 µm).
+At 54% starting utilization, counted as cells and macros over the core, the
+core is about 3.73 mm², which at 1.5 to 1 gives 2,364.5 × 1,576.3 µm. The
+core stands 20 µm inside the die, so the die is 2,404.8 × 1,621.6 µm. These
+are the figures of the current netlist, and the outline is fixed at RTL
+freeze.
+
+The macros stand in four rows flush with the west and east core edges, with
+their pin edges facing the logic bands: ``ws0`` and ``ws1`` (R0, pins south)
+in row 1, ``cg0`` and ``cg1`` (MX, pins north) in row 2, ``rep`` and ``nc0``
+(R0) in row 3, and ``nc1`` (MX) in row 4 east. The west fourth row is left to
+the slot table, and ``tw`` sits in the centre column beside the butterfly.
+Rows 2 and 3 stand back to back around the capture corridor, where the
+capture path's pins sit on the west and east edges.
+
+An SRAM read leaves under 1 ns for wire, setup and skew (8.138 ns less 6.6 ns
+of clock-to-output with its 5% derate and 250 ps of uncertainty), so each
+read-capture register is placed along its macro's pin edge and must be clocked
+from the same branch of the clock tree as the macro.
 
 Power
 -----

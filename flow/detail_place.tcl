@@ -29,3 +29,4 @@ report_tns
 report_design_area
 
 save_stage 7_detail_place.odb
+write_def $build/7_detail_place.def

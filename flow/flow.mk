@@ -41,7 +41,7 @@ $(eval $(call content_digest,grid,GRID_INPUTS,$(FLOW_BUILD)/4_scan.odb))
 $(eval $(call content_digest,global_place,GLOBAL_PLACE_INPUTS,$(FLOW_BUILD)/5_grid.odb))
 $(eval $(call content_digest,detail_place,DETAIL_PLACE_INPUTS,$(FLOW_BUILD)/6_global_place.odb))
 
-.PHONY: FORCE synth floorplan pins scan grid global_place detail_place flow-early check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pins scan grid global_place detail_place flow-early flow-image check-floorplan check-floorplan-bad
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -73,6 +73,10 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_STAMPS)/scan.sha256 $(FLOW_BUILD)/3_pins.odb
 $(FLOW_BUILD)/5_grid.odb: $(FLOW_STAMPS)/grid.sha256 $(FLOW_BUILD)/4_scan.odb
 $(FLOW_BUILD)/6_global_place.odb: $(FLOW_STAMPS)/global_place.sha256 $(FLOW_BUILD)/5_grid.odb
 $(FLOW_BUILD)/7_detail_place.odb: $(FLOW_STAMPS)/detail_place.sha256 $(FLOW_BUILD)/6_global_place.odb
+
+# Placement picture
+flow-image: $(FLOW_BUILD)/7_detail_place.odb
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/reports/7_detail_place.png
 
 # Early sign-off on the placed database
 flow-early: $(FLOW_BUILD)/7_detail_place.odb

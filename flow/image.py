@@ -24,14 +24,20 @@ config.region_layer = "REGIONS (236/0)"
 layout = db.Layout()
 layout.read(definition, options)
 
-# Draw cell outlines, regions, pins and the upper metals
+# Draw cell outlines, the capture strips and the grid's upper metals
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-index = view.load_layout(definition, options, True)
+view.set_config("text-visible", "false")
+view.set_config("cell-box-flag", "false")
+view.load_layout(definition, options, True)
 view.max_hier()
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.add_missing_layers()
+shown = {(235, 0), (236, 0), (67, 0), (126, 0)}
+for layer in view.each_layer():
+    info = layout.get_info(layer.layer_index()) if layer.layer_index() >= 0 else None
+    layer.visible = info is not None and (info.layer, info.datatype) in shown
 view.zoom_fit()
 print(f"image: writing {picture}")
 view.save_image(picture, 1800, int(1800 * layout.top_cell().bbox().height() / layout.top_cell().bbox().width()))

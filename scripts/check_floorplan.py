@@ -258,21 +258,33 @@ def overlap(a, b):
 
 def check_capture_strips(check, facts, macros):
     dbu = facts["dbu"]
+    insts = facts["inst"]
+    loads = {}
+    outputs = {}
+    for net_name, net in facts["net"].items():
+        for term in net["terms"]:
+            if term[0] == "PORT":
+                continue
+            if term[2] == "INPUT":
+                loads.setdefault(net_name, []).append(term[0])
+            else:
+                outputs.setdefault(term[0], []).append(net_name)
     reach = (HALO + STRIP) * dbu + 1
     for wrapper, (name, macro) in sorted(macros.items()):
         box = macro["box"]
         pin_edge = box[3] if macro["orient"] == "MX" else box[1]
+
+        # Find the first registers that the read data reach, through the enable logic
+        front = {net_name for net_name, net in facts["net"].items()
+                 if any(term[0] == name and term[1].startswith("A_DOUT") for term in net["terms"])}
         registers = set()
-        for net in facts["net"].values():
-            terms = net["terms"]
-            if not any(term[0] == name and term[1].startswith("A_DOUT") for term in terms):
-                continue
-            for term in terms:
-                if term[0] != "PORT" and term[0] != name and term[2] == "INPUT":
-                    registers.add(term[0])
+        for _ in range(4):
+            cells = {cell for net_name in front for cell in loads.get(net_name, []) if cell != name}
+            registers |= {cell for cell in cells if insts[cell]["master"].startswith("sg13g2_sdf")}
+            front = {net_name for cell in cells - registers for net_name in outputs.get(cell, [])}
         far = [register for register in registers
-               if min(abs(facts["inst"][register]["box"][1] - pin_edge),
-                      abs(facts["inst"][register]["box"][3] - pin_edge)) > reach]
+               if min(abs(insts[register]["box"][1] - pin_edge),
+                      abs(insts[register]["box"][3] - pin_edge)) > reach]
         check.expect(registers and not far, f"{wrapper} read-capture registers along its pin edge",
                      f"{len(registers)} registers, {len(far)} farther than {reach / dbu:.1f} um")
 
@@ -350,7 +362,7 @@ def check_chains(check, facts):
     drivers = {}
     for name, net in nets.items():
         for term in net["terms"]:
-            if term[2] == "OUTPUT" or (term[0] == "PORT" and term[2] == "INPUT"):
+            if (term[0] == "PORT") == (term[2] == "INPUT"):
                 drivers[name] = term
             else:
                 loads.setdefault(name, []).append(term)

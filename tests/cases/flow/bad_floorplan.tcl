@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 # Turn the twiddle table so that its pins face south
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match */tw/* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
   }
 }
 

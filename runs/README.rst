@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at
+the slow corner (1.08 V, 125 C) with 5% derates and the clock uncertainty,
+before the clock tree (ideal clocks). Area is the standard-cell and macro
+area that OpenROAD reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (µm²)
+   * - :doc:`synth_trial`
+     - ``e8b5e02``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,994,957
+   * - :doc:`place_first`
+     - ``cda0602``
+     - detailed placement
+     - −2.62 (compute), +2.22 (fabric)
+     - −872.2
+     - −0.66
+     - 25.6% of tiles at global placement (estimate)
+     - not routed
+     - 2,214,319
