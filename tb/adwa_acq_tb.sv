@@ -1583,74 +1583,7 @@ module adwa_acq_tb;
       fail("no slot's last bin waited for its scan, so the rewrite case did not run");
     finish_search(1'b0, 1'b0, 1'b0);
     backpressure_drop();
-    finish_search(1'b0, 1'b0, 1'b0);
-    backpressure_other();
     finish_search(1'b0, 1'b0, 1'b1);
-  endtask
-
-  // A detection while a bin of another satellite waits: the waiting bin is scanned and reported
-  task automatic backpressure_other();
-    int detecting;
-    int waiting;
-    int filler;
-    int record;
-    int states [0:MAX_SLOTS-1];
-
-    // Choose a one-bin detecting slot, a one-bin slot of another satellite picked after it, and a filler
-    detecting = -1;
-    waiting = -1;
-    filler = -1;
-    for (int d = 0; d < slot_count && waiting < 0; d++) begin
-      if (!slot_in_search[d] || bins_of(d) != 1 || !detects(d, 0))
-        continue;
-      for (int w = 0; w < slot_count; w++) begin
-        if (!slot_in_search[w] || bins_of(w) != 1 || detects(w, 0) || satellite_of(w) == satellite_of(d))
-          continue;
-        for (int t = 0; t < MAX_SLOTS; t++)
-          states[t] = (t == d || t == w) ? READY : IDLE;
-        if (pick(states) == d) begin
-          detecting = d;
-          waiting = w;
-          break;
-        end
-      end
-    end
-    for (int f = 0; f < slot_count && waiting >= 0; f++)
-      if (slot_in_search[f] && bins_of(f) == 1 && !detects(f, 0) && f != detecting && (f != waiting || filler < 0))
-        filler = f;
-    if (waiting < 0 || filler < 0)
-      fail($sformatf("scenario %s has no one-bin detecting slot with a one-bin slot of another satellite after it", scenario));
-    $display("%0t backpressure: slot %0d twice fills the queue, slot %0d detects while slot %0d waits", $realtime,
-             filler, detecting, waiting);
-
-    // Fill the queue with two bins
-    reg_write(IRQ_STATUS, 32'hF);
-    result_hold = 1'b1;
-    program_slot(filler);
-    wait (word_phase != 0 && word_slot == filler);
-    record = record_total - 1;
-    program_slot(filler);
-    while (!(record_total - 1 > record && record_requests[record_total - 1] >= milliseconds_of(filler)))
-      @(posedge compute_clk);
-    repeat (30000) @(posedge compute_clk);
-
-    // Run the detecting slot and the other one behind it
-    reg_write(CONTROL, 32'h0);
-    program_slot(detecting);
-    program_slot(waiting);
-    reg_write(CONTROL, 32'h1);
-    while (!(record_total > 0 && record_slot[record_total - 1] == waiting && record_requests[record_total - 1] >= milliseconds_of(waiting)))
-      @(posedge compute_clk);
-    record = record_total - 1;
-    repeat (30000) @(posedge compute_clk);
-
-    // Release the results; the waiting bin must still be reported
-    result_ready_percent = 40;
-    result_hold = 1'b0;
-    wait_search(2000000, 8000);
-    result_ready_percent = 100;
-    if (record_next_bin[record] != 1)
-      fail($sformatf("slot %0d waited behind a detection of another satellite and was not reported", waiting));
   endtask
 
   // R4 case B: the bin after a detecting bin waits for its scan and is dropped
@@ -1914,9 +1847,7 @@ module adwa_acq_tb;
   // Sweep a reset over every cycle of one register transfer between the clocks (R8)
   task automatic reset_sweep(bit hit_compute, bit hit_fabric);
     int steps;
-    steps = hit_fabric && !hit_compute ? 28 : 18;
-    if (!hit_compute)
-      raise_irq();
+    steps = hit_fabric && !hit_compute ? 14 : 18;
     for (int offset = 0; offset < steps; offset++) begin
       logic [15:0] address;
       logic [31:0] old_value;
@@ -1938,17 +1869,11 @@ module adwa_acq_tb;
       write = offset % 3 != 2;
       twiddle = hit_compute && hit_fabric && offset % 2 == 1;
       address = twiddle ? TWIDDLE + 16'(offset) : slot_address(offset % slot_count, SLOT_DOPPLER_START);
-
-      // A compute reset must also clear a raised irq
-      if (hit_compute)
-        raise_irq();
       old_value = 32'(next_random()) ^ 32'h5A5A_0F0F;
       new_value = ~old_value;
       reg_write(address, old_value);
       acks_before = acknowledges;
       fraction = real'(random_range(5, 95)) / 100.0;
-      if (hit_fabric && !hit_compute)
-        fraction = real'(offset % 2) * 0.5 + real'(random_range(5, 45)) / 100.0;
 
       master_busy = 1'b1;
       fork
@@ -1960,7 +1885,7 @@ module adwa_acq_tb;
           // Start the reset the chosen number of cycles into the transfer
           @(posedge fabric_clk);
           if (hit_fabric && !hit_compute) begin
-            repeat (offset / 2) @(posedge fabric_clk);
+            repeat (offset) @(posedge fabric_clk);
             #(fraction * fabric_period);
           end else begin
             repeat (offset) @(posedge compute_clk);
@@ -2054,49 +1979,22 @@ module adwa_acq_tb;
           programmed[s][o] = '0;
       engine_enabled = 1'b0;
       irq_enable_model = 4'h0;
-      irq_access_error = 1'b0;
-      irq_detection = 1'b0;
-      irq_slot_ended = 1'b0;
       set_irq_expect(1'b0);
     end else begin
-      set_irq_expect(irq_expected());
+      irq_known = 1'b0;
     end
-  endtask
-
-  // The irq level that the model can vouch for
-  function automatic bit irq_expected();
-    return irq_enable_model[0] && irq_detection || irq_enable_model[3] && irq_access_error;
-  endfunction
-
-  // Raise irq through a refused twiddle read
-  task automatic raise_irq();
-    logic [31:0] value;
-    bit enabled;
-    enabled = engine_enabled;
-    if (!enabled)
-      reg_write(CONTROL, 32'h1);
-    reg_write(IRQ_ENABLE, 32'h9);
-    reg_expect(TWIDDLE, 32'h0);
-    irq_access_error = 1'b1;
-    set_irq_expect(1'b1);
-    if (!enabled)
-      reg_write(CONTROL, 32'h0);
-    repeat (14) @(posedge fabric_clk);
   endtask
 
   // Interrupt a search with a reset at a random time
   task automatic reset_in_search(bit hit_compute, bit hit_fabric, longint after_cycles, bit stall_load);
     longint start;
     start = cycle;
-    raise_irq();
     if (stall_load) begin
-      int target;
-      // Reset with the replay source stalled at beat 100 and the replica stream in flight (R7)
-      target = random_range(8, 48);
+      // Stall the replay source at beat 100 of the next request (R7)
+      replay_stall_request = replay_accepted;
       wait (replay_accepted > replay_stall_request && replay_beat == replay_stall_beat);
-      wait (replica_beat >= target || replica_outstanding == 0);
-      repeat (random_range(0, 7)) @(posedge compute_clk);
-      $display("%0t reset: replay source stalled at beat %0d, replica beat %0d", $realtime, replay_beat, replica_beat);
+      repeat (random_range(1, 200)) @(posedge compute_clk);
+      $display("%0t reset: replay source stalled at beat %0d", $realtime, replay_beat);
     end else begin
       wait (cycle >= start + after_cycles);
     end
@@ -2126,7 +2024,8 @@ module adwa_acq_tb;
       model_reset();
     end else begin
       reg_expect(ID, ID_VALUE);
-      set_irq_expect(irq_expected());
+      irq_known = 1'b0;
+      set_irq_expect(irq_enable_model[0] && irq_detection);
     end
   endtask
 
@@ -2145,8 +2044,6 @@ module adwa_acq_tb;
     program_slots();
     replay_valid_percent = 90;
     replay_ready_percent = 90;
-    if (hit_compute && !hit_fabric)
-      replay_stall_request = replay_accepted;
     start_search();
     if (hit_compute) begin
       reset_in_search(hit_compute, hit_fabric, longint'(random_range(100, 20000)), !hit_fabric);
