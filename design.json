@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=idle",

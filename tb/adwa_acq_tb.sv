@@ -358,15 +358,20 @@ module adwa_acq_tb;
   replay_request_t unassigned [$];
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Functions
 
   task automatic fail(string text);
     if (failed)
-      return;
+      forever
+        #1000.0;
     failed = 1'b1;
     $display("ERROR %0t %s: %s", $realtime, test_name, text);
     $display("BENCH FAIL");
     $finish;
+
+    // Stop the calling process too, since the simulator ends only after this time step
+    forever
+      #1000.0;
   endtask
 
   function automatic int next_random();
@@ -1089,7 +1094,7 @@ module adwa_acq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Steps shared by the runs
+  // Steps common to the runs
 
   task automatic load_vectors(string name);
     int used;
@@ -1163,11 +1168,22 @@ module adwa_acq_tb;
       reg_write(TWIDDLE + 16'(j), twiddle_table[j]);
   endtask
 
+  // A slot whose last bin has been presented at the result port has ended
+  function automatic bit slot_ended(int s);
+    for (int r = record_total - 1; r >= record_head; r--)
+      if (record_slot[r] == s)
+        return record_closed[r] || record_next_bin[r] >= bins_of(s)
+               || word_phase != 0 && word_record == r && word_bin == bins_of(s) - 1;
+    return 1'b1;
+  endfunction
+
   // Write a slot's settings, control last, so that it becomes ready
   task automatic program_slot(int s);
     for (int o = 1; o < 8; o++)
       reg_write(slot_address(s, o), slot_file[s * 8 + o]);
     if (slot_file[s * 8][0]) begin
+      if (state[s] == ACTIVE && slot_ended(s))
+        state[s] = DONE;
       if (state[s] != READY && state[s] != ACTIVE)
         state[s] = READY;
       slot_in_search[s] = 1'b1;
@@ -1583,7 +1599,74 @@ module adwa_acq_tb;
       fail("no slot's last bin waited for its scan, so the rewrite case did not run");
     finish_search(1'b0, 1'b0, 1'b0);
     backpressure_drop();
+    finish_search(1'b0, 1'b0, 1'b0);
+    backpressure_other();
     finish_search(1'b0, 1'b0, 1'b1);
+  endtask
+
+  // A detection while a bin of another satellite waits: the waiting bin is scanned and reported
+  task automatic backpressure_other();
+    int detecting;
+    int waiting;
+    int filler;
+    int record;
+    int states [0:MAX_SLOTS-1];
+
+    // Choose a one-bin detecting slot, a one-bin slot of another satellite picked after it, and a filler
+    detecting = -1;
+    waiting = -1;
+    filler = -1;
+    for (int d = 0; d < slot_count && waiting < 0; d++) begin
+      if (!slot_in_search[d] || bins_of(d) != 1 || !detects(d, 0))
+        continue;
+      for (int w = 0; w < slot_count; w++) begin
+        if (!slot_in_search[w] || bins_of(w) != 1 || detects(w, 0) || satellite_of(w) == satellite_of(d))
+          continue;
+        for (int t = 0; t < MAX_SLOTS; t++)
+          states[t] = (t == d || t == w) ? READY : IDLE;
+        if (pick(states) == d) begin
+          detecting = d;
+          waiting = w;
+          break;
+        end
+      end
+    end
+    for (int f = 0; f < slot_count && waiting >= 0; f++)
+      if (slot_in_search[f] && bins_of(f) == 1 && !detects(f, 0) && f != detecting && (f != waiting || filler < 0))
+        filler = f;
+    if (waiting < 0 || filler < 0)
+      fail($sformatf("scenario %s has no one-bin detecting slot with a one-bin slot of another satellite after it", scenario));
+    $display("%0t backpressure: slot %0d twice fills the queue, slot %0d detects while slot %0d waits", $realtime,
+             filler, detecting, waiting);
+
+    // Fill the queue with two bins
+    reg_write(IRQ_STATUS, 32'hF);
+    result_hold = 1'b1;
+    program_slot(filler);
+    wait (word_phase != 0 && word_slot == filler);
+    record = record_total - 1;
+    program_slot(filler);
+    while (!(record_total - 1 > record && record_requests[record_total - 1] >= milliseconds_of(filler)))
+      @(posedge compute_clk);
+    repeat (30000) @(posedge compute_clk);
+
+    // Run the detecting slot and the other one behind it
+    reg_write(CONTROL, 32'h0);
+    program_slot(detecting);
+    program_slot(waiting);
+    reg_write(CONTROL, 32'h1);
+    while (!(record_total > 0 && record_slot[record_total - 1] == waiting && record_requests[record_total - 1] >= milliseconds_of(waiting)))
+      @(posedge compute_clk);
+    record = record_total - 1;
+    repeat (30000) @(posedge compute_clk);
+
+    // Release the results; the waiting bin must still be reported
+    result_ready_percent = 40;
+    result_hold = 1'b0;
+    wait_search(2000000, 8000);
+    result_ready_percent = 100;
+    if (record_next_bin[record] != 1)
+      fail($sformatf("slot %0d waited behind a detection of another satellite and was not reported", waiting));
   endtask
 
   // R4 case B: the bin after a detecting bin waits for its scan and is dropped
@@ -1847,7 +1930,9 @@ module adwa_acq_tb;
   // Sweep a reset over every cycle of one register transfer between the clocks (R8)
   task automatic reset_sweep(bit hit_compute, bit hit_fabric);
     int steps;
-    steps = hit_fabric && !hit_compute ? 14 : 18;
+    steps = hit_fabric && !hit_compute ? 28 : 18;
+    if (!hit_compute)
+      raise_irq();
     for (int offset = 0; offset < steps; offset++) begin
       logic [15:0] address;
       logic [31:0] old_value;
@@ -1869,11 +1954,17 @@ module adwa_acq_tb;
       write = offset % 3 != 2;
       twiddle = hit_compute && hit_fabric && offset % 2 == 1;
       address = twiddle ? TWIDDLE + 16'(offset) : slot_address(offset % slot_count, SLOT_DOPPLER_START);
+
+      // A compute reset must also clear a raised irq
+      if (hit_compute)
+        raise_irq();
       old_value = 32'(next_random()) ^ 32'h5A5A_0F0F;
       new_value = ~old_value;
       reg_write(address, old_value);
       acks_before = acknowledges;
       fraction = real'(random_range(5, 95)) / 100.0;
+      if (hit_fabric && !hit_compute)
+        fraction = real'(offset % 2) * 0.5 + real'(random_range(5, 45)) / 100.0;
 
       master_busy = 1'b1;
       fork
@@ -1885,7 +1976,7 @@ module adwa_acq_tb;
           // Start the reset the chosen number of cycles into the transfer
           @(posedge fabric_clk);
           if (hit_fabric && !hit_compute) begin
-            repeat (offset) @(posedge fabric_clk);
+            repeat (offset / 2) @(posedge fabric_clk);
             #(fraction * fabric_period);
           end else begin
             repeat (offset) @(posedge compute_clk);
@@ -1898,6 +1989,8 @@ module adwa_acq_tb;
           #(RESET_NS);
           if (hit_compute) compute_rst_n = 1'b1;
           if (hit_fabric) fabric_rst_n = 1'b1;
+          if (!hit_compute)
+            set_irq_expect(irq_expected());
           reset_end = $realtime;
         end
       join
@@ -1979,22 +2072,49 @@ module adwa_acq_tb;
           programmed[s][o] = '0;
       engine_enabled = 1'b0;
       irq_enable_model = 4'h0;
+      irq_access_error = 1'b0;
+      irq_detection = 1'b0;
+      irq_slot_ended = 1'b0;
       set_irq_expect(1'b0);
     end else begin
-      irq_known = 1'b0;
+      set_irq_expect(irq_expected());
     end
+  endtask
+
+  // The irq level that the model can vouch for
+  function automatic bit irq_expected();
+    return irq_enable_model[0] && irq_detection || irq_enable_model[3] && irq_access_error;
+  endfunction
+
+  // Raise irq through a refused twiddle read
+  task automatic raise_irq();
+    logic [31:0] value;
+    bit enabled;
+    enabled = engine_enabled;
+    if (!enabled)
+      reg_write(CONTROL, 32'h1);
+    reg_write(IRQ_ENABLE, 32'h9);
+    reg_expect(TWIDDLE, 32'h0);
+    irq_access_error = 1'b1;
+    set_irq_expect(1'b1);
+    if (!enabled)
+      reg_write(CONTROL, 32'h0);
+    repeat (14) @(posedge fabric_clk);
   endtask
 
   // Interrupt a search with a reset at a random time
   task automatic reset_in_search(bit hit_compute, bit hit_fabric, longint after_cycles, bit stall_load);
     longint start;
     start = cycle;
+    raise_irq();
     if (stall_load) begin
-      // Stall the replay source at beat 100 of the next request (R7)
-      replay_stall_request = replay_accepted;
+      int target;
+      // Reset with the replay source stalled at beat 100 and the replica stream in flight (R7)
+      target = random_range(8, 48);
       wait (replay_accepted > replay_stall_request && replay_beat == replay_stall_beat);
-      repeat (random_range(1, 200)) @(posedge compute_clk);
-      $display("%0t reset: replay source stalled at beat %0d", $realtime, replay_beat);
+      wait (replica_beat >= target || replica_outstanding == 0);
+      repeat (random_range(0, 7)) @(posedge compute_clk);
+      $display("%0t reset: replay source stalled at beat %0d, replica beat %0d", $realtime, replay_beat, replica_beat);
     end else begin
       wait (cycle >= start + after_cycles);
     end
@@ -2013,6 +2133,8 @@ module adwa_acq_tb;
     if (hit_compute) compute_rst_n = 1'b1;
     #(real'(random_range(0, 30)) / 10.0);
     if (hit_fabric) fabric_rst_n = 1'b1;
+    if (!hit_compute)
+      set_irq_expect(irq_expected());
     replay_stall_request = -1;
     if (hit_compute) begin
       reg_expect(CONTROL, 32'h0);
@@ -2024,8 +2146,7 @@ module adwa_acq_tb;
       model_reset();
     end else begin
       reg_expect(ID, ID_VALUE);
-      irq_known = 1'b0;
-      set_irq_expect(irq_enable_model[0] && irq_detection);
+      set_irq_expect(irq_expected());
     end
   endtask
 
@@ -2044,6 +2165,8 @@ module adwa_acq_tb;
     program_slots();
     replay_valid_percent = 90;
     replay_ready_percent = 90;
+    if (hit_compute && !hit_fabric)
+      replay_stall_request = replay_accepted;
     start_search();
     if (hit_compute) begin
       reset_in_search(hit_compute, hit_fabric, longint'(random_range(100, 20000)), !hit_fabric);

@@ -37,7 +37,7 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 | Idle standard-cell power | at most 15% of full load | not run | | open |
 | Partial-load power | at most 45% of full load | not run | | open |
 | Flops behind clock gates | at least 90% | not measured | | open |
-| Mutants caught | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), control passed | `make mutants` | open |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control 16 of 20 | `make mutants` | open |
 | DRC, LVS, antennas | no violation | not run | | open |
 
 
