@@ -26,6 +26,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 -include flow/flow.mk
+include flow/checks.mk
 
 # Continuous integration: function, then the flow through placement
 ci: model cases mutants ci-flow
