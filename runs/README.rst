@@ -36,3 +36,12 @@ area that OpenROAD reports.
      - 25.6% of tiles at global placement (estimate)
      - not routed
      - 2,214,319
+   * - :doc:`netlist_checks`
+     - ``bddfd99``
+     - detailed placement (netlist checks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a

@@ -27,7 +27,7 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 | Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,279 | bench `workload` | met |
 | Hand-off after a detection | at most 6 cycles | 2 | bench `detect` | met |
 | Slot setup | at most 12,400 cycles | 11,891 | bench `workload` | met |
-| Size | about 31,000 cells (ceiling 62,000) | 57,083 at 16 slots | `synth_trial` | over plan, within ceiling |
+| Size | about 31,000 cells (ceiling 62,000) | 58,570 at 16 slots | `netlist_checks` (`make cell-count`) | over plan, within ceiling |
 | Starting utilization | 54% | 54.0% | `place_first` | met |
 | Aspect ratio | 1.5 to 1 | 1.50 (core 2,364.5 × 1,576.3 µm) | `place_first` | met |
 | Setup, `compute_clk` 8.138 ns, slow corner | slack ≥ 0 (≥ −0.41 ns at placement) | −2.62 ns at placement | `place_first` | open |
@@ -36,7 +36,8 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 | Static IR drop | at most 3% per rail | not run | | open |
 | Idle standard-cell power | at most 15% of full load | not run | | open |
 | Partial-load power | at most 45% of full load | not run | | open |
-| Flops behind clock gates | at least 90% | not measured | | open |
+| Flops behind clock gates | at least 90% | 94.1% at synthesis and placement | `netlist_checks` | met at placement, routed netlist not built |
+| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks` | met at placement, routed netlist not built |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control 16 of 20 | `make mutants` | open |
 | DRC, LVS, antennas | no violation | not run | | open |
 
@@ -55,6 +56,7 @@ Yosys with `read_slang`, Verilator 5, KLayout and the IHP SG13G2 kit in
 | `make cases` | regenerates `tests/cases/` and compares it with the committed vectors |
 | `make bench` | `signoff run signoff/adwa_acq.toml --only lock,design,bench` |
 | `make detail_place` | synthesis and the flow stages up to detailed placement, in `build/flow/` |
+| `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the design review table
