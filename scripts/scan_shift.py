@@ -278,7 +278,7 @@ def main():
         binary = build(netlist_path, macros, arguments.work)
         stream_in, stream_out = simulate(binary, cycles, arguments.seed, arguments.work)
         misses = compare(chains, stream_in, stream_out, cycles)
-    except (CheckError, NetlistError, OSError, ValueError) as error:
+    except (CheckError, NetlistError, OSError, ValueError, IndexError) as error:
         say(f"FAIL {error}")
         return 1
 
