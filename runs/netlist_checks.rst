@@ -62,6 +62,11 @@ The simulation has no delays, and both clocks run in phase, so it shows the
 chains' order and connections but neither shift timing nor a chain that
 crosses clocks. The floorplan check covers the clocks of the chains.
 
+Both the shift and the clock-gate share were also run on a netlist written
+from a trial clock-tree database built on the same placement, whose clock
+nets pass through the tree's buffers. The results were the same: all eight
+chains shift through exactly their length, and 94.1% of the flops are gated.
+
 Clock-gate share
 ----------------
 
