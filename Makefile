@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/adwa_acq.toml
 
-.PHONY: all model cases bench mutants ci ci-flow clean
+.PHONY: all model cases bench mutants ci ci-flow signoff clean
 
 all: cases bench
 
@@ -33,6 +33,16 @@ ci: model cases mutants ci-flow
 	@echo "ci: all steps passed"
 
 ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
+
+# Full build to GDS and hand-off views, then sign-off and the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks
+signoff: gds views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all checks passed"
 
 clean:
 	rm -rf build/*

@@ -496,7 +496,20 @@ capture path's pins sit on the west and east edges.
 An SRAM read leaves under 1 ns for wire, setup and skew (8.138 ns less 6.6 ns
 of clock-to-output with its 5% derate and 250 ps of uncertainty), so each
 read-capture register is placed along its macro's pin edge and must be clocked
-from the same branch of the clock tree as the macro.
+from the same branch of the clock tree as the macro. The clock tree stage takes
+the macros' clock pins off the clock net before the tree is built, because the
+tree builder would otherwise put them on a tree of their own, and then joins
+each macro's clock pin to a leaf that drives its read-capture register.
+
+Leaves drive at most seven sinks, so that the macro's pin fits within the
+kit's fanout limit of 8. The flow's own report (``flow/clock_report.tcl``)
+gives the insertion delay and spread at the port registers of each clock and
+at each macro and its capture register, because sign-off's skew figures count
+only registers.
+
+``adwa_acq`` is the only level of the design, so its sign-off timing is the
+flat timing of the block. There is no partition whose views would have to be
+joined at a top.
 
 Power
 -----

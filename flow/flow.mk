@@ -25,6 +25,10 @@ SCAN_INPUTS = $(FLOW_BUILD)/3_pins.odb flow/scan.tcl $(FLOW_COMMON)
 GRID_INPUTS = $(FLOW_BUILD)/4_scan.odb flow/grid.tcl $(FLOW_COMMON)
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/5_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 DETAIL_PLACE_INPUTS = $(FLOW_BUILD)/6_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+CLOCK_TREE_INPUTS = $(FLOW_BUILD)/7_detail_place.odb flow/clock_tree.tcl flow/clock_report.tcl $(FLOW_COMMON)
+GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
+DETAIL_ROUTE_INPUTS = $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+FINAL_INPUTS = $(FLOW_BUILD)/10_detail_route.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 
 # Write a stage's input digest, and touch it only when it differs
 define content_digest
@@ -40,8 +44,12 @@ $(eval $(call content_digest,scan,SCAN_INPUTS,$(FLOW_BUILD)/3_pins.odb))
 $(eval $(call content_digest,grid,GRID_INPUTS,$(FLOW_BUILD)/4_scan.odb))
 $(eval $(call content_digest,global_place,GLOBAL_PLACE_INPUTS,$(FLOW_BUILD)/5_grid.odb))
 $(eval $(call content_digest,detail_place,DETAIL_PLACE_INPUTS,$(FLOW_BUILD)/6_global_place.odb))
+$(eval $(call content_digest,clock_tree,CLOCK_TREE_INPUTS,$(FLOW_BUILD)/7_detail_place.odb))
+$(eval $(call content_digest,global_route,GLOBAL_ROUTE_INPUTS,$(FLOW_BUILD)/8_clock_tree.odb))
+$(eval $(call content_digest,detail_route,DETAIL_ROUTE_INPUTS,$(FLOW_BUILD)/9_global_route.odb))
+$(eval $(call content_digest,final,FINAL_INPUTS,$(FLOW_BUILD)/10_detail_route.odb))
 
-.PHONY: FORCE synth floorplan pins scan grid global_place detail_place flow-early flow-image check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pins scan grid global_place detail_place clock_tree global_route detail_route final gds flow-early flow-image check-floorplan check-floorplan-bad
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -51,6 +59,11 @@ scan: $(FLOW_BUILD)/4_scan.odb
 grid: $(FLOW_BUILD)/5_grid.odb
 global_place: $(FLOW_BUILD)/6_global_place.odb
 detail_place: $(FLOW_BUILD)/7_detail_place.odb
+clock_tree: $(FLOW_BUILD)/8_clock_tree.odb
+global_route: $(FLOW_BUILD)/9_global_route.odb
+detail_route: $(FLOW_BUILD)/10_detail_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 # Synthesis in ORFS, with the project's own script
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha256
@@ -73,6 +86,33 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_STAMPS)/scan.sha256 $(FLOW_BUILD)/3_pins.odb
 $(FLOW_BUILD)/5_grid.odb: $(FLOW_STAMPS)/grid.sha256 $(FLOW_BUILD)/4_scan.odb
 $(FLOW_BUILD)/6_global_place.odb: $(FLOW_STAMPS)/global_place.sha256 $(FLOW_BUILD)/5_grid.odb
 $(FLOW_BUILD)/7_detail_place.odb: $(FLOW_STAMPS)/detail_place.sha256 $(FLOW_BUILD)/6_global_place.odb
+$(FLOW_BUILD)/8_clock_tree.odb: $(FLOW_STAMPS)/clock_tree.sha256 $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_STAMPS)/global_route.sha256 $(FLOW_BUILD)/8_clock_tree.odb
+$(FLOW_BUILD)/10_detail_route.odb: $(FLOW_STAMPS)/detail_route.sha256 $(FLOW_BUILD)/9_global_route.odb
+
+# Final database, DEF, netlists and parasitics
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_BUILD)/10_detail_route.odb
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	ADWA_FLOW_SDC=1 ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/11_final.log flow/final.tcl
+
+# Stream the layout with the kit's cell and SRAM layouts merged in
+# KLayout finds the LEFs relative to the DEF, so the technology file is written beside it.
+PLATFORM_DIR_IHP := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FINAL_GDS_INPUTS := $(PLATFORM_DIR_IHP)/gds/sg13g2_stdcell.gds \
+  $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	cp $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(FLOW_BUILD)/final/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR_IHP)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/final/klayout.lyt \
+	  --lef-files $(FLOW_BUILD)/final/klayout_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+	    $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --reference-dir $(FLOW_BUILD)/final --map-files $(PLATFORM_DIR_IHP)/sg13g2.map
+	set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=adwa_acq -rd in_def=$(FLOW_BUILD)/final/adwa_acq.def \
+	  -rd in_files="$(FINAL_GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map=$(PLATFORM_DIR_IHP)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/12_gds.log
 
 # Placement picture
 flow-image: $(FLOW_BUILD)/7_detail_place.odb
@@ -89,3 +129,16 @@ check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 # Show the check failing on the placed database with the edits of a bad case
 check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
 	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/flow/bad_floorplan.tcl
+
+# Hand-off views: LEF, a Liberty model and parasitics at each corner, netlist, constraints and GDS
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+.PHONY: views
+views: $(FLOW_BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner).lib)
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/adwa_acq.gds
+	cp constraints/adwa_acq_common.sdc constraints/adwa_acq_func.sdc constraints/adwa_acq_scan.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+$(VIEWS)/adwa_acq_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
+	mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
+	ADWA_CORNER=$* ADWA_VIEWS=$(VIEWS) ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/13_views_$*.log flow/views.tcl

@@ -29,9 +29,9 @@ proc set_layers {} {
 # Reserve more of the lower layers, which the cells' pins crowd, ahead of global routing
 # Placement leaves them out, because the placer would inflate the cells by as much.
 proc set_route_adjustments {} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
 }
 
 proc load_stage {database} {

@@ -1,0 +1,84 @@
+# Adwa-ACQ clock tree
+
+source flow/load.tcl
+load_stage 7_detail_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the net, so that the tree builder doesn't put them on a macro tree of their own
+set wrappers {ws0 ws1 cg0 cg1 rep nc0 nc1 tw}
+foreach wrapper $wrappers {
+  set clock_pin [[find_macro $wrapper] findITerm A_CLK]
+  dict set macro_clock_nets $wrapper [$clock_pin getNet]
+  $clock_pin disconnect
+}
+
+# Build the tree within the fanout limit of 8
+# Leaves take at most seven sinks, which leaves room for an SRAM's clock pin.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -repair_clock_nets
+
+# Hang each SRAM's clock pin on a leaf of its read-capture register
+# The macro's 6.6 ns access leaves little room for skew between the two.
+foreach wrapper $wrappers {
+  set macro [find_macro $wrapper]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match "*/$wrapper/read_data*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        dict set leaves [$net getName] $net
+      }
+    }
+  }
+  set chosen ""
+  set chosen_loads 0
+  dict for {name net} $leaves {
+    set loads [llength [$net getITerms]]
+    if {$loads <= 8 && $loads > $chosen_loads} {
+      set chosen $net
+      set chosen_loads $loads
+    }
+  }
+  if {$chosen eq ""} {
+    error "no clock leaf with room beside the $wrapper capture register"
+  }
+  [$macro findITerm A_CLK] connect $chosen
+  puts "flow: $wrapper clock pin on leaf [$chosen getName] of [dict size $leaves] capture leaves"
+}
+detailed_placement
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/adwa_acq_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+source flow/clock_report.tcl
+report_clock_arrivals $build/reports/8_clock_tree_arrivals.txt
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach clock {compute_clk fabric_clk} {
+  set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+  if {[llength $paths]} {
+    puts [format "flow: %s worst setup slack %.3f ns" $clock [get_property [lindex $paths 0] slack]]
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+set report $build/reports/8_clock_tree_timing.txt
+report_checks -path_delay max -group_path_count 5 -format end > $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
+
+save_stage 8_clock_tree.odb

@@ -1,0 +1,28 @@
+# Adwa-ACQ detailed route
+
+source flow/load.tcl
+load_stage 9_global_route.odb
+
+# Fill the rows with plain fill cells before routing, since decap cells break Metal1 spacing
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Route
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $threads
+detailed_route -output_drc $build/reports/10_detail_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair antennas that the routed wires left, and route again
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas]} break
+  puts "flow: antenna repair round $round"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $build/reports/10_detail_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build/reports/10_antennas.txt
+
+save_stage 10_detail_route.odb

@@ -1,0 +1,44 @@
+# Adwa-ACQ global route
+
+source flow/load.tcl
+load_stage 8_clock_tree.odb
+set ::clock_tree_built 1
+read_sdc constraints/adwa_acq_func.sdc
+
+# Route the clock nets first, then the signals
+set_route_adjustments
+global_route -congestion_iterations 100 -critical_nets_percentage 10 \
+  -congestion_report_file $build/reports/9_congestion.rpt -guide_file $build/9_global_route.guide
+estimate_parasitics -global_routing
+
+# Repair what the routed wires changed
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_after_repair.rpt
+
+# Protect long wires into gates with diodes
+check_antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $build/reports/9_antennas.txt
+
+estimate_parasitics -global_routing
+foreach clock {compute_clk fabric_clk} {
+  set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+  if {[llength $paths]} {
+    puts [format "flow: %s worst setup slack %.3f ns" $clock [get_property [lindex $paths 0] slack]]
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+set report $build/reports/9_global_route_timing.txt
+report_checks -path_delay max -group_path_count 5 -format end > $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
+
+save_stage 9_global_route.odb
