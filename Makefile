@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/adwa_acq.toml
 
-.PHONY: all model cases bench mutants ci ci-flow clean
+.PHONY: all model cases bench mutants coverage function xcheck xcheck-bad ci ci-flow clean
 
 all: cases bench
 
@@ -16,7 +16,7 @@ model:
 cases:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q -x flow tests/cases build/cases
+	diff -r -q -x flow -x xcheck tests/cases build/cases
 
 # Top-level testbench on the RTL, through the sign-off tool
 bench:
@@ -25,10 +25,25 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage
+
+# Bench, mutants and coverage in one sign-off call
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+# Four-state simulation of the outputs after both resets
+xcheck:
+	$(PYTHON) scripts/xcheck.py --case tests/cases/xcheck/both_resets.txt --out build/xcheck/both_resets
+
+# The same check must report unknown outputs when the fabric reset is never asserted
+xcheck-bad:
+	$(PYTHON) scripts/xcheck.py --case tests/cases/xcheck/fabric_reset_unasserted.txt --out build/xcheck/fabric_reset_unasserted --expect-unknown
+
 -include flow/flow.mk
 
 # Continuous integration: function, then the flow through placement
-ci: model cases mutants ci-flow
+ci: model cases function xcheck xcheck-bad ci-flow
 	@echo "ci: all steps passed"
 
 ci-flow: detail_place flow-early check-floorplan check-floorplan-bad

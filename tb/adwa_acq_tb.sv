@@ -48,6 +48,7 @@ module adwa_acq_tb;
   localparam int TRANSFORM_FLOOR = 11 * 1024;
   localparam int SCAN_FLOOR = 2048;
   localparam real RESET_NS = 160.0;
+  localparam int FABRIC_RELEASE_EDGES = 5;
 
   localparam int MAX_SLOTS = 32;
   localparam int MAX_RECORDS = 512;
@@ -72,6 +73,7 @@ module adwa_acq_tb;
   logic fabric_rst_n = 1'b1;
   logic armed = 1'b0;
   int   armed_fabric_cycles = 0;
+  int   fabric_release_edges = 0;
 
   // Design ports
   logic         replay_request_valid;
@@ -1020,11 +1022,21 @@ module adwa_acq_tb;
   always @(posedge fabric_clk) begin : fabric_monitor
     if (armed)
       armed_fabric_cycles++;
+    if (!fabric_rst_n)
+      fabric_release_edges = 0;
+    else if (fabric_release_edges < 1000)
+      fabric_release_edges++;
     if (armed_fabric_cycles > 2) begin
       if (irq !== 1'b0 && irq !== 1'b1)
         fail("irq is unknown");
       if (!fabric_rst_n && irq)
         fail("irq is high during the fabric reset");
+
+      // Leaving a fabric reset, irq passes the two-stage reset synchronizer, the two-stage irq
+      // synchronizer and its output register, so this monitor sees it low up to the fifth edge
+      if (fabric_rst_n && fabric_release_edges <= FABRIC_RELEASE_EDGES && irq)
+        fail($sformatf("irq is high at the fabric edge %0d after the fabric reset, before its synchronizers can pass it",
+                       fabric_release_edges));
       if (fabric_rst_n && compute_rst_n && irq_known && fabric_cycle - irq_known_since >= 12 && irq != irq_value)
         fail($sformatf("irq is %b, IRQ_STATUS and IRQ_ENABLE give %b", irq, irq_value));
     end
