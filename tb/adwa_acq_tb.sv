@@ -49,6 +49,7 @@ module adwa_acq_tb;
   localparam int SCAN_FLOOR = 2048;
   localparam real RESET_NS = 160.0;
   localparam int FABRIC_RELEASE_EDGES = 5;
+  localparam int REPLICA_STALL_BEAT = 24;
 
   localparam int MAX_SLOTS = 32;
   localparam int MAX_RECORDS = 512;
@@ -329,6 +330,7 @@ module adwa_acq_tb;
   longint      abort_release = 0;
   int          abort_holds = 0;
   int          abort_stalls = 0;
+  int          abort_replica_stalls = 0;
   logic [31:0] abort_slots = '0;
 
   bit          master_busy = 1'b0;
@@ -692,6 +694,8 @@ module adwa_acq_tb;
         abort_holds++;
       if (abort_engaged && abort_engaged_kind == 1 && replay_beat == replay_stall_beat && replay_outstanding > 0)
         abort_stalls++;
+      if (abort_engaged && replica_hold_beats && replica_outstanding > 0)
+        abort_replica_stalls++;
     end
   endtask
 
@@ -995,12 +999,19 @@ module adwa_acq_tb;
           end
           abort_kind = 1 - abort_kind;
         end
+        // Stall a replica load in flight part way, so an abort in slot setup leaves beats to drain
+        if (abort_engaged && abort_release == 0 && replica_outstanding > 0 && replica_beat >= REPLICA_STALL_BEAT
+            && !replica_hold_beats) begin
+          replica_hold_beats = 1'b1;
+          $display("%0t source: stalls the replica load at beat %0d until the detection", $realtime, replica_beat);
+        end
         if (abort_engaged && !coming && abort_release == 0)
           abort_release = cycle + 20;
         if (abort_engaged && abort_release != 0 && cycle >= abort_release) begin
           abort_engaged = 1'b0;
           replay_hold_request = 1'b0;
           replay_stall_request = -1;
+          replica_hold_beats = 1'b0;
         end
       end
 
@@ -1549,11 +1560,63 @@ module adwa_acq_tb;
         program_slot(s);
     start_search();
     wait_search(3000000);
-    abort_policy = 1'b0;
     $display("detect: %0d held requests and %0d stalled loads at a detection", abort_holds, abort_stalls);
     if (abort_holds == 0 || abort_stalls == 0)
       fail("the scenario gave no abort with a held request and one with a stalled load");
+    finish_search(1'b0, 1'b0, 1'b0);
+    detect_in_setup();
+    abort_policy = 1'b0;
     finish_search(1'b0, 1'b0, 1'b1);
+  endtask
+
+  // A detection aborts a slot in its setup, with its replica load stalled part way (R7 for the replica)
+  task automatic detect_in_setup();
+    int states [0:MAX_SLOTS-1];
+    int detecting;
+    int aborted;
+    int later;
+
+    // Choose a one-bin detecting slot, a slot of its satellite picked after it, and a one-bin slot of another satellite
+    detecting = -1;
+    aborted = -1;
+    later = -1;
+    for (int d = 0; d < slot_count && aborted < 0; d++) begin
+      if (!slot_in_search[d] || bins_of(d) != 1 || !detects(d, 0))
+        continue;
+      for (int w = 0; w < slot_count; w++) begin
+        if (w == d || !slot_in_search[w] || satellite_of(w) != satellite_of(d))
+          continue;
+        for (int t = 0; t < MAX_SLOTS; t++)
+          states[t] = (t == d || t == w) ? READY : IDLE;
+        if (pick(states) == d) begin
+          detecting = d;
+          aborted = w;
+          break;
+        end
+      end
+    end
+    for (int f = 0; f < slot_count && aborted >= 0; f++)
+      if (slot_in_search[f] && bins_of(f) == 1 && satellite_of(f) != satellite_of(detecting) && later < 0)
+        later = f;
+    if (later < 0)
+      fail($sformatf("scenario %s has no one-bin detecting slot with a slot of its satellite after it", scenario));
+    $display("%0t detect: slot %0d detects after slot %0d of its satellite is taken; slot %0d then loads its replica",
+             $realtime, detecting, aborted, later);
+
+    // The detecting slot ends, the pick takes the other slot, and the scan aborts it in setup
+    reg_write(CONTROL, 32'h0);
+    abort_replica_stalls = 0;
+    program_slot(detecting);
+    program_slot(aborted);
+    start_search();
+    wait_search(3000000);
+    if (abort_replica_stalls == 0)
+      fail($sformatf("slot %0d was not aborted with its replica load stalled", aborted));
+
+    // The next replica load must start from its first chip
+    program_slot(later);
+    start_search();
+    wait_search(3000000);
   endtask
 
   // Long stretches of result_ready low (R4 case B, R6 with the counter, rewritten settings)
