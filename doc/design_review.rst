@@ -73,7 +73,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - serious
      - Loaders count beats and drain an aborted request. The sources are
        reset with ``compute_rst_n``.
-     - ``reset_compute``, ``detect`` with the source stalled mid-load
+     - ``reset_compute``, ``detect`` with the replay source stalled
+       mid-load, and with a replica load stalled when a detection aborts
+       a slot in its setup
    * - R8
      - A fabric reset clears a held crossing register while the compute side
        samples it, and a torn write lands in a slot.
