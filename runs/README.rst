@@ -36,3 +36,12 @@ area that OpenROAD reports.
      - 25.6% of tiles at global placement (estimate)
      - not routed
      - 2,214,319
+   * - :doc:`bench_mutants`
+     - ``1bbd78e``
+     - RTL bench, mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

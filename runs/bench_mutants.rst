@@ -1,0 +1,131 @@
+Mutants, coverage and the four-state check
+==========================================
+
+The mutants check of ``signoff`` 1.6d (default seed) drew 30 mutants over all
+modules and 20 in control logic. At commit ``bddfd99`` the benches caught 25
+of 30, below the bar of 26. Two mutants had an effect at the ports that no
+run looked for, and both now have a test. The other survivors are equivalent
+under every input that the specification allows, so no test can catch them.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   survivor 19 (all): rtl/reset_synchronizer.sv:14: u_fabric_reset.first_stage stuck at 1
+   survivor 110 (control): rtl/replica_loader.sv:89: u_engine.replica.head_done stuck at 1 in '~head_done'
+
+Caught by new tests
+-------------------
+
+With the first stage of the fabric reset synchronizer stuck at 1, the fabric
+domain leaves reset one edge early. At the ports this shows only as ``irq``
+rising one fabric cycle sooner after a fabric reset. Leaving a fabric reset,
+``irq`` passes the two-stage reset synchronizer, the two-stage ``irq``
+synchronizer and its output register, so the bench now fails if ``irq`` is
+high at any of the first five fabric edges after ``fabric_rst_n`` rises. The
+``reset_fabric`` run catches the mutant.
+
+With ``head_done`` stuck at 1 in the drain flag, an abort during a replica
+load writes the rest of the aborted request into CG and leaves the word
+counter part way, so the next slot's replica spectrum is wrong. No run
+aborted a slot in its setup. The ``detect`` run now ends with a third pass:
+a one-bin slot that detects, a slot of the same satellite that the pick takes
+when the first ends, and a slot of another satellite. The replica source
+stalls at beat 24 of the second slot until the detection aborts it, and the
+third slot's results are then checked against the model. The ``detect`` run
+catches the mutant. The pass also reaches the scheduler branch that retires
+an active slot on a detection, which no run reached before.
+
+Survivors with no test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no input shows it
+   * - ``fft_butterfly.sv:72``, negative saturation of the forward
+       difference ahead of the replica product
+     - A pass halves its inputs when the previous pass gave a component over
+       2^14, and a load gives at most 16,256, so every pass input lies in
+       −16,384 to 16,384 and x − y never falls below −32,768. No vector of
+       the model can reach the branch. The positive side (+32,768) can be
+       reached.
+   * - ``register_bridge.sv:95``, ``issue_checked`` not reset
+     - The fabric clock gate stays open while ``issue_checked`` is high, so
+       the first fabric edge of a reset loads it from ``issue_delayed``,
+       which is reset. Only a fabric reset shorter than one fabric cycle
+       would show it, and the specification's minimum is 160 ns.
+   * - ``clock_gate.sv:10``, test enable of the power unit's gate stuck at 1
+     - With the gate open while the unit is idle, only the tag shift register
+       moves. Every use of a tag is qualified by its valid bit, which stays 0,
+       and the start of the next interval clears the tags.
+   * - ``acq_scheduler.sv:324``, ``engaged_satellite`` not reset
+     - It is read only while ``engaged`` is 1, and ``engaged`` is set only by
+       a take, which loads ``engaged_satellite`` in the same cycle.
+   * - ``register_bridge.sv:198``, compute-side ``ack`` not reset (control)
+     - It stays high for at most one compute cycle into a compute reset. The
+       fabric side sees the same as a reset that arrived one cycle later,
+       and the outcome at the ports (the access completes exactly once after
+       the reset) is unchanged. The reset runs check that outcome.
+   * - ``sram_512x64.sv:25``, ``cg0`` enable register stuck at 1 (control)
+     - The macro is also read between accesses, from the held address, and
+       the read-capture register reloads. No run showed a changed result.
+       This was not analysed further.
+   * - ``peak_scan.sv:103``, satellite compare of a finishing bin stuck at 1
+       (control)
+     - A bin of another satellite that finishes in exactly the cycle in which
+       a detection is registered would be dropped. The bench can aim at that
+       cycle only through port timing, at a cost of about one bin for every
+       cycle offset tried, so no run does. This one is a gap in the bench.
+
+Coverage and the four-state check
+---------------------------------
+
+Coverage over the eleven runs needed no exclusion. The four-state check
+(``scripts/xcheck.py``) elaborates the RTL with Yosys ``read_slang`` and
+``proc`` only, because Icarus cannot read some of its SystemVerilog, and
+simulates it in Icarus with the kit's cell and SRAM models. Both resets are
+held for 160 ns, and every output is then judged between edges while the
+register port, the capture path and one slot's replica and replay loads run.
+The bad input ``tests/cases/xcheck/fabric_reset_unasserted.txt`` never
+asserts the fabric reset, and the check then reports ``irq``, ``reg_ack``,
+``reg_rdata`` and the compute-side request ports as unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``bddfd99``)
+     - After (``1bbd78e``)
+   * - Mutants caught, all modules
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+   * - Mutants caught, control
+     - 16 of 20
+     - 17 of 20
+   * - Line coverage
+     - 97.9% (1,461 of 1,493)
+     - 98.0% (1,463 of 1,493)
+   * - Branch coverage
+     - 96.8% (749 of 774)
+     - 96.9% (750 of 774)
+   * - Bench runs, sum of run times on one idle thread
+     - 9.9 s
+     - 9.6 s
+   * - Four-state check, unknown output samples
+     - no check
+     - 0 (bad input: 35,303)
+
+In CI, ``make function`` runs the bench, mutants and coverage in one
+``signoff`` call. Coverage runs beside the mutants and added 8 s of wall time
+(3 min 13 s for ``lock,design,bench,mutants`` and 3 min 21 s with
+``coverage``). On its own, ``lock,design,bench,coverage`` takes 57 s. The
+four-state check and its bad input take about 5 s each.
+
+The run times vary with machine load: the same runs took 13.6 to 17.8 s
+inside ``signoff``, where they share the machine, so the bench's 18 s in
+``design.json`` stands. The mutants figures are from
+``signoff run signoff/adwa_acq.toml --only lock,design,bench,mutants`` and
+coverage from the same call with ``coverage`` added. The gate-level runs
+(``gatesim``) were not run here.

@@ -37,7 +37,9 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 | Idle standard-cell power | at most 15% of full load | not run | | open |
 | Partial-load power | at most 45% of full load | not run | | open |
 | Flops behind clock gates | at least 90% | not measured | | open |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control 16 of 20 | `make mutants` | open |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 85% (17 of 20) | `make function`, commit `1bbd78e` | met |
+| RTL coverage over all runs | 90% of lines and of branches | 98.0% of lines, 96.9% of branches | `make function`, commit `1bbd78e` | met |
+| Four-state outputs after reset | no unknown output | none in 2,132 compute and 1,735 fabric cycles | `make xcheck` | met |
 | DRC, LVS, antennas | no violation | not run | | open |
 
 
@@ -45,15 +47,17 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 
 The project needs the tools installed on this machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
-Yosys with `read_slang`, Verilator 5, KLayout and the IHP SG13G2 kit in
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT`. Python 3.11 with pytest runs the reference model's tests.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, testbench through `signoff`, flow through placement, early sign-off and the floorplan check |
+| `make ci` | the test command: model tests, vector check, testbench with mutants and coverage through `signoff`, the four-state check, flow through placement, early sign-off and the floorplan check |
 | `make model` | reference model self-tests |
 | `make cases` | regenerates `tests/cases/` and compares it with the committed vectors |
 | `make bench` | `signoff run signoff/adwa_acq.toml --only lock,design,bench` |
+| `make function` | the same with mutants and coverage, as CI runs it |
+| `make xcheck` | Icarus four-state simulation after both resets (`scripts/xcheck.py`); `make xcheck-bad` must see it fail |
 | `make detail_place` | synthesis and the flow stages up to detailed placement, in `build/flow/` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
