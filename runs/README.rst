@@ -45,3 +45,12 @@ area that OpenROAD reports.
      - n/a
      - not routed
      - n/a
+   * - :doc:`bench_mutants`
+     - ``1bbd78e``
+     - RTL bench, mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
