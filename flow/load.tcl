@@ -26,12 +26,13 @@ proc set_layers {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
-# Reserve more of the lower layers, which the cells' pins crowd, ahead of global routing
+# Reserve part of the lower layers, which the cells' pins crowd, ahead of global routing
 # Placement leaves them out, because the placer would inflate the cells by as much.
+# Heavier reserves (0.65, 0.5 and 0.15) left the router in its maze passes for over 40 minutes.
 proc set_route_adjustments {} {
-  set_global_routing_layer_adjustment Metal2 0.45
-  set_global_routing_layer_adjustment Metal3 0.35
-  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.2
+  set_global_routing_layer_adjustment Metal4-Metal5 0.05
 }
 
 proc load_stage {database} {

@@ -13,6 +13,7 @@ module sram_512x64 (
 );
 
   logic         gated_clock;
+  logic         macro_clock;
   logic         enable_q;
   logic         write_q;
   logic [8:0]   address_q;
@@ -34,8 +35,7 @@ module sram_512x64 (
     end
   end
 
-  // Gate only the input registers. The read-capture register stays on the
-  // macro's own clock branch, where the 6.6 ns access leaves no room for skew.
+  // gate the input registers
   clock_gate gate (
     .clock       (clock),
     .enable      (request),
@@ -55,8 +55,18 @@ module sram_512x64 (
   // hold the macro off in test mode
   assign macro_enable = enable_q & ~test_mode;
 
+  // Clock the macro and its read-capture register from one gate, which opens
+  // for an access and for the capture after a read. Both stay on one branch,
+  // where the 6.6 ns access leaves no room for skew.
+  clock_gate macro_gate (
+    .clock       (clock),
+    .enable      (enable_q | capture_q),
+    .test_enable (scan_enable),
+    .gated_clock (macro_clock)
+  );
+
   RM_IHPSG13_1P_512x64_c2_bm_bist memory (
-    .A_CLK       (clock),
+    .A_CLK       (macro_clock),
     .A_MEN       (macro_enable),
     .A_WEN       (write_q),
     .A_REN       (~write_q),
@@ -77,7 +87,7 @@ module sram_512x64 (
 
   // The macro output settles 6.6 ns after the edge, so nothing but this
   // register may sit between the output pins and the next edge.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge macro_clock) begin
     if (capture_q)
       read_data <= macro_data;
   end
