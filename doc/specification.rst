@@ -99,9 +99,10 @@ second at 122.88 MHz).
 The transform time is counted from the cycle in which pass 1 issues its first
 read to the cycle in which pass 11 issues its last write, both included.
 Every transform is counted: the replica's, and each forward and inverse
-transform of a bin. The butterfly loop takes 11 cycles from a read request to
-its write request, so a pass takes 1,034 cycles and a transform 11,380.
-An aborted transform or setup is not recorded.
+transform of a bin. The butterfly loop takes 13 cycles from a read request to
+its write request, so a pass takes 1,036 cycles. The product lanes add 8
+cycles to the last forward pass, so a forward transform, the longest, takes
+11,404 cycles. An aborted transform or setup is not recorded.
 
 Slot setup
 ~~~~~~~~~~
@@ -395,7 +396,10 @@ A detection of satellite S acts in the cycle after the scan registers it:
 3. If the bin in flight belongs to S, it is aborted and the engine takes the
    pick, which already leaves out S. The next slot's first
    ``replay_request_valid`` is asserted at most 6 cycles after the cycle in
-   which the scan registered the detection.
+   which the scan registered the detection. The engine takes the abort from
+   a register, one cycle after the detection, so a bin that finishes its
+   inverse transform in the detection cycle is still aborted. The hand-off
+   takes 3 cycles.
 
 Otherwise the bin in flight goes on. When a slot ends without a detection
 there is no latency limit, and the pick resettles without the exclusion, so a
@@ -448,8 +452,12 @@ A compute reset alone clears the slot table, the control and interrupt
 registers, the counters, the engine, the loaders, the peak scan and the result
 queue. The SRAM contents, including the twiddle table, are kept. During the
 reset ``replay_ready``, ``replica_ready``, ``replay_request_valid``,
-``replica_request_valid`` and ``result_valid`` are low, and the register port
-acknowledges nothing. The replay and replica sources are reset with
+``replica_request_valid`` and ``result_valid`` are low. The register port
+acknowledges nothing during the reset, except that an access which the compute
+side completed just before the reset can still be acknowledged within three
+fabric cycles of the reset's assertion. The acknowledge is issued from a
+register at the port, gated by the compute reset as the fabric side sees it
+through its synchronizer. The replay and replica sources are reset with
 ``compute_rst_n``, so no stale beat waits when the domain leaves reset. A
 register access that is pending or arrives during a compute reset completes
 exactly once after the reset ends, on the registers as the reset left them.

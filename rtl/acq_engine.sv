@@ -60,6 +60,12 @@ module acq_engine (
   output logic [15:0] peak3_sum,
   output logic [15:0] peak4_sum,
   input  logic        result_room,
+  output logic        decision_load,
+  output logic        next_detect,
+  output logic [4:0]  next_slot,
+  output logic [7:0]  next_satellite,
+  output logic [9:0]  next_doppler_index,
+  output logic [15:0] next_epoch,
 
   output logic        engine_busy,
   output logic        scan_pending,
@@ -445,6 +451,12 @@ module acq_engine (
     .nc_rdata0              (nc_rdata[0]),
     .nc_rdata1              (nc_rdata[1]),
     .result_room            (result_room),
+    .decision_load          (decision_load),
+    .next_detect            (next_detect),
+    .next_slot              (next_slot),
+    .next_satellite         (next_satellite),
+    .next_doppler_index     (next_doppler_index),
+    .next_epoch             (next_epoch),
     .decision_valid         (decision_valid),
     .decision_detect        (decision_detect),
     .decision_slot          (decision_slot),
@@ -503,7 +515,15 @@ module acq_engine (
   assign twiddle_read_valid = twiddle_read_delay[2];
   assign twiddle_rdata = twiddle_read_valid ? tw_rdata : 32'd0;
 
-  assign engine_busy = active | fft_busy | sample_busy | replica_busy | scan_pending;
+  // Register the busy summary, which only the register file reads. The
+  // engine can only turn busy on a take, which CONTROL.enable gates, so a
+  // twiddle access that sees it low one cycle late is still safe.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      engine_busy <= 1'b0;
+    else
+      engine_busy <= active | fft_busy | sample_busy | replica_busy | scan_pending;
+  end
 
   // memories
   sram_512x64 ws0 (

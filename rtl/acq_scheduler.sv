@@ -64,9 +64,9 @@ module acq_scheduler #(
   localparam logic [3:0] OFFSET_EPOCH = 4'd7;
   localparam logic [3:0] OFFSET_STATUS = 4'd8;
 
-  // Tournament sizes: four entries a group in the first two stages
-  localparam int GROUPS1 = (SLOTS + 3) / 4;
-  localparam int GROUPS2 = (GROUPS1 + 3) / 4;
+  // Tournament sizes: pairs in the first two stages, up to eight in the last
+  localparam int PAIRS1 = (SLOTS + 1) / 2;
+  localparam int PAIRS2 = (PAIRS1 + 1) / 2;
 
   // The pick carries {eligible, priority, inverted uncertainty, slot}
   localparam int KEY_BITS = 13;
@@ -135,7 +135,7 @@ module acq_scheduler #(
   logic [SLOTS-1:0]      write_hit;
   logic [SLOTS-1:0]      ready_vector;
   logic [SLOTS-1:0]      live_now;
-  logic [SLOTS-1:0]      live_next;
+  logic [SLOTS-1:0]      live_previous;
   logic [SLOTS-1:0]      take_onehot;
 
   logic [4:0]            engaged_slot;
@@ -149,11 +149,11 @@ module acq_scheduler #(
   logic                  stop_write;
   logic [2:0]            settle;
 
-  logic [ENTRY_BITS-1:0] candidate [GROUPS1*4];
-  logic [ENTRY_BITS-1:0] stage1 [GROUPS1];
-  logic [ENTRY_BITS-1:0] stage1_padded [GROUPS2*4];
-  logic [ENTRY_BITS-1:0] stage2 [GROUPS2];
-  logic [ENTRY_BITS-1:0] stage2_padded [2];
+  logic [ENTRY_BITS-1:0] candidate [PAIRS1*2];
+  logic [ENTRY_BITS-1:0] stage1 [PAIRS1];
+  logic [ENTRY_BITS-1:0] stage1_padded [PAIRS2*2];
+  logic [ENTRY_BITS-1:0] stage2 [PAIRS2];
+  logic [ENTRY_BITS-1:0] stage2_padded [8];
   logic [ENTRY_BITS-1:0] pick;
 
   logic [4:0]            select_index;
@@ -306,17 +306,19 @@ module acq_scheduler #(
     for (int i = 0; i < SLOTS; i++) begin
       ready_vector[i] = (slot_state[i] == STATE_READY);
       live_now[i] = (slot_state[i] == STATE_READY) || (slot_state[i] == STATE_ACTIVE);
-      live_next[i] = (state_next[i] == STATE_READY) || (state_next[i] == STATE_ACTIVE);
     end
   end
 
   assign any_ready = |ready_vector;
 
+  // Flag a slot leaving the ready or active state from the registered states
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
+      live_previous <= '0;
       slot_left <= 1'b0;
     end else begin
-      slot_left <= |(live_now & ~live_next);
+      live_previous <= live_now;
+      slot_left <= |(live_previous & ~live_now);
     end
   end
 
@@ -349,7 +351,7 @@ module acq_scheduler #(
 
   // Form the tree entries, leaving out the active satellite
   always_comb begin
-    for (int i = 0; i < GROUPS1 * 4; i++) begin
+    for (int i = 0; i < PAIRS1 * 2; i++) begin
       candidate[i] = '0;
     end
     for (int i = 0; i < SLOTS; i++) begin
@@ -362,44 +364,45 @@ module acq_scheduler #(
   // Pick, stage 1
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int g = 0; g < GROUPS1; g++) begin
+      for (int g = 0; g < PAIRS1; g++) begin
         stage1[g] <= '0;
       end
     end else begin
-      for (int g = 0; g < GROUPS1; g++) begin
-        stage1[g] <= better(better(candidate[4*g], candidate[4*g+1]), better(candidate[4*g+2], candidate[4*g+3]));
+      for (int g = 0; g < PAIRS1; g++) begin
+        stage1[g] <= better(candidate[2*g], candidate[2*g+1]);
       end
     end
   end
 
   // Pick, stage 2
   always_comb begin
-    for (int g = 0; g < GROUPS2 * 4; g++) begin
+    for (int g = 0; g < PAIRS2 * 2; g++) begin
       stage1_padded[g] = '0;
     end
-    for (int g = 0; g < GROUPS1; g++) begin
+    for (int g = 0; g < PAIRS1; g++) begin
       stage1_padded[g] = stage1[g];
     end
   end
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int g = 0; g < GROUPS2; g++) begin
+      for (int g = 0; g < PAIRS2; g++) begin
         stage2[g] <= '0;
       end
     end else begin
-      for (int g = 0; g < GROUPS2; g++) begin
-        stage2[g] <= better(better(stage1_padded[4*g], stage1_padded[4*g+1]), better(stage1_padded[4*g+2], stage1_padded[4*g+3]));
+      for (int g = 0; g < PAIRS2; g++) begin
+        stage2[g] <= better(stage1_padded[2*g], stage1_padded[2*g+1]);
       end
     end
   end
 
   // Pick, stage 3
   always_comb begin
-    stage2_padded[0] = stage2[0];
-    stage2_padded[1] = '0;
-    if (GROUPS2 > 1) begin
-      stage2_padded[1] = stage2[GROUPS2-1];
+    for (int g = 0; g < 8; g++) begin
+      stage2_padded[g] = '0;
+    end
+    for (int g = 0; g < PAIRS2; g++) begin
+      stage2_padded[g] = stage2[g];
     end
   end
 
@@ -407,7 +410,8 @@ module acq_scheduler #(
     if (!reset_n) begin
       pick <= '0;
     end else begin
-      pick <= better(stage2_padded[0], stage2_padded[1]);
+      pick <= better(better(better(stage2_padded[0], stage2_padded[1]), better(stage2_padded[2], stage2_padded[3])),
+                     better(better(stage2_padded[4], stage2_padded[5]), better(stage2_padded[6], stage2_padded[7])));
     end
   end
 

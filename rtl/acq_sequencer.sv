@@ -106,6 +106,8 @@ module acq_sequencer (
   logic           gated_clock;
 
   logic           take_fire;
+  logic           abort_match;
+  logic           abort_q;
   logic           abort;
   logic           replica_start;
   logic           forward_start;
@@ -137,6 +139,7 @@ module acq_sequencer (
   logic [4:0]     exponent_interval;
   logic [4:0]     exponent_coherent;
   logic [5:0]     exponent_total;
+  logic signed [7:0] power_shift_next;
 
   logic           request_due;
   logic [5:0]     request_load;
@@ -172,7 +175,21 @@ module acq_sequencer (
   // take and abort
   assign take_ready = ~active;
   assign take_fire = take_valid & ~active;
-  assign abort = active & decision_valid & decision_detect & (decision_satellite == active_satellite);
+
+  // Register the detection's satellite match and abort in the next cycle.
+  // Every unit of the engine takes the abort, so it must start at a register.
+  // The transform end also arrives from a register, one cycle late, so a bin
+  // that ends together with its detection is still aborted.
+  assign abort_match = active & decision_valid & decision_detect & (decision_satellite == active_satellite);
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      abort_q <= 1'b0;
+    else
+      abort_q <= abort_match;
+  end
+
+  assign abort = abort_q & active;
   assign bin_end = active & (process_state == INVERSE) & fft_done & ~abort;
   assign slot_end_now = bin_end & ((interval == noncoherent_count_q) & ((bin_index == doppler_count_q) | stop_request));
 
@@ -367,8 +384,16 @@ module acq_sequencer (
   assign exponent_first = exponent_first_q;
   assign power_store = nc_pointer;
   assign first_interval = interval == 4'd0;
+  // Register the power shift, which is read after inverse pass 11 has started
   assign exponent_total = {1'b0, exponent_interval} + {1'b0, fft_exponent};
-  assign power_shift = $signed({2'd0, power_shift_q}) - $signed({1'b0, exponent_total, 1'b0});
+  assign power_shift_next = $signed({2'd0, power_shift_q}) - $signed({1'b0, exponent_total, 1'b0});
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      power_shift <= '0;
+    else
+      power_shift <= power_shift_next;
+  end
 
   // hand the finished bin to the peak scan
   assign scan_push = bin_end & (interval == noncoherent_count_q);
@@ -425,8 +450,9 @@ module acq_sequencer (
     end
   end
 
-  // measure slot setup, both end cycles included
-  assign setup_value = increment(setup_count);
+  // Measure slot setup, both end cycles included. The transform end arrives
+  // a cycle after the last write, so the count already holds that cycle.
+  assign setup_value = setup_count;
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -459,8 +485,9 @@ module acq_sequencer (
   end
 
   // Measure the hand-off from the aborting detection to the next slot's
-  // first replay request. Without a take within 16 cycles there is no
-  // slot to hand to, and the measurement is dropped.
+  // first replay request. The abort acts a cycle after the detection, which
+  // the count starts from. Without a take within 16 cycles there is no slot
+  // to hand to, and the measurement is dropped.
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       handoff_run <= 1'b0;
@@ -480,7 +507,7 @@ module acq_sequencer (
       if (abort) begin
         handoff_run <= 1'b1;
         handoff_taken <= 1'b0;
-        handoff_count <= 32'd1;
+        handoff_count <= 32'd2;
       end
       if (counter_clear) begin
         handoff_last <= '0;

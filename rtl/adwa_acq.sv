@@ -50,7 +50,7 @@ module adwa_acq #(
   output logic         capture_out_valid
 );
 
-  // The compute reset also gates the register acknowledge, as data in the fabric domain
+  // The register bridge also samples the compute reset, as data in the fabric domain
   /* verilator lint_off SYNCASYNCNET */
   logic        compute_reset_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -97,6 +97,12 @@ module adwa_acq #(
   logic [15:0] peak3_sum;
   logic [15:0] peak4_sum;
   logic        result_room;
+  logic        decision_load;
+  logic        next_detect;
+  logic [4:0]  next_slot;
+  logic [7:0]  next_satellite;
+  logic [9:0]  next_doppler_index;
+  logic [15:0] next_epoch;
 
   logic        engine_busy;
   logic        scan_pending;
@@ -211,6 +217,12 @@ module adwa_acq #(
     .peak3_sum                 (peak3_sum),
     .peak4_sum                 (peak4_sum),
     .result_room               (result_room),
+    .decision_load             (decision_load),
+    .next_detect               (next_detect),
+    .next_slot                 (next_slot),
+    .next_satellite            (next_satellite),
+    .next_doppler_index        (next_doppler_index),
+    .next_epoch                (next_epoch),
     .engine_busy               (engine_busy),
     .scan_pending              (scan_pending),
     .transform_last            (transform_last),
@@ -341,6 +353,12 @@ module adwa_acq #(
     .peak3_sum              (peak3_sum),
     .peak4_sum              (peak4_sum),
     .result_room            (result_room),
+    .decision_load          (decision_load),
+    .next_detect            (next_detect),
+    .next_slot              (next_slot),
+    .next_satellite         (next_satellite),
+    .next_doppler_index     (next_doppler_index),
+    .next_epoch             (next_epoch),
     .result_valid           (result_valid),
     .result_ready           (result_ready),
     .result_data            (result_data)

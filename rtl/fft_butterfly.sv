@@ -26,8 +26,10 @@ module fft_butterfly (
   output logic [15:0]        side_out
 );
 
-  // stage order: operand, subtract, pre-add, three multiply stages, final
-  localparam int STAGES = 7;
+  // Stage order: operand, subtract, pre-add, four multiply stages, add,
+  // saturate. The latency must stay odd, so that the writes of a pass fall
+  // in the cycles between its reads.
+  localparam int STAGES = 9;
 
   logic               gated_clock;
   logic [STAGES-1:0]  valid;
@@ -38,13 +40,13 @@ module fft_butterfly (
   logic signed [15:0] operand_y_real;
   logic signed [15:0] operand_y_imag;
 
-  logic signed [15:0] keep_real [5];
-  logic signed [15:0] keep_imag [5];
+  logic signed [15:0] keep_real [6];
+  logic signed [15:0] keep_imag [6];
   logic signed [16:0] factor_real;
   logic signed [16:0] factor_imag;
   logic signed [16:0] weight_real;
   logic signed [16:0] weight_imag;
-  logic [15:0]        side [6];
+  logic [15:0]        side [8];
   logic signed [16:0] difference_real;
   logic signed [16:0] difference_imag;
   logic signed [16:0] limited_real;
@@ -54,12 +56,17 @@ module fft_butterfly (
 
   logic signed [17:0] multiplicand [3];
   logic signed [17:0] multiplier [3];
-  logic signed [23:0] part [3][4];
+  logic signed [20:0] part [3][6];
+  logic signed [26:0] pair [3][3];
   logic signed [35:0] product [3];
   logic signed [36:0] sum_real;
   logic signed [36:0] sum_imag;
   logic signed [19:0] rotated_real;
   logic signed [19:0] rotated_imag;
+  logic signed [20:0] wide_x_real;
+  logic signed [20:0] wide_x_imag;
+  logic signed [20:0] wide_y_real;
+  logic signed [20:0] wide_y_imag;
 
   function automatic logic signed [15:0] halve_rne(input logic signed [15:0] value);
     halve_rne = (value >>> 1) + $signed({15'd0, value[0] & value[1]});
@@ -165,17 +172,17 @@ module fft_butterfly (
   always_ff @(posedge gated_clock) begin
     if (valid[0] && replica_weight)
       side[0] <= side_in;
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 8; i++) begin
       if (valid[i] && replica_weight)
         side[i] <= side[i-1];
     end
   end
 
-  assign side_out = side[5];
+  assign side_out = side[7];
 
   // carry the unrotated term along the multiply
   always_ff @(posedge gated_clock) begin
-    for (int i = 1; i < 5; i++) begin
+    for (int i = 1; i < 6; i++) begin
       if (valid[i]) begin
         keep_real[i] <= keep_real[i-1];
         keep_imag[i] <= keep_imag[i-1];
@@ -183,30 +190,41 @@ module fft_butterfly (
     end
   end
 
-  // form partial products on 5, 5, 4 and 4 bit slices of the weight
+  // form partial products on six 3-bit slices of the weight
   always_ff @(posedge gated_clock) begin
     if (valid[2]) begin
       for (int i = 0; i < 3; i++) begin
-        part[i][0] <= multiplicand[i] * $signed({1'b0, multiplier[i][4:0]});
-        part[i][1] <= multiplicand[i] * $signed({1'b0, multiplier[i][9:5]});
-        part[i][2] <= multiplicand[i] * $signed({1'b0, multiplier[i][13:10]});
-        part[i][3] <= multiplicand[i] * $signed(multiplier[i][17:14]);
+        for (int j = 0; j < 5; j++) begin
+          part[i][j] <= multiplicand[i] * $signed({1'b0, multiplier[i][3 * j +: 3]});
+        end
+        part[i][5] <= multiplicand[i] * $signed(multiplier[i][17:15]);
       end
     end
   end
 
-  // sum the partial products
+  // add the slices in pairs
   always_ff @(posedge gated_clock) begin
     if (valid[3]) begin
       for (int i = 0; i < 3; i++) begin
-        product[i] <= 36'(part[i][0]) + (36'(part[i][1]) <<< 5) + (36'(part[i][2]) <<< 10) + (36'(part[i][3]) <<< 14);
+        for (int k = 0; k < 3; k++) begin
+          pair[i][k] <= 27'(part[i][2 * k]) + (27'(part[i][2 * k + 1]) <<< 3);
+        end
+      end
+    end
+  end
+
+  // sum the pairs
+  always_ff @(posedge gated_clock) begin
+    if (valid[4]) begin
+      for (int i = 0; i < 3; i++) begin
+        product[i] <= 36'(pair[i][0]) + (36'(pair[i][1]) <<< 6) + (36'(pair[i][2]) <<< 12);
       end
     end
   end
 
   // combine the products with the rounding offset
   always_ff @(posedge gated_clock) begin
-    if (valid[4]) begin
+    if (valid[5]) begin
       sum_real <= 37'(product[0]) - 37'(product[2]) + 37'sd16384;
       sum_imag <= 37'(product[0]) + 37'(product[1]) + 37'sd16384;
     end
@@ -216,24 +234,34 @@ module fft_butterfly (
   assign rotated_real = round_rne(sum_real);
   assign rotated_imag = round_rne(sum_imag);
 
-  // add and saturate
+  // add
   always_ff @(posedge gated_clock) begin
-    if (valid[5]) begin
+    if (valid[6]) begin
       if (inverse) begin
-        x_out_real <= saturate(21'(keep_real[4]) + 21'(rotated_real));
-        x_out_imag <= saturate(21'(keep_imag[4]) + 21'(rotated_imag));
-        y_out_real <= saturate(21'(keep_real[4]) - 21'(rotated_real));
-        y_out_imag <= saturate(21'(keep_imag[4]) - 21'(rotated_imag));
+        wide_x_real <= 21'(keep_real[5]) + 21'(rotated_real);
+        wide_x_imag <= 21'(keep_imag[5]) + 21'(rotated_imag);
+        wide_y_real <= 21'(keep_real[5]) - 21'(rotated_real);
+        wide_y_imag <= 21'(keep_imag[5]) - 21'(rotated_imag);
       end else begin
-        x_out_real <= keep_real[4];
-        x_out_imag <= keep_imag[4];
-        y_out_real <= saturate(21'(rotated_real));
-        y_out_imag <= saturate(21'(rotated_imag));
+        wide_x_real <= 21'(keep_real[5]);
+        wide_x_imag <= 21'(keep_imag[5]);
+        wide_y_real <= 21'(rotated_real);
+        wide_y_imag <= 21'(rotated_imag);
       end
     end
   end
 
-  assign out_valid = valid[6];
-  assign out_tag = tag[6];
+  // saturate
+  always_ff @(posedge gated_clock) begin
+    if (valid[7]) begin
+      x_out_real <= saturate(wide_x_real);
+      x_out_imag <= saturate(wide_x_imag);
+      y_out_real <= saturate(wide_y_real);
+      y_out_imag <= saturate(wide_y_imag);
+    end
+  end
+
+  assign out_valid = valid[8];
+  assign out_tag = tag[8];
 
 endmodule

@@ -70,9 +70,13 @@ module fft_engine (
   logic [4:0]         exponent_q;
   logic               over_half;
 
-  logic [3:0]         span_log;
+  logic [3:0]         next_pass;
+  logic               next_inverse;
+  logic [3:0]         next_span_log;
+  logic [3:0]         next_position;
   logic               span_one;
-  logic [3:0]         position;
+  logic [9:0]         low_mask;
+  logic [8:0]         partner_bit;
   logic [3:0]         twiddle_shift;
   logic               pass_last;
 
@@ -134,12 +138,12 @@ module fft_engine (
   logic               target_cg;
   logic               pass_end;
   logic               over_next;
+  logic               done_q;
+  logic               first_read_q;
 
   // Insert a zero at the butterfly span bit, which gives the first word of
   // a pair; its partner differs in that bit only, so lies in the other bank.
-  function automatic logic [9:0] spread(input logic [8:0] pair, input logic [3:0] bit_position);
-    logic [9:0] mask;
-    mask = (10'd1 << bit_position) - 10'd1;
+  function automatic logic [9:0] spread(input logic [8:0] pair, input logic [9:0] mask);
     spread = (({1'b0, pair} & ~mask) << 1) | ({1'b0, pair} & mask);
   endfunction
 
@@ -153,22 +157,38 @@ module fft_engine (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (running | start | abort),
+    .enable      (running | start | abort | done_q),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
 
-  // derive the pass geometry
-  assign span_log = inverse_q ? pass - 4'd1 : 4'd11 - pass;
-  assign span_one = span_log == 4'd0;
-  assign position = span_one ? 4'd0 : span_log - 4'd1;
-  assign twiddle_shift = 4'd10 - span_log;
-  assign pass_last = pass == 4'd11;
+  // Derive the geometry of the next pass, so that it is held in registers
+  // while the pass runs
+  assign next_pass = start ? 4'd1 : pass + 4'd1;
+  assign next_inverse = start ? start_inverse : inverse_q;
+  assign next_span_log = next_inverse ? next_pass - 4'd1 : 4'd11 - next_pass;
+  assign next_position = (next_span_log == 4'd0) ? 4'd0 : next_span_log - 4'd1;
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      span_one <= 1'b0;
+      low_mask <= '0;
+      partner_bit <= 9'd1;
+      twiddle_shift <= '0;
+      pass_last <= 1'b0;
+    end else if (!abort && (start || (running && pass_end && !pass_last))) begin
+      span_one <= next_span_log == 4'd0;
+      low_mask <= (10'd1 << next_position) - 10'd1;
+      partner_bit <= 9'(10'd1 << next_position);
+      twiddle_shift <= 4'd10 - next_span_log;
+      pass_last <= next_pass == 4'd11;
+    end
+  end
 
   // address the read pair
   assign read_issue = running & reading & ~phase;
-  assign read_word = spread(read_pair, position);
-  assign read_partner = read_word[8:0] | 9'(10'd1 << position);
+  assign read_word = spread(read_pair, low_mask);
+  assign read_partner = read_word[8:0] | partner_bit;
   assign read_swap_now = ^read_word;
   
   // pass and pair counters
@@ -355,8 +375,8 @@ module fft_engine (
 
   // pack and address the written pair
   assign write_issue = source_valid & source_tag;
-  assign write_word = spread(write_pair, position);
-  assign write_partner = write_word[8:0] | 9'(10'd1 << position);
+  assign write_word = spread(write_pair, low_mask);
+  assign write_partner = write_word[8:0] | partner_bit;
   assign write_swap = ^write_word;
   assign word_first = span_one ? {hold_y, hold_x} : {source_x, hold_x};
   assign word_second = span_one ? {source_y, source_x} : {source_y, hold_y};
@@ -390,10 +410,21 @@ module fft_engine (
   assign cg_wdata0 = ws_wdata0;
   assign cg_wdata1 = ws_wdata1;
 
-  // report progress
+  // Report the first read and the end of a transform a cycle late, from
+  // registers, because both fan out across the sequencer.
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_read_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      first_read_q <= read_issue & (pass == 4'd1) & (read_pair == 9'd0) & ~abort;
+      done_q <= pass_end & pass_last & ~abort;
+    end
+  end
+
   assign busy = running;
-  assign first_read = read_issue & (pass == 4'd1) & (read_pair == 9'd0);
-  assign done = pass_end & pass_last;
+  assign first_read = first_read_q;
+  assign done = done_q;
   assign exponent = exponent_q;
   assign pass_product = running & write_from_product;
   assign pass_replica = running & pass_last & replica_q;

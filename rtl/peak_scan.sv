@@ -22,6 +22,12 @@ module peak_scan (
   input  logic [63:0] nc_rdata1,
 
   input  logic        result_room,
+  output logic        decision_load,
+  output logic        next_detect,
+  output logic [4:0]  next_slot,
+  output logic [7:0]  next_satellite,
+  output logic [9:0]  next_doppler_index,
+  output logic [15:0] next_epoch,
   output logic        decision_valid,
   output logic        decision_detect,
   output logic [4:0]  decision_slot,
@@ -247,6 +253,15 @@ module peak_scan (
     end
   end
 
+  // Offer the decision a cycle ahead, so that the result port can load its
+  // output register with the header
+  assign decision_load = pop;
+  assign next_detect = top_valid[0] & (top_sum[0] > entry_threshold[0]);
+  assign next_slot = entry_slot[0];
+  assign next_satellite = entry_satellite[0];
+  assign next_doppler_index = entry_doppler_index[0];
+  assign next_epoch = entry_epoch[0];
+
   // register the decision with room for its words
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -267,7 +282,7 @@ module peak_scan (
     end else begin
       decision_valid <= pop;
       if (pop) begin
-        decision_detect <= top_valid[0] & (top_sum[0] > entry_threshold[0]);
+        decision_detect <= next_detect;
         decision_slot <= entry_slot[0];
         decision_satellite <= entry_satellite[0];
         decision_doppler_index <= entry_doppler_index[0];

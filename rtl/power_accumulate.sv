@@ -33,6 +33,9 @@ module power_accumulate (
   logic               enabled_q;
   logic               starting;
 
+  logic               scale_load;
+  logic               scale_decode;
+  logic signed [7:0]  shift_q;
   logic               store_q;
   logic               first_q;
   logic               left_mode;
@@ -45,6 +48,8 @@ module power_accumulate (
   logic [5:0]         right_next;
   logic [7:0]         left_next;
 
+  logic               operand_valid;
+  logic               operand_tag;
   logic [5:0]         valid;
   logic [5:0]         tag;
   logic signed [15:0] component [4];
@@ -70,7 +75,7 @@ module power_accumulate (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (enable | enabled_q | (|valid) | abort),
+    .enable      (enable | enabled_q | operand_valid | (|valid) | abort),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -78,13 +83,18 @@ module power_accumulate (
   assign starting = enable & ~enabled_q;
 
   // Clamp the right shift at 33, where every power rounds to zero.
-  assign right_next = (power_shift > 8'sd33) ? 6'd33 : power_shift[5:0];
-  assign left_next = -power_shift;
+  assign right_next = (shift_q > 8'sd33) ? 6'd33 : shift_q[5:0];
+  assign left_next = -shift_q;
 
-  // set up the interval scale
+  // Set up the interval scale. The shift settles one cycle after the pass
+  // starts, and is taken and decoded in the two cycles after that, well
+  // before the first power reaches the rounding stage.
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       enabled_q <= 1'b0;
+      scale_load <= 1'b0;
+      scale_decode <= 1'b0;
+      shift_q <= '0;
       store_q <= 1'b0;
       first_q <= 1'b0;
       left_mode <= 1'b0;
@@ -96,16 +106,22 @@ module power_accumulate (
       round_ties <= 1'b0;
     end else begin
       enabled_q <= enable;
+      scale_load <= starting;
+      scale_decode <= scale_load;
       if (starting) begin
         store_q <= store;
         first_q <= first_interval;
-        left_mode <= power_shift < 8'sd0;
-        left_over <= (power_shift < 8'sd0) && (left_next >= 8'd16);
+      end
+      if (scale_load)
+        shift_q <= power_shift;
+      if (scale_decode) begin
+        left_mode <= shift_q < 8'sd0;
+        left_over <= (shift_q < 8'sd0) && (left_next >= 8'd16);
         left_amount <= left_next[3:0];
-        right_amount <= (power_shift < 8'sd0) ? 6'd0 : right_next;
-        round_half <= (power_shift > 8'sd0) ? 34'd1 << (right_next - 6'd1) : 34'd0;
-        round_mask <= (power_shift > 8'sd31) ? 32'hffff_ffff : (power_shift > 8'sd0) ? (32'd1 << right_next) - 32'd1 : 32'd0;
-        round_ties <= power_shift > 8'sd0;
+        right_amount <= (shift_q < 8'sd0) ? 6'd0 : right_next;
+        round_half <= (shift_q > 8'sd0) ? 34'd1 << (right_next - 6'd1) : 34'd0;
+        round_mask <= (shift_q > 8'sd31) ? 32'hffff_ffff : (shift_q > 8'sd0) ? (32'd1 << right_next) - 32'd1 : 32'd0;
+        round_ties <= shift_q > 8'sd0;
       end
     end
   end
@@ -113,18 +129,24 @@ module power_accumulate (
   // advance the pipeline
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
+      operand_valid <= 1'b0;
+      operand_tag <= 1'b0;
       valid <= '0;
       tag <= '0;
       read_pair <= '0;
       write_pair <= '0;
     end else if (abort || starting) begin
+      operand_valid <= 1'b0;
+      operand_tag <= 1'b0;
       valid <= '0;
       tag <= '0;
       read_pair <= '0;
       write_pair <= '0;
     end else begin
-      valid <= {valid[4:0], result_valid & enable};
-      tag <= {tag[4:0], result_tag};
+      operand_valid <= result_valid & enable;
+      operand_tag <= result_tag;
+      valid <= {valid[4:0], operand_valid};
+      tag <= {tag[4:0], operand_tag};
       if (nc_request && !nc_write)
         read_pair <= read_pair + 9'd1;
       if (nc_write)
@@ -132,14 +154,20 @@ module power_accumulate (
     end
   end
 
-  assign component[0] = result_x[15:0];
-  assign component[1] = result_x[31:16];
-  assign component[2] = result_y[15:0];
-  assign component[3] = result_y[31:16];
+  // Load the squarer inputs only for the power pass, so that they hold
+  // still while the butterfly runs the other passes.
+  always_ff @(posedge gated_clock) begin
+    if (result_valid && enable) begin
+      component[0] <= result_x[15:0];
+      component[1] <= result_x[31:16];
+      component[2] <= result_y[15:0];
+      component[3] <= result_y[31:16];
+    end
+  end
 
   // square on byte slices
   always_ff @(posedge gated_clock) begin
-    if (result_valid && enable) begin
+    if (operand_valid) begin
       for (int c = 0; c < 4; c++) begin
         square_high[c] <= $signed(component[c][15:8]) * $signed(component[c][15:8]);
         square_cross[c] <= $signed(component[c][15:8]) * $signed({1'b0, component[c][7:0]});

@@ -32,10 +32,8 @@ module register_bridge (
   logic        request;
   logic        served;
   logic        issue;
+  logic        deliver;
   logic        ack_issue;
-  logic        issue_delayed;
-  logic        issue_checked;
-  logic        ack_cut;
   logic        ack_synchronized;
   logic        compute_running;
   logic        irq_synchronized;
@@ -76,7 +74,7 @@ module register_bridge (
   );
 
   // Gate the fabric side between accesses
-  assign fabric_enable = reg_req || capture || request || served || ack_issue || issue_delayed || issue_checked;
+  assign fabric_enable = reg_req || capture || request || served || ack_issue;
 
   clock_gate u_fabric_clock_gate (
     .clock       (fabric_clock),
@@ -89,29 +87,27 @@ module register_bridge (
   assign accept = reg_req && !capture && !request && !served && !ack_synchronized && !ack_issue;
   assign issue = request && ack_synchronized;
 
-  // Undo an acknowledge that a compute reset cut before the fabric sampled it
-  assign ack_cut = issue_checked && !compute_running;
+  // Deliver an acknowledge only while the compute domain is seen running.
+  // One that a compute reset withholds leaves the request up, so the access
+  // runs again once the reset ends.
+  assign deliver = issue && compute_running;
 
   always_ff @(posedge fabric_gated_clock or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       capture <= 1'b0;
       ack_issue <= 1'b0;
-      issue_delayed <= 1'b0;
-      issue_checked <= 1'b0;
     end else begin
       capture <= accept;
-      ack_issue <= issue;
-      issue_delayed <= ack_issue;
-      issue_checked <= issue_delayed;
+      ack_issue <= deliver;
     end
   end
 
   always_ff @(posedge fabric_gated_clock or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       request <= 1'b0;
-    end else if (capture || ack_cut) begin
+    end else if (capture) begin
       request <= 1'b1;
-    end else if (issue) begin
+    end else if (deliver) begin
       request <= 1'b0;
     end
   end
@@ -119,9 +115,9 @@ module register_bridge (
   always_ff @(posedge fabric_gated_clock or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       served <= 1'b0;
-    end else if (issue) begin
+    end else if (deliver) begin
       served <= 1'b1;
-    end else if (ack_cut || !reg_req) begin
+    end else if (!reg_req) begin
       served <= 1'b0;
     end
   end
@@ -138,16 +134,16 @@ module register_bridge (
   always_ff @(posedge fabric_gated_clock or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       rdata_out <= '0;
-    end else if (issue) begin
+    end else if (deliver) begin
       rdata_out <= rdata_held;
     end else if (ack_issue) begin
       rdata_out <= '0;
     end
   end
 
-  // Acknowledge nothing while the compute domain is in reset
-  assign reg_ack = ack_issue && compute_reset_n;
-  assign reg_rdata = rdata_out & {32{compute_reset_n}};
+  // drive the port straight from registers
+  assign reg_ack = ack_issue;
+  assign reg_rdata = rdata_out;
 
   always_ff @(posedge fabric_clock or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin

@@ -81,6 +81,9 @@ module register_file #(
   logic        twiddle_region;
   logic        twiddle_allowed;
   logic        twiddle_refused;
+  logic        twiddle_go;
+  logic        slot_write_now;
+  logic        slot_read_now;
   logic        global_write;
   logic [31:0] global_rdata;
   logic [3:0]  irq_status;
@@ -100,13 +103,27 @@ module register_file #(
   assign twiddle_refused = access_valid && twiddle_region && !twiddle_allowed;
   assign global_write = access_valid && access_write;
 
+  assign slot_write_now = access_valid && access_write && slot_mapped;
+  assign slot_read_now = access_valid && !access_write && slot_mapped;
+  assign twiddle_go = access_valid && twiddle_region && twiddle_allowed;
+
+  // Issue slot and twiddle accesses from registers, a cycle after the
+  // decode. The access fields stay stable until the next request.
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+      twiddle_request <= 1'b0;
+    end else begin
+      slot_write <= slot_write_now;
+      slot_read <= slot_read_now;
+      twiddle_request <= twiddle_go;
+    end
+  end
+
   assign slot_index = access_address[8:4];
   assign slot_offset = access_address[3:0];
   assign slot_wdata = access_wdata;
-  assign slot_write = access_valid && access_write && slot_mapped;
-  assign slot_read = access_valid && !access_write && slot_mapped;
-
-  assign twiddle_request = access_valid && twiddle_region && twiddle_allowed;
   assign twiddle_write = access_write;
   assign twiddle_address = access_address[7:0];
   assign twiddle_wdata = access_wdata;
@@ -126,7 +143,7 @@ module register_file #(
   assign irq_enable_next = (global_write && (access_address == ADDRESS_IRQ_ENABLE)) ? access_wdata[3:0] : irq_enable;
 
   // Gate the unit clock between accesses and interrupt events
-  assign unit_enable = access_valid || (wait_state != WAIT_NONE) || (|irq_set) || (idle_now != idle_previous);
+  assign unit_enable = access_valid || slot_write || slot_read || twiddle_request || (wait_state != WAIT_NONE) || (|irq_set) || (idle_now != idle_previous);
 
   clock_gate u_clock_gate (
     .clock       (clock),
@@ -220,9 +237,9 @@ module register_file #(
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       wait_state <= WAIT_NONE;
-    end else if (slot_read) begin
+    end else if (slot_read_now) begin
       wait_state <= WAIT_SLOT;
-    end else if (twiddle_request && !access_write) begin
+    end else if (twiddle_go && !access_write) begin
       wait_state <= WAIT_TWIDDLE;
     end else if ((wait_state == WAIT_SLOT) && slot_read_valid) begin
       wait_state <= WAIT_NONE;
@@ -241,7 +258,7 @@ module register_file #(
     end else if ((wait_state == WAIT_TWIDDLE) && twiddle_read_valid) begin
       access_done = 1'b1;
       access_rdata = twiddle_rdata;
-    end else if (access_valid && !slot_read && !(twiddle_request && !access_write)) begin
+    end else if (access_valid && !slot_read_now && !(twiddle_go && !access_write)) begin
       access_done = 1'b1;
       if (!access_write && !slot_region && !twiddle_region) begin
         access_rdata = global_rdata;

@@ -21,6 +21,13 @@ module result_port (
   input  logic [15:0] peak4_sum,
   output logic        result_room,
 
+  input  logic        decision_load,
+  input  logic        next_detect,
+  input  logic [4:0]  next_slot,
+  input  logic [7:0]  next_satellite,
+  input  logic [9:0]  next_doppler_index,
+  input  logic [15:0] next_epoch,
+
   output logic        result_valid,
   input  logic        result_ready,
   output logic [63:0] result_data
@@ -29,38 +36,45 @@ module result_port (
   logic        gated_clock;
   logic        unit_enable;
   logic [63:0] storage [8];
-  logic [2:0]  head;
-  logic [2:0]  tail;
+  logic [7:0]  header_place;
+  logic [7:0]  first_place;
+  logic [7:0]  second_place;
+  logic [7:0]  follow_place;
   logic [3:0]  count;
   logic [3:0]  count_next;
+  logic        filled;
   logic        pop;
   logic [63:0] header_word;
   logic [63:0] first_peak_word;
   logic [63:0] second_peak_word;
+  logic [63:0] next_header_word;
+  logic [63:0] follow_word;
+  logic [63:0] pop_word;
+  logic [63:0] stay_word;
+  logic [63:0] out_word;
+
+  function automatic logic [63:0] header(input logic detect, input logic [4:0] slot, input logic [7:0] satellite,
+                                         input logic [9:0] doppler_index, input logic [15:0] epoch);
+    header = {2'b01, detect, slot, satellite, doppler_index, epoch, 22'd0};
+  endfunction
 
   // Assemble the three words of a bin
-  assign header_word = {2'b01, decision_detect, decision_slot, decision_satellite, decision_doppler_index, decision_epoch, 22'd0};
+  assign header_word = header(decision_detect, decision_slot, decision_satellite, decision_doppler_index, decision_epoch);
   assign first_peak_word = {2'b10, 3'd0, peak1_phase, peak1_sum, 5'd0, peak2_phase, peak2_sum};
   assign second_peak_word = {2'b11, 3'd0, peak3_phase, peak3_sum, 5'd0, peak4_phase, peak4_sum};
+  assign next_header_word = header(next_detect, next_slot, next_satellite, next_doppler_index, next_epoch);
 
-  // Present the header in the decision cycle when the queue is empty
-  assign result_valid = (count != 4'd0) || decision_valid;
+  // The port is driven by a register. It is loaded with the header a cycle
+  // ahead when the queue will be empty, so that the header is presented in
+  // the cycle in which the decision is registered.
+  assign result_valid = filled || decision_valid;
+  assign result_data = out_word;
   assign pop = result_valid && result_ready;
-
-  always_comb begin
-    if (count != 4'd0) begin
-      result_data = storage[head];
-    end else if (decision_valid) begin
-      result_data = header_word;
-    end else begin
-      result_data = storage[head - 3'd1];
-    end
-  end
 
   assign count_next = count + (decision_valid ? 4'd3 : 4'd0) - (pop ? 4'd1 : 4'd0);
 
   // Gate the queue between words
-  assign unit_enable = decision_valid || pop;
+  assign unit_enable = decision_valid || decision_load || pop;
 
   clock_gate u_clock_gate (
     .clock       (clock),
@@ -69,7 +83,7 @@ module result_port (
     .gated_clock (gated_clock)
   );
 
-  // Keep every word until it is overwritten, so an empty queue holds the last word
+  // Write the bin's words at their registered places
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < 8; i++) begin
@@ -77,34 +91,81 @@ module result_port (
       end
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (decision_valid && (tail == 3'(i))) begin
+        if (decision_valid && header_place[i]) begin
           storage[i] <= header_word;
         end
-        if (decision_valid && ((tail + 3'd1) == 3'(i))) begin
+        if (decision_valid && first_place[i]) begin
           storage[i] <= first_peak_word;
         end
-        if (decision_valid && ((tail + 3'd2) == 3'(i))) begin
+        if (decision_valid && second_place[i]) begin
           storage[i] <= second_peak_word;
         end
       end
     end
   end
 
+  // Keep the write places and the entry after the head one-hot
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
-      head <= '0;
-      tail <= '0;
+      header_place <= 8'b0000_0001;
+      first_place <= 8'b0000_0010;
+      second_place <= 8'b0000_0100;
+      follow_place <= 8'b0000_0010;
+    end else begin
+      if (decision_valid) begin
+        header_place <= {header_place[4:0], header_place[7:5]};
+        first_place <= {first_place[4:0], first_place[7:5]};
+        second_place <= {second_place[4:0], second_place[7:5]};
+      end
+      if (pop) begin
+        follow_place <= {follow_place[6:0], follow_place[7]};
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
       count <= '0;
+      filled <= 1'b0;
       result_room <= 1'b1;
     end else begin
-      if (pop) begin
-        head <= head + 3'd1;
-      end
-      if (decision_valid) begin
-        tail <= tail + 3'd3;
-      end
       count <= count_next;
+      filled <= count_next != 4'd0;
       result_room <= (count_next <= 4'd5);
+    end
+  end
+
+  // Read the entry after the head
+  always_comb begin
+    follow_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      follow_word = follow_word | (storage[i] & {64{follow_place[i]}});
+    end
+  end
+
+  // Choose the next presented word, with and without a pop
+  always_comb begin
+    if (count == 4'd0) begin
+      pop_word = first_peak_word;
+    end else if (count != 4'd1) begin
+      pop_word = follow_word;
+    end else if (decision_valid) begin
+      pop_word = header_word;
+    end else if (decision_load) begin
+      pop_word = next_header_word;
+    end else begin
+      pop_word = out_word;
+    end
+  end
+
+  assign stay_word = (count == 4'd0 && !decision_valid && decision_load) ? next_header_word : out_word;
+
+  // Hold the last word while the queue is empty
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_word <= '0;
+    end else begin
+      out_word <= pop ? pop_word : stay_word;
     end
   end
 

@@ -46,13 +46,15 @@ module spectral_multiply (
   logic               enabled_q;
   logic               starting;
 
-  logic [10:1]        read_delay;
+  logic [13:1]        read_delay;
   logic [8:0]         rep_read_pair;
   logic [8:0]         cg_read_pair;
   logic               cg_read_swap;
 
-  logic [5:0]         valid;
-  logic [5:0]         tag;
+  logic               operand_valid;
+  logic               operand_tag;
+  logic [6:0]         valid;
+  logic [6:0]         tag;
   logic               second_q;
   logic               align_first;
   logic [4:0]         align_shift;
@@ -62,6 +64,7 @@ module spectral_multiply (
   logic signed [15:0] lane_imag;
   logic signed [7:0]  replica_real;
   logic signed [7:0]  replica_imag;
+  logic [31:0]        lower_operand;
 
   logic signed [19:0] part_rr_low;
   logic signed [19:0] part_rr_high;
@@ -75,11 +78,17 @@ module spectral_multiply (
   logic signed [24:0] sum_imag;
   logic [31:0]        lower_delay [2];
   logic signed [15:0] shift_source [4];
-  logic signed [15:0] shifted [4];
+  logic signed [15:0] kept_source [4];
+  logic signed [16:0] truncated [4];
+  logic [16:0]        below [4];
+  logic               round_up [4];
   logic signed [15:0] current [4];
   logic signed [15:0] earlier [4];
-  logic signed [15:0] aligned_current [4];
-  logic signed [15:0] aligned_earlier [4];
+  logic signed [15:0] shifted_term [4];
+  logic               shifted_round [4];
+  logic signed [15:0] kept_term [4];
+  logic signed [15:0] aligned_shifted [4];
+  logic signed [15:0] aligned_kept [4];
   logic signed [16:0] combined [4];
   logic signed [15:0] result [4];
   logic [63:0]        cg_word;
@@ -115,25 +124,6 @@ module spectral_multiply (
       round_product = rounded[15:0];
   endfunction
 
-  // Divide by 2^shift with round to nearest even; 17 and more gives zero.
-  function automatic logic signed [15:0] shift_rne(input logic signed [15:0] value, input logic [4:0] shift);
-    logic signed [16:0] extended;
-    logic signed [16:0] truncated;
-    logic               round_bit;
-    logic               sticky;
-    logic [16:0]        below;
-    extended = 17'(value);
-    if (shift == 5'd0) begin
-      shift_rne = value;
-    end else begin
-      truncated = extended >>> shift;
-      round_bit = extended[shift - 5'd1];
-      below = extended & ((17'd1 << (shift - 5'd1)) - 17'd1);
-      sticky = below != 17'd0;
-      shift_rne = 16'(truncated + $signed({16'd0, round_bit & (sticky | truncated[0])}));
-    end
-  endfunction
-
   function automatic logic signed [15:0] halve_rne(input logic signed [16:0] value);
     halve_rne = 16'((value >>> 1) + $signed({16'd0, value[0] & value[1]}));
   endfunction
@@ -153,7 +143,7 @@ module spectral_multiply (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (product_enable | replica_enable | enabled_q | (|valid) | (|read_delay) | quantize_valid | abort),
+    .enable      (product_enable | replica_enable | enabled_q | operand_valid | (|valid) | (|read_delay) | quantize_valid | abort),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -192,47 +182,59 @@ module spectral_multiply (
       rep_read_pair <= '0;
       cg_read_pair <= '0;
     end else if (starting) begin
-      read_delay <= {9'd0, pair_read};
+      read_delay <= {12'd0, pair_read};
       rep_read_pair <= '0;
       cg_read_pair <= '0;
     end else begin
-      read_delay <= {read_delay[9:1], pair_read};
+      read_delay <= {read_delay[12:1], pair_read};
       if (read_delay[1])
         rep_read_pair <= rep_read_pair + 9'd1;
-      if (read_delay[10] && second_q)
+      if (read_delay[13] && second_q)
         cg_read_pair <= cg_read_pair + 9'd1;
     end
   end
 
   // Word 2m of a pair lies in bank parity(m), word 2m + 1 in the other.
   assign cg_read_swap = ^cg_read_pair;
-  assign cg_request = read_delay[10] & second_q;
+  assign cg_request = read_delay[13] & second_q;
   assign cg_address0 = {cg_read_pair[7:0], cg_read_swap};
   assign cg_address1 = {cg_read_pair[7:0], ~cg_read_swap};
 
-  // pick the lane operands
-  assign lane_real = result_x[15:0];
-  assign lane_imag = result_x[31:16];
-  assign replica_real = result_side[7:0];
-  assign replica_imag = result_side[15:8];
+  // Load the lane operands only for a product, so that the multipliers
+  // hold still while the butterfly runs the other passes.
+  always_ff @(posedge gated_clock) begin
+    if (result_valid && product_enable) begin
+      lane_real <= result_x[15:0];
+      lane_imag <= result_x[31:16];
+      replica_real <= result_side[7:0];
+      replica_imag <= result_side[15:8];
+      lower_operand <= result_y;
+    end
+  end
 
   // advance the product pipeline
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
+      operand_valid <= 1'b0;
+      operand_tag <= 1'b0;
       valid <= '0;
       tag <= '0;
     end else if (abort || starting) begin
+      operand_valid <= 1'b0;
+      operand_tag <= 1'b0;
       valid <= '0;
       tag <= '0;
     end else begin
-      valid <= {valid[4:0], result_valid & product_enable};
-      tag <= {tag[4:0], result_tag};
+      operand_valid <= result_valid & product_enable;
+      operand_tag <= result_tag;
+      valid <= {valid[5:0], operand_valid};
+      tag <= {tag[5:0], operand_tag};
     end
   end
 
   // form nibble partial products
   always_ff @(posedge gated_clock) begin
-    if (result_valid && product_enable) begin
+    if (operand_valid) begin
       part_rr_low <= part_low(lane_real, replica_real[3:0]);
       part_rr_high <= part_high(lane_real, replica_real[7:4]);
       part_ii_low <= part_low(lane_imag, replica_imag[3:0]);
@@ -241,7 +243,7 @@ module spectral_multiply (
       part_ir_high <= part_high(lane_imag, replica_real[7:4]);
       part_ri_low <= part_low(lane_real, replica_imag[3:0]);
       part_ri_high <= part_high(lane_real, replica_imag[7:4]);
-      lower_delay[0] <= result_y;
+      lower_delay[0] <= lower_operand;
     end
   end
 
@@ -285,11 +287,18 @@ module spectral_multiply (
     earlier[3] = earlier_y[31:16];
   end
 
-  // align the two milliseconds, shifting the term of smaller exponent
+  // Align the two milliseconds by shifting the term of smaller exponent,
+  // in two stages: truncate with round and sticky bits, then round to even.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       shift_source[c] = align_first ? earlier[c] : current[c];
-      shifted[c] = shift_rne(shift_source[c], align_shift);
+      kept_source[c] = align_first ? current[c] : earlier[c];
+      truncated[c] = 17'(shift_source[c]) >>> align_shift;
+      below[c] = 17'(shift_source[c]) & ((17'd1 << align_shift) - 17'd1);
+      if (align_shift == 5'd0)
+        round_up[c] = 1'b0;
+      else
+        round_up[c] = below[c][align_shift - 5'd1] & (((below[c] & ((17'd1 << (align_shift - 5'd1)) - 17'd1)) != 17'd0) | truncated[c][0]);
     end
   end
 
@@ -297,36 +306,47 @@ module spectral_multiply (
     if (valid[2]) begin
       for (int c = 0; c < 4; c++) begin
         if (second_q) begin
-          aligned_current[c] <= align_first ? current[c] : shifted[c];
-          aligned_earlier[c] <= align_first ? shifted[c] : earlier[c];
+          shifted_term[c] <= 16'(truncated[c]);
+          shifted_round[c] <= round_up[c];
+          kept_term[c] <= kept_source[c];
         end else begin
-          aligned_current[c] <= current[c];
-          aligned_earlier[c] <= 16'sd0;
+          shifted_term[c] <= current[c];
+          shifted_round[c] <= 1'b0;
+          kept_term[c] <= 16'sd0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (valid[3]) begin
+      for (int c = 0; c < 4; c++) begin
+        aligned_shifted[c] <= shifted_term[c] + $signed({15'd0, shifted_round[c]});
+        aligned_kept[c] <= kept_term[c];
       end
     end
   end
 
   // add the terms
   always_ff @(posedge gated_clock) begin
-    if (valid[3]) begin
+    if (valid[4]) begin
       for (int c = 0; c < 4; c++) begin
-        combined[c] <= 17'(aligned_current[c]) + 17'(aligned_earlier[c]);
+        combined[c] <= 17'(aligned_shifted[c]) + 17'(aligned_kept[c]);
       end
     end
   end
 
   // halve the coherent sum
   always_ff @(posedge gated_clock) begin
-    if (valid[4]) begin
+    if (valid[5]) begin
       for (int c = 0; c < 4; c++) begin
         result[c] <= second_q ? halve_rne(combined[c]) : combined[c][15:0];
       end
     end
   end
 
-  assign product_valid = valid[5];
-  assign product_tag = tag[5];
+  assign product_valid = valid[6];
+  assign product_tag = tag[6];
   assign product_x = {result[1], result[0]};
   assign product_y = {result[3], result[2]};
 
