@@ -167,6 +167,10 @@ module acq_scheduler #(
   logic                  take_loaded_valid;
   logic                  take_fresh;
   logic                  take_slot_ready;
+  logic                  access_write;
+  logic                  access_read;
+  logic [4:0]            access_index;
+  logic [SLOTS-1:0]      access_onehot;
   logic                  pick_written;
   logic                  take_written;
 
@@ -194,15 +198,36 @@ module acq_scheduler #(
     end
   end
 
-  // Decode firmware writes
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      write_hit[i] = slot_write && (slot_index == i[4:0]);
+  // Register firmware accesses with their slot decoded, and apply them a
+  // cycle later. The offset and data stay stable until the next access.
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      access_write <= 1'b0;
+      access_read <= 1'b0;
+    end else begin
+      access_write <= slot_write;
+      access_read <= slot_read;
     end
   end
 
-  assign control_write = slot_write && (slot_offset == OFFSET_CONTROL);
-  assign stop_write = control_write && !slot_wdata[0] && engaged && (slot_index == engaged_slot);
+  always_ff @(posedge gated_clock) begin
+    if (slot_write || slot_read) begin
+      access_index <= slot_index;
+      for (int i = 0; i < SLOTS; i++) begin
+        access_onehot[i] <= slot_index == i[4:0];
+      end
+    end
+  end
+
+  // Decode firmware writes
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      write_hit[i] = access_write && access_onehot[i];
+    end
+  end
+
+  assign control_write = access_write && (slot_offset == OFFSET_CONTROL);
+  assign stop_write = control_write && !slot_wdata[0] && engaged && (access_index == engaged_slot);
 
   // Satellite of the bin in flight, including a take in this cycle
   assign running_satellite = take ? take_settings.satellite : engaged_satellite;
@@ -416,11 +441,11 @@ module acq_scheduler #(
   end
 
   // Share one slot multiplexer between register reads and the take register
-  assign select_index = slot_read ? slot_index : pick[4:0];
+  assign select_index = pick[4:0];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      select_onehot[i] = (select_index == i[4:0]);
+      select_onehot[i] = access_read ? access_onehot[i] : (select_index == i[4:0]);
       take_onehot[i] = (take_loaded_slot == i[4:0]);
     end
   end
@@ -481,7 +506,7 @@ module acq_scheduler #(
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_rdata <= '0;
-    end else if (slot_read) begin
+    end else if (access_read) begin
       slot_rdata <= read_word;
     end
   end
@@ -490,18 +515,18 @@ module acq_scheduler #(
     if (!reset_n) begin
       slot_read_valid <= 1'b0;
     end else begin
-      slot_read_valid <= slot_read;
+      slot_read_valid <= access_read;
     end
   end
 
   // Load the picked slot's settings, except in a register read cycle
-  assign pick_written = slot_write && (slot_index == pick[4:0]);
-  assign take_written = slot_write && (slot_index == take_loaded_slot);
+  assign pick_written = access_write && (access_index == pick[4:0]);
+  assign take_written = access_write && (access_index == take_loaded_slot);
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       take_settings <= '0;
-    end else if (!slot_read) begin
+    end else if (!access_read) begin
       take_settings.coherent_2ms <= selected.coherent_2ms;
       take_settings.noncoherent_count <= selected.noncoherent_count;
       take_settings.power_shift <= selected.power_shift;
@@ -522,7 +547,7 @@ module acq_scheduler #(
       take_loaded_slot <= '0;
       take_loaded_valid <= 1'b0;
       take_fresh <= 1'b0;
-    end else if (!slot_read) begin
+    end else if (!access_read) begin
       take_loaded_slot <= pick[4:0];
       take_loaded_valid <= pick[ENTRY_BITS-1];
       take_fresh <= !pick_written;
@@ -537,12 +562,14 @@ module acq_scheduler #(
       settle <= 3'd0;
     end else if (slot_end_valid) begin
       settle <= 3'd4;
-    end else if ((settle != 3'd0) && !((settle == 3'd1) && slot_read)) begin
+    end else if ((settle != 3'd0) && !((settle == 3'd1) && access_read)) begin
       settle <= settle - 3'd1;
     end
   end
 
-  // Offer the loaded slot while its live state is still ready
+  // Offer the loaded slot while its live state is still ready. No take is
+  // offered in a detection cycle, which keeps the satellite compare off the
+  // take; the retired slots are no longer ready in the next cycle.
   assign take_slot_ready = |(ready_vector & take_onehot);
 
   assign take_valid = engine_enable
@@ -553,7 +580,7 @@ module acq_scheduler #(
                    && !engaged
                    && !slot_end_valid
                    && !take_written
-                   && !(detection && (take_settings.satellite == decision_satellite));
+                   && !detection;
 
   assign take_slot = take_loaded_slot;
   assign take_satellite = take_settings.satellite;

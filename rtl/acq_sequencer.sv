@@ -109,6 +109,7 @@ module acq_sequencer (
   logic           abort_match;
   logic           abort_q;
   logic           abort;
+  logic           load_begin;
   logic           replica_start;
   logic           forward_start;
   logic           inverse_start;
@@ -144,9 +145,9 @@ module acq_sequencer (
   logic           request_due;
   logic [5:0]     request_load;
   logic [9:0]     request_bin;
-  logic [5:0]     issue_load;
-  logic [9:0]     issue_bin;
-  logic [5:0]     issue_per_bin;
+  logic [5:0]     take_per_bin;
+  logic [5:0]     run_load_next;
+  logic           run_bin_end;
   logic           issue_fire;
   logic           replica_due;
 
@@ -226,10 +227,12 @@ module acq_sequencer (
 
   assign loads_per_bin = {1'b0, coherent_2ms_q ? {noncoherent_count_q, 1'b1} : {1'b0, noncoherent_count_q}} + 6'd1;
 
-  // issue replay requests one load ahead
-  assign issue_load = take_fire ? 6'd0 : request_load;
-  assign issue_bin = take_fire ? 10'd0 : request_bin;
-  assign issue_per_bin = take_fire ? ({1'b0, take_coherent_2ms ? {take_noncoherent_count, 1'b1} : {1'b0, take_noncoherent_count}} + 6'd1) : loads_per_bin;
+  // Issue replay requests one load ahead. The counters' next values for a
+  // take and for a running slot are formed apart, so that the take only
+  // selects between them.
+  assign take_per_bin = {1'b0, take_coherent_2ms ? {take_noncoherent_count, 1'b1} : {1'b0, take_noncoherent_count}} + 6'd1;
+  assign run_load_next = request_load + 6'd1;
+  assign run_bin_end = run_load_next == loads_per_bin;
   assign replay_issue_valid = take_fire | (active & request_due & ~((request_load == 6'd0) & stop_request));
   assign replay_issue_channel = take_fire ? take_channel : channel_q;
   assign replay_issue_epoch = take_fire ? take_epoch : epoch_q + {10'd0, request_load};
@@ -248,10 +251,15 @@ module acq_sequencer (
         request_load <= '0;
         request_bin <= '0;
       end
-      if (issue_fire) begin
+      if (issue_fire && take_fire) begin
         request_due <= 1'b0;
-        request_load <= (issue_load + 6'd1 == issue_per_bin) ? 6'd0 : issue_load + 6'd1;
-        request_bin <= (issue_load + 6'd1 == issue_per_bin) ? issue_bin + 10'd1 : issue_bin;
+        request_load <= (take_per_bin == 6'd1) ? 6'd0 : 6'd1;
+        request_bin <= (take_per_bin == 6'd1) ? 10'd1 : 10'd0;
+      end
+      if (issue_fire && !take_fire) begin
+        request_due <= 1'b0;
+        request_load <= run_bin_end ? 6'd0 : run_load_next;
+        request_bin <= run_bin_end ? request_bin + 10'd1 : request_bin;
       end
       if (active && load_done && request_bin <= doppler_count_q)
         request_due <= 1'b1;
@@ -320,7 +328,7 @@ module acq_sequencer (
     end else if (active && !abort) begin
       case (process_state)
         LOAD_WAIT: begin
-          if (load_start)
+          if (load_begin)
             process_state <= LOADING;
         end
         LOADING: begin
@@ -364,7 +372,17 @@ module acq_sequencer (
   end
 
   // start loads and transforms
-  assign load_start = active & ~abort & (process_state == LOAD_WAIT) & ((interval != 4'd0) | millisecond | ~store_busy[nc_pointer]);
+  assign load_begin = active & ~abort & (process_state == LOAD_WAIT) & ((interval != 4'd0) | millisecond | ~store_busy[nc_pointer]);
+
+  // Start the sample loader from a register, a cycle after the state change,
+  // because the loader sits apart from the sequencer
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      load_start <= 1'b0;
+    else
+      load_start <= load_begin;
+  end
+
   assign load_frequency = frequency;
   assign load_continue = millisecond;
 
@@ -444,7 +462,7 @@ module acq_sequencer (
         transform_max <= '0;
       end else if (transform_run && fft_done && !fft_abort) begin
         transform_last <= transform_value;
-        if (transform_value > transform_max)
+        if (transform_count >= transform_max && transform_max != 32'hffff_ffff)
           transform_max <= transform_value;
       end
     end

@@ -69,6 +69,7 @@ module register_file #(
   localparam logic [1:0] WAIT_NONE = 2'd0;
   localparam logic [1:0] WAIT_SLOT = 2'd1;
   localparam logic [1:0] WAIT_TWIDDLE = 2'd2;
+  localparam logic [1:0] WAIT_GLOBAL = 2'd3;
 
   localparam logic [7:0] SLOT_COUNT = 8'(SLOTS);
   localparam logic [5:0] SLOT_LIMIT = 6'(SLOTS);
@@ -85,7 +86,9 @@ module register_file #(
   logic        slot_write_now;
   logic        slot_read_now;
   logic        global_write;
+  logic        global_read_now;
   logic [31:0] global_rdata;
+  logic [31:0] global_rdata_q;
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
   logic [3:0]  irq_set;
@@ -106,6 +109,7 @@ module register_file #(
   assign slot_write_now = access_valid && access_write && slot_mapped;
   assign slot_read_now = access_valid && !access_write && slot_mapped;
   assign twiddle_go = access_valid && twiddle_region && twiddle_allowed;
+  assign global_read_now = access_valid && !access_write && !slot_region && !twiddle_region;
 
   // Issue slot and twiddle accesses from registers, a cycle after the
   // decode. The access fields stay stable until the next request.
@@ -233,14 +237,24 @@ module register_file #(
     endcase
   end
 
-  // Wait for slot and twiddle read data
+  // Return global register reads from a register, a cycle after the decode
+  always_ff @(posedge gated_clock) begin
+    if (global_read_now)
+      global_rdata_q <= global_rdata;
+  end
+
+  // Wait for global, slot and twiddle read data
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       wait_state <= WAIT_NONE;
+    end else if (global_read_now) begin
+      wait_state <= WAIT_GLOBAL;
     end else if (slot_read_now) begin
       wait_state <= WAIT_SLOT;
     end else if (twiddle_go && !access_write) begin
       wait_state <= WAIT_TWIDDLE;
+    end else if (wait_state == WAIT_GLOBAL) begin
+      wait_state <= WAIT_NONE;
     end else if ((wait_state == WAIT_SLOT) && slot_read_valid) begin
       wait_state <= WAIT_NONE;
     end else if ((wait_state == WAIT_TWIDDLE) && twiddle_read_valid) begin
@@ -252,17 +266,17 @@ module register_file #(
   always_comb begin
     access_done = 1'b0;
     access_rdata = '0;
-    if ((wait_state == WAIT_SLOT) && slot_read_valid) begin
+    if (wait_state == WAIT_GLOBAL) begin
+      access_done = 1'b1;
+      access_rdata = global_rdata_q;
+    end else if ((wait_state == WAIT_SLOT) && slot_read_valid) begin
       access_done = 1'b1;
       access_rdata = slot_rdata;
     end else if ((wait_state == WAIT_TWIDDLE) && twiddle_read_valid) begin
       access_done = 1'b1;
       access_rdata = twiddle_rdata;
-    end else if (access_valid && !slot_read_now && !(twiddle_go && !access_write)) begin
+    end else if (access_valid && !global_read_now && !slot_read_now && !(twiddle_go && !access_write)) begin
       access_done = 1'b1;
-      if (!access_write && !slot_region && !twiddle_region) begin
-        access_rdata = global_rdata;
-      end
     end
   end
 

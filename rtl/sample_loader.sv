@@ -66,6 +66,7 @@ module sample_loader (
   logic signed [7:0]  carrier_cosine [4];
   logic signed [7:0]  carrier_sine [4];
   logic [31:0]        carrier_samples;
+  logic               wiped_valid;
   logic               word_valid;
   logic [63:0]        word_first;
   logic [63:0]        word_second;
@@ -112,7 +113,7 @@ module sample_loader (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (issue_valid | abort | load_start | replay_request_valid | (|outstanding) | loading | index_valid | carrier_valid | word_valid),
+    .enable      (issue_valid | abort | load_start | replay_request_valid | (|outstanding) | loading | index_valid | carrier_valid | wiped_valid | word_valid),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -222,15 +223,18 @@ module sample_loader (
     if (!reset_n) begin
       index_valid <= 1'b0;
       carrier_valid <= 1'b0;
+      wiped_valid <= 1'b0;
       word_valid <= 1'b0;
     end else if (abort) begin
       index_valid <= 1'b0;
       carrier_valid <= 1'b0;
+      wiped_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       index_valid <= group_live;
       carrier_valid <= index_valid;
-      word_valid <= carrier_valid;
+      wiped_valid <= carrier_valid;
+      word_valid <= wiped_valid;
     end
   end
 
@@ -259,8 +263,6 @@ module sample_loader (
     for (int k = 0; k < 4; k++) begin
       sample_i[k] = carrier_samples[8 * k +: 4];
       sample_q[k] = carrier_samples[8 * k + 4 +: 4];
-      wiped_i[k] = 13'(sample_i[k]) * 13'(carrier_cosine[k]) + 13'(sample_q[k]) * 13'(carrier_sine[k]);
-      wiped_q[k] = 13'(sample_q[k]) * 13'(carrier_cosine[k]) - 13'(sample_i[k]) * 13'(carrier_sine[k]);
       placed_i[k] = {wiped_i[k], 3'd0};
       placed_q[k] = {wiped_q[k], 3'd0};
     end
@@ -268,6 +270,15 @@ module sample_loader (
 
   always_ff @(posedge gated_clock) begin
     if (carrier_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        wiped_i[k] <= 13'(sample_i[k]) * 13'(carrier_cosine[k]) + 13'(sample_q[k]) * 13'(carrier_sine[k]);
+        wiped_q[k] <= 13'(sample_q[k]) * 13'(carrier_cosine[k]) - 13'(sample_i[k]) * 13'(carrier_sine[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (wiped_valid) begin
       word_first <= {placed_q[1], placed_i[1], placed_q[0], placed_i[0]};
       word_second <= {placed_q[3], placed_i[3], placed_q[2], placed_i[2]};
     end
