@@ -171,6 +171,7 @@ module acq_scheduler #(
   logic                  access_read;
   logic [4:0]            access_index;
   logic [SLOTS-1:0]      access_onehot;
+  logic [15:0]           access_field;
   logic                  pick_written;
   logic                  take_written;
 
@@ -216,6 +217,9 @@ module acq_scheduler #(
       for (int i = 0; i < SLOTS; i++) begin
         access_onehot[i] <= slot_index == i[4:0];
       end
+      for (int f = 0; f < 16; f++) begin
+        access_field[f] <= slot_offset == f[3:0];
+      end
     end
   end
 
@@ -226,7 +230,7 @@ module acq_scheduler #(
     end
   end
 
-  assign control_write = access_write && (slot_offset == OFFSET_CONTROL);
+  assign control_write = access_write && access_field[OFFSET_CONTROL];
   assign stop_write = control_write && !slot_wdata[0] && engaged && (access_index == engaged_slot);
 
   // Satellite of the bin in flight, including a take in this cycle
@@ -238,7 +242,7 @@ module acq_scheduler #(
     for (int i = 0; i < SLOTS; i++) begin
       state_next[i] = slot_state[i];
       satellite_next[i] = slot_settings[i].satellite;
-      if (write_hit[i] && (slot_offset == OFFSET_SATELLITE)) begin
+      if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
         satellite_next[i] = slot_wdata[7:0];
       end
       if (write_hit[i] && control_write && slot_wdata[0] && (slot_state[i] != STATE_READY) && (slot_state[i] != STATE_ACTIVE)) begin
@@ -278,28 +282,28 @@ module acq_scheduler #(
       end
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (write_hit[i] && (slot_offset == OFFSET_CONTROL)) begin
+        if (write_hit[i] && access_field[OFFSET_CONTROL]) begin
           control_field[i] <= {slot_wdata[7:4], slot_wdata[8], slot_wdata[15:12], slot_wdata[21:16], slot_wdata[27:24]};
         end
-        if (write_hit[i] && (slot_offset == OFFSET_SATELLITE)) begin
+        if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
           satellite_field[i] <= {slot_wdata[7:0], slot_wdata[15:8]};
         end
-        if (write_hit[i] && (slot_offset == OFFSET_WINDOW)) begin
+        if (write_hit[i] && access_field[OFFSET_WINDOW]) begin
           window_field[i] <= {slot_wdata[10:0], slot_wdata[26:16]};
         end
-        if (write_hit[i] && (slot_offset == OFFSET_DOPPLER_START)) begin
+        if (write_hit[i] && access_field[OFFSET_DOPPLER_START]) begin
           doppler_start_field[i] <= slot_wdata;
         end
-        if (write_hit[i] && (slot_offset == OFFSET_DOPPLER_STEP)) begin
+        if (write_hit[i] && access_field[OFFSET_DOPPLER_STEP]) begin
           doppler_step_field[i] <= slot_wdata;
         end
-        if (write_hit[i] && (slot_offset == OFFSET_DOPPLER_COUNT)) begin
+        if (write_hit[i] && access_field[OFFSET_DOPPLER_COUNT]) begin
           doppler_count_field[i] <= slot_wdata[9:0];
         end
-        if (write_hit[i] && (slot_offset == OFFSET_THRESHOLD)) begin
+        if (write_hit[i] && access_field[OFFSET_THRESHOLD]) begin
           threshold_field[i] <= slot_wdata[15:0];
         end
-        if (write_hit[i] && (slot_offset == OFFSET_EPOCH)) begin
+        if (write_hit[i] && access_field[OFFSET_EPOCH]) begin
           epoch_field[i] <= slot_wdata[15:0];
         end
       end

@@ -50,7 +50,9 @@ module result_port (
   logic [63:0] next_header_word;
   logic [63:0] follow_word;
   logic [63:0] pop_word;
-  logic [63:0] stay_word;
+  logic        stay_load;
+  logic        out_load;
+  logic [63:0] out_next;
   logic [63:0] out_word;
 
   function automatic logic [63:0] header(input logic detect, input logic [4:0] slot, input logic [7:0] satellite,
@@ -158,14 +160,19 @@ module result_port (
     end
   end
 
-  assign stay_word = (count == 4'd0 && !decision_valid && decision_load) ? next_header_word : out_word;
+  // Load the header of a decision that meets an empty queue. No word can be
+  // taken then, so the pop only enables the register and never selects its
+  // data, which keeps result_ready off the data inputs.
+  assign stay_load = (count == 4'd0) && !decision_valid && decision_load;
+  assign out_load = pop || stay_load;
+  assign out_next = stay_load ? next_header_word : pop_word;
 
   // Hold the last word while the queue is empty
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       out_word <= '0;
-    end else begin
-      out_word <= pop ? pop_word : stay_word;
+    end else if (out_load) begin
+      out_word <= out_next;
     end
   end
 
