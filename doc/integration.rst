@@ -40,6 +40,14 @@ synchronizes every crossing itself. Both resets are active low and may be
 asserted asynchronously. Each must be held low for at least 160 ns with both
 clocks running.
 
+In a two-state simulation of the block, drive both resets high at time zero
+and then low, so that each falls with an edge. Most flops sit behind clock
+gates that stay closed until the logic leaves reset, and a simulated
+asynchronous reset acts only on its falling edge. A reset that is low from
+time zero leaves those flops at their start values (the result queue then
+reports no room, and the first search never gives a result). In silicon the
+reset acts on its level.
+
 The replay source (capture memory) and the replica source (code generator)
 must be reset with ``compute_rst_n``. A source that keeps a half-delivered
 response across a compute reset shifts every later load, because the engine

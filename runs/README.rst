@@ -36,3 +36,30 @@ area that OpenROAD reports.
      - 25.6% of tiles at global placement (estimate)
      - not routed
      - 2,214,319
+   * - :doc:`place_rtl_timing`
+     - ``0ed3c55``
+     - detailed placement
+     - −0.374 (compute), +2.22 (fabric)
+     - −3.73
+     - −0.66
+     - 26.0% of tiles at global placement (estimate)
+     - not routed
+     - 2,271,778
+   * - :doc:`place_rtl_timing`
+     - ``a424905``
+     - detailed placement
+     - −0.513 (compute), +2.25 (fabric)
+     - −1.45
+     - −0.67
+     - 25.6% of tiles at global placement (estimate)
+     - not routed
+     - 2,278,076
+   * - :doc:`place_rtl_timing`
+     - ``bce95fe``
+     - global placement stops (GPL-0307)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a

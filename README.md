@@ -23,15 +23,15 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Transform | at most 11,600 cycles | 11,380 | bench `workload` | met |
-| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,279 | bench `workload` | met |
-| Hand-off after a detection | at most 6 cycles | 2 | bench `detect` | met |
-| Slot setup | at most 12,400 cycles | 11,891 | bench `workload` | met |
+| Transform | at most 11,600 cycles | 11,404 | bench `workload` at `bce95fe` | met |
+| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | bench `workload` at `bce95fe` | met |
+| Hand-off after a detection | at most 6 cycles | 3 | bench `detect` at `bce95fe` | met |
+| Slot setup | at most 12,400 cycles | 11,913 | bench `workload` at `bce95fe` | met |
 | Size | about 31,000 cells (ceiling 62,000) | 57,083 at 16 slots | `synth_trial` | over plan, within ceiling |
 | Starting utilization | 54% | 54.0% | `place_first` | met |
 | Aspect ratio | 1.5 to 1 | 1.50 (core 2,364.5 × 1,576.3 µm) | `place_first` | met |
-| Setup, `compute_clk` 8.138 ns, slow corner | slack ≥ 0 (≥ −0.41 ns at placement) | −2.62 ns at placement | `place_first` | open |
-| Setup, `fabric_clk` 10 ns, slow corner | slack ≥ 0 | +2.22 ns at placement (`reg_rdata` bound −0.43 ns) | `place_first` | open |
+| Setup, `compute_clk` 8.138 ns, slow corner | slack ≥ 0 (≥ −0.41 ns at placement) | −0.374 ns at placement (`0ed3c55`); `bce95fe` not placed | `place_rtl_timing` | open |
+| Setup, `fabric_clk` 10 ns, slow corner | slack ≥ 0 | +2.22 ns at placement (`reg_rdata` bound +4.17 ns) | `place_rtl_timing` | open |
 | Hold, both corners | slack ≥ 0 | not run (no clock tree) | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
 | Idle standard-cell power | at most 15% of full load | not run | | open |
