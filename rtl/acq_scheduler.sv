@@ -64,9 +64,9 @@ module acq_scheduler #(
   localparam logic [3:0] OFFSET_EPOCH = 4'd7;
   localparam logic [3:0] OFFSET_STATUS = 4'd8;
 
-  // Tournament sizes: four entries a group in the first two stages
-  localparam int GROUPS1 = (SLOTS + 3) / 4;
-  localparam int GROUPS2 = (GROUPS1 + 3) / 4;
+  // Tournament sizes: pairs in the first two stages, up to eight in the last
+  localparam int PAIRS1 = (SLOTS + 1) / 2;
+  localparam int PAIRS2 = (PAIRS1 + 1) / 2;
 
   // The pick carries {eligible, priority, inverted uncertainty, slot}
   localparam int KEY_BITS = 13;
@@ -135,7 +135,7 @@ module acq_scheduler #(
   logic [SLOTS-1:0]      write_hit;
   logic [SLOTS-1:0]      ready_vector;
   logic [SLOTS-1:0]      live_now;
-  logic [SLOTS-1:0]      live_next;
+  logic [SLOTS-1:0]      live_previous;
   logic [SLOTS-1:0]      take_onehot;
 
   logic [4:0]            engaged_slot;
@@ -149,11 +149,11 @@ module acq_scheduler #(
   logic                  stop_write;
   logic [2:0]            settle;
 
-  logic [ENTRY_BITS-1:0] candidate [GROUPS1*4];
-  logic [ENTRY_BITS-1:0] stage1 [GROUPS1];
-  logic [ENTRY_BITS-1:0] stage1_padded [GROUPS2*4];
-  logic [ENTRY_BITS-1:0] stage2 [GROUPS2];
-  logic [ENTRY_BITS-1:0] stage2_padded [2];
+  logic [ENTRY_BITS-1:0] candidate [PAIRS1*2];
+  logic [ENTRY_BITS-1:0] stage1 [PAIRS1];
+  logic [ENTRY_BITS-1:0] stage1_padded [PAIRS2*2];
+  logic [ENTRY_BITS-1:0] stage2 [PAIRS2];
+  logic [ENTRY_BITS-1:0] stage2_padded [8];
   logic [ENTRY_BITS-1:0] pick;
 
   logic [4:0]            select_index;
@@ -167,6 +167,11 @@ module acq_scheduler #(
   logic                  take_loaded_valid;
   logic                  take_fresh;
   logic                  take_slot_ready;
+  logic                  access_write;
+  logic                  access_read;
+  logic [4:0]            access_index;
+  logic [SLOTS-1:0]      access_onehot;
+  logic [15:0]           access_field;
   logic                  pick_written;
   logic                  take_written;
 
@@ -194,15 +199,39 @@ module acq_scheduler #(
     end
   end
 
-  // Decode firmware writes
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      write_hit[i] = slot_write && (slot_index == i[4:0]);
+  // Register firmware accesses with their slot decoded, and apply them a
+  // cycle later. The offset and data stay stable until the next access.
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      access_write <= 1'b0;
+      access_read <= 1'b0;
+    end else begin
+      access_write <= slot_write;
+      access_read <= slot_read;
     end
   end
 
-  assign control_write = slot_write && (slot_offset == OFFSET_CONTROL);
-  assign stop_write = control_write && !slot_wdata[0] && engaged && (slot_index == engaged_slot);
+  always_ff @(posedge gated_clock) begin
+    if (slot_write || slot_read) begin
+      access_index <= slot_index;
+      for (int i = 0; i < SLOTS; i++) begin
+        access_onehot[i] <= slot_index == i[4:0];
+      end
+      for (int f = 0; f < 16; f++) begin
+        access_field[f] <= slot_offset == f[3:0];
+      end
+    end
+  end
+
+  // Decode firmware writes
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      write_hit[i] = access_write && access_onehot[i];
+    end
+  end
+
+  assign control_write = access_write && access_field[OFFSET_CONTROL];
+  assign stop_write = control_write && !slot_wdata[0] && engaged && (access_index == engaged_slot);
 
   // Satellite of the bin in flight, including a take in this cycle
   assign running_satellite = take ? take_settings.satellite : engaged_satellite;
@@ -213,7 +242,7 @@ module acq_scheduler #(
     for (int i = 0; i < SLOTS; i++) begin
       state_next[i] = slot_state[i];
       satellite_next[i] = slot_settings[i].satellite;
-      if (write_hit[i] && (slot_offset == OFFSET_SATELLITE)) begin
+      if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
         satellite_next[i] = slot_wdata[7:0];
       end
       if (write_hit[i] && control_write && slot_wdata[0] && (slot_state[i] != STATE_READY) && (slot_state[i] != STATE_ACTIVE)) begin
@@ -253,28 +282,28 @@ module acq_scheduler #(
       end
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (write_hit[i] && (slot_offset == OFFSET_CONTROL)) begin
+        if (write_hit[i] && access_field[OFFSET_CONTROL]) begin
           control_field[i] <= {slot_wdata[7:4], slot_wdata[8], slot_wdata[15:12], slot_wdata[21:16], slot_wdata[27:24]};
         end
-        if (write_hit[i] && (slot_offset == OFFSET_SATELLITE)) begin
+        if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
           satellite_field[i] <= {slot_wdata[7:0], slot_wdata[15:8]};
         end
-        if (write_hit[i] && (slot_offset == OFFSET_WINDOW)) begin
+        if (write_hit[i] && access_field[OFFSET_WINDOW]) begin
           window_field[i] <= {slot_wdata[10:0], slot_wdata[26:16]};
         end
-        if (write_hit[i] && (slot_offset == OFFSET_DOPPLER_START)) begin
+        if (write_hit[i] && access_field[OFFSET_DOPPLER_START]) begin
           doppler_start_field[i] <= slot_wdata;
         end
-        if (write_hit[i] && (slot_offset == OFFSET_DOPPLER_STEP)) begin
+        if (write_hit[i] && access_field[OFFSET_DOPPLER_STEP]) begin
           doppler_step_field[i] <= slot_wdata;
         end
-        if (write_hit[i] && (slot_offset == OFFSET_DOPPLER_COUNT)) begin
+        if (write_hit[i] && access_field[OFFSET_DOPPLER_COUNT]) begin
           doppler_count_field[i] <= slot_wdata[9:0];
         end
-        if (write_hit[i] && (slot_offset == OFFSET_THRESHOLD)) begin
+        if (write_hit[i] && access_field[OFFSET_THRESHOLD]) begin
           threshold_field[i] <= slot_wdata[15:0];
         end
-        if (write_hit[i] && (slot_offset == OFFSET_EPOCH)) begin
+        if (write_hit[i] && access_field[OFFSET_EPOCH]) begin
           epoch_field[i] <= slot_wdata[15:0];
         end
       end
@@ -306,17 +335,19 @@ module acq_scheduler #(
     for (int i = 0; i < SLOTS; i++) begin
       ready_vector[i] = (slot_state[i] == STATE_READY);
       live_now[i] = (slot_state[i] == STATE_READY) || (slot_state[i] == STATE_ACTIVE);
-      live_next[i] = (state_next[i] == STATE_READY) || (state_next[i] == STATE_ACTIVE);
     end
   end
 
   assign any_ready = |ready_vector;
 
+  // Flag a slot leaving the ready or active state from the registered states
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
+      live_previous <= '0;
       slot_left <= 1'b0;
     end else begin
-      slot_left <= |(live_now & ~live_next);
+      live_previous <= live_now;
+      slot_left <= |(live_previous & ~live_now);
     end
   end
 
@@ -349,7 +380,7 @@ module acq_scheduler #(
 
   // Form the tree entries, leaving out the active satellite
   always_comb begin
-    for (int i = 0; i < GROUPS1 * 4; i++) begin
+    for (int i = 0; i < PAIRS1 * 2; i++) begin
       candidate[i] = '0;
     end
     for (int i = 0; i < SLOTS; i++) begin
@@ -362,44 +393,45 @@ module acq_scheduler #(
   // Pick, stage 1
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int g = 0; g < GROUPS1; g++) begin
+      for (int g = 0; g < PAIRS1; g++) begin
         stage1[g] <= '0;
       end
     end else begin
-      for (int g = 0; g < GROUPS1; g++) begin
-        stage1[g] <= better(better(candidate[4*g], candidate[4*g+1]), better(candidate[4*g+2], candidate[4*g+3]));
+      for (int g = 0; g < PAIRS1; g++) begin
+        stage1[g] <= better(candidate[2*g], candidate[2*g+1]);
       end
     end
   end
 
   // Pick, stage 2
   always_comb begin
-    for (int g = 0; g < GROUPS2 * 4; g++) begin
+    for (int g = 0; g < PAIRS2 * 2; g++) begin
       stage1_padded[g] = '0;
     end
-    for (int g = 0; g < GROUPS1; g++) begin
+    for (int g = 0; g < PAIRS1; g++) begin
       stage1_padded[g] = stage1[g];
     end
   end
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int g = 0; g < GROUPS2; g++) begin
+      for (int g = 0; g < PAIRS2; g++) begin
         stage2[g] <= '0;
       end
     end else begin
-      for (int g = 0; g < GROUPS2; g++) begin
-        stage2[g] <= better(better(stage1_padded[4*g], stage1_padded[4*g+1]), better(stage1_padded[4*g+2], stage1_padded[4*g+3]));
+      for (int g = 0; g < PAIRS2; g++) begin
+        stage2[g] <= better(stage1_padded[2*g], stage1_padded[2*g+1]);
       end
     end
   end
 
   // Pick, stage 3
   always_comb begin
-    stage2_padded[0] = stage2[0];
-    stage2_padded[1] = '0;
-    if (GROUPS2 > 1) begin
-      stage2_padded[1] = stage2[GROUPS2-1];
+    for (int g = 0; g < 8; g++) begin
+      stage2_padded[g] = '0;
+    end
+    for (int g = 0; g < PAIRS2; g++) begin
+      stage2_padded[g] = stage2[g];
     end
   end
 
@@ -407,16 +439,17 @@ module acq_scheduler #(
     if (!reset_n) begin
       pick <= '0;
     end else begin
-      pick <= better(stage2_padded[0], stage2_padded[1]);
+      pick <= better(better(better(stage2_padded[0], stage2_padded[1]), better(stage2_padded[2], stage2_padded[3])),
+                     better(better(stage2_padded[4], stage2_padded[5]), better(stage2_padded[6], stage2_padded[7])));
     end
   end
 
   // Share one slot multiplexer between register reads and the take register
-  assign select_index = slot_read ? slot_index : pick[4:0];
+  assign select_index = pick[4:0];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      select_onehot[i] = (select_index == i[4:0]);
+      select_onehot[i] = access_read ? access_onehot[i] : (select_index == i[4:0]);
       take_onehot[i] = (take_loaded_slot == i[4:0]);
     end
   end
@@ -477,7 +510,7 @@ module acq_scheduler #(
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_rdata <= '0;
-    end else if (slot_read) begin
+    end else if (access_read) begin
       slot_rdata <= read_word;
     end
   end
@@ -486,18 +519,18 @@ module acq_scheduler #(
     if (!reset_n) begin
       slot_read_valid <= 1'b0;
     end else begin
-      slot_read_valid <= slot_read;
+      slot_read_valid <= access_read;
     end
   end
 
   // Load the picked slot's settings, except in a register read cycle
-  assign pick_written = slot_write && (slot_index == pick[4:0]);
-  assign take_written = slot_write && (slot_index == take_loaded_slot);
+  assign pick_written = access_write && (access_index == pick[4:0]);
+  assign take_written = access_write && (access_index == take_loaded_slot);
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       take_settings <= '0;
-    end else if (!slot_read) begin
+    end else if (!access_read) begin
       take_settings.coherent_2ms <= selected.coherent_2ms;
       take_settings.noncoherent_count <= selected.noncoherent_count;
       take_settings.power_shift <= selected.power_shift;
@@ -518,7 +551,7 @@ module acq_scheduler #(
       take_loaded_slot <= '0;
       take_loaded_valid <= 1'b0;
       take_fresh <= 1'b0;
-    end else if (!slot_read) begin
+    end else if (!access_read) begin
       take_loaded_slot <= pick[4:0];
       take_loaded_valid <= pick[ENTRY_BITS-1];
       take_fresh <= !pick_written;
@@ -533,12 +566,14 @@ module acq_scheduler #(
       settle <= 3'd0;
     end else if (slot_end_valid) begin
       settle <= 3'd4;
-    end else if ((settle != 3'd0) && !((settle == 3'd1) && slot_read)) begin
+    end else if ((settle != 3'd0) && !((settle == 3'd1) && access_read)) begin
       settle <= settle - 3'd1;
     end
   end
 
-  // Offer the loaded slot while its live state is still ready
+  // Offer the loaded slot while its live state is still ready. No take is
+  // offered in a detection cycle, which keeps the satellite compare off the
+  // take; the retired slots are no longer ready in the next cycle.
   assign take_slot_ready = |(ready_vector & take_onehot);
 
   assign take_valid = engine_enable
@@ -549,7 +584,7 @@ module acq_scheduler #(
                    && !engaged
                    && !slot_end_valid
                    && !take_written
-                   && !(detection && (take_settings.satellite == decision_satellite));
+                   && !detection;
 
   assign take_slot = take_loaded_slot;
   assign take_satellite = take_settings.satellite;

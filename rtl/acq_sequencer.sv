@@ -106,7 +106,10 @@ module acq_sequencer (
   logic           gated_clock;
 
   logic           take_fire;
+  logic           abort_match;
+  logic           abort_q;
   logic           abort;
+  logic           load_begin;
   logic           replica_start;
   logic           forward_start;
   logic           inverse_start;
@@ -137,13 +140,14 @@ module acq_sequencer (
   logic [4:0]     exponent_interval;
   logic [4:0]     exponent_coherent;
   logic [5:0]     exponent_total;
+  logic signed [7:0] power_shift_next;
 
   logic           request_due;
   logic [5:0]     request_load;
   logic [9:0]     request_bin;
-  logic [5:0]     issue_load;
-  logic [9:0]     issue_bin;
-  logic [5:0]     issue_per_bin;
+  logic [5:0]     take_per_bin;
+  logic [5:0]     run_load_next;
+  logic           run_bin_end;
   logic           issue_fire;
   logic           replica_due;
 
@@ -172,7 +176,21 @@ module acq_sequencer (
   // take and abort
   assign take_ready = ~active;
   assign take_fire = take_valid & ~active;
-  assign abort = active & decision_valid & decision_detect & (decision_satellite == active_satellite);
+
+  // Register the detection's satellite match and abort in the next cycle.
+  // Every unit of the engine takes the abort, so it must start at a register.
+  // The transform end also arrives from a register, one cycle late, so a bin
+  // that ends together with its detection is still aborted.
+  assign abort_match = active & decision_valid & decision_detect & (decision_satellite == active_satellite);
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      abort_q <= 1'b0;
+    else
+      abort_q <= abort_match;
+  end
+
+  assign abort = abort_q & active;
   assign bin_end = active & (process_state == INVERSE) & fft_done & ~abort;
   assign slot_end_now = bin_end & ((interval == noncoherent_count_q) & ((bin_index == doppler_count_q) | stop_request));
 
@@ -209,10 +227,12 @@ module acq_sequencer (
 
   assign loads_per_bin = {1'b0, coherent_2ms_q ? {noncoherent_count_q, 1'b1} : {1'b0, noncoherent_count_q}} + 6'd1;
 
-  // issue replay requests one load ahead
-  assign issue_load = take_fire ? 6'd0 : request_load;
-  assign issue_bin = take_fire ? 10'd0 : request_bin;
-  assign issue_per_bin = take_fire ? ({1'b0, take_coherent_2ms ? {take_noncoherent_count, 1'b1} : {1'b0, take_noncoherent_count}} + 6'd1) : loads_per_bin;
+  // Issue replay requests one load ahead. The counters' next values for a
+  // take and for a running slot are formed apart, so that the take only
+  // selects between them.
+  assign take_per_bin = {1'b0, take_coherent_2ms ? {take_noncoherent_count, 1'b1} : {1'b0, take_noncoherent_count}} + 6'd1;
+  assign run_load_next = request_load + 6'd1;
+  assign run_bin_end = run_load_next == loads_per_bin;
   assign replay_issue_valid = take_fire | (active & request_due & ~((request_load == 6'd0) & stop_request));
   assign replay_issue_channel = take_fire ? take_channel : channel_q;
   assign replay_issue_epoch = take_fire ? take_epoch : epoch_q + {10'd0, request_load};
@@ -231,10 +251,15 @@ module acq_sequencer (
         request_load <= '0;
         request_bin <= '0;
       end
-      if (issue_fire) begin
+      if (issue_fire && take_fire) begin
         request_due <= 1'b0;
-        request_load <= (issue_load + 6'd1 == issue_per_bin) ? 6'd0 : issue_load + 6'd1;
-        request_bin <= (issue_load + 6'd1 == issue_per_bin) ? issue_bin + 10'd1 : issue_bin;
+        request_load <= (take_per_bin == 6'd1) ? 6'd0 : 6'd1;
+        request_bin <= (take_per_bin == 6'd1) ? 10'd1 : 10'd0;
+      end
+      if (issue_fire && !take_fire) begin
+        request_due <= 1'b0;
+        request_load <= run_bin_end ? 6'd0 : run_load_next;
+        request_bin <= run_bin_end ? request_bin + 10'd1 : request_bin;
       end
       if (active && load_done && request_bin <= doppler_count_q)
         request_due <= 1'b1;
@@ -303,7 +328,7 @@ module acq_sequencer (
     end else if (active && !abort) begin
       case (process_state)
         LOAD_WAIT: begin
-          if (load_start)
+          if (load_begin)
             process_state <= LOADING;
         end
         LOADING: begin
@@ -347,7 +372,17 @@ module acq_sequencer (
   end
 
   // start loads and transforms
-  assign load_start = active & ~abort & (process_state == LOAD_WAIT) & ((interval != 4'd0) | millisecond | ~store_busy[nc_pointer]);
+  assign load_begin = active & ~abort & (process_state == LOAD_WAIT) & ((interval != 4'd0) | millisecond | ~store_busy[nc_pointer]);
+
+  // Start the sample loader from a register, a cycle after the state change,
+  // because the loader sits apart from the sequencer
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      load_start <= 1'b0;
+    else
+      load_start <= load_begin;
+  end
+
   assign load_frequency = frequency;
   assign load_continue = millisecond;
 
@@ -367,8 +402,16 @@ module acq_sequencer (
   assign exponent_first = exponent_first_q;
   assign power_store = nc_pointer;
   assign first_interval = interval == 4'd0;
+  // Register the power shift, which is read after inverse pass 11 has started
   assign exponent_total = {1'b0, exponent_interval} + {1'b0, fft_exponent};
-  assign power_shift = $signed({2'd0, power_shift_q}) - $signed({1'b0, exponent_total, 1'b0});
+  assign power_shift_next = $signed({2'd0, power_shift_q}) - $signed({1'b0, exponent_total, 1'b0});
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      power_shift <= '0;
+    else
+      power_shift <= power_shift_next;
+  end
 
   // hand the finished bin to the peak scan
   assign scan_push = bin_end & (interval == noncoherent_count_q);
@@ -419,14 +462,15 @@ module acq_sequencer (
         transform_max <= '0;
       end else if (transform_run && fft_done && !fft_abort) begin
         transform_last <= transform_value;
-        if (transform_value > transform_max)
+        if (transform_count >= transform_max && transform_max != 32'hffff_ffff)
           transform_max <= transform_value;
       end
     end
   end
 
-  // measure slot setup, both end cycles included
-  assign setup_value = increment(setup_count);
+  // Measure slot setup, both end cycles included. The transform end arrives
+  // a cycle after the last write, so the count already holds that cycle.
+  assign setup_value = setup_count;
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -459,8 +503,9 @@ module acq_sequencer (
   end
 
   // Measure the hand-off from the aborting detection to the next slot's
-  // first replay request. Without a take within 16 cycles there is no
-  // slot to hand to, and the measurement is dropped.
+  // first replay request. The abort acts a cycle after the detection, which
+  // the count starts from. Without a take within 16 cycles there is no slot
+  // to hand to, and the measurement is dropped.
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       handoff_run <= 1'b0;
@@ -480,7 +525,7 @@ module acq_sequencer (
       if (abort) begin
         handoff_run <= 1'b1;
         handoff_taken <= 1'b0;
-        handoff_count <= 32'd1;
+        handoff_count <= 32'd2;
       end
       if (counter_clear) begin
         handoff_last <= '0;
