@@ -9,8 +9,6 @@ global_connect
 check_placement -verbose
 
 # Route
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
-set_thread_count $threads
 detailed_route -output_drc $build/reports/10_detail_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair antennas that the routed wires left, and route again

@@ -3,7 +3,9 @@
 ADWA_ROOT := $(CURDIR)
 FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-FLOW_THREADS ?= 8
+# Placement results depend on the thread count, so it is pinned; detailed routing repeats at any count
+FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 OPENROAD_RUN = /usr/bin/time -f "%C: %e s, %M kB" openroad -exit -no_init -threads $(FLOW_THREADS)
 
 # RTL file list, from design.json; ADWA_RTL_FILES on the command line overrides it
@@ -89,6 +91,7 @@ $(FLOW_BUILD)/7_detail_place.odb: $(FLOW_STAMPS)/detail_place.sha256 $(FLOW_BUIL
 $(FLOW_BUILD)/8_clock_tree.odb: $(FLOW_STAMPS)/clock_tree.sha256 $(FLOW_BUILD)/7_detail_place.odb
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_STAMPS)/global_route.sha256 $(FLOW_BUILD)/8_clock_tree.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_STAMPS)/detail_route.sha256 $(FLOW_BUILD)/9_global_route.odb
+$(FLOW_BUILD)/10_detail_route.odb: FLOW_THREADS := $(ROUTE_THREADS)
 
 # Final database, DEF, netlists and parasitics
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_BUILD)/10_detail_route.odb
