@@ -1874,7 +1874,8 @@ module adwa_acq_tb;
 
     // Unmapped addresses read 0 and take writes without effect
     unmapped = '{16'h0006, 16'h000F, 16'h0018, 16'h00FF, 16'h0200, 16'h0FFF, 16'h1009, 16'h100F,
-                 SLOT_BASE + 16'(16 * slot_count), SLOT_BASE + 16'(16 * slot_count + 3), 16'h11FF, 16'h2000, 16'h8000, 16'hFFFF};
+                 SLOT_BASE + 16'(16 * slot_count), SLOT_BASE + 16'(16 * slot_count + 3), 16'h11FF, 16'h2000, 16'h8000, 16'hFFFF,
+                 16'h0400, 16'h0800, 16'h4000};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'h0);
