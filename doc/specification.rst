@@ -484,14 +484,14 @@ take ``scan_enable`` as their test enable. SRAMs are not scanned.
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at 16 slots. The standard cells
-take about 1,030,000 µm² once every flop is a scan flop, and the macros
-1,100,200 µm² (seven of 784.48 × 191.34 µm and one of 416.64 × 118.78 µm).
-At 54% starting utilization, counted as cells and macros over the core, the
-core is about 3.73 mm², which at 1.5 to 1 gives 2,364.5 × 1,576.3 µm. The
-core stands 20 µm inside the die, so the die is 2,404.8 × 1,621.6 µm. These
-are the figures of the current netlist, and the outline is fixed at RTL
-freeze.
+The outline follows from the synthesized netlist of the frozen RTL (see RTL
+freeze below). Its standard cells take 970,800 µm² before scan insertion, and
+the macros 1,100,200 µm² (seven of 784.48 × 191.34 µm and one of
+416.64 × 118.78 µm). At 54% starting utilization, counted as cells and macros
+over the core, the core is 3.835 mm², which at 1.5 to 1 gives
+2,398.56 × 1,598.94 µm on the site and row grid. The core stands 20.16 µm
+(42 sites) inside the die on the west and east and 22.68 µm (6 rows) on the
+south and north, so the die is 2,438.88 × 1,644.30 µm, or 4.010 mm².
 
 The macros stand in four rows flush with the west and east core edges, with
 their pin edges facing the logic bands: ``ws0`` and ``ws1`` (R0, pins south)
@@ -559,3 +559,28 @@ decision. With the result queue empty this is the cycle in which the
 detection's first result word is first presented, so the port measurement
 holds only then. The counter covers the runs in which ``result_ready`` is held
 low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``56ec775``, the first commit whose ``rtl/`` folder
+is the one that the full flow run of commit ``d3e0ad6`` took to layout. Every
+later change to the design is made as an ECO on the routed database, with its
+RTL change as a patch that the Makefile applies to a copy. The outline that
+54% starting utilization and 1.5 to 1 give from the frozen netlist is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (µm)
+     - Height (µm)
+     - Area (mm²)
+   * - Die
+     - 2,438.88
+     - 1,644.30
+     - 4.010
+   * - Core
+     - 2,398.56
+     - 1,598.94
+     - 3.835
