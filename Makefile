@@ -42,6 +42,7 @@ xcheck-bad:
 
 -include flow/flow.mk
 include flow/checks.mk
+-include flow/power.mk
 
 # Continuous integration: function, then the flow through placement
 ci: model cases function xcheck xcheck-bad ci-flow

@@ -1,0 +1,21 @@
+# Adwa-ACQ power ratios from the bench's own activity
+
+# Final views of the flow; power is judged at the typical corner
+POWER_CORNER ?= typ
+POWER_NETLIST ?= build/flow/final/adwa_acq.v
+POWER_ODB ?= build/flow/final/adwa_acq.odb
+POWER_SPEF ?= build/flow/final/adwa_acq_$(POWER_CORNER).spef
+POWER_THREADS ?= 4
+POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
+  --spef $(POWER_SPEF) --corner $(POWER_CORNER) --threads $(POWER_THREADS)
+
+.PHONY: power-ratio power-ratio-bad
+
+# Idle and partial-load standard-cell power against the workload
+power-ratio:
+	$(POWER_RATIO)
+
+# Show the check failing when the idle window is given the workload's activity
+power-ratio-bad:
+	status=0; $(POWER_RATIO) --case tests/cases/power/idle_takes_workload.json || status=$$?; \
+	  test $$status -eq 1 || { echo "power-ratio-bad: expected a miss (exit 1), got exit $$status"; exit 1; }
