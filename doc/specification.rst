@@ -519,6 +519,38 @@ clock gate at its root that closes when the unit has no work, and register
 groups with an enable have their own gate. Multiplier and squarer inputs are
 registers that load only with a valid operand. The targets are in the README.
 
+The idle and partial-load figures are shares of the workload's standard-cell
+power, each taken from its own bench run on the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Activity
+     - Limit
+   * - ``idle``
+     - register port polled (STATUS, IRQ_STATUS, ID), no slot enabled
+     - 15% of ``workload``
+   * - ``partial``
+     - one search, replay requests held so that the transform is busy about a
+       third of the time
+     - 45% of ``workload``
+   * - ``workload``
+     - sustained 1 ms bins over two slots
+     - full load
+
+Each run is simulated on the netlist with functional cell models, and the
+activity of every pin is recorded from the run's ``FIGURE power_start_ns`` line
+to its ``FIGURE power_end_ns`` line. Those lines open after the resets and the
+boot writes and close when the run's traffic ends. Power is computed at the
+typical corner (1.20 V, 25 C) with the extracted parasitics of that corner,
+because the ratios describe the average part, and the slow and fast corners
+are there for timing. A run's standard-cell power is the sum over every
+instance except the SRAM macros and the capture path. The capture path is the
+cells of ``u_capture_pipe`` together with every buffer, inverter or delay cell
+whose loads are all capture-path cells or capture output ports, which takes in
+the clock-tree branches that serve only the capture stages.
+
 Verification
 ------------
 

@@ -46,6 +46,18 @@ endmodule
 """,
 }
 
+# Instances whose names hold an escaped '/', as clock-tree cells named after a net do
+NAMES_TCL = r"""
+read_db $::env(POWER_ODB)
+set out [open $::env(POWER_NAMES) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string first "\\/" [$inst getName]] >= 0} {
+    puts $out [$inst getName]
+  }
+}
+close $out
+"""
+
 # Per-instance power of one run, in a fresh OpenROAD session
 POWER_TCL = r"""
 read_db $::env(POWER_ODB)
@@ -217,17 +229,15 @@ def write_models(args, liberty, work):
 # Build the bench on the netlist, or reuse a build of the same inputs
 def build_bench(args, design, models, work):
     sim = os.path.join(work, "sim")
+    obj = os.path.join(sim, "obj")
     bench = [os.path.abspath(path) for path in design["bench"]["files"]]
     main = os.path.abspath("scripts/power_bench_main.cpp")
     sources = models + [os.path.abspath(args.netlist)] + bench
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
+    command = ["verilator", "--cc", "--exe", "--timing", "--trace-saif", "--trace-underscore",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", design["bench"]["top"], "-j", str(args.threads),
-               "-MAKEFLAGS", f"OPT_FAST={args.opt}", "-MAKEFLAGS", f"OPT_SLOW={args.opt}",
-               "-MAKEFLAGS", f"OPT_GLOBAL={args.opt}",
-               "-Mdir", os.path.join(sim, "obj"), "-o", "bench", main] + sources
-    key = digest([main] + sources, " ".join(command))
-    binary = os.path.join(sim, "obj", "bench")
+               "--top-module", design["bench"]["top"], "-Mdir", obj, "-o", "bench", main] + sources
+    key = digest([main] + sources, " ".join(command) + args.opt)
+    binary = os.path.join(obj, "bench")
     stamp = os.path.join(sim, "inputs.sha256")
     if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == key:
         say(f"bench on {args.netlist} is up to date")
@@ -235,10 +245,31 @@ def build_bench(args, design, models, work):
 
     shutil.rmtree(sim, ignore_errors=True)
     os.makedirs(sim)
+    log = os.path.join(sim, "verilator.log")
+    say(f"verilating the bench on {args.netlist} ({log})")
+    if run_logged(command, log) != 0:
+        raise PowerError(f"Verilator could not read the bench on the netlist (see {log})")
+
+    # Compile the bench's own processes without optimization and the rest with it.
+    # The bench's main process is one coroutine of several megabytes that takes
+    # the compiler over ten minutes at any optimization level. Those files read
+    # the plain header, because a precompiled one is tied to its optimization level.
+    prefix = f"V{design['bench']['top']}"
+    makefile = os.path.join(obj, "power_bench.mk")
+    with open(makefile, "w") as handle:
+        handle.write(f"include {prefix}.mk\n")
+        handle.write(f"OPT_FAST := {args.opt}\nOPT_GLOBAL := {args.opt}\nOPT_SLOW := -O0\n")
+        for name in sorted(os.listdir(obj)):
+            if name.endswith(".cpp"):
+                with open(os.path.join(obj, name), errors="replace") as source:
+                    if "VlCoroutine" in source.read():
+                        handle.write(f"{name[:-4]}.o: OPT_FAST := -O0\n")
+                        handle.write(f"{name[:-4]}.o: VK_PCH_I_FAST := -include {prefix}__pch.h\n")
     log = os.path.join(sim, "build.log")
-    say(f"building the bench on {args.netlist} with Verilator ({log})")
-    if run_logged(command, log) != 0 or not os.path.isfile(binary):
-        raise PowerError(f"Verilator could not build the bench on the netlist (see {log})")
+    say(f"compiling the bench ({log})")
+    status = run_logged(["make", "-C", obj, "-f", "power_bench.mk", "-j", str(args.threads)], log)
+    if status != 0 or not os.path.isfile(binary):
+        raise PowerError(f"the bench on the netlist did not compile (see {log})")
     with open(stamp, "w") as handle:
         handle.write(key + "\n")
     return binary, key
@@ -254,10 +285,12 @@ def read_bench_log(log):
 
 # Rewrite Verilator's SAIF for read_saif
 # OpenROAD names flattened instances with '/', which the SAIF reader takes only
-# inside a quoted instance name. Nets named with '/' are
-# the top level's internal nets and carry nothing that the cell pins do not.
-# The duration becomes the window's, because Verilator counts it from time zero.
-def rewrite_saif(raw, flat, ticks):
+# inside a quoted instance name. A cell named after a net keeps that net's '/'
+# escaped in the database, and the name is given exactly as stored. Nets named
+# with '/' are the top level's internal nets and carry nothing that the cell pins
+# do not. The duration becomes the window's, because Verilator counts it from
+# time zero.
+def rewrite_saif(raw, flat, ticks, stored_names):
     instance = re.compile(r"^(\s*)\(INSTANCE (\S+)\s*$")
     net = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\)(.*)$")
     with open(raw) as source, open(flat, "w") as target:
@@ -267,7 +300,8 @@ def rewrite_saif(raw, flat, ticks):
                 continue
             match = instance.match(line)
             if match and "/" in match.group(2):
-                name = match.group(2).replace("\\", "\\\\").replace('"', '\\"')
+                name = stored_names.get(match.group(2), match.group(2))
+                name = name.replace("\\", "\\\\").replace('"', '\\"')
                 target.write(f'{match.group(1)}(INSTANCE "{name}" cell\n')
                 continue
             match = net.match(line)
@@ -306,7 +340,7 @@ def simulate(run, binary, key, period_ns, work):
     if end <= start:
         raise PowerError(f"{run}: empty power window {start} to {end} ns")
 
-    raw = os.path.join(runs, f"{run}.raw.saif")
+    raw = os.path.join(runs, f"{run}.partial.saif")
     traced_log = os.path.join(runs, f"{run}.activity.log")
     say(f"{run}: recording activity from {start} to {end} ns ({traced_log})")
     status = run_logged([binary] + plusargs + [f"+power_saif={raw}", f"+power_start_ns={start}",
@@ -320,8 +354,7 @@ def simulate(run, binary, key, period_ns, work):
     if not window or not os.path.isfile(raw):
         raise PowerError(f"{run}: the activity file was not closed inside the run (see {traced_log})")
     first, last = int(window.group(1)), int(window.group(2))
-    rewrite_saif(raw, saif, last - first)
-    os.remove(raw)
+    os.replace(raw, saif)
 
     kept = {"key": key, "start_ns": start, "end_ns": end,
             "ticks": last - first, "tick_ns": float(window.group(3))}
@@ -330,9 +363,11 @@ def simulate(run, binary, key, period_ns, work):
     return kept
 
 
-def analyse(run, saif, args, liberty_files, folder):
+def analyse(run, source, window, stored_names, args, liberty_files, folder):
     out = os.path.join(folder, f"{run}.tsv")
     log = os.path.join(folder, f"{run}.log")
+    saif = os.path.join(folder, f"{run}.saif")
+    rewrite_saif(source, saif, window["ticks"], stored_names)
     env = dict(os.environ)
     env.update({
         "POWER_ODB": os.path.abspath(args.odb),
@@ -359,6 +394,8 @@ def analyse(run, saif, args, liberty_files, folder):
 
 
 def unit_of(name):
+    if re.match(r"clk(buf|load|inv)", name):
+        return "clock tree"
     path = name.split("/")
     if len(path) == 1:
         return "top level"
@@ -454,12 +491,26 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
             windows = dict(zip(RUNS, pool.map(lambda run: simulate(run, binary, key, period_ns, work), RUNS)))
 
+        # Read the database's names once for all runs
+        names = os.path.join(folder, "escaped_names.txt")
+        env = dict(os.environ, POWER_ODB=os.path.abspath(args.odb), POWER_NAMES=os.path.abspath(names))
+        script = os.path.join(folder, "escaped_names.tcl")
+        with open(script, "w") as handle:
+            handle.write(NAMES_TCL)
+        say(f"reading instance names from {args.odb}")
+        if run_logged(["openroad", "-exit", "-no_init", script], names + ".log", env=env) != 0:
+            raise PowerError(f"OpenROAD could not read {args.odb} (see {names}.log)")
+        with open(names) as handle:
+            stored_names = {line.strip().replace("\\", ""): line.strip() for line in handle if line.strip()}
+
         # Report the power of each run from its own activity, unless the case swaps it
         for run, source in swap.items():
             say(f"{run}: test case {args.case} gives it the activity of {source}")
-        saifs = {run: os.path.join(work, "runs", f"{swap.get(run, run)}.saif") for run in RUNS}
+        source = {run: swap.get(run, run) for run in RUNS}
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-            tables = dict(zip(RUNS, pool.map(lambda run: analyse(run, saifs[run], args, liberty_files, folder), RUNS)))
+            tables = dict(zip(RUNS, pool.map(
+                lambda run: analyse(run, os.path.join(work, "runs", f"{source[run]}.saif"), windows[source[run]],
+                                    stored_names, args, liberty_files, folder), RUNS)))
         results = {run: read_power(tables[run], run) for run in RUNS}
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"power: error: {error}", flush=True)
@@ -500,7 +551,7 @@ def report(args, results, windows, swap, path):
                  f"{'total':>10} {'of full':>8} {'limit':>6}  state")
     for run in RUNS:
         totals = results[run]["totals"]
-        window = windows[run]
+        window = windows[swap.get(run, run)]
         span = f"{window['start_ns']:,} to {window['end_ns']:,}"
         ratio = totals["total"] / full if full > 0 else float("inf")
         limit = LIMITS.get(run)

@@ -61,6 +61,8 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make xcheck` | Icarus four-state simulation after both resets (`scripts/xcheck.py`); `make xcheck-bad` must see it fail |
 | `make detail_place` | synthesis and the flow stages up to detailed placement, in `build/flow/` |
 | `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
+| `make power-ratio` | idle and partial-load standard-cell power against the workload, from each bench run on the final netlist (`scripts/power_ratio.py`, report in `build/power/power/report.txt`) |
+| `make power-ratio-bad` | the same check on a case that gives the idle window the workload's activity, which must be reported as a miss |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the design review table
