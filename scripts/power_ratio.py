@@ -393,9 +393,13 @@ def analyse(run, source, window, stored_names, args, liberty_files, folder):
     return out
 
 
+# Group instances by unit, and the clock tree by its root or by the gated net it serves
 def unit_of(name):
-    if re.match(r"clk(buf|load|inv)", name):
-        return "clock tree"
+    if re.match(r"(clk(buf|load|inv)|delaybuf)_", name):
+        for clock in ("compute_clk", "fabric_clk"):
+            if clock in name:
+                return f"clock tree, {clock}"
+        return "clock tree, gated nets"
     path = name.split("/")
     if len(path) == 1:
         return "top level"
