@@ -527,25 +527,22 @@ power, each taken from its own bench run on the final netlist:
 
    * - Run
      - Activity
-     - Limit
    * - ``idle``
      - register port polled (STATUS, IRQ_STATUS, ID), no slot enabled
-     - 15% of ``workload``
    * - ``partial``
      - one search, replay requests held so that the transform is busy about a
        third of the time
-     - 45% of ``workload``
    * - ``workload``
-     - sustained 1 ms bins over two slots
-     - full load
+     - sustained 1 ms bins over two slots, the full load
 
 Each run is simulated on the netlist with functional cell models, and the
 activity of every pin is recorded from the run's ``FIGURE power_start_ns`` line
-to its ``FIGURE power_end_ns`` line. Those lines open after the resets and the
-boot writes and close when the run's traffic ends. Power is computed at the
-typical corner (1.20 V, 25 C) with the extracted parasitics of that corner,
-because the ratios describe the average part, and the slow and fast corners
-are there for timing. A run's standard-cell power is the sum over every
+to its ``FIGURE power_end_ns`` line. The window opens once the resets and any
+boot writes are over and closes when the run's traffic ends. Power is computed at the
+typical corner (1.20 V, 25 C), because the ratios describe the average part,
+and the slow and fast corners are there for timing. The parasitics are those
+of the final extraction, which the kit's single RC model makes the same at
+every corner. A run's standard-cell power is the sum over every
 instance except the SRAM macros and the capture path. The capture path is the
 cells of ``u_capture_pipe`` together with every buffer, inverter or delay cell
 whose loads are all capture-path cells or capture output ports, which takes in

@@ -1,10 +1,11 @@
 # Adwa-ACQ power ratios from the bench's own activity
 
-# Final views of the flow; power is judged at the typical corner
+# Final views of the flow, with power judged at the typical corner
+# The kit's extraction rules hold one RC model, so the final SPEF serves every corner.
 POWER_CORNER ?= typ
 POWER_NETLIST ?= build/flow/final/adwa_acq.v
-POWER_ODB ?= build/flow/final/adwa_acq.odb
-POWER_SPEF ?= build/flow/final/adwa_acq_$(POWER_CORNER).spef
+POWER_ODB ?= build/flow/final.odb
+POWER_SPEF ?= build/flow/final/adwa_acq.spef
 POWER_THREADS ?= 4
 POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
   --spef $(POWER_SPEF) --corner $(POWER_CORNER) --threads $(POWER_THREADS)
