@@ -7,8 +7,9 @@ POWER_NETLIST ?= build/flow/final/adwa_acq.v
 POWER_ODB ?= build/flow/final.odb
 POWER_SPEF ?= build/flow/final/adwa_acq.spef
 POWER_THREADS ?= 4
+POWER_BUILD ?= build/power
 POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
-  --spef $(POWER_SPEF) --corner $(POWER_CORNER) --threads $(POWER_THREADS)
+  --spef $(POWER_SPEF) --corner $(POWER_CORNER) --threads $(POWER_THREADS) --build $(POWER_BUILD)
 
 .PHONY: power-ratio power-ratio-bad
 
@@ -16,7 +17,9 @@ POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb 
 power-ratio:
 	$(POWER_RATIO)
 
-# Show the check failing when the idle window is given the workload's activity
+# Show the check failing on the idle ratio when the idle window is given the workload's activity
+# It must end with a miss (exit 1), not an error, and the miss must be the idle run's at 100%.
 power-ratio-bad:
 	status=0; $(POWER_RATIO) --case tests/cases/power/idle_takes_workload.json || status=$$?; \
 	  test $$status -eq 1 || { echo "power-ratio-bad: expected a miss (exit 1), got exit $$status"; exit 1; }
+	grep -q "^miss: idle: 100.0% of full load" $(POWER_BUILD)/power_idle_takes_workload/report.txt

@@ -526,6 +526,7 @@ def main():
 
 def report(args, results, windows, swap, path):
     misses = []
+    errors = []
     estimate = args.parasitics != "spef"
     lines = []
     lines.append(f"corner {args.corner}, netlist {args.netlist}, database {args.odb}")
@@ -545,7 +546,8 @@ def report(args, results, windows, swap, path):
         lines.append(f"{run}: {result['annotated']} of {pins} pins with simulated activity, "
                      f"{100 * share:.2f}% without (limit {100 * UNANNOTATED_MAX:.0f}%)")
         if share > UNANNOTATED_MAX:
-            misses.append(f"{run}: {100 * share:.2f}% of the pins have no simulated activity")
+            errors.append(f"{run}: {100 * share:.2f}% of the pins have no simulated activity "
+                          f"(list in {os.path.join(os.path.dirname(path), run + '.unannotated.txt')})")
 
     # Powers and ratios
     full = results[FULL_RUN]["totals"]["total"]
@@ -568,7 +570,7 @@ def report(args, results, windows, swap, path):
                      f"{1e3 * totals['leakage']:>10.3f} {1e3 * totals['total']:>10.3f} {100 * ratio:>7.1f}% "
                      f"{'' if limit is None else f'{100 * limit:.0f}%':>6}  {state}")
     if full <= 0:
-        misses.append("the workload shows no power")
+        errors.append("the workload shows no power")
     lines.append("")
     lines.append("Left out (mW): " + ", ".join(
         f"{run} SRAMs {1e3 * results[run]['excluded']['macro']:.3f}, capture path "
@@ -584,9 +586,11 @@ def report(args, results, windows, swap, path):
                                               for run in RUNS))
 
     lines.append("")
+    for error in errors:
+        lines.append(f"error: {error}")
     for miss in misses:
         lines.append(f"miss: {miss}")
-    verdict = "FAIL" if misses else "PASS"
+    verdict = "ERROR" if errors else "FAIL" if misses else "PASS"
     if estimate:
         verdict += " (estimate)"
     lines.append(f"power-ratio: {verdict}")
@@ -595,7 +599,7 @@ def report(args, results, windows, swap, path):
     print(text, end="", flush=True)
     with open(path, "w") as handle:
         handle.write(text)
-    return 1 if misses else 0
+    return 2 if errors else 1 if misses else 0
 
 
 if __name__ == "__main__":
