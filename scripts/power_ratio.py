@@ -166,7 +166,8 @@ class PowerError(Exception):
 
 
 def say(text):
-    print(f"power: {text}", flush=True)
+    sys.stdout.write(f"power: {text}\n")
+    sys.stdout.flush()
 
 
 def digest(paths, extra=""):
