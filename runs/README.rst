@@ -54,3 +54,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - :doc:`power_estimate`
+     - ``bddfd99`` (RTL)
+     - clock tree (power ratios, estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
