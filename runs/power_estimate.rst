@@ -2,10 +2,12 @@ Power ratios on the clock-tree netlist (estimate)
 ================================================
 
 ``scripts/power_ratio.py`` ran the bench's ``idle``, ``partial`` and
-``workload`` runs on a netlist that OpenROAD wrote from the flow's clock-tree
-database (``8_clock_tree.odb``, RTL of commit ``bddfd99``, which the later
-commits up to ``62bc1d6`` leave unchanged; 69,005 instances with the clock
-tree's buffers and the hold delay cells). The routed database and its
+``workload`` runs on a netlist that OpenROAD wrote from a trial clock-tree
+database (``8_clock_tree.odb``, 69,005 instances with the clock tree's buffers
+and the hold delay cells). Its RTL is that of commit ``bddfd99``, which the
+later commits up to ``62bc1d6`` leave unchanged, and its clock-tree script was
+a working version, not the one that commit ``06f4b3a`` adds. The bench is that
+of ``62bc1d6``. The routed database and its
 extraction do not exist yet, so the parasitics were estimated from placement
 (``estimate_parasitics -placement``) and every figure below is an estimate.
 The corner is the typical one (1.20 V, 25 C). The command was:
