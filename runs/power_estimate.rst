@@ -32,8 +32,9 @@ Results
    workload      30,592 to 1,848,202     13.455     27.630      0.019     41.104   100.0%         full load
 
 Left out are the SRAM macros (0.35, 6.69 and 17.90 mW in the three runs) and
-the capture path (4.80 mW in every run, with its 90 buffers and clock-tree
-cells). Both ratios miss their limits.
+the capture path (4.80 mW in every run: its 290 flops and the 420 buffers,
+delay cells and clock-tree leaves that serve it alone). Both ratios miss their
+limits.
 
 Where the idle power goes
 -------------------------
