@@ -493,6 +493,11 @@ def main():
         # Simulate the three runs on the netlist
         models = write_models(args, liberty, work)
         binary, key = build_bench(args, design, models, work)
+
+        # Key the recorded activity to the bench's vectors as well as to the build
+        data = sorted(os.path.join(root, name) for top in design["bench"].get("data", [])
+                      for root, _, names in os.walk(top) for name in names)
+        key = digest(data, key)
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
             windows = dict(zip(RUNS, pool.map(lambda run: simulate(run, binary, key, period_ns, work), RUNS)))
 
