@@ -341,7 +341,7 @@ def simulate(run, binary, key, period_ns, work):
     if end <= start:
         raise PowerError(f"{run}: empty power window {start} to {end} ns")
 
-    raw = os.path.join(runs, f"{run}.partial.saif")
+    raw = os.path.join(runs, f"{run}.recording.saif")
     traced_log = os.path.join(runs, f"{run}.activity.log")
     say(f"{run}: recording activity from {start} to {end} ns ({traced_log})")
     status = run_logged([binary] + plusargs + [f"+power_saif={raw}", f"+power_start_ns={start}",
@@ -359,6 +359,9 @@ def simulate(run, binary, key, period_ns, work):
 
     kept = {"key": key, "start_ns": start, "end_ns": end,
             "ticks": last - first, "tick_ns": float(window.group(3))}
+    busy = re.search(r"FFT busy about (\d+)%", text)
+    if busy:
+        kept["busy_pct"] = int(busy.group(1))
     with open(record, "w") as handle:
         json.dump(kept, handle)
     return kept
@@ -554,6 +557,10 @@ def report(args, results, windows, swap, path):
         if share > UNANNOTATED_MAX:
             errors.append(f"{run}: {100 * share:.2f}% of the pins have no simulated activity "
                           f"(list in {os.path.join(os.path.dirname(path), run + '.unannotated.txt')})")
+
+    for run in RUNS:
+        if "busy_pct" in windows[run]:
+            lines.append(f"{run}: the bench reports the transform busy about {windows[run]['busy_pct']}% of its window")
 
     # Powers and ratios
     full = results[FULL_RUN]["totals"]["total"]
