@@ -108,3 +108,7 @@ the sums. The runs took 16 minutes with four
 threads: about 2.5 minutes to read the design into Verilator, 3 to compile
 it, 10 seconds to run the three windows without recording and 8 minutes to
 record them (the workload run is the longest), then 1.5 minutes in OpenROAD.
+That build compiled the model at ``-O1``. A second build at ``-O2``, now the
+script's default, compiled in the same 3 minutes, recorded the workload in 6
+minutes on an equally loaded machine and gave the same figures to the last
+digit.

@@ -457,7 +457,7 @@ def main():
     parser.add_argument("--case", help="test case that swaps a run's activity for another's")
     parser.add_argument("--build", default="build/power")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--opt", default="-O1", help="C++ optimization of the simulation model")
+    parser.add_argument("--opt", default="-O2", help="C++ optimization of the simulation model")
     args = parser.parse_args()
 
     try:
