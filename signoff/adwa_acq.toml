@@ -90,3 +90,9 @@ scheme = "other"
 from = ["compute_rst_n", "fabric_rst_n"]
 modes = ["scan"]
 reason = "test_mode hands the raw reset ports to every flop for scan"
+
+# Power of the workload run, over the window that the bench prints for it
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
