@@ -88,7 +88,8 @@ branch. It could take most of the 2.7 mW that the wrappers draw at idle and
 most of the macros' own idle clock power, and the ungated trunk that feeds
 them would shrink with it. Partial load would still miss on that change
 alone, so the busy units must also draw less there. No RTL was changed in this
-run.
+run. Commit ``028e065`` then put each SRAM and its read-capture register behind
+one clock gate, which these figures predate.
 
 What was not checked
 --------------------
