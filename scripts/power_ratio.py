@@ -68,10 +68,10 @@ read_sdc $::env(POWER_SDC)
 source $::env(POWER_PLATFORM)/setRC.tcl
 set block [ord::get_db_block]
 
-# Take the extracted parasitics, or estimate them from placement
-if {$::env(POWER_SPEF) ne ""} {
+# Take the extracted parasitics, or estimate them from placement, or take pin loads alone
+if {$::env(POWER_PARASITICS) eq "spef"} {
   read_spef $::env(POWER_SPEF)
-} else {
+} elseif {$::env(POWER_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
 }
 
@@ -378,6 +378,7 @@ def analyse(run, source, window, stored_names, args, liberty_files, folder):
         "POWER_LIBERTY": " ".join(liberty_files),
         "POWER_SDC": os.path.abspath(args.sdc),
         "POWER_PLATFORM": os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2"),
+        "POWER_PARASITICS": args.parasitics,
         "POWER_SPEF": os.path.abspath(args.spef) if args.parasitics == "spef" else "",
         "POWER_SCOPE": BENCH_SCOPE,
         "POWER_SAIF": os.path.abspath(saif),
@@ -450,8 +451,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist that the bench simulates")
     parser.add_argument("--odb", required=True, help="database of the same netlist")
     parser.add_argument("--spef", help="extracted parasitics at the chosen corner")
-    parser.add_argument("--parasitics", choices=["spef", "placement"], default="spef",
-                        help="extracted parasitics, or an estimate from placement")
+    parser.add_argument("--parasitics", choices=["spef", "placement", "none"], default="spef",
+                        help="extracted parasitics, an estimate from placement, or pin loads alone")
     parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
     parser.add_argument("--sdc", default="constraints/adwa_acq_func.sdc")
     parser.add_argument("--case", help="test case that swaps a run's activity for another's")
@@ -540,7 +541,7 @@ def report(args, results, windows, swap, path):
     lines = []
     lines.append(f"corner {args.corner}, netlist {args.netlist}, database {args.odb}")
     if estimate:
-        lines.append("parasitics estimated from placement: every figure below is an estimate")
+        lines.append(f"parasitics: {args.parasitics} (not extracted), so every figure below is an estimate")
     else:
         lines.append(f"parasitics {args.spef}")
     if swap:
