@@ -91,6 +91,47 @@ alone, so the busy units must also draw less there. No RTL was changed in this
 run. Commit ``028e065`` then put each SRAM and its read-capture register behind
 one clock gate, which these figures predate.
 
+SRAM gating of commit 028e065
+-----------------------------
+
+To see what the gate of ``028e065`` changes, the script ran on two netlists
+written from the power-grid stage (``5_grid.odb``) of the same flow scripts,
+one synthesized from the RTL of ``028e065`` and one with the two SRAM wrappers
+of ``62bc1d6`` in its place, with ``--parasitics none``. At that stage there is
+no clock tree and no placement, so only pin loads count and the clock
+distribution is missing from every run. The figures compare the two RTLs and
+say nothing about the final ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Idle (mW)
+     - Partial (mW)
+     - Workload (mW)
+     - Idle share
+     - Partial share
+   * - ``62bc1d6`` wrappers
+     - 3.223
+     - 8.740
+     - 18.124
+     - 17.8%
+     - 48.2%
+   * - ``028e065``
+     - 0.661
+     - 6.737
+     - 16.834
+     - 3.9%
+     - 40.0%
+
+Each 512x64 wrapper now draws 0.020 mW at idle instead of 0.362, and the SRAM
+macros, which are left out of the sums, 0.005 mW instead of 0.346. The gate
+saves 2.56 mW at idle, 2.00 mW at partial load and 1.29 mW at full load.
+Taken off the clock-tree figures above, that gives about 5.9 of 39.8 mW at
+idle (14.9%) and 19.0 of 39.8 mW at partial load (47.6%), before any saving in
+the clock tree that now feeds the wrappers through their gates. That is a
+subtraction, not a run, and the routed netlist decides.
+
 What was not checked
 --------------------
 

@@ -34,8 +34,8 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 | Setup, `fabric_clk` 10 ns, slow corner | slack ≥ 0 | +2.22 ns at placement (`reg_rdata` bound −0.43 ns) | `place_first` | open |
 | Hold, both corners | slack ≥ 0 | not run (no clock tree) | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Idle standard-cell power | at most 15% of full load | 20.7% (estimate: clock-tree netlist, placement parasitics, typical corner) | `power_estimate` | open |
-| Partial-load power | at most 45% of full load | 51.0% (same estimate) | `power_estimate` | open |
+| Idle standard-cell power | at most 15% of full load | 20.7% before the SRAM gating of `028e065`, about 14.9% with it (estimates: clock-tree netlist, placement parasitics, typical corner) | `power_estimate` | open |
+| Partial-load power | at most 45% of full load | 51.0% before the SRAM gating, about 47.6% with it (same estimates) | `power_estimate` | open |
 | Flops behind clock gates | at least 90% | 94.1% at synthesis and placement | `netlist_checks` | met at placement, routed netlist not built |
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks` | met at placement, routed netlist not built |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 85% (17 of 20) | `make function`, commit `1bbd78e` | met |
