@@ -55,8 +55,8 @@ area that OpenROAD reports.
      - n/a
      - n/a
    * - :doc:`power_estimate`
-     - ``bddfd99`` (RTL)
-     - clock tree (power ratios, estimate)
+     - ``bddfd99`` and ``028e065`` (RTL)
+     - clock tree and power grid (power ratios, estimates)
      - n/a
      - n/a
      - n/a
