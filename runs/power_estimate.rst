@@ -1,5 +1,5 @@
 Power ratios on the clock-tree netlist (estimate)
-================================================
+==================================================
 
 ``scripts/power_ratio.py`` ran the bench's ``idle``, ``partial`` and
 ``workload`` runs on a netlist that OpenROAD wrote from a trial clock-tree
