@@ -42,6 +42,7 @@ xcheck-bad:
 
 -include flow/flow.mk
 include flow/checks.mk
+-include flow/power.mk
 
 # Continuous integration: function, then the flow through placement
 ci: model cases function xcheck xcheck-bad ci-flow
@@ -51,7 +52,7 @@ ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
 # Full build to GDS and hand-off views, then sign-off and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks
+SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-ratio-bad
 signoff: gds views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \

@@ -81,3 +81,12 @@ area that OpenROAD reports.
      - n/a
      - not routed
      - n/a
+   * - :doc:`power_estimate`
+     - ``bddfd99`` and ``028e065`` (RTL)
+     - clock tree and power grid (power ratios, estimates)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a

@@ -34,8 +34,8 @@ Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lo
 | Setup, `fabric_clk` 10 ns, slow corner | slack ≥ 0 | +2.22 ns at placement (`reg_rdata` bound +4.17 ns) | `place_rtl_timing` | open |
 | Hold, both corners | slack ≥ 0 | not run (no clock tree) | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Idle standard-cell power | at most 15% of full load | not run | | open |
-| Partial-load power | at most 45% of full load | not run | | open |
+| Idle standard-cell power | at most 15% of full load | 20.7% before the SRAM gating of `028e065`, about 14.9% with it (estimates: clock-tree netlist, placement parasitics, typical corner) | `power_estimate` | open |
+| Partial-load power | at most 45% of full load | 51.0% before the SRAM gating, about 47.6% with it (same estimates) | `power_estimate` | open |
 | Flops behind clock gates | at least 90% | 94.1% at synthesis and placement | `netlist_checks` | met at placement, routed netlist not built |
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks` | met at placement, routed netlist not built |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 85% (17 of 20) | `make function`, commit `1bbd78e` | met |
@@ -61,6 +61,8 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make xcheck` | Icarus four-state simulation after both resets (`scripts/xcheck.py`); `make xcheck-bad` must see it fail |
 | `make detail_place` | synthesis and the flow stages up to detailed placement, in `build/flow/` |
 | `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
+| `make power-ratio` | idle and partial-load standard-cell power against the workload, from each bench run on the final netlist (`scripts/power_ratio.py`, report in `build/power/power/report.txt`) |
+| `make power-ratio-bad` | the same check on a case that gives the idle window the workload's activity, which must be reported as a miss |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the design review table
