@@ -90,3 +90,21 @@ area that OpenROAD reports.
      - n/a
      - not routed
      - n/a
+   * - :doc:`route_congestion`
+     - ``06f4b3a``
+     - global route (three trials)
+     - n/a
+     - n/a
+     - n/a
+     - 14,069 vertical and 2,193 horizontal tracks after one pass; 125 after ten with lighter reserves
+     - not routed
+     - n/a
+   * - :doc:`flow_first_pass`
+     - ``d3e0ad6``
+     - global route (flow's estimates; detailed route and sign-off below in the record)
+     - −1.00 (compute), +2.31 (fabric)
+     - −12.4
+     - +0.08
+     - none
+     - see record
+     - 2,514,911

@@ -2,6 +2,9 @@
 include = "signoff/adwa_acq.limits.toml"
 design = "design.json"
 
+# About 60,000 cells and 4 mm2: each tool gets four times its default time
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"

@@ -12,37 +12,39 @@ SRAM macros.
 
 *Detailed placement, run `place_first` (commit `cda0602`).*
 
-**Status: not signed off.** The RTL is complete at full size and passes its
-testbench against the bit-exact reference model; the flow runs through
-placement. Routing, the clock tree and the full sign-off are the next work
-(see `signoff/pending`).
+**Status: not signed off.** The RTL is frozen at commit `56ec775` and passes
+its testbench, bit-exact against the reference model, with mutants and
+coverage in CI. The flow runs from synthesis through clock tree, global and
+detailed route to GDS (run `flow_first_pass`, commit `d3e0ad6`). Setup at the
+slow corner is not met after the clock tree, the power ratios are estimates
+that miss, and the cell count is over the plan. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets
 
-Figures from the testbench are from `signoff run signoff/adwa_acq.toml --only lock,design,bench` at commit `73e8072`; layout figures from run `place_first` (commit `cda0602`, `runs/place_first.rst`).
-
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Transform | at most 11,600 cycles | 11,404 | bench `workload` at `bce95fe` | met |
-| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | bench `workload` at `bce95fe` | met |
-| Hand-off after a detection | at most 6 cycles | 3 | bench `detect` at `bce95fe` | met |
-| Slot setup | at most 12,400 cycles | 11,913 | bench `workload` at `bce95fe` | met |
-| Size | about 31,000 cells (ceiling 62,000) | 58,570 at 16 slots | `netlist_checks` (`make cell-count`) | over plan, within ceiling |
-| Starting utilization | 54% | 54.0% | `place_first` | met |
-| Aspect ratio | 1.5 to 1 | 1.50 (core 2,364.5 × 1,576.3 µm) | `place_first` | met |
-| Setup, `compute_clk` 8.138 ns, slow corner | slack ≥ 0 (≥ −0.41 ns at placement) | −0.374 ns at placement (`0ed3c55`); `bce95fe` not placed | `place_rtl_timing` | open |
-| Setup, `fabric_clk` 10 ns, slow corner | slack ≥ 0 | +2.22 ns at placement (`reg_rdata` bound +4.17 ns) | `place_rtl_timing` | open |
-| Hold, both corners | slack ≥ 0 | not run (no clock tree) | | open |
+| Transform | at most 11,600 cycles | 11,404 | bench `workload`, `ba2b02b` | met |
+| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | bench `workload`, `ba2b02b` | met |
+| Hand-off after a detection | at most 6 cycles | 3 | bench `detect`, `ba2b02b` | met |
+| Slot setup | at most 12,400 cycles | 11,913 | bench `workload`, `ba2b02b` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 80% (16 of 20) | `make function`, `ba2b02b` | met |
+| RTL coverage over all runs | 90% of lines and of branches | 97.9% of lines, 96.8% of branches | `make function`, `ba2b02b` | met |
+| Four-state outputs after reset | no unknown output | none | `make xcheck`, `ba2b02b` | met |
+| Size | about 31,000 cells (ceiling 62,000) | 58,673 (54,816 logic, 3,815 buffers, 42 ties) | `flow_first_pass` (`make cell-count`), `d3e0ad6` | over plan, within ceiling |
+| Starting utilization | 54% | 54.0% | `flow_first_pass`, `d3e0ad6` | met |
+| Aspect ratio | 1.5 to 1 | 1.50 (core 2,398.56 × 1,598.94 µm) | `flow_first_pass`, `d3e0ad6` | met |
+| Setup at placement, `compute_clk` | at least −0.41 ns | −0.208 ns (TNS −1.38 ns) | `flow_first_pass`, `d3e0ad6` | met |
+| Setup, `compute_clk` 8.138 ns, slow corner | slack ≥ 0 | −1.00 ns at global route (flow's estimate) | `flow_first_pass`, `d3e0ad6` | open |
+| Setup, `fabric_clk` 10 ns, slow corner | slack ≥ 0 | +2.31 ns at global route (flow's estimate) | `flow_first_pass`, `d3e0ad6` | open until sign-off |
+| Hold, both corners | slack ≥ 0 | +0.08 ns at global route (flow's estimate) | `flow_first_pass`, `d3e0ad6` | open until sign-off |
+| Global route | no overflow | no congested edge | `flow_first_pass`, `d3e0ad6` | met |
+| Idle standard-cell power | at most 15% of full load | 20.7% (estimate, before the SRAM gating) | `power_estimate` | open |
+| Partial-load power | at most 45% of full load | 51.0% (estimate, before the SRAM gating) | `power_estimate` | open |
+| Flops behind clock gates | at least 90% | 94.1% at placement | `netlist_checks`, `bddfd99` | met at placement |
+| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks`, `bddfd99` | met at placement |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Idle standard-cell power | at most 15% of full load | 20.7% before the SRAM gating of `028e065`, about 14.9% with it (estimates: clock-tree netlist, placement parasitics, typical corner) | `power_estimate` | open |
-| Partial-load power | at most 45% of full load | 51.0% before the SRAM gating, about 47.6% with it (same estimates) | `power_estimate` | open |
-| Flops behind clock gates | at least 90% | 94.1% at synthesis and placement | `netlist_checks` | met at placement, routed netlist not built |
-| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks` | met at placement, routed netlist not built |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 85% (17 of 20) | `make function`, commit `1bbd78e` | met |
-| RTL coverage over all runs | 90% of lines and of branches | 98.0% of lines, 96.9% of branches | `make function`, commit `1bbd78e` | met |
-| Four-state outputs after reset | no unknown output | none in 2,132 compute and 1,735 fabric cycles | `make xcheck` | met |
 | DRC, LVS, antennas | no violation | not run | | open |
-
 
 ## Using the repository
 
@@ -60,9 +62,14 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make function` | the same with mutants and coverage, as CI runs it |
 | `make xcheck` | Icarus four-state simulation after both resets (`scripts/xcheck.py`); `make xcheck-bad` must see it fail |
 | `make detail_place` | synthesis and the flow stages up to detailed placement, in `build/flow/` |
+| `make gds` | the flow on through clock tree, global and detailed route to `build/flow/final.odb` and `final.gds` |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, a Liberty model and parasitics at each corner, netlist and constraints |
 | `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
-| `make power-ratio` | idle and partial-load standard-cell power against the workload, from each bench run on the final netlist (`scripts/power_ratio.py`, report in `build/power/power/report.txt`) |
-| `make power-ratio-bad` | the same check on a case that gives the idle window the workload's activity, which must be reported as a miss |
+| `make power-ratio` | idle and partial-load standard-cell power against the workload, from each run's own activity on the routed netlist (`flow/power.mk`) |
+| `make signoff` | everything above to GDS and views, then the full `signoff run` and the project's own checks |
+
+Placement runs at four threads (`FLOW_THREADS`), because its result depends on
+the thread count, and detailed routing at eight (`ROUTE_THREADS`).
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the design review table
