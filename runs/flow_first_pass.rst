@@ -116,3 +116,67 @@ global-route database: all eight chains shift a pattern through exactly their
 traced length (seven of 1,408 to 1,414 flops, one of 384), and 9,945 of the
 9,986 flops outside the capture path (99.6%) sit behind clock gates, up from
 94.1% before the SRAM wrappers gated their read-capture registers.
+
+Detailed route (not finished in this run)
+-----------------------------------------
+
+Plain fill cells went in before routing, and the router ran with eight
+threads. Its violation count fell quickly for eight passes and then slowly,
+while each pass took longer on fewer threads' worth of work, which points to
+a few tiles that do not clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time (min)
+   * - 0
+     - 45,926
+     - 9.1
+   * - 1
+     - 21,135
+     - 7.9
+   * - 2
+     - 18,578
+     - 7.1
+   * - 3
+     - 4,093
+     - 7.1
+   * - 4
+     - 2,635
+     - 6.6
+   * - 5
+     - 1,919
+     - 5.5
+   * - 6
+     - 1,628
+     - 5.0
+   * - 7
+     - 1,499
+     - 3.8
+   * - 8
+     - 785
+     - 7.2
+   * - 9
+     - 758
+     - 10.4
+   * - 10
+     - 506
+     - 15.8
+
+The run was still in its eleventh pass when it was stopped, so this pass has
+no final database, GDS, extraction, views or sign-off figures. The router's
+violation report is written only at its end, so the places of the last
+violations are not known. The likely place is the scheduler's corner of the
+centre column, where placement left the cells densest and where the only
+overflow of the earlier global route trials lay (``route_congestion``). The
+next run spreads those cells before routing.
+
+What was not run
+----------------
+
+Detailed route to its end, antenna repair after routing, the final database
+and GDS, ``make views``, the full ``signoff run`` in both modes, DRC, LVS,
+IR drop, gate-level simulation, equivalence, and the power ratios, scan shift
+and clock-gate share on the routed netlist.

@@ -14,11 +14,14 @@ SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit `56ec775` and passes
 its testbench, bit-exact against the reference model, with mutants and
-coverage in CI. The flow runs from synthesis through clock tree, global and
-detailed route to GDS (run `flow_first_pass`, commit `d3e0ad6`). Setup at the
-slow corner is not met after the clock tree, the power ratios are estimates
-that miss, and the cell count is over the plan. Every open item stands in
-`signoff/pending` with its figure.
+coverage in CI. The flow's stages run from synthesis through clock tree and
+global route to detailed route, fill, GDS and hand-off views. The first full
+pass (run `flow_first_pass`, commit `d3e0ad6`) met the placement bound and
+routed globally without overflow, but was stopped in detailed routing with
+506 violations left, so there is no routed database, GDS or sign-off figure
+yet. Setup at the slow corner is not met after the clock tree, the partial-load
+power estimate misses, and the cell count is over the plan. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -44,7 +47,8 @@ that miss, and the cell count is over the plan. Every open item stands in
 | Flops behind clock gates | at least 90% | 94.1% at placement | `netlist_checks`, `bddfd99` | met at placement |
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks`, `bddfd99` | met at placement |
 | Static IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS, antennas | no violation | not run | | open |
+| Detailed route | no violation | 506 left after pass 10, stopped | `flow_first_pass`, `d3e0ad6` | open |
+| DRC, LVS, antennas | no violation | not run (no routed database) | | open |
 
 ## Using the repository
 
