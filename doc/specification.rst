@@ -484,8 +484,8 @@ take ``scan_enable`` as their test enable. SRAMs are not scanned.
 Floorplan and clocking
 ----------------------
 
-The outline follows from the synthesized netlist of the frozen RTL (see RTL
-freeze below). Its standard cells take 970,800 µm² before scan insertion, and
+The outline follows from the synthesized netlist of commit ``56ec775`` (see
+RTL freeze below). Its standard cells take 970,800 µm² before scan insertion, and
 the macros 1,100,200 µm² (seven of 784.48 × 191.34 µm and one of
 416.64 × 118.78 µm). At 54% starting utilization, counted as cells and macros
 over the core, the core is 3.835 mm², which at 1.5 to 1 gives
@@ -592,11 +592,14 @@ low.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``56ec775``, the first commit whose ``rtl/`` folder
-is the one that the full flow run of commit ``d3e0ad6`` took to layout. Every
-later change to the design is made as an ECO on the routed database, with its
-RTL change as a patch that the Makefile applies to a copy. The outline that
-54% starting utilization and 1.5 to 1 give from the frozen netlist is:
+The RTL is not frozen yet. The first full pass (run ``flow_first_pass``, RTL
+of commit ``56ec775``) calls for one more change: most units have a clock gate
+at their root and register-group gates inside it, and the tree builder
+balances the two levels with some 590 delay buffers. The gates' clock pins
+then sit about 3 ns before the registers that launch their enables, which
+costs 1 ns of setup after the tree, and the buffers draw 3.2 mW at partial
+load. The freeze follows that change. The outline that 54% starting
+utilization and 1.5 to 1 give from the netlist of ``56ec775`` is:
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ First full pass to GDS
 ======================
 
 ``make signoff`` ran from a clean clone of commit ``d3e0ad6``, which holds the
-RTL frozen at ``56ec775``, with the default thread counts (four for the
+RTL of ``56ec775``, with the default thread counts (four for the
 placement stages, eight for detailed routing). This record follows the run
 stage by stage. Slacks are the flow's own at the slow corner, with 5% derates
 and the clock uncertainty, from estimated parasitics; the sign-off figures are

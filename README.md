@@ -12,7 +12,7 @@ SRAM macros.
 
 *Detailed placement, run `place_first` (commit `cda0602`).*
 
-**Status: not signed off.** The RTL is frozen at commit `56ec775` and passes
+**Status: not signed off.** The RTL of commit `56ec775` passes
 its testbench, bit-exact against the reference model, with mutants and
 coverage in CI. The flow's stages run from synthesis through clock tree and
 global route to detailed route, fill, GDS and hand-off views. The first full
