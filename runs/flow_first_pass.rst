@@ -1,12 +1,12 @@
-First full pass to GDS
-======================
+First full pass through the flow
+================================
 
 ``make signoff`` ran from a clean clone of commit ``d3e0ad6``, which holds the
 RTL of ``56ec775``, with the default thread counts (four for the
 placement stages, eight for detailed routing). This record follows the run
 stage by stage. Slacks are the flow's own at the slow corner, with 5% derates
-and the clock uncertainty, from estimated parasitics; the sign-off figures are
-in the last section.
+and the clock uncertainty, from estimated parasitics. The run did not reach
+sign-off (see the last sections).
 
 Placement
 ---------
