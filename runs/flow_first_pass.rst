@@ -164,8 +164,11 @@ a few tiles that do not clear:
    * - 10
      - 506
      - 15.8
+   * - 11
+     - 463
+     - 17.2
 
-The run was still in its eleventh pass when it was stopped, so this pass has
+The run was still in pass 12, over 20 minutes into it, when it was stopped, so this pass has
 no final database, GDS, extraction, views or sign-off figures. The router's
 violation report is written only at its end, so the places of the last
 violations are not known. The likely place is the scheduler's corner of the

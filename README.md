@@ -18,7 +18,7 @@ coverage in CI. The flow's stages run from synthesis through clock tree and
 global route to detailed route, fill, GDS and hand-off views. The first full
 pass (run `flow_first_pass`, commit `d3e0ad6`) met the placement bound and
 routed globally without overflow, but was stopped in detailed routing with
-506 violations left, so there is no routed database, GDS or sign-off figure
+463 violations left, so there is no routed database, GDS or sign-off figure
 yet. Setup at the slow corner is not met after the clock tree, the partial-load
 power estimate misses, and the cell count is over the plan. Every open item
 stands in `signoff/pending` with its figure.
@@ -47,7 +47,7 @@ stands in `signoff/pending` with its figure.
 | Flops behind clock gates | at least 90% | 94.1% at placement | `netlist_checks`, `bddfd99` | met at placement |
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains at placement | `netlist_checks`, `bddfd99` | met at placement |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Detailed route | no violation | 506 left after pass 10, stopped | `flow_first_pass`, `d3e0ad6` | open |
+| Detailed route | no violation | 463 left after pass 11, stopped | `flow_first_pass`, `d3e0ad6` | open |
 | DRC, LVS, antennas | no violation | not run (no routed database) | | open |
 
 ## Using the repository
