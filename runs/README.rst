@@ -135,3 +135,21 @@ area that OpenROAD reports.
      - none
      - 0 after the detailed route and after the ECO
      - 2,515,140
+   * - :doc:`clean_checkout`
+     - ``7b445fc`` (flow ``c2c919a``, RTL ``5a6b1f1``), fresh clone
+     - ``make signoff``: GDS, views, full sign-off with DRC, own checks
+     - −2.171 at sign-off (compute), flow's stages equal ``flow_frozen_rtl``
+     - −85.1 at sign-off
+     - −0.041 at sign-off
+     - none
+     - 0 router markers; kit DRC and extra rules pass
+     - 2,515,140 (flow)
+   * - :doc:`gate_placement`
+     - branch ``flow-closure-trial``; routed trial before ``1a5f6ab``'s last fix-ups
+     - tree trials; one routed trial to GDS and sign-off without DRC
+     - −1.48 at sign-off (compute)
+     - −6.26 at sign-off
+     - −0.10 at sign-off
+     - none
+     - 7 opens at unrouted antenna diodes (sign-off routing and LVS fail)
+     - n/a

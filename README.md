@@ -17,10 +17,14 @@ specification). It passes its testbench, bit-exact against the reference
 model, with mutants and coverage in CI. The full pass of the frozen RTL (run
 `flow_frozen_rtl`) went from synthesis through clock tree, global and detailed
 route, a timing ECO, fill, GDS and the hand-off views, and the full `signoff
-run` ran on it in both modes at every corner. The detailed route is clean, LVS
-and IR drop pass, the gate-level simulation passes every bench run, and the
-DRC decks that ended found nothing, though two of them had not ended when this
-was written. Setup at the slow corner misses by 2.17 ns, slew and capacitance
+run` ran on it in both modes at every corner. `make signoff` then ran from a
+clean checkout of commit `7b445fc` (run `clean_checkout`, 217 minutes) and
+gave the same figures. The detailed route is clean, DRC passes with the kit's
+extra rules, LVS and IR drop pass, and the gate-level simulation passes every
+bench run. The `record` check fails, since no `runs/signoff.csv` row has been
+committed. Closure trials (run `gate_placement`, on branch
+`flow-closure-trial`) took setup at sign-off to -1.48 ns but left opens, and
+are not on this branch. Setup at the slow corner misses by 2.17 ns, slew and capacitance
 limits are broken on long nets across the SRAM rows, three nets break the
 antenna rule, and both power ratios miss. Every open item stands in
 `signoff/pending` with its figure.
@@ -47,7 +51,7 @@ antenna rule, and both power ratios miss. Every open item stands in
 | Global route | no overflow | no overflow | `flow_frozen_rtl`, `c2c919a` | met |
 | Detailed route | no violation | 0 after pass 4, and 0 after the ECO | `flow_frozen_rtl`, `c2c919a` | met |
 | Antennas | no violation | 3 nets over the ratio | `signoff run`, `flow_frozen_rtl`, `c2c919a` | missed |
-| DRC | no violation | 0 items in the front-end, back-end and well decks and four extra decks; the LBE and latch-up decks had not ended after 75 minutes | `signoff run`, `flow_frozen_rtl`, `c2c919a` | open |
+| DRC | no violation | 3 of 3 items pass: main rules and all six extra decks, no marker (density not checked) | `make signoff`, `clean_checkout`, `7b445fc` | met |
 | LVS | match | match (the SRAMs as black boxes) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
 | Static IR drop | at most 3% per rail | 0.17% on VDD, 0.08% on VSS at 67.4 mW, fed over every top strap (no pad or bump sources given) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
 | Idle standard-cell power | at most 15% of full load | 15.3% (7.49 of 49.07 mW, typical corner, extracted parasitics) | `make power-ratio`, `flow_frozen_rtl`, `c2c919a` | missed |
