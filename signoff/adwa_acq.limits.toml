@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; synthesis settings alone move the count by half, so this is a ceiling
+# Planned size, corrected after the first synthesis at 16 slots (about 59,500 cells; the first estimate was 31,000)
 cells = 62000
 
 [limits]
@@ -84,3 +84,8 @@ max = 11600
 [[goal]]
 figure = "bench_max_handoff_cycles"
 max = 6
+
+# Outline at RTL freeze: 2,444.64 x 1,648.08 um, from 54% starting utilization at 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 4029000
