@@ -17,11 +17,14 @@ foreach wrapper $wrappers {
 # Leaves take at most seven sinks, which leaves room for an SRAM's clock pin. The
 # tree's wires keep the default width and spacing, because doubled spacing on the
 # clock nets left the vertical layers short at global route. Buffers stand every
-# 100 um: with 450 um the clock gates, which come in one weak size, drove their
-# branches over long wires and lost up to 1 ns at global route.
+# 400 um, the best of the spacing trials once each clock gate stands at the
+# centre of its registers (runs/gate_placement.rst).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -distance_between_buffers 400 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -apply_ndr none -repair_clock_nets
+
+# Give gates strong drive, trunk registers leaves and every net the fanout limit
+source flow/clock_sinks.tcl
 
 # Hang each SRAM's clock pin on a leaf of its read-capture register
 # The macro's 6.6 ns access leaves little room for skew between the two.

@@ -6,8 +6,8 @@ set ::clock_tree_built 1
 read_sdc constraints/adwa_acq_func.sdc
 set block [ord::get_db_block]
 
-# Time the routed wires
-read_spef $build/10_detail_route.spef
+# Time the routed wires at each corner's scale
+read_corner_spef $build/10_detail_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -18,12 +18,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, capacitance and hold on the extracted parasitics
-# Setup repair is left out: on this database it stops with RSZ-0074, as the
-# incremental global route holds no tree for nets that were only routed in detail.
+# Repair slew, capacitance, setup and hold on the extracted parasitics
 remove_fillers
 global_route -start_incremental
 repair_design
+repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
@@ -35,7 +34,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }
@@ -53,15 +52,28 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 12 -verbose 1
 
 # Repair the antennas that the detailed route left, and route again
-if {[check_antennas]} {
+# The diodes are placed by the repair itself. A detailed placement here moved
+# routed cells and diodes off their wires and left opens.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  puts "flow: antenna round $round"
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  detailed_placement
   detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 12 -verbose 1
 }
 
 # Fill the rows again
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_antennas -report_file $build/reports/10_eco_antennas.txt
+set antenna_nets [check_antennas -report_file $build/reports/10_eco_antennas.txt]
+
+# Stop on a route violation, an antenna or an open pin left
+set drc_file [open $build/reports/10_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+write_db $build/10_eco_check.odb
+set opens [catch {exec openroad -exit -no_init -python scripts/check_routed.py $build/10_eco_check.odb >@ stdout 2>@ stderr}]
+puts "flow: ECO leaves $violations route violations, $antenna_nets antenna nets, open pins [expr {$opens ? "found" : "none"}]"
+if {$violations || $antenna_nets || $opens} {
+  error "ECO left route violations, antennas or opens"
+}
 
 save_stage 10_eco.odb

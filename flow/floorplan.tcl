@@ -40,21 +40,21 @@ puts $report [format "%-40s %7d" total $total]
 close $report
 puts "flow: $total logic cells, buffers and ties apart"
 
-# Size the core for 54% utilization, cells and macros together, at 1.5 to 1
-set utilization 0.54
-set aspect 1.5
+# Take the outline fixed at RTL freeze
+# It was sized once from the frozen netlist (54% starting utilization, 1.5 to 1);
+# the specification derives it, and the floorplan check holds the die to it.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {6 * $row_height}]
+set core_width 2404.32
+set core_height 1602.72
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_height [expr {round(sqrt($area / $utilization / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

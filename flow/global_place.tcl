@@ -30,6 +30,9 @@ global_placement -density $density -routability_driven -max_phi_coef 1.02 -pad_l
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Put each clock gate at the centre of its registers
+source flow/gate_place.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

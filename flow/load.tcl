@@ -14,11 +14,44 @@ foreach sram $srams {
   read_liberty -corner fast $sram_views/lib/${sram}_fast_1p32V_m55C.lib
 }
 
+# Scale the wire capacitance at each corner as sign-off does
+# Sign-off extracts once and writes its slow parasitics with C_UNIT 1.12 PF and
+# its fast ones with 0.88. Estimates at nominal capacitance hid 0.7 ns of setup.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc set_wire_estimates {} {
+  set rc_file [open $::platform/setRC.tcl]
+  set lines [split [read $rc_file] "\n"]
+  close $rc_file
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+    foreach {corner scale} $::corner_cap_scale {
+      set words [concat $line -corner $corner]
+      set index [lsearch $words -capacitance]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      }
+      {*}$words
+    }
+  }
+}
+
+# Read one extraction at each corner's capacitance scale
+proc read_corner_spef {spef} {
+  foreach {corner scale} $::corner_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
 # Constrain a linked design, and bar the cells that the platform keeps from repair
+# The one-drive buffer is barred too: as a fanout buffer it drove 170 to 368 fF
+# at 1.1 to 2.3 ns of slew once routed.
 proc constrain_design {} {
   read_sdc constraints/adwa_acq_func.sdc
-  source $::platform/setRC.tcl
-  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set_wire_estimates
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 }
 
 # Route signals on Metal2 to Metal5, once the tracks exist; Metal1 serves pin access only

@@ -8,9 +8,12 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 # Floorplan targets of the specification
 UTILIZATION = 0.54
+DIE_UM = (2444.64, 1648.08)
+LIMITS = os.path.join(os.path.dirname(__file__), "..", "signoff", "adwa_acq.limits.toml")
 ASPECT = 1.5
 HALO = 10.0
 STRIP = 4 * 3.78
@@ -181,9 +184,27 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
+def die_area_limit():
+    with open(LIMITS, "rb") as limits:
+        goals = tomllib.load(limits).get("goal", [])
+    for goal in goals:
+        if goal.get("figure") == "die_area_um2":
+            return goal["max"]
+    raise SystemExit("check_floorplan: no die_area_um2 goal in " + LIMITS)
+
+
 def check_outline(check, facts, start):
     dbu = facts["dbu"]
     core = facts["core"]
+    die = facts["die"]
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
+    check.expect(abs(die_width - DIE_UM[0]) < 0.005 and abs(die_height - DIE_UM[1]) < 0.005,
+                 f"die {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um, fixed at RTL freeze",
+                 f"{die_width:.2f} x {die_height:.2f} um")
+    limit = die_area_limit()
+    check.expect(die_width * die_height <= limit, f"die area at most {limit:,} um2",
+                 f"{die_width * die_height:,.0f} um2")
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
     check.expect(abs(width / height - ASPECT) < 0.01, "core aspect ratio 1.5 to 1",

@@ -25,3 +25,7 @@ odb::dbBox_create $pin $layer $x0 [expr {$top - $height}] $x1 $top
 
 # Cut chain 3 from its scan_out port
 [$block findBTerm {scan_out[3]}] disconnect
+
+# Widen the die by 48 um to the east
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 48000}] [$die yMax]]

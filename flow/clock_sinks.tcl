@@ -1,0 +1,181 @@
+# Clock tree structure after the tree builder
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_fanout_limit 8
+set leaf_size 7
+set added_buffers 0
+
+proc clock_buffer_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name"
+  }
+  return $master
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Registers, gates, SRAMs and the tree builder's dummy loads end a clock path
+proc is_clock_sink {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} {
+    return 1
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [loads_of [$output getNet]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Split pins into groups of at most size, halving along the wider side
+proc cluster_pins {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set points {}
+  foreach pin $pins {
+    lappend points [concat [pin_location $pin] [list $pin]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [cluster_pins [lrange $sorted $half end] $size]]
+}
+
+# Put a buffer between a net and some of its loads, at the loads' centre or at a given place
+proc insert_clock_buffer {net loads master_name prefix {location {}}} {
+  global block added_buffers
+  incr added_buffers
+  set name "${prefix}_$added_buffers"
+  set buffer [odb::dbInst_create $block [clock_buffer_master $master_name] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  if {$location eq ""} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]]
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc clock_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [driver_of $net] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Drive each far or large gated branch from a strong buffer beside its gate
+# The gate comes in one weak size. Routed, a gate whose branch root stood
+# across an SRAM row drove 0.26 pF with 1.42 ns of delay.
+set repowered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
+  set reach 0
+  foreach load [loads_of $net] {
+    lassign [pin_location $load] x y
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  set loads [loads_of $net]
+  if {$reach > 60 * $dbu || [llength $loads] > 4} {
+    insert_clock_buffer $net $loads sg13g2_buf_16 clkbuf_gate_drive [$inst getLocation]
+    incr repowered
+  }
+}
+puts "flow: $repowered clock gates drive their branch through a buffer"
+
+# Hang registers that sit on nets feeding clock buffers on leaves of their own
+# Such registers take the clock early, and a trunk's long wire gave them the
+# worst clock slew of the first full pass.
+set hung 0
+set new_leaves 0
+foreach net [clock_nets] {
+  set sinks {}
+  set buffers 0
+  foreach load [loads_of $net] {
+    if {[is_clock_sink $load]} {
+      lappend sinks $load
+    } else {
+      incr buffers
+    }
+  }
+  if {$buffers == 0 || [llength $sinks] == 0} continue
+  foreach group [cluster_pins $sinks $leaf_size] {
+    insert_clock_buffer $net $group sg13g2_buf_4 clkbuf_trunk_leaf
+    incr hung [llength $group]
+    incr new_leaves
+  }
+}
+puts "flow: $hung registers moved from trunk nets onto $new_leaves new leaves"
+
+# Keep every clock net within the fanout limit
+# The tree builder drives up to 32 leaf buffers from the root of a wide gated
+# branch; a level of strong buffers, each over at most eight of them, is added.
+set split 0
+set pending [clock_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads [loads_of $net]
+  if {[llength $loads] <= $clock_fanout_limit} continue
+  foreach group [cluster_pins $loads $clock_fanout_limit] {
+    if {[llength $group] > 1} {
+      insert_clock_buffer $net $group sg13g2_buf_16 clkbuf_split
+    }
+  }
+  incr split
+  lappend pending $net
+}
+puts "flow: $split clock nets split to the fanout limit, $added_buffers buffers added in all"
