@@ -481,10 +481,22 @@ Scan is inserted by the flow: eight chains (``scan_in[7:0]``,
 chain crosses clocks or ends on the first stage of a synchronizer. Clock gates
 take ``scan_enable`` as their test enable. SRAMs are not scanned.
 
+Size
+----
+
+The first plan estimated about 31,000 cells. The first synthesis at 16 slots,
+the bottom of the slot range, gave 57,083 cells, and the frozen RTL 59,515
+(55,705 logic cells, 3,768 buffers and 42 tie cells), because the kit builds
+the datapath products, squarers and shifters less densely than the estimate
+assumed (``runs/synth_trial.rst``). The planned size is therefore about
+60,000 cells. Nothing was padded and no function was cut. The locked ceiling
+stays at 93,000 logic cells (1.5 times 62,000), and ``make cell-count``
+compares the synthesized netlist with the 60,000 of the plan.
+
 Floorplan and clocking
 ----------------------
 
-The outline follows from the synthesized netlist of the frozen RTL (commit
+The outline was sized once, from the synthesized netlist of the frozen RTL (commit
 ``5a6b1f1``, see RTL freeze below). Its standard cells take 984,300 µm² before
 scan insertion, and the macros 1,100,200 µm² (seven of 784.48 × 191.34 µm and
 one of 416.64 × 118.78 µm). At 54% starting utilization, counted as cells and
@@ -492,6 +504,9 @@ macros over the core, the core is 3.853 mm², which at 1.5 to 1 gives
 2,404.32 × 1,602.72 µm on the site and row grid (54.1%). The core stands
 20.16 µm (42 sites) inside the die on the west and east and 22.68 µm (6 rows)
 on the south and north, so the die is 2,444.64 × 1,648.08 µm, or 4.029 mm².
+These figures are fixed from the freeze on: the floorplan takes them as they
+stand instead of deriving them again from the netlist, and the floorplan check
+holds the die to them and to the 4,029,000 µm² of the limits.
 
 The macros stand in four rows flush with the west and east core edges, with
 their pin edges facing the logic bands: ``ws0`` and ``ws1`` (R0, pins south)

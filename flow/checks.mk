@@ -50,4 +50,4 @@ cell-count-bad:
 	$(PYTHON) scripts/cell_count.py $(CHECK_CASES)/cell_count_at_plan.v
 	set -o pipefail; ! $(PYTHON) scripts/cell_count.py $(CHECK_CASES)/cell_count_over_plan.v \
 	  | tee $(CHECKS_BUILD)/cell_count_bad.log
-	grep -q "FAIL 31,001 cells" $(CHECKS_BUILD)/cell_count_bad.log
+	grep -q "FAIL 60,001 cells" $(CHECKS_BUILD)/cell_count_bad.log

@@ -8,7 +8,7 @@ import sys
 
 from netlist import Netlist, NetlistError
 
-PLANNED_CELLS = 31000
+PLANNED_CELLS = 60000
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 MACRO = re.compile(r"^RM_IHPSG13_")

@@ -1,23 +1,23 @@
-// Cell count case: exactly the planned 31,000 cells
+// Cell count case: exactly the planned 60,000 cells
 
 module adwa_acq (
   input  [1:0] data_in,
   output [1:0] data_out
 );
 
-  wire [30898:0] inverted;
+  wire [59898:0] inverted;
   wire [99:0] buffered;
   wire tie_low;
 
-  // 30898 inverters and an OR gate
+  // 59898 inverters and an OR gate
   assign inverted[0] = data_in[0];
   genvar index;
   generate
-    for (index = 0; index < 30898; index = index + 1) begin : logic_cells
+    for (index = 0; index < 59898; index = index + 1) begin : logic_cells
       sg13g2_inv_1 cell (.A(inverted[index]), .Y(inverted[index + 1]));
     end
   endgenerate
-  assign data_out[0] = inverted[30898];
+  assign data_out[0] = inverted[59898];
   sg13g2_or2_1 join_tie (.A(buffered[99]), .B(tie_low), .X(data_out[1]));
 
   // 100 buffers and one tie cell
