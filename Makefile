@@ -46,14 +46,14 @@ include flow/checks.mk
 -include flow/power.mk
 
 # Continuous integration: function, then the flow through placement
-ci: model cases function xcheck xcheck-bad ci-flow
+ci: model cases function xcheck xcheck-bad ir-sources ir-sources-bad ci-flow
 	@echo "ci: all steps passed"
 
 ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
 # Full build to GDS and hand-off views, then sign-off and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-ratio-bad
+SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-ratio-bad ir-sources ir-sources-bad check-routed check-routed-bad
 signoff: gds views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \

@@ -51,3 +51,21 @@ cell-count-bad:
 	set -o pipefail; ! $(PYTHON) scripts/cell_count.py $(CHECK_CASES)/cell_count_over_plan.v \
 	  | tee $(CHECKS_BUILD)/cell_count_bad.log
 	grep -q "FAIL 60,001 cells" $(CHECKS_BUILD)/cell_count_bad.log
+
+# Supply feed points in the sign-off configuration, and a copy with one point moved
+.PHONY: ir-sources ir-sources-bad
+ir-sources:
+	$(PYTHON) scripts/ir_sources.py --check
+
+ir-sources-bad:
+	mkdir -p $(CHECKS_BUILD)
+	sed -e 's/\["TopMetal1", 57.96, 100.0\]/["TopMetal1", 57.96, 110.0]/' signoff/adwa_acq.toml > $(CHECKS_BUILD)/ir_sources_moved.toml
+	! $(PYTHON) scripts/ir_sources.py --check --config $(CHECKS_BUILD)/ir_sources_moved.toml
+
+# Every pin of the final database on its net's wires, and the check failing with one wire taken off
+.PHONY: check-routed check-routed-bad
+check-routed: $(FLOW_BUILD)/final.odb
+	openroad -exit -no_init -python scripts/check_routed.py $<
+
+check-routed-bad: $(FLOW_BUILD)/final.odb
+	! openroad -exit -no_init -python scripts/check_routed.py $< --destroy-wire result_valid

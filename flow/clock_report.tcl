@@ -105,10 +105,27 @@ proc report_clock_arrivals {file} {
     }
   }
 
+  # Group every register by its unit
+  set units {}
+  dict for {name pin} $clock_pins {
+    set path [split $name /]
+    set unit [lindex $path 0]
+    if {$unit eq "u_engine" && [llength $path] > 2} {
+      set unit [join [lrange $path 0 1] /]
+    }
+    if {[llength $path] == 1} {
+      set unit top
+    }
+    dict lappend units $unit $pin
+  }
+
   set channel [open $file w]
   puts $channel [format "%-28s %-5s %5s %8s %8s %8s %8s" group corner pins min_ns mean_ns max_ns spread_ns]
   dict for {label members} $groups {
     report_group $channel $label [dict values $members]
+  }
+  foreach unit [lsort [dict keys $units]] {
+    report_group $channel "unit $unit" [dict get $units $unit]
   }
 
   # Each SRAM's clock pin beside its capture registers
@@ -123,6 +140,17 @@ proc report_clock_arrivals {file} {
       }
     }
     report_group $channel "$wrapper capture registers" $captures
+  }
+
+  # Worst setup slack at a clock gate's enable
+  set enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+  if {[llength $enables]} {
+    set paths [find_timing_paths -to $enables -path_delay max -sort_by_slack -group_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      puts $channel [format "worst clock-gate enable slack %.3f ns at %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
   }
   close $channel
 

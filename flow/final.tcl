@@ -13,12 +13,12 @@ write_def $final/adwa_acq.def
 write_verilog $final/adwa_acq.v
 write_verilog -include_pwr_gnd $final/adwa_acq_pg.v
 
-# Extract parasitics at each corner's RC
+# Extract once, and time each corner at sign-off's capacitance scale
 set rules $::platform/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $final/adwa_acq.spef
-read_spef $final/adwa_acq.spef
+read_corner_spef $final/adwa_acq.spef
 
 # Report routed timing at both corners
 foreach clock {compute_clk fabric_clk} {
