@@ -146,14 +146,46 @@ check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
 	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/flow/bad_floorplan.tcl
 
 # Hand-off views: LEF, a Liberty model and parasitics at each corner, netlist, constraints and GDS
+# The views name the run whose final database they come from; set VIEWS_RUN to that run.
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
-.PHONY: views
-views: $(FLOW_BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner).lib)
+VIEW_MODES := func scan
+VIEWS_RUN ?= clean_checkout
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/adwa_acq_$(mode).sdc)
+VIEW_READBACK = ADWA_VIEWS=$(VIEWS) ADWA_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS)/readback/$$corner.log flow/views_readback.tcl
+.PHONY: views views-readback views-readback-bad views-commit
+views: $(FLOW_BUILD)/final.gds $(VIEW_LIBS) $(VIEW_SDCS)
 	cp $(FLOW_BUILD)/final.gds $(VIEWS)/adwa_acq.gds
-	cp constraints/adwa_acq_common.sdc constraints/adwa_acq_func.sdc constraints/adwa_acq_scan.sdc $(VIEWS)/
 	@ls -l $(VIEWS)
 
-$(VIEWS)/adwa_acq_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
+# One session per corner; the slow one also writes the LEF and the netlist
+$(VIEWS)/adwa_acq_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
-	ADWA_CORNER=$* ADWA_VIEWS=$(VIEWS) ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/13_views_$*.log flow/views.tcl
+	ADWA_CORNER=$* ADWA_VIEWS=$(VIEWS) ADWA_BUILD=$(FLOW_BUILD) ADWA_VIEWS_RUN=$(VIEWS_RUN) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/13_views_$*.log flow/views.tcl
+
+# Boundary constraints, with the port budgets referred to the block's clock pins
+$(VIEWS)/adwa_acq_%.sdc: constraints/adwa_acq_%.sdc constraints/adwa_acq_common.sdc flow/view_sdc.py $(VIEW_LIBS)
+	$(PYTHON) flow/view_sdc.py --mode $* --run $(VIEWS_RUN) --out $@ \
+	  --block $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/block/adwa_acq_$(corner).txt)
+
+# Read the views back at each corner against the block's own routed timing
+views-readback: $(VIEW_LIBS) $(VIEW_SDCS)
+	mkdir -p $(VIEWS)/readback
+	@failed=""; for corner in $(VIEW_CORNERS); do $(VIEW_READBACK) || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "views-readback: failed at$$failed"; exit 1; fi; \
+	echo "views-readback: every corner agrees"
+
+# The read-back must fail on a model with one arc removed
+views-readback-bad: $(VIEW_LIBS) $(VIEW_SDCS)
+	mkdir -p $(VIEWS)/bad $(VIEWS)/readback
+	$(PYTHON) flow/drop_arc.py --case tests/cases/views/dropped_arc.txt $(VIEWS)/adwa_acq_slow.lib $(VIEWS)/bad/adwa_acq_slow.lib
+	corner=slow; ! ADWA_READBACK_LIB=$(VIEWS)/bad/adwa_acq_slow.lib $(VIEW_READBACK)
+	@echo "views-readback-bad: the read-back failed as it must"
+
+# Copy the abstract and the timing models into views/, for the [[rebuilt]] comparison
+views-commit: views-readback
+	mkdir -p views
+	cp $(VIEWS)/adwa_acq.lef $(VIEW_LIBS) views/
+	@echo "views-commit: views/ now holds the views of run $(VIEWS_RUN); commit them"
