@@ -1,74 +1,281 @@
 Integration notes
 =================
 
-Adwa-ACQ is delivered as one hard block, ``adwa_acq``, for IHP SG13G2. This
-page lists what the chip top must provide and what it receives.
+Adwa-ACQ is delivered as one hard block, ``adwa_acq``, for IHP SG13G2. It
+has two clocks, two resets, three interfaces on its north and south edges and
+the memory fabric's capture path, which crosses it from west to east. This
+page gives what you need to place it, feed it and time it at the chip top.
+
+Unless a figure names another run, it comes from run ``clean_checkout``
+(commit ``7b445fc``), the routed database that ``make signoff`` rebuilt from a
+clean checkout. The block is not signed off yet (see the README), so the
+figures below will be renewed from the final run.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make views`` writes the hand-off views from the final database into
+``build/views/``. Each timing model and its parasitics are written in an
+OpenROAD session with that corner alone loaded.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Note
    * - Layout
      - ``adwa_acq.gds``
+     - with the kit's cell and SRAM layouts merged in
    * - Abstract
      - ``adwa_acq.lef``
-   * - Netlist (with scan)
+     - also committed in ``views/``
+   * - Netlist
      - ``adwa_acq.v``
+     - with scan, no supply pins
    * - Parasitics
-     - ``adwa_acq_<corner>.spef``
+     - ``adwa_acq_slow.spef``, ``adwa_acq_typ.spef``, ``adwa_acq_fast.spef``
+     - one extraction, written once per corner
    * - Timing models
      - ``adwa_acq_slow.lib``, ``adwa_acq_typ.lib``, ``adwa_acq_fast.lib``
+     - also committed in ``views/``
    * - Constraints
      - ``adwa_acq_func.sdc``, ``adwa_acq_scan.sdc``
+     - the port budgets, referred to the block's clock pins
 
-Write each timing model in a session with one corner loaded. With several
-corners loaded the fast view takes the slow clock-to-output, which hides hold
-misses at the top.
+The corners are those of the kit's libraries: slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, −40 C, with the SRAMs at −55 C).
 
-Clocks and resets
------------------
+``make views-readback`` reads the views back as you would. In a fresh
+OpenROAD session per corner it reads the technology LEF, ``adwa_acq.lef``, the
+corner's model and ``adwa_acq_func.sdc``, links a top with one ``adwa_acq``,
+and compares each port group's worst setup and hold slack with the block's own
+routed timing. The comparison is recorded in the run record
+``views_readback``.
+
+Outline and pins
+----------------
+
+The block is 2,444.64 × 1,648.08 µm (4.029 mm²), with its origin at the lower
+left corner. Its core sits 20.16 µm inside the west and east edges and
+22.68 µm inside the south and north edges, so nothing but pin wires lies in
+that margin. You may place cells up to the outline.
+
+Every signal pin is a 0.20 × 0.72 µm rectangle on the outline, on Metal2 on
+the north and south edges and on Metal3 on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (µm)
+     - Ports
+   * - North
+     - Metal2
+     - 134
+     - x 1,117.9 to 1,245.6
+     - ``replay_*``, ``replica_*``, ``compute_clk``, ``compute_rst_n``
+   * - South
+     - Metal2
+     - 170
+     - x 815.5 to 1,346.4
+     - ``result_*``, ``reg_*``, ``irq``, ``fabric_clk``, ``fabric_rst_n``,
+       ``scan_enable``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - West
+     - Metal3
+     - 145
+     - y 772.4 to 893.3
+     - ``capture_in_valid``, ``capture_in_byte_enable[15:0]``,
+       ``capture_in_data[127:0]``
+   * - East
+     - Metal3
+     - 145
+     - y 754.7 to 875.7
+     - ``capture_out_valid``, ``capture_out_byte_enable[15:0]``,
+       ``capture_out_data[127:0]``
+
+The capture pins are in the same order on both edges, from
+``capture_*_valid`` at the bottom up to ``capture_*_data[0]`` at the top.
+
+Keep-out
+~~~~~~~~
+
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline,
+except for a cut-out of one track pitch around every pin, so that you reach
+each pin from outside the block on its own layer. TopMetal2 is left to the
+chip. Do not route over the block on any other layer.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 stripes, 4.0 µm wide and running
+the full height of the block. A VDD stripe and a VSS stripe 25.2 µm apart
+repeat every 50.4 µm: 47 VDD stripes from x = 55.96 µm to 2,374.36 µm and 48
+VSS stripes from x = 30.76 µm to 2,399.56 µm (left edges). They carry the
+cells' and the SRAMs' supplies. VDDARRAY of every SRAM is joined to VDD
+inside the block.
+
+Feed the block from TopMetal2 straps that run east to west across these
+stripes, with a TopVia2 array at every crossing of a strap with a stripe of
+its own net. The block's IR drop is to be computed with the feed points at
+those crossings, for straps of each net at a pitch of 100.8 µm, that is 16
+VDD and 16 VSS straps over the block's height and 752 VDD and 768 VSS feed
+points. The static IR-drop limit of 3% per rail covers the chip and the block
+together. The block takes 1.5% of it, and the chip grid up to the straps may
+drop the other 1.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block IR drop at the strap crossings
+     - Block share
+   * - VDD
+     - to be filled from the final run
+     - 1.5% (18 mV)
+   * - VSS
+     - to be filled from the final run
+     - 1.5% (18 mV)
+
+Sign-off has so far fed the grid over every TopMetal1 stripe along its whole
+length, which is optimistic. Fed so, it dropped 0.17% on VDD and 0.08% on VSS
+at 67.4 mW (run ``clean_checkout``, the same as run ``flow_frozen_rtl``).
+
+Clocks
+------
 
 ``compute_clk`` comes from the GNSS PLL at 122.88 MHz and ``fabric_clk`` from
 the memory fabric at 100 MHz. They are asynchronous, and the block
-synchronizes every crossing itself. Both resets are active low and may be
-asserted asynchronously. Each must be held low for at least 160 ns with both
-clocks running.
+synchronizes every crossing itself. Both clock trees are built inside the
+block, so drive each clock pin from your own tree as you would a single
+register, and balance your registers that talk to the block against the
+reference arrival below.
 
-The block's clock trees are built inside it. After the tree stage of run
-``flow_frozen_rtl`` the flow's own report put the insertion delay of
-``compute_clk`` at the port registers at 4.2 to 4.7 ns at the slow corner and
-2.0 to 2.2 ns at the fast one, and that of ``fabric_clk`` at 1.5 to 2.3 ns
-and 0.7 to 1.2 ns. These are estimates from placement parasitics. The timing
-models in ``build/views`` carry the routed latency in their arcs.
+Insertion delay over all the registers of each clock, from the clock pin,
+with extracted parasitics and 5% derate (mid-point of early and late
+arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum (ns)
+     - Mean (ns)
+     - Maximum (ns)
+     - Spread (ns)
+     - Reference, early to late (ns)
+   * - ``compute_clk``
+     - slow
+     - 10,103
+     - 3.642
+     - 4.154
+     - 6.802
+     - 3.160
+     - 3.865 to 4.272
+   * - ``compute_clk``
+     - typical
+     - 10,103
+     - 2.383
+     - 2.711
+     - 4.457
+     - 2.073
+     - 2.488 to 2.749
+   * - ``compute_clk``
+     - fast
+     - 10,103
+     - 1.684
+     - 1.889
+     - 3.084
+     - 1.400
+     - 1.739 to 1.922
+   * - ``fabric_clk``
+     - slow
+     - 384
+     - 1.185
+     - 1.507
+     - 1.690
+     - 0.505
+     - 1.584 to 1.751
+   * - ``fabric_clk``
+     - typical
+     - 384
+     - 0.773
+     - 1.002
+     - 1.125
+     - 0.352
+     - 1.050 to 1.160
+   * - ``fabric_clk``
+     - fast
+     - 384
+     - 0.542
+     - 0.718
+     - 0.817
+     - 0.275
+     - 0.759 to 0.838
+
+The port registers of ``compute_clk`` lie within 4.06 to 4.60 ns at
+the slow corner and 1.76 to 2.02 ns at the fast one, those of ``fabric_clk``
+within 1.57 to 2.08 ns and 0.67 to 0.94 ns (flow report
+``11_final_clock_arrivals``). The reference is the register nearest the mean
+arrival, and every port budget below counts from its clock.
+
+Resets
+------
+
+``compute_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. Hold each low for at least 160 ns (16 fabric cycles, 20 compute
+cycles) with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What you see at the ports
+   * - ``compute_rst_n``
+     - ``replay_request_valid``, ``replay_ready``, ``replica_request_valid``,
+       ``replica_ready`` and ``result_valid`` are low. The register port
+       acknowledges nothing, except an access that the compute side had
+       completed, within three fabric cycles of the assertion. An access that
+       is pending or arrives during the reset completes exactly once after it.
+       The interrupt status is cleared, and ``irq`` falls once that has
+       crossed to the fabric side.
+   * - ``fabric_rst_n``
+     - ``reg_ack`` and ``irq`` are low. An interrupted access is never
+       acknowledged, and takes effect once if its request had crossed to the
+       compute side, else not at all. The search goes on, and the compute
+       ports keep working.
+   * - Either
+     - The capture path takes no reset and forwards every beat two fabric
+       cycles later.
+
+Reset the replay source (capture memory) and the replica source (code
+generator) with ``compute_rst_n``. A source that keeps a half-delivered
+response across a compute reset shifts every later load, because the engine
+counts beats from its own reset. Both sources must sample request fields only
+at the edge at which valid and ready are both high, because the engine
+replaces a request that was not yet accepted when a detection aborts the bin
+that raised it.
 
 In a two-state simulation of the block, drive both resets high at time zero
 and then low, so that each falls with an edge. Most flops sit behind clock
 gates that stay closed until the logic leaves reset, and a simulated
 asynchronous reset acts only on its falling edge. A reset that is low from
-time zero leaves those flops at their start values (the result queue then
-reports no room, and the first search never gives a result). In silicon the
-reset acts on its level.
+time zero leaves those flops at their start values.
 
-The replay source (capture memory) and the replica source (code generator)
-must be reset with ``compute_rst_n``. A source that keeps a half-delivered
-response across a compute reset shifts every later load, because the engine
-counts beats from its own reset.
+Timing at the ports
+-------------------
 
-Both sources must sample request fields only at the edge at which valid and
-ready are both high, because the engine replaces a request that was not yet
-accepted when a detection aborts the bin that raised it.
-
-Ports and budgets
------------------
-
-The external delays of every interface apply in both directions. Each port is
-timed against the mean clock arrival at the block's registers.
+Every port is budgeted against the clock at the block's reference register.
+For an input, your launch and wire may take up to the external delay after
+that clock edge. For an output, your wire and capture register, setup
+included, must fit in the external delay before the next edge there. Hold
+counts from 0 ns in both directions. The clock uncertainty is 0.25 ns
+(``compute_clk``) and 0.30 ns (``fabric_clk``) for setup and 0.05 ns for hold.
 
 .. list-table::
    :header-rows: 1
@@ -76,43 +283,128 @@ timed against the mean clock arrival at the block's registers.
    * - Edge
      - Interface
      - Clock
-     - External delay
+     - External delay (ns)
+     - Block slack, slow, setup / hold (ns)
+     - Block slack, fast, setup / hold (ns)
    * - North
-     - ``replay_*``, ``replica_*``
+     - ``replay_*`` in, out
      - ``compute_clk``
-     - 3.3 ns
-   * - South
-     - ``result_*``
+     - 3.3
+     - 1.888 / 0.543, 2.322 / 0.453
+     - SLOWFASTREPLAY
+   * - North
+     - ``replica_*`` in, out
      - ``compute_clk``
-     - 4.1 ns
+     - 3.3
+     - 1.397 / 0.713, 2.605 / 0.664
+     - SLOWFASTREPLICA
    * - South
-     - ``reg_*``, ``irq``
+     - ``result_ready`` in, ``result_*`` out
+     - ``compute_clk``
+     - 4.1
+     - 1.322 / 0.445, −0.102 / 0.583
+     - SLOWFASTRESULT
+   * - South
+     - ``reg_*`` in, ``reg_*`` and ``irq`` out
      - ``fabric_clk``
-     - 4.5 ns
+     - 4.5
+     - 2.565 / 0.126, 3.361 / 0.972
+     - SLOWFASTREG
    * - West, east
      - ``capture_in_*``, ``capture_out_*``
      - ``fabric_clk``
-     - 5.0 ns
+     - 5.0
+     - 1.549 / 0.836, 2.783 / 0.277
+     - SLOWFASTCAPTURE
+
+The slack is the block's own, on the routed database with its own parasitics
+and the budgets above, and the timing models give the same figures (run
+record ``views_readback``). ``result_*`` misses setup at the slow corner by
+0.10 ns, which ``signoff/pending`` lists with the block's other setup misses.
 
 The capture path leaves the block exactly two fabric cycles after it enters.
-It has no reset, so the chip's memory fabric sees every beat even while the
+The block's part of it is a register at each end, so the chip's memory fabric
+must budget the path from its own launch to ``capture_in_*`` and from
+``capture_out_*`` to its capture register in 5.0 ns each, and count the two
+cycles in its pipeline. It has no ready, and it sees every beat even while the
 block is in reset.
+
+``adwa_acq_func.sdc`` and ``adwa_acq_scan.sdc`` state these budgets for a
+session that times the block by its models. They add the reference arrival of
+the loaded corner to every external delay, so that the delays count from the
+block's clock pins. Read one with a single corner loaded, named ``slow``,
+``typ`` or ``fast``, or set ``adwa_corner`` to one of these names first.
+
+The models' setup and hold arcs include the block's 5% derate. Their delay
+arcs (clock to output) are nominal, so derate them at the top as the block
+does (``set_timing_derate -cell_delay``, 0.95 early and 1.05 late), and apply
+no ``-cell_check`` derate to ``adwa_acq``. The output pins carry no
+capacitance in the models, because their tables already hold the block's own
+output wires. Write no driving cell into a session that builds timing models
+of your own from this block: it would be counted into every arc.
 
 Power
 -----
 
-The block's supply pins are TopMetal1 stripes, VDD and VSS. TopMetal2 belongs
-to the chip, which feeds the block where its TopMetal2 straps cross these
-stripes. The static IR-drop limit of 3% per rail is shared between the chip
-and the block, so the block takes its part of the limit with feed points only
-at the crossings of an assumed strap pitch. The pitch and the block's share
-are given with the sign-off figures in the README.
+Power at the typical corner (1.20 V, 25 C), from the activity of each bench
+run on the routed netlist with extracted parasitics (``make power-ratio``,
+run ``clean_checkout``):
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard cells (mW)
+     - Of which leakage (mW)
+     - SRAMs (mW, estimate)
+     - Capture path (mW)
+   * - Workload (sustained 1 ms bins)
+     - 49.07
+     - 0.020
+     - 12.59
+     - 5.91
+   * - Partial (one search, FFT busy a third of the time)
+     - 23.76
+     - 0.020
+     - 1.78
+     - 5.91
+   * - Idle (register port polled)
+     - 7.49
+     - 0.020
+     - 0.005
+     - 5.91
+
+The SRAM figures rest on the kit's SRAM models, which give no leakage, and are
+estimates. The capture path is counted apart because it belongs to the
+fabric's data flow. Sign-off's own power figure for the workload, all parts
+together, is 67.4 mW.
+
+Scan
 ----
 
-Scan has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, seven on
-``compute_clk`` and one on ``fabric_clk``. In scan shift both clocks run at
-25 MHz with ``scan_enable`` and ``test_mode`` at 1. ``test_mode`` holds every
-SRAM disabled and passes the raw reset ports to the flops. SRAMs are not
-scanned.
+Scan shifts at 25 MHz on both clocks, with ``scan_enable`` and ``test_mode``
+at 1. ``test_mode`` holds every SRAM disabled and passes the raw reset ports
+to the flops, so hold both resets high while you shift. In functional mode
+tie ``scan_enable`` and ``test_mode`` to 0. SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[0]`` to ``scan_out[0]``, and chains 1 to 5
+     - ``compute_clk``
+     - 1,444 each
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - ``compute_clk``
+     - 1,439
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``fabric_clk``
+     - 384
+
+A full load of the longest chain takes 1,444 shift cycles, 57.8 µs. In shift,
+every port is budgeted at a fifth of the 40 ns period (8 ns) for input and
+output delay. In functional mode the scan ports are budgeted at a fifth of
+their chain's clock period.
+``make scan-shift`` flushes every chain on the routed netlist.
