@@ -291,35 +291,37 @@ counts from 0 ns in both directions. The clock uncertainty is 0.25 ns
      - ``compute_clk``
      - 3.3
      - 1.888 / 0.543, 2.322 / 0.453
-     - SLOWFASTREPLAY
+     - 3.485 / 0.156, 3.640 / 0.173
    * - North
      - ``replica_*`` in, out
      - ``compute_clk``
      - 3.3
      - 1.397 / 0.713, 2.605 / 0.664
-     - SLOWFASTREPLICA
+     - 3.305 / 0.196, 3.728 / 0.280
    * - South
      - ``result_ready`` in, ``result_*`` out
      - ``compute_clk``
      - 4.1
      - 1.322 / 0.445, −0.102 / 0.583
-     - SLOWFASTRESULT
+     - 2.779 / 0.102, 2.195 / 0.229
    * - South
      - ``reg_*`` in, ``reg_*`` and ``irq`` out
      - ``fabric_clk``
      - 4.5
      - 2.565 / 0.126, 3.361 / 0.972
-     - SLOWFASTREG
+     - 4.045 / 0.073, 4.498 / 0.346
    * - West, east
      - ``capture_in_*``, ``capture_out_*``
      - ``fabric_clk``
      - 5.0
      - 1.549 / 0.836, 2.783 / 0.277
-     - SLOWFASTCAPTURE
+     - 3.331 / 0.315, 3.846 / 0.071
 
-The slack is the block's own, on the routed database with its own parasitics
-and the budgets above, and the timing models give the same figures (run
-record ``views_readback``). ``result_*`` misses setup at the slow corner by
+Each cell gives the input group's figures, then the output group's. The
+slack is the block's own, on the routed database with its own parasitics, the
+budgets above, no driving cell and the test controls free, as the views are
+written. The timing models give the same figures within 40 ps (run record
+``views_readback``). ``result_*`` misses setup at the slow corner by
 0.10 ns, which ``signoff/pending`` lists with the block's other setup misses.
 
 The capture path leaves the block exactly two fabric cycles after it enters.

@@ -19,7 +19,7 @@ set adwa_reference_arrival {{
 {arrivals}
 }}
 if {{![info exists adwa_corner]}} {{
-  set adwa_corner [[sta::cmd_corner] name]
+  set adwa_corner [sta::cmd_scene]
 }}
 
 # Time the ports from the block's clock pins, where the timing model's arcs start

@@ -11,7 +11,9 @@ set work $views/readback
 file mkdir $work
 
 # Slack may differ from the block's own by this much, in ns
-set tolerance 0.010
+# One clock-to-output table serves the late and the early path of an output, and
+# it is sampled at 1 and 23.4 fF around the 10 fF port load.
+set tolerance 0.040
 
 set failures 0
 proc miss {message} {
@@ -163,8 +165,7 @@ read_verilog $netlist
 link_design adwa_acq_chip
 
 # Constrain with the hand-off constraints, which refer the budgets to the block's clock pins
-set ::env(ADWA_VIEW_SDC) 1
-set adwa_corner $corner
+# They find the loaded corner by themselves.
 read_sdc $views/adwa_acq_func.sdc
 
 # Compare each port group's worst slack with the block's own routed timing
