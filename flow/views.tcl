@@ -141,10 +141,13 @@ set reset_ports [get_ports {compute_rst_n fabric_rst_n}]
 unset_path_exceptions -hold -from $reset_ports
 unset_path_exceptions -setup -from $reset_ports
 
-# Extract the wires and write the parasitics
+# Extract the wires and write the parasitics at sign-off's capacitance scale for the corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/adwa_acq_$corner.spef
+write_spef $views/adwa_acq_${corner}_nominal.spef
+set cap_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $cap_scale PF/" $views/adwa_acq_${corner}_nominal.spef > $views/adwa_acq_$corner.spef
+file delete $views/adwa_acq_${corner}_nominal.spef
 read_spef $views/adwa_acq_$corner.spef
 
 # Record the routed clock arrivals and the port groups' slack for the read-back
