@@ -556,6 +556,12 @@ cells of ``u_capture_pipe`` together with every buffer, inverter or delay cell
 whose loads are all capture-path cells or capture output ports, which takes in
 the clock-tree branches that serve only the capture stages.
 
+The partial load counts only when the transform is busy for a third of its
+window, between 32.3% and 34.3%. The share is the time for which the engine's
+busy register (``u_engine/fft_busy`` in the netlist) is high in the run's own
+recorded activity, so a bench change that moves the share fails the power
+check instead of shifting its figure.
+
 Verification
 ------------
 

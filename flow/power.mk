@@ -15,7 +15,7 @@ POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb 
   --spef $(POWER_SPEF) --parasitics $(POWER_PARASITICS) --corner $(POWER_CORNER) \
   --threads $(POWER_THREADS) --build $(POWER_BUILD)
 
-.PHONY: power-ratio power-ratio-bad
+.PHONY: power-ratio power-ratio-bad power-busy-bad
 
 # Idle and partial-load standard-cell power against the workload
 power-ratio:
@@ -27,3 +27,12 @@ power-ratio-bad:
 	status=0; $(POWER_RATIO) --case tests/cases/power/idle_takes_workload.json || status=$$?; \
 	  test $$status -eq 1 || { echo "power-ratio-bad: expected a miss (exit 1), got exit $$status"; exit 1; }
 	grep -q "^miss: idle: 100.0% of full load" $(POWER_BUILD)/power_idle_takes_workload/report.txt
+
+# Show the busy check failing when the partial load is given the workload's activity
+# The transform is busy 97% of that window, far from the third that the partial load must keep.
+power-busy-bad:
+	status=0; $(POWER_RATIO) --case tests/cases/power/partial_takes_workload.json || status=$$?; \
+	  test $$status -eq 1 || { echo "power-busy-bad: expected a miss (exit 1), got exit $$status"; exit 1; }
+	grep -q "^miss: partial: transform busy 9[0-9].[0-9]% of its window, must be a third" \
+	  $(POWER_BUILD)/power_partial_takes_workload/report.txt
+

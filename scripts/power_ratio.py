@@ -19,6 +19,13 @@ LIMITS = {"idle": 0.15, "partial": 0.45}
 # Share of the block's pins that may lack simulated activity
 UNANNOTATED_MAX = 0.01
 
+# The partial load keeps the transform busy a third of its window, within one point.
+# The share is the time that the engine's busy register is high in the run's own activity.
+BUSY_RUN = "partial"
+BUSY_NET = "u_engine/fft_busy"
+BUSY_TARGET = 1 / 3
+BUSY_TOLERANCE = 0.01
+
 CAPTURE_PREFIX = "u_capture_pipe/"
 BENCH_SCOPE = "adwa_acq_tb/dut"
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
@@ -367,6 +374,17 @@ def simulate(run, binary, key, period_ns, work):
     return kept
 
 
+# Share of the window in which the transform is busy, from a recorded activity file
+def busy_share(saif, window):
+    pattern = re.compile(r"^\s*\(" + re.escape(BUSY_NET) + r" \(T0 \d+\) \(T1 (\d+)\)")
+    with open(saif) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                return int(match.group(1)) / window["ticks"]
+    raise PowerError(f"{saif} holds no activity of {BUSY_NET}")
+
+
 def analyse(run, source, window, stored_names, args, liberty_files, folder):
     out = os.path.join(folder, f"{run}.tsv")
     log = os.path.join(folder, f"{run}.log")
@@ -526,15 +544,19 @@ def main():
                 lambda run: analyse(run, os.path.join(work, "runs", f"{source[run]}.saif"), windows[source[run]],
                                     stored_names, args, liberty_files, folder), RUNS)))
         results = {run: read_power(tables[run], run) for run in RUNS}
+
+        # Measure the transform's busy share in the activity that the partial load is given
+        busy = {BUSY_RUN: busy_share(os.path.join(work, "runs", f"{source[BUSY_RUN]}.saif"),
+                                     windows[source[BUSY_RUN]])}
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"power: error: {error}", flush=True)
         print("power-ratio: ERROR")
         return 2
 
-    return report(args, results, windows, swap, os.path.join(folder, "report.txt"))
+    return report(args, results, windows, swap, busy, os.path.join(folder, "report.txt"))
 
 
-def report(args, results, windows, swap, path):
+def report(args, results, windows, swap, busy, path):
     misses = []
     errors = []
     estimate = args.parasitics != "spef"
@@ -560,8 +582,19 @@ def report(args, results, windows, swap, path):
                           f"(list in {os.path.join(os.path.dirname(path), run + '.unannotated.txt')})")
 
     for run in RUNS:
-        if "busy_pct" in windows[run]:
-            lines.append(f"{run}: the bench reports the transform busy about {windows[run]['busy_pct']}% of its window")
+        window = windows[swap.get(run, run)]
+        if "busy_pct" in window:
+            lines.append(f"{run}: the bench reports the transform busy about {window['busy_pct']}% of its window")
+
+    # Transform busy share of the partial load
+    share = busy[BUSY_RUN]
+    low, high = BUSY_TARGET - BUSY_TOLERANCE, BUSY_TARGET + BUSY_TOLERANCE
+    state = "met" if low <= share <= high else "MISSED"
+    lines.append(f"{BUSY_RUN}: transform busy {100 * share:.2f}% of its window ({BUSY_NET} high), "
+                 f"must be {100 * low:.2f}% to {100 * high:.2f}%: {state}")
+    if state != "met":
+        misses.append(f"{BUSY_RUN}: transform busy {100 * share:.1f}% of its window, "
+                      f"must be a third ({100 * low:.1f}% to {100 * high:.1f}%)")
 
     # Powers and ratios
     full = results[FULL_RUN]["totals"]["total"]
