@@ -53,7 +53,7 @@ ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
 # Full build to GDS and hand-off views, then sign-off and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-ratio-bad power-busy-bad
+SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-breakdown power-ratio-bad power-busy-bad
 signoff: gds views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \

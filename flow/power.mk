@@ -15,7 +15,7 @@ POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb 
   --spef $(POWER_SPEF) --parasitics $(POWER_PARASITICS) --corner $(POWER_CORNER) \
   --threads $(POWER_THREADS) --build $(POWER_BUILD)
 
-.PHONY: power-ratio power-ratio-bad power-busy-bad
+.PHONY: power-ratio power-ratio-bad power-busy-bad power-breakdown
 
 # Idle and partial-load standard-cell power against the workload
 power-ratio:
@@ -36,3 +36,6 @@ power-busy-bad:
 	grep -q "^miss: partial: transform busy 9[0-9].[0-9]% of its window, must be a third" \
 	  $(POWER_BUILD)/power_partial_takes_workload/report.txt
 
+# Each run's power by unit and by part, from the per-instance power of power-ratio
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --odb $(POWER_ODB) --power $(POWER_BUILD)/power --corner $(POWER_CORNER)

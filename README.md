@@ -79,6 +79,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make views` | hand-off views in `build/views/`: GDS, LEF, a Liberty model and parasitics at each corner, netlist and constraints |
 | `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
 | `make power-ratio` | idle and partial-load standard-cell power against the workload, from each run's own activity on the routed netlist and the partial load's transform busy share (`flow/power.mk`); `make power-ratio-bad` and `make power-busy-bad` must see it miss |
+| `make power-breakdown` | each run's power by unit and by part (ungated and gated clock, registers, logic, leakage, SRAMs), after `make power-ratio` |
 | `make signoff` | everything above to GDS and views, then the full `signoff run` and the project's own checks |
 
 Placement runs at four threads (`FLOW_THREADS`), because its result depends on
