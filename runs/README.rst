@@ -153,3 +153,12 @@ area that OpenROAD reports.
      - none
      - 7 opens at unrouted antenna diodes (sign-off routing and LVS fail)
      - n/a
+   * - :doc:`power_breakdown`
+     - database of ``clean_checkout`` (``7b445fc``)
+     - power by unit and part on the routed netlist; two tree rebuilds from its placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
