@@ -33,6 +33,8 @@ module sample_loader (
 );
 
   logic               gated_clock;
+  logic               gate_enable;
+  logic               issue_fire;
 
   logic               request_accept;
   logic               beat_fire;
@@ -111,9 +113,14 @@ module sample_loader (
     sine = angle[5] ? -$signed(magnitude) : $signed(magnitude);
   endfunction
 
+  // Open the gate only in cycles that change a register behind it.
+  // A request that waits for the source or a load that waits for its beats
+  // changes nothing, so those waits no longer hold the gate open.
+  assign gate_enable = issue_fire | abort | load_start | request_accept | beat_fire | beat_full | index_valid | carrier_valid | wiped_valid | word_valid;
+
   clock_gate gate (
     .clock       (clock),
-    .enable      (issue_valid | abort | load_start | replay_request_valid | (|outstanding) | loading | index_valid | carrier_valid | wiped_valid | word_valid),
+    .enable      (gate_enable),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -125,6 +132,7 @@ module sample_loader (
   assign outstanding_next = outstanding + {1'b0, request_accept} - {1'b0, head_done};
   assign draining = discard != 2'd0;
   assign issue_ready = ~replay_request_valid & (outstanding < 2'd2);
+  assign issue_fire = issue_valid & issue_ready;
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -142,7 +150,7 @@ module sample_loader (
         discard <= discard - 2'd1;
       if (request_accept)
         replay_request_valid <= 1'b0;
-      if (issue_valid && issue_ready) begin
+      if (issue_fire) begin
         replay_request_valid <= 1'b1;
         replay_request_channel <= issue_channel;
         replay_request_epoch <= issue_epoch;
