@@ -152,15 +152,45 @@ That takes 473 delay buffers behind the gates in place of 186 ahead of them.
 Each then toggles only while its gate is open, and the gates' open shares,
 read from the runs' activity of their output nets, give the estimate below.
 
-Two RTL changes would close gates while their units wait, and neither was
-made here. The sample loader's gate enable takes ``replay_request_valid`` and
-``loading``, which stay high while a request waits for the source (87% and
-69% of the partial load's window). Its request registers change only when a
-request is accepted or withdrawn, and its load registers mainly when a beat
-arrives, but the other registers behind that gate have not been checked
-against a narrower enable. The sequencer's gate enable holds ``active`` for the whole search.
-If each were open about a third of the partial load's window, as the transform
-is, the partial load would lose roughly 0.5 and 1.3 mW.
+Sample loader gate
+------------------
+
+The sample loader's gate took ``replay_request_valid`` and ``loading`` into
+its enable, and both stay high while a request waits for the source (87% and
+69% of the partial load's window). Its enable is now the set of conditions
+under which a register behind it changes: an issue taken, a request accepted
+or withdrawn, a beat taken, a full half-beat buffer, and the valid flags of the
+wipe-off pipeline. The bench passes (``signoff run signoff/adwa_acq.toml
+--only lock,design,bench``, 15 of 15 items, the same bin, transform and
+hand-off cycles). The bench was also run on the RTL before and after the
+change with the activity recorded over the power windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gate open before
+     - Gate open after
+     - Gated clock pulses before
+     - Gated clock pulses after
+   * - partial
+     - 87.9%
+     - 0.65%
+     - 210,522
+     - 1,561
+   * - workload
+     - 68.1%
+     - 1.86%
+     - 152,398
+     - 4,163
+
+The routed netlist predates the change, so its effect on power is an
+estimate. Scaling the loader's gated clock nets of this run by the open
+shares takes 0.76 mW off the partial load and 0.58 mW off the workload, and
+the registers behind the gate draw less as well. The sequencer's gate holds
+``active`` for the whole search and draws 2.01 mW behind it at partial load.
+If it were open about a third of that window, as the transform is, the
+partial load would lose roughly 1.3 mW more. That change was not made.
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +207,27 @@ is, the partial load would lose roughly 0.5 and 1.3 mW.
      - 49.072
      - 15.3%
      - 48.4%
-   * - delay moved behind the gates (estimate)
+   * - sample loader gate (made, estimate)
+     - 7.491
+     - 22.993
+     - 48.493
+     - 15.4%
+     - 47.4%
+   * - and the delay moved behind the gates (estimate)
      - 4.149
-     - 21.562
-     - 49.010
-     - 8.5%
-     - 44.0%
-   * - and the two gates closed while waiting (rough estimate)
+     - 20.617
+     - 48.293
+     - 8.6%
+     - 42.7%
+   * - and the sequencer's gate closed while waiting (rough estimate)
      - 4.149
-     - 19.8
-     - 49.0
-     - 8.5%
-     - 40.4%
+     - 19.3
+     - 48.3
+     - 8.6%
+     - 40.0%
+
+Note that the loader's saving lowers the workload too, so on its own it moves
+the idle share up by 0.1 point.
 
 The estimates are subtractions from this run's per-instance power, at the
 mean power of an ungated delay buffer (23.1 µW) times each gate's open share,
@@ -198,9 +237,12 @@ its output, so the tree must be timed again.
 What was not checked
 --------------------
 
-No tree was changed and routed, so every figure in the last table is an
-estimate. The two tree rebuilds were timed with placement parasitics and
-without repair. The simulation has no delays, so glitches are not counted.
-The SRAM macros are simulated with the kit's functional model and left out of
-the ratios. The database is the clean checkout's, so the bench and RTL are
-those of ``7b445fc``.
+No tree was changed and routed, and the sample loader's change has not been
+through synthesis and the flow, so every figure in the last table is an
+estimate. After that change only the bench ran; mutants, coverage, gate-level
+simulation and timing were not run, and the new enable takes the
+``replay_valid`` and ``replay_request_ready`` inputs into a gate's enable
+path, which sign-off timing must confirm. The two tree rebuilds were timed
+with placement parasitics and without repair. The simulation has no delays,
+so glitches are not counted. The SRAM macros are simulated with the kit's
+functional model and left out of the ratios.
