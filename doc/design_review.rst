@@ -111,6 +111,16 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - Flops are estimated at 63.5 µm², the scheduler also takes band B west,
        and the outline is recomputed from the first synthesis.
      - first synthesis and placement density, recorded in ``runs/``
+   * - R19
+     - The IR drop was fed over the whole length of every TopMetal1 stripe,
+       which is more even than the chip's TopMetal2 straps feed it, so the
+       figure was optimistic.
+     - moderate
+     - Sign-off feeds both nets only where assumed TopMetal2 straps at a
+       200 µm pitch a net cross the stripes (``scripts/ir_sources.py``). The
+       drop rose from 0.17% to 0.173% on VDD and from 0.08% to 0.089% on VSS.
+     - sign-off ``ir`` on the ``clean_checkout`` database
+       (``runs/ir_feed_points.rst``), ``make ir-sources`` and ``ir-sources-bad``
    * - C1
      - The NCO phase at the start of a 2 ms interval's second millisecond was
        undefined. Restarting it at zero cancels a satellite 500 Hz off a whole

@@ -162,3 +162,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - :doc:`ir_feed_points`
+     - ``7b445fc`` database, configuration of this commit
+     - sign-off power and ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
