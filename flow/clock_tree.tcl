@@ -18,9 +18,12 @@ foreach wrapper $wrappers {
 # tree's wires keep the default width and spacing, because doubled spacing on the
 # clock nets left the vertical layers short at global route. Buffers stand every
 # 400 um, the best of the spacing trials once each clock gate stands at the
-# centre of its registers (runs/gate_placement.rst).
+# centre of its registers (runs/gate_placement.rst). The tree builder uses its
+# root buffer for every branch root and for the delay buffers that balance the
+# gated branches. With buf_16 there, 2,559 of them drew most of the idle power;
+# buf_8 gave the same slack at the tree stage (runs/clock_tree_power.rst).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -distance_between_buffers 400 -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -apply_ndr none -repair_clock_nets
 
 # Give gates strong drive, trunk registers leaves and every net the fanout limit
