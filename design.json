@@ -75,7 +75,8 @@
       "+test=registers",
       "+test=reset_compute",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,3 +146,15 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - Each slot holds a start epoch. Every bin replays epochs E0 onwards, and
        the result header carries it.
      - ``workload``, ``coherent2``
+   * - R14
+     - Both resets are low from time zero, as in many chip-level
+       simulations. The reset synchronizers start low and never fall, and the
+       unit clock gates stay closed, so the flops behind them are never
+       cleared. From a zero start the first search gives no result. From a
+       random start ``reg_rdata`` moves while ``reg_ack`` is low, or a
+       replica request field is not 0 during the reset.
+     - moderate
+     - Each unit's root clock gate also opens while its domain's reset is
+       asserted. The SRAM wrappers' gates and every test enable are
+       unchanged.
+     - ``reset_start`` (both resets low from time zero, random start state)

@@ -47,14 +47,6 @@ The block's clock trees are built inside it. After the tree stage of run
 and 0.7 to 1.2 ns. These are estimates from placement parasitics. The timing
 models in ``build/views`` carry the routed latency in their arcs.
 
-In a two-state simulation of the block, drive both resets high at time zero
-and then low, so that each falls with an edge. Most flops sit behind clock
-gates that stay closed until the logic leaves reset, and a simulated
-asynchronous reset acts only on its falling edge. A reset that is low from
-time zero leaves those flops at their start values (the result queue then
-reports no room, and the first search never gives a result). In silicon the
-reset acts on its level.
-
 The replay source (capture memory) and the replica source (code generator)
 must be reset with ``compute_rst_n``. A source that keeps a half-delivered
 response across a compute reset shifts every later load, because the engine

@@ -446,7 +446,11 @@ asynchronously and released through a two-stage reset synchronizer in their
 own domain. In ``test_mode`` the synchronizers pass the raw port. Each reset
 must be held low for at least 160 ns (16 fabric cycles, 20 compute cycles)
 with both clocks running. That clears the synchronizers and lets the other
-domain see the reset through its own handshake synchronizer.
+domain see the reset through its own handshake synchronizer. A reset may also
+be low from power-up. Every unit's root clock gate is held open while its
+domain's reset is asserted, so the flops behind it see clock edges during the
+reset. In a simulation that starts with a reset low, where the asynchronous
+reset never falls, those edges clear the flops.
 
 A compute reset alone clears the slot table, the control and interrupt
 registers, the counters, the engine, the loaders, the peak scan and the result
@@ -523,9 +527,10 @@ Power
 -----
 
 Power counts the block's own cells, the capture path excluded. Every unit has a
-clock gate at its root that closes when the unit has no work, and register
-groups with an enable have their own gate. Multiplier and squarer inputs are
-registers that load only with a valid operand. The targets are in the README.
+clock gate at its root that closes when the unit has no work and is out of
+reset, and register groups with an enable have their own gate. Multiplier and
+squarer inputs are registers that load only with a valid operand. The targets
+are in the README.
 
 The idle and partial-load figures are shares of the workload's standard-cell
 power, each taken from its own bench run on the final netlist:

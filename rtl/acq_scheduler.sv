@@ -187,7 +187,7 @@ module acq_scheduler #(
   // Gate the unit clock when nothing changes
   clock_gate u_clock_gate (
     .clock       (clock),
-    .enable      (unit_enable),
+    .enable      (unit_enable || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

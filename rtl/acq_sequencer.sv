@@ -173,7 +173,7 @@ module acq_sequencer (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (active | take_valid | transform_run | setup_run | handoff_run | decision_valid | counter_clear | slot_end_valid),
+    .enable      (active | take_valid | transform_run | setup_run | handoff_run | decision_valid | counter_clear | slot_end_valid | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

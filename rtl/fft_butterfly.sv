@@ -89,7 +89,7 @@ module fft_butterfly (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (in_valid | (|valid) | flush),
+    .enable      (in_valid | (|valid) | flush | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

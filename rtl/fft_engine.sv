@@ -163,7 +163,7 @@ module fft_engine (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (running | start | abort | done_q),
+    .enable      (running | start | abort | done_q | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

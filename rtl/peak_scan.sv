@@ -89,7 +89,7 @@ module peak_scan (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (entry_valid[0] | entry_valid[1] | push | decision_valid),
+    .enable      (entry_valid[0] | entry_valid[1] | push | decision_valid | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

@@ -75,7 +75,7 @@ module power_accumulate (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (enable | enabled_q | operand_valid | (|valid) | abort),
+    .enable      (enable | enabled_q | operand_valid | (|valid) | abort | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

@@ -78,7 +78,7 @@ module register_bridge (
 
   clock_gate u_fabric_clock_gate (
     .clock       (fabric_clock),
-    .enable      (fabric_enable),
+    .enable      (fabric_enable || !fabric_reset_n),
     .test_enable (scan_enable),
     .gated_clock (fabric_gated_clock)
   );
@@ -166,7 +166,7 @@ module register_bridge (
 
   clock_gate u_compute_clock_gate (
     .clock       (compute_clock),
-    .enable      (compute_enable),
+    .enable      (compute_enable || !compute_reset_n),
     .test_enable (scan_enable),
     .gated_clock (compute_gated_clock)
   );

@@ -49,7 +49,7 @@ module replica_loader (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (issue_valid | abort | replica_request_valid | outstanding | beat_full | word_valid),
+    .enable      (issue_valid | abort | replica_request_valid | outstanding | beat_full | word_valid | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

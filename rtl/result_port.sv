@@ -86,7 +86,7 @@ module result_port (
 
   clock_gate u_clock_gate (
     .clock       (clock),
-    .enable      (unit_enable),
+    .enable      (unit_enable || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

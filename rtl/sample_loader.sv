@@ -113,7 +113,7 @@ module sample_loader (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (issue_valid | abort | load_start | replay_request_valid | (|outstanding) | loading | index_valid | carrier_valid | wiped_valid | word_valid),
+    .enable      (issue_valid | abort | load_start | replay_request_valid | (|outstanding) | loading | index_valid | carrier_valid | wiped_valid | word_valid | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

@@ -143,7 +143,7 @@ module spectral_multiply (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (product_enable | replica_enable | enabled_q | operand_valid | (|valid) | (|read_delay) | quantize_valid | abort),
+    .enable      (product_enable | replica_enable | enabled_q | operand_valid | (|valid) | (|read_delay) | quantize_valid | abort | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

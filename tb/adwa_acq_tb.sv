@@ -70,8 +70,9 @@ module adwa_acq_tb;
   // Clocks and resets
   logic compute_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic compute_rst_n = 1'b1;
-  logic fabric_rst_n = 1'b1;
+  // The reset_start run holds both resets low from time zero, so they start low and never fall
+  logic compute_rst_n = !$test$plusargs("test=reset_start");
+  logic fabric_rst_n = !$test$plusargs("test=reset_start");
   logic armed = 1'b0;
   int   armed_fabric_cycles = 0;
   int   fabric_release_edges = 0;
@@ -2276,6 +2277,37 @@ module adwa_acq_tb;
     finish_search(1'b0, 1'b0, 1'b0);
   endtask
 
+  // Both resets low from time zero, from a random start state (R14)
+  task automatic run_reset_start();
+    real release_ns;
+    load_vectors("reset");
+    release_ns = RESET_NS + real'(random_range(0, 400)) / 100.0;
+
+    // Judge the ports from the third fabric edge, once the reset synchronizers have acted
+    repeat (3) @(posedge fabric_clk);
+    armed = 1'b1;
+    $display("%0t reset: both resets low from time zero, release at %.2f ns", $realtime, release_ns);
+    #(release_ns - $realtime);
+    compute_rst_n = 1'b1;
+    #(real'(random_range(0, 1000)) / 100.0);
+    fabric_rst_n = 1'b1;
+    repeat (4) @(posedge fabric_clk);
+
+    // Read the reset values, then search
+    reg_expect(ID, ID_VALUE);
+    reg_expect(CONTROL, 32'h0);
+    reg_expect(STATUS, 32'h0);
+    reg_expect(IRQ_STATUS, 32'h0);
+    read_config();
+    for (int s = 0; s < slot_count; s++)
+      reg_expect(slot_address(s, SLOT_STATUS), IDLE);
+    write_twiddles();
+    program_slots();
+    start_search();
+    wait_search(3000000);
+    finish_search(1'b0, 1'b0, 1'b0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Clocks, watchdog and run selection
 
@@ -2315,7 +2347,7 @@ module adwa_acq_tb;
         case (test_name)
           "idle": limit_us = 200.0;
           "registers": limit_us = 2000.0;
-          "coherent2", "extremes", "reset_compute", "reset_fabric", "reset_both": limit_us = 3000.0;
+          "coherent2", "extremes", "reset_compute", "reset_fabric", "reset_both", "reset_start": limit_us = 3000.0;
           "backpressure": limit_us = 7000.0;
           default: limit_us = 5000.0;
         endcase
@@ -2336,6 +2368,7 @@ module adwa_acq_tb;
       "reset_compute": run_reset(1'b1, 1'b0);
       "reset_fabric": run_reset(1'b0, 1'b1);
       "reset_both": run_reset(1'b1, 1'b1);
+      "reset_start": run_reset_start();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     pass();
