@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map the butterfly's side pipe to flops word by word
+# Left to memory_share, its eight 16-bit words are joined into two 64-bit words,
+# and the flops' names then pair other bits of the RTL's side pipe in equivalence.
+memory_collect
+memory_map c:side
+
 # Keep the units as modules so that cells can be counted by unit
 # The SRAM wrappers stay whole, so that each macro keeps its wrapper's name.
 synth -run :fine
