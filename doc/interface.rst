@@ -378,6 +378,9 @@ above the number of slots, are unmapped. Bits not listed read as 0.
 Clearing CONTROL.enable stops further takes. The active slot runs to its end.
 
 ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+A compute reset clears both registers as it is asserted, and ``irq`` is low
+from the third ``fabric_clk`` edge after ``compute_rst_n`` falls (two
+synchronizer stages and the output register).
 An event that sets a status bit wins over a write that clears it in the same
 cycle.
 The detection bit is set by every detection, the slot-ended bit whenever a

@@ -49,6 +49,7 @@ module adwa_acq_tb;
   localparam int SCAN_FLOOR = 2048;
   localparam real RESET_NS = 160.0;
   localparam int FABRIC_RELEASE_EDGES = 5;
+  localparam int COMPUTE_RESET_EDGES = 3;
   localparam int REPLICA_STALL_BEAT = 24;
 
   localparam int MAX_SLOTS = 32;
@@ -76,6 +77,7 @@ module adwa_acq_tb;
   logic armed = 1'b0;
   int   armed_fabric_cycles = 0;
   int   fabric_release_edges = 0;
+  int   compute_reset_edges = 0;
 
   // Design ports
   logic         replay_request_valid;
@@ -1038,11 +1040,20 @@ module adwa_acq_tb;
       fabric_release_edges = 0;
     else if (fabric_release_edges < 1000)
       fabric_release_edges++;
+    if (compute_rst_n)
+      compute_reset_edges = 0;
+    else if (compute_reset_edges < 1000)
+      compute_reset_edges++;
     if (armed_fabric_cycles > 2) begin
       if (irq !== 1'b0 && irq !== 1'b1)
         fail("irq is unknown");
       if (!fabric_rst_n && irq)
         fail("irq is high during the fabric reset");
+
+      // A compute reset clears the interrupt level at once, and the irq synchronizer and its
+      // output register pass the low level on the third edge, so this monitor sees it from the fourth
+      if (fabric_rst_n && compute_reset_edges > COMPUTE_RESET_EDGES && irq)
+        fail($sformatf("irq is high at the fabric edge %0d after the compute reset was asserted", compute_reset_edges));
 
       // Leaving a fabric reset, irq passes the two-stage reset synchronizer, the two-stage irq
       // synchronizer and its output register, so this monitor sees it low up to the fifth edge
