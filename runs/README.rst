@@ -46,7 +46,7 @@ area that OpenROAD reports.
      - not routed
      - n/a
    * - :doc:`bench_mutants`
-     - ``1bbd78e``
+     - ``1bbd78e``, ``3f29b96``
      - RTL bench, mutants and coverage
      - n/a
      - n/a
@@ -153,3 +153,12 @@ area that OpenROAD reports.
      - none
      - 7 opens at unrouted antenna diodes (sign-off routing and LVS fail)
      - n/a
+   * - :doc:`rtl_side_pipe`
+     - ``dcf2489``
+     - synthesis and floorplan, sign-off ``rtl``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,070,231 (synthesis)

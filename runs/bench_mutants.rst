@@ -129,3 +129,76 @@ inside ``signoff``, where they share the machine, so the bench's 18 s in
 ``signoff run signoff/adwa_acq.toml --only lock,design,bench,mutants`` and
 coverage from the same call with ``coverage`` added. The gate-level runs
 (``gatesim``) were not run here.
+
+Reset low from time zero
+------------------------
+
+Commits ``3f29b96`` and ``22cf279`` add the run ``reset_start`` (R14). Both
+resets are low from time zero, so they never fall, and the run starts from
+random register contents (``+verilator+rand+reset+2 +verilator+seed+6``).
+It holds the resets for the minimum 160 ns, reads the reset values of the
+global and slot registers, and runs the two-bin ``reset`` scenario against
+the model. On the frozen RTL (``5a6b1f1``) the run failed from a zero start
+and at two of twelve random seeds:
+
+.. code-block:: text
+
+   zero start: ERROR 1254928.2 ns reset_start: watchdog: no result word for 150329 cycles
+   seed 6:     ERROR 36.6 ns reset_start: compute reset: request fields 00000 c0 are not 0
+   seed 9:     ERROR 38.2 ns register port: reg_rdata is 25939654 while reg_ack is low
+
+The reset synchronizers start low, and a closed unit clock gate gives the
+flops behind it no edge, so their asynchronous resets never act. Each unit's
+root clock gate now also opens while its domain's reset is asserted. With
+that change the run passes from a zero start, from all ones and at seeds 1
+to 20.
+
+The open gates cost one mutant. With ``irq_level`` left without its reset,
+the flop now reloads from the cleared status in the first compute cycle of a
+compute reset, so ``irq`` falls at most one fabric cycle late, and no run
+looked for that. The interface now gives the bound (``irq`` low from the
+third fabric edge after ``compute_rst_n`` falls), and the fabric monitor
+fails when ``irq`` is high at the fourth. ``reset_compute`` catches the
+mutant. The draw also holds one new control mutant, the inverted reset term
+in the FFT engine's gate enable, which survives. Out of reset it leaves the
+gate open, which changes only power. In reset the gate then opens only while
+``running``, ``start``, ``abort`` or ``done_q`` is high, so from a start with
+all four low the engine's other reset flops keep their start values until
+the next transform start. No run showed a changed result, and this was
+not analysed further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``5a6b1f1``, run ``flow_frozen_rtl``)
+     - Gates open in reset (``3f29b96``)
+     - After (``22cf279``)
+   * - Bench runs passing
+     - 11 of 11
+     - 12 of 12
+     - 12 of 12
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 25 of 30
+     - 26 of 30
+   * - Mutants caught, control
+     - 16 of 20
+     - 16 of 20
+     - 16 of 20
+   * - Line coverage
+     - 98.0% (1,639 of 1,673)
+     - 98.0% (1,639 of 1,673)
+     - 98.0% (1,639 of 1,673)
+   * - Branch coverage
+     - 96.9% (806 of 832)
+     - 96.9% (806 of 832)
+     - 96.9% (806 of 832)
+
+The figures are from ``signoff run signoff/adwa_acq.toml --only
+lock,design,bench`` and ``--only lock,design,bench,mutants,coverage``, each
+in its own output folder. The twelve runs took 35 s together inside the bench
+check on a loaded machine (27 s in the earlier call), under the 40 s that the
+check allows. The gate-level runs (``gatesim``) were not run. The
+four-state check and its bad input were run on ``3f29b96`` and both pass (the bad input still reports ``irq``, ``reg_ack``, ``reg_rdata``
+and the compute-side request ports as unknown).
