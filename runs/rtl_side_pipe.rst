@@ -81,3 +81,14 @@ routed netlist of this RTL were not run. The final netlist of
 ``flow_frozen_rtl`` also left ``cg0`` and ``cg1`` ``data_q[14]`` and
 ``data_q[46]`` without a partner. They are paired on the floorplan database,
 and whether they stay paired after scan insertion and the ECO is not known.
+
+Global placement of this netlist was tried with one and with three threads
+(the flow pins four, which this run could not use), and both attempts
+stopped with the same divergence at the flow's step coefficient of 1.02:
+
+.. code-block:: text
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+   increasing relative to minimum,and the HPWL has significantly worsened.
+
+Placement with four threads, and so the CI flow on this commit, was not run.
