@@ -155,7 +155,7 @@ area that OpenROAD reports.
      - n/a
    * - :doc:`rtl_side_pipe`
      - ``dcf2489``
-     - synthesis and floorplan, sign-off ``rtl``
+     - floorplan and sign-off ``rtl``; global placement diverged at one and three threads
      - n/a
      - n/a
      - n/a
