@@ -261,12 +261,6 @@ at the edge at which valid and ready are both high, because the engine
 replaces a request that was not yet accepted when a detection aborts the bin
 that raised it.
 
-In a two-state simulation of the block, drive both resets high at time zero
-and then low, so that each falls with an edge. Most flops sit behind clock
-gates that stay closed until the logic leaves reset, and a simulated
-asynchronous reset acts only on its falling edge. A reset that is low from
-time zero leaves those flops at their start values.
-
 Timing at the ports
 -------------------
 

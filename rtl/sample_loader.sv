@@ -120,7 +120,7 @@ module sample_loader (
 
   clock_gate gate (
     .clock       (clock),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !reset_n),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );

@@ -46,7 +46,7 @@ area that OpenROAD reports.
      - not routed
      - n/a
    * - :doc:`bench_mutants`
-     - ``1bbd78e``
+     - ``1bbd78e``, ``3f29b96``
      - RTL bench, mutants and coverage
      - n/a
      - n/a
@@ -171,3 +171,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - :doc:`rtl_side_pipe`
+     - ``dcf2489``
+     - floorplan and sign-off ``rtl``; global placement diverged at one and three threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,070,231 (synthesis)

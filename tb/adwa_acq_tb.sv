@@ -49,6 +49,7 @@ module adwa_acq_tb;
   localparam int SCAN_FLOOR = 2048;
   localparam real RESET_NS = 160.0;
   localparam int FABRIC_RELEASE_EDGES = 5;
+  localparam int COMPUTE_RESET_EDGES = 3;
   localparam int REPLICA_STALL_BEAT = 24;
 
   localparam int MAX_SLOTS = 32;
@@ -70,11 +71,13 @@ module adwa_acq_tb;
   // Clocks and resets
   logic compute_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic compute_rst_n = 1'b1;
-  logic fabric_rst_n = 1'b1;
+  // The reset_start run holds both resets low from time zero, so they start low and never fall
+  logic compute_rst_n = !$test$plusargs("test=reset_start");
+  logic fabric_rst_n = !$test$plusargs("test=reset_start");
   logic armed = 1'b0;
   int   armed_fabric_cycles = 0;
   int   fabric_release_edges = 0;
+  int   compute_reset_edges = 0;
 
   // Design ports
   logic         replay_request_valid;
@@ -1037,11 +1040,20 @@ module adwa_acq_tb;
       fabric_release_edges = 0;
     else if (fabric_release_edges < 1000)
       fabric_release_edges++;
+    if (compute_rst_n)
+      compute_reset_edges = 0;
+    else if (compute_reset_edges < 1000)
+      compute_reset_edges++;
     if (armed_fabric_cycles > 2) begin
       if (irq !== 1'b0 && irq !== 1'b1)
         fail("irq is unknown");
       if (!fabric_rst_n && irq)
         fail("irq is high during the fabric reset");
+
+      // A compute reset clears the interrupt level at once, and the irq synchronizer and its
+      // output register pass the low level on the third edge, so this monitor sees it from the fourth
+      if (fabric_rst_n && compute_reset_edges > COMPUTE_RESET_EDGES && irq)
+        fail($sformatf("irq is high at the fabric edge %0d after the compute reset was asserted", compute_reset_edges));
 
       // Leaving a fabric reset, irq passes the two-stage reset synchronizer, the two-stage irq
       // synchronizer and its output register, so this monitor sees it low up to the fifth edge
@@ -2276,6 +2288,37 @@ module adwa_acq_tb;
     finish_search(1'b0, 1'b0, 1'b0);
   endtask
 
+  // Both resets low from time zero, from a random start state (R14)
+  task automatic run_reset_start();
+    real release_ns;
+    load_vectors("reset");
+    release_ns = RESET_NS + real'(random_range(0, 400)) / 100.0;
+
+    // Judge the ports from the third fabric edge, once the reset synchronizers have acted
+    repeat (3) @(posedge fabric_clk);
+    armed = 1'b1;
+    $display("%0t reset: both resets low from time zero, release at %.2f ns", $realtime, release_ns);
+    #(release_ns - $realtime);
+    compute_rst_n = 1'b1;
+    #(real'(random_range(0, 1000)) / 100.0);
+    fabric_rst_n = 1'b1;
+    repeat (4) @(posedge fabric_clk);
+
+    // Read the reset values, then search
+    reg_expect(ID, ID_VALUE);
+    reg_expect(CONTROL, 32'h0);
+    reg_expect(STATUS, 32'h0);
+    reg_expect(IRQ_STATUS, 32'h0);
+    read_config();
+    for (int s = 0; s < slot_count; s++)
+      reg_expect(slot_address(s, SLOT_STATUS), IDLE);
+    write_twiddles();
+    program_slots();
+    start_search();
+    wait_search(3000000);
+    finish_search(1'b0, 1'b0, 1'b0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Clocks, watchdog and run selection
 
@@ -2315,7 +2358,7 @@ module adwa_acq_tb;
         case (test_name)
           "idle": limit_us = 200.0;
           "registers": limit_us = 2000.0;
-          "coherent2", "extremes", "reset_compute", "reset_fabric", "reset_both": limit_us = 3000.0;
+          "coherent2", "extremes", "reset_compute", "reset_fabric", "reset_both", "reset_start": limit_us = 3000.0;
           "backpressure": limit_us = 7000.0;
           default: limit_us = 5000.0;
         endcase
@@ -2336,6 +2379,7 @@ module adwa_acq_tb;
       "reset_compute": run_reset(1'b1, 1'b0);
       "reset_fabric": run_reset(1'b0, 1'b1);
       "reset_both": run_reset(1'b1, 1'b1);
+      "reset_start": run_reset_start();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     pass();
