@@ -124,7 +124,10 @@ module sample_loader (
   assign head_done = beat_fire & (beat_count == 8'd255);
   assign outstanding_next = outstanding + {1'b0, request_accept} - {1'b0, head_done};
   assign draining = discard != 2'd0;
-  assign issue_ready = ~replay_request_valid & (outstanding < 2'd2);
+  // Let the next slot's first request go while two aborted ones drain, so
+  // that a stalled source does not hold up the hand-off. The capture memory
+  // answers in order, so the drained beats still come first.
+  assign issue_ready = ~replay_request_valid & ((outstanding < 2'd2) | ((outstanding == 2'd2) & draining));
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
