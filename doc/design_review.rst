@@ -5,6 +5,8 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across the boundaries and corners, the clock and power plans, and the
 design's own hazards. A second reading of the plan added the cases C1 to C5.
+R13 was found later by working a case through the frozen RTL, and R15 by the
+mutants check.
 Each row gives the failing case, its severity, the fix (or the reason for
 none) and the testbench run or flow run that covers it. The runs are those of
 ``tb/adwa_acq_tb.sv`` and the flow stages in ``flow/``.
@@ -146,3 +148,22 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - Each slot holds a start epoch. Every bin replays epochs E0 onwards, and
        the result header carries it.
      - ``workload``, ``coherent2``
+   * - R13
+     - A detection aborts a slot while a drained request of the slot before it
+       and the slot's own first request are both accepted and the capture
+       memory stalls the drained one. The next slot's request waits for a
+       free place, so the hand-off misses 6 cycles (the frozen RTL sent no
+       request within 6 cycles).
+     - serious
+     - Fixed. The loader issues the next slot's first request while up to two
+       aborted requests drain, so up to three are outstanding.
+     - ``detect`` (stopped slot, follower aborted with two requests
+       outstanding, source stalled at beat 100), hand-off 3 cycles
+   * - R15
+     - A bin of another satellite that finishes in the cycle in which a
+       detection is registered is dropped if the scan compares no satellite.
+       No run placed the two in one cycle, so the mutant survived.
+     - moderate
+     - Already handled by the RTL. The bench now times a bin end against a
+       detection that waits for room in the result queue.
+     - ``backpressure`` (bin end and detection in one cycle)

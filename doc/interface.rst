@@ -219,7 +219,9 @@ Replay and replica requests
 A replay request names a channel and an epoch. The capture memory answers an
 accepted request with exactly 256 beats on ``replay_data``, and answers
 requests in the order it accepted them. It may accept a new request while the
-beats of an earlier one are still outstanding. The code generator answers an
+beats of an earlier one are still outstanding. The engine keeps at most two
+replay requests outstanding, and three only while it drains the requests of
+an aborted slot. The code generator answers an
 accepted replica request with exactly 64 beats, in order, in the same way.
 
 Both sources sample the request fields only at the edge at which valid and
@@ -287,6 +289,12 @@ Peak 1 is the largest. The result queue holds eight words. The peak scan
 registers a bin's decision only when the queue has room for the bin's three
 words, so a decision never waits inside the block, and with the queue empty
 word 0 is presented in the cycle in which the decision is registered.
+
+With the scan idle and the queue empty, word 0 of a bin is presented 2,055
+cycles after the cycle in which the bin's last inverse transform ends. A
+decision that waits for room is registered in the second cycle after the
+cycle in which the result word that frees the room is taken, so the
+testbench can place a detection in a chosen cycle.
 
 Register port
 -------------

@@ -130,7 +130,8 @@ noncoherent stores NC0 and NC1 are used in turn, bin after bin, across slots.
 
 The replay request of the next millisecond is issued once the previous load
 has been written, before the working store is free. At most two replay
-requests and one replica request are outstanding at any time. A slot ends when
+requests of the running slot and one replica request are outstanding at any
+time. A slot ends when
 its last bin's inverse pass 11 finishes, before that bin's scan. An aborted bin
 does not advance the alternation of the noncoherent stores, so the next bin
 reuses its store. A store counts as scanned once its decision is registered or
@@ -409,6 +410,13 @@ An aborted load does not cut a replay or replica response short. The loaders
 count the beats of every accepted request and drain the rest of an aborted
 one. A request that was not yet accepted is withdrawn and replaced, because
 the sources sample request fields only when valid and ready are both high.
+
+The next slot's first replay request does not wait for a drain. It is issued
+while up to two requests of the aborted slot are still being drained, so up
+to three replay requests can then be outstanding. The capture memory answers
+in order, so the drained beats still arrive first. Without this, a source
+that stalls a drained request would hold up the hand-off for as long as it
+stalls.
 
 Clocks, resets and modes
 ------------------------

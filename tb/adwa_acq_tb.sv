@@ -51,6 +51,13 @@ module adwa_acq_tb;
   localparam int FABRIC_RELEASE_EDGES = 5;
   localparam int REPLICA_STALL_BEAT = 24;
 
+  // Peak scan timing at the result port. The monitor sees a bin's header SCAN_LATENCY
+  // edges after its bin ends, when the scan is idle and the queue empty. A decision that
+  // waits for room comes ROOM_LATENCY cycles after the cycle that releases result_ready.
+  localparam int SCAN_LATENCY = 2056;
+  localparam int ROOM_LATENCY = 2;
+  localparam int SAMPLE_RELEASE = 16000;
+
   localparam int MAX_SLOTS = 32;
   localparam int MAX_RECORDS = 512;
   localparam int EXPECT_LINES = 32 * 1024 * 3;
@@ -331,6 +338,10 @@ module adwa_acq_tb;
   int          abort_holds = 0;
   int          abort_stalls = 0;
   int          abort_replica_stalls = 0;
+  int          abort_drain_stalls = 0;
+  bit          drain_watch = 1'b0;
+  int          drain_requests = 0;
+  longint      header_cycle = 0;
   logic [31:0] abort_slots = '0;
 
   bit          master_busy = 1'b0;
@@ -546,6 +557,7 @@ module adwa_acq_tb;
     irq_access_error = 0;
     irq_enable_model = 4'h0;
     handoff_armed = 1'b0;
+    drain_requests = 0;
     unassigned.delete();
     abort_engaged = 1'b0;
     replay_hold_request = 1'b0;
@@ -690,12 +702,15 @@ module adwa_acq_tb;
         end
       end
       last_abort_decision = cycle;
+      drain_requests = replay_outstanding;
       if (abort_engaged && abort_engaged_kind == 0 && replay_request_valid && replay_hold_request)
         abort_holds++;
       if (abort_engaged && abort_engaged_kind == 1 && replay_beat == replay_stall_beat && replay_outstanding > 0)
         abort_stalls++;
       if (abort_engaged && replica_hold_beats && replica_outstanding > 0)
         abort_replica_stalls++;
+      if (drain_watch && replay_outstanding == 2 && replay_stall_request >= 0 && replay_beat == replay_stall_beat)
+        abort_drain_stalls++;
     end
   endtask
 
@@ -818,6 +833,7 @@ module adwa_acq_tb;
         setups_measured++;
       end
       record_last_word[r] = cycle;
+      header_cycle = cycle;
       word_record = r;
       word_slot = s;
       word_bin = k;
@@ -976,9 +992,11 @@ module adwa_acq_tb;
         end
       end
 
-      // Outstanding requests
-      if (replay_outstanding > 2)
-        fail($sformatf("%0d replay requests are outstanding", replay_outstanding));
+      // Outstanding requests: a third only while the requests of an aborted slot drain
+      if (replay_outstanding > (drain_requests > 0 ? 3 : 2))
+        fail($sformatf("%0d replay requests are outstanding, %0d of them drained", replay_outstanding, drain_requests));
+      if (replay_valid && replay_ready && replay_beat == 255 && drain_requests > 0)
+        drain_requests--;
       if (replica_outstanding > 1)
         fail($sformatf("%0d replica requests are outstanding", replica_outstanding));
 
@@ -1566,7 +1584,80 @@ module adwa_acq_tb;
     finish_search(1'b0, 1'b0, 1'b0);
     detect_in_setup();
     abort_policy = 1'b0;
+    finish_search(1'b0, 1'b0, 1'b0);
+    detect_while_draining();
     finish_search(1'b0, 1'b0, 1'b1);
+  endtask
+
+  // A detection while two accepted replay requests wait behind a stalled source (R13)
+  task automatic detect_while_draining();
+    int states [0:MAX_SLOTS-1];
+    int stopped;
+    int follower;
+    int later;
+    int first_request;
+    int r;
+    longint decision_before;
+
+    // Choose a slot whose first bin detects and has a bin after it, a slot of its satellite, and a one-bin slot of another
+    stopped = -1;
+    follower = -1;
+    later = -1;
+    for (int s = 0; s < slot_count && follower < 0; s++) begin
+      if (!slot_in_search[s] || bins_of(s) < 2 || !plain_bins(s) || !detects(s, 0))
+        continue;
+      for (int w = 0; w < slot_count && follower < 0; w++) begin
+        if (w == s || !slot_in_search[w] || satellite_of(w) != satellite_of(s))
+          continue;
+        for (int f = 0; f < slot_count; f++) begin
+          if (!slot_in_search[f] || bins_of(f) != 1 || satellite_of(f) == satellite_of(s))
+            continue;
+          for (int t = 0; t < MAX_SLOTS; t++)
+            states[t] = (t == w || t == f) ? READY : IDLE;
+          if (pick(states) == w) begin
+            stopped = s;
+            follower = w;
+            later = f;
+            break;
+          end
+        end
+      end
+    end
+    if (follower < 0)
+      fail($sformatf("scenario %s has no slot that detects in its first of several bins, with a slot of its satellite and one of another", scenario));
+    $display("%0t detect: slot %0d stops after its first bin, slot %0d takes over and is aborted with two requests outstanding, slot %0d follows",
+             $realtime, stopped, follower, later);
+
+    // Run the first slot until the request of its second bin has been accepted
+    reg_write(CONTROL, 32'h0);
+    first_request = replay_accepted;
+    program_slot(stopped);
+    start_search();
+    wait (replay_accepted >= first_request + 2);
+
+    // Stall that request part way once it is drained, and stop the slot after its first bin
+    replay_stall_request = first_request + 1;
+    replay_stall_beat = 100;
+    r = record_total - 1;
+    record_stopped[r] = 1'b1;
+    record_stop_bins[r] = 1;
+    state[stopped] = IDLE;
+    irq_slot_ended = 1'b1;
+    reg_write(slot_address(stopped, SLOT_CONTROL), slot_file[stopped * 8 + SLOT_CONTROL] & ~32'h1);
+    program_slot(follower);
+    program_slot(later);
+
+    // The detection of the first bin aborts the follower; release the source soon after
+    decision_before = last_abort_decision;
+    abort_drain_stalls = 0;
+    drain_watch = 1'b1;
+    wait (last_abort_decision != decision_before);
+    repeat (40) @(posedge compute_clk);
+    replay_stall_request = -1;
+    drain_watch = 1'b0;
+    wait_search(3000000);
+    if (abort_drain_stalls == 0)
+      fail($sformatf("slot %0d was not aborted with two replay requests outstanding and the source stalled", follower));
   endtask
 
   // A detection aborts a slot in its setup, with its replica load stalled part way (R7 for the replica)
@@ -1676,7 +1767,110 @@ module adwa_acq_tb;
     backpressure_drop();
     finish_search(1'b0, 1'b0, 1'b0);
     backpressure_other();
+    finish_search(1'b0, 1'b0, 1'b0);
+    backpressure_same_cycle();
     finish_search(1'b0, 1'b0, 1'b1);
+  endtask
+
+  // Wait until the given number of cycles has passed, just after a rising edge
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge compute_clk);
+      #1.0;
+    end
+  endtask
+
+  // Wait for the take of a slot and return its record
+  task automatic wait_take(int s, int after, output int record);
+    while (!(record_total > after && record_slot[record_total - 1] == s))
+      @(posedge compute_clk);
+    record = record_total - 1;
+  endtask
+
+  // A bin of one satellite finishes in the cycle in which a detection of another is registered (R15)
+  task automatic backpressure_same_cycle();
+    int finishing;
+    int detecting;
+    int record;
+    int takes;
+    int words_before;
+    longint release_first;
+    longint release_second;
+    longint header_first;
+    longint pop_cycle;
+
+    // Choose a one-bin slot without a detection, and a one-bin detecting slot of another satellite
+    finishing = -1;
+    detecting = -1;
+    for (int s = 0; s < slot_count && finishing < 0; s++)
+      if (slot_in_search[s] && bins_of(s) == 1 && plain_bins(s) && !detects(s, 0))
+        finishing = s;
+    for (int s = 0; s < slot_count && finishing >= 0; s++)
+      if (slot_in_search[s] && bins_of(s) == 1 && detects(s, 0) && satellite_of(s) != satellite_of(finishing)) begin
+        detecting = s;
+        break;
+      end
+    if (detecting < 0)
+      fail($sformatf("scenario %s has no one-bin slot without a detection and one that detects another satellite", scenario));
+    $display("%0t backpressure: slot %0d times its bin end against a detection of slot %0d", $realtime, finishing, detecting);
+
+    // Sources answer at once, so that a bin's timing repeats exactly
+    replay_ready_percent = 100;
+    replay_valid_percent = 100;
+    replica_valid_percent = 100;
+    reg_write(CONTROL, 32'h0);
+    reg_write(IRQ_STATUS, 32'hF);
+    result_hold = 1'b1;
+
+    // Time the first run: samples held until the setup is over, then the scan with an empty queue
+    replay_hold_beats = 1'b1;
+    takes = record_total;
+    program_slot(finishing);
+    reg_write(CONTROL, 32'h1);
+    wait_take(finishing, takes, record);
+    wait_until_cycle(record_take[record] + SAMPLE_RELEASE);
+    release_first = cycle;
+    replay_hold_beats = 1'b0;
+    wait (word_phase != 0 && word_record == record);
+    header_first = header_cycle;
+    $display("%0t backpressure: header %0d cycles after the samples were released", $realtime, header_first - release_first);
+
+    // Fill the queue to six words with the same slot, then leave the detection waiting for room
+    takes = record_total;
+    program_slot(finishing);
+    wait_take(finishing, takes, record);
+    takes = record_total;
+    program_slot(detecting);
+    wait_take(detecting, takes, record);
+    repeat (4000) @(posedge compute_clk);
+    replay_hold_beats = 1'b1;
+    takes = record_total;
+    program_slot(finishing);
+    wait_take(finishing, takes, record);
+
+    // Free room for the detection so that it is registered in the cycle in which the bin ends
+    wait_until_cycle(record_take[record] + SAMPLE_RELEASE);
+    release_second = cycle;
+    replay_hold_beats = 1'b0;
+    pop_cycle = header_first - SCAN_LATENCY + (release_second - release_first) - ROOM_LATENCY;
+    if (pop_cycle <= cycle + 10)
+      fail($sformatf("the bin ends too soon to time the detection against it (%0d cycles)", pop_cycle - cycle));
+    words_before = results_taken;
+    wait_until_cycle(pop_cycle);
+    result_hold = 1'b0;
+    @(posedge compute_clk);
+    #1.0;
+    result_hold = 1'b1;
+    repeat (100) @(posedge compute_clk);
+    if (results_taken != words_before + 1)
+      fail($sformatf("%0d result words were taken where one frees room for the detection", results_taken - words_before));
+
+    // Release the results; the finished bin must still be reported
+    result_ready_percent = 100;
+    result_hold = 1'b0;
+    wait_search(2000000, 8000);
+    if (record_next_bin[record] != 1)
+      fail($sformatf("slot %0d finished its bin in the cycle of a detection of another satellite and was not reported", finishing));
   endtask
 
   // A detection while a bin of another satellite waits: the waiting bin is scanned and reported
