@@ -638,6 +638,14 @@ levels of clock gates (unit gates and register-group gates) with delay
 buffers. The plan asks for both levels, so they stay, and the clock tree is
 built with fewer, longer buffer stages instead (see the run records).
 
+A design review finding with a failing bench case can still change the RTL
+after the freeze. R13 changed the sample loader's issue condition: with two
+aborted replay requests draining behind a stalled capture memory, the next
+slot's first request now goes out at once. The ``detect`` run holds the case,
+and it fails on the frozen loader. The change adds one term to the issue
+condition, so the flow's databases of ``5a6b1f1`` do not contain it until the
+next synthesis.
+
 The outline that 54% starting utilization and 1.5 to 1 give from the
 netlist of ``5a6b1f1`` is:
 
