@@ -1927,7 +1927,9 @@ module adwa_acq_tb;
     while (!(record_total > 0 && record_slot[record_total - 1] == waiting && record_requests[record_total - 1] >= milliseconds_of(waiting)))
       @(posedge compute_clk);
     record = record_total - 1;
-    repeat (30000) @(posedge compute_clk);
+
+    // Wait out the other slot's setup and both transforms, so that its bin ends and waits behind the detection
+    repeat (SETUP_LIMIT + 2 * TRANSFORM_LIMIT + 10000) @(posedge compute_clk);
 
     // Release the results; the waiting bin must still be reported
     result_ready_percent = 40;
