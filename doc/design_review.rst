@@ -166,4 +166,5 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - moderate
      - Already handled by the RTL. The bench now times a bin end against a
        detection that waits for room in the result queue.
-     - ``backpressure`` (bin end and detection in one cycle)
+     - ``backpressure`` (bin end and detection in one cycle, and a bin of
+       another satellite waiting behind a detection)

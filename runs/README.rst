@@ -46,7 +46,7 @@ area that OpenROAD reports.
      - not routed
      - n/a
    * - :doc:`bench_mutants`
-     - ``1bbd78e``
+     - ``1bbd78e``, ``9525067``
      - RTL bench, mutants and coverage
      - n/a
      - n/a

@@ -129,3 +129,88 @@ inside ``signoff``, where they share the machine, so the bench's 18 s in
 ``signoff run signoff/adwa_acq.toml --only lock,design,bench,mutants`` and
 coverage from the same call with ``coverage`` added. The gate-level runs
 (``gatesim``) were not run here.
+
+Hand-off with requests draining, and the scan queue
+---------------------------------------------------
+
+Two findings of the design review were worked on the bench at commits
+``de2bc47`` and ``9525067``, with the RTL of ``4880e9c``.
+
+For R13, ``detect`` now ends with a fourth pass. Slot 5 (G11, two bins) is
+stopped once the replay request of its second bin has been accepted, so the
+end of its first bin leaves that request to drain, and the capture memory
+stalls it at beat 100. Slot 2 (G11) takes over, and its first request is
+accepted behind the stalled one. The detection in slot 5's first bin then
+aborts slot 2 with two requests outstanding. The frozen loader allowed no
+third request, so slot 1's first request waited for the drain:
+
+.. code-block:: text
+
+   ERROR 3132702.8 ns detect: no replay request for slot 1 within 6 cycles of the detection
+
+The loader now issues the next slot's first request while up to two aborted
+requests drain. The same pass then reports ``hand-off: 3 cycles to slot 1``,
+and HANDOFF_MAX reads 3. The bench allows three outstanding replay requests
+only until the requests counted at an abort have delivered their last beat.
+
+For R15, ``backpressure`` ends with a pass that places a bin end in the
+cycle of a detection of another satellite. Slot 4 (G19) is run once with its
+samples held until 16,000 cycles after its take, and its header is seen 25,383
+cycles after the release. Slot 4 again fills the queue to six words, slot 1
+(G03) detects and waits for room, and slot 4 runs a third time with the same
+release. One result word is then taken so that the decision lands in the
+cycle in which slot 4's bin ends. With the satellite compare stuck at 1,
+applied by hand to a copy of the RTL, the bin was never reported:
+
+.. code-block:: text
+
+   ERROR 6326484.8 ns backpressure: watchdog: no result word for 150124 cycles (STATUS 00000200; ...)
+
+In the draw of this RTL the same change is mutant 111 (control), which
+``backpressure`` catches. The draw also held mutant 11, ``accept`` stuck at 1
+where the scan queue shifts (``peak_scan.sv:120``), and it survived.
+Coverage showed why: no run had ever put a bin into the queue's second entry
+(``peak_scan.sv`` lines 129 and 149 unreached). ``backpressure_other``
+released the results 30,000 cycles after the waiting slot's replay request,
+before its bin had ended. It now waits for the setup bound and two transform
+bounds plus 10,000 cycles, and mutant 11, applied by hand, then fails the run:
+
+.. code-block:: text
+
+   ERROR 3958734.2 ns backpressure: bin 0 of slot 4 was reported, but no open take expects it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``de2bc47``
+     - ``9525067``
+   * - Mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - Mutants caught, control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - Line coverage
+     - 98.0% (1,639 of 1,673)
+     - 99.0% (1,657 of 1,673)
+   * - Branch coverage
+     - 96.9% (806 of 832)
+     - 97.1% (808 of 832)
+   * - Bench runs, sum of CPU times
+     - not summed
+     - 24.1 s, on a shared machine
+
+The figures of ``de2bc47`` come from two calls, ``--only
+lock,design,bench,mutants`` and ``--only lock,design,bench,coverage``, and
+those of ``9525067`` from one call with ``lock,design,bench,mutants,coverage``.
+The two commits have the same RTL, so the draw of 30 and 20 mutants is the
+same. Five of the six survivors are those of the table above (the
+clock gate's test enable, the butterfly's negative saturation, the resets of
+``engaged_satellite`` and of the compute-side ``ack``, and the ``cg0`` enable
+register). The sixth, mutant 106 (``acq_scheduler.sv:563``, a slot write in
+the cycle in which the engine takes that slot), was not analysed and has no
+test yet. The gate-level runs (``gatesim``) and the flow were not run,
+so the databases of ``5a6b1f1`` do not hold the loader change. The four-state
+check passes on the new loader (``make xcheck``), and its bad input is still
+rejected.
