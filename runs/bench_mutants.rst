@@ -199,7 +199,7 @@ bounds plus 10,000 cycles, and mutant 11, applied by hand, then fails the run:
      - 97.1% (808 of 832)
    * - Bench runs, sum of CPU times
      - not summed
-     - 24.1 s, on a shared machine
+     - 24.1 s, with the machine under load
 
 The figures of ``de2bc47`` come from two calls, ``--only
 lock,design,bench,mutants`` and ``--only lock,design,bench,coverage``, and
