@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 PINS_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
 SCAN_INPUTS = $(FLOW_BUILD)/3_pins.odb flow/scan.tcl $(FLOW_COMMON)
 GRID_INPUTS = $(FLOW_BUILD)/4_scan.odb flow/grid.tcl $(FLOW_COMMON)
-GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/5_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/gate_place.tcl $(FLOW_COMMON)
+GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/5_grid.odb flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/gate_place.tcl $(FLOW_COMMON)
 DETAIL_PLACE_INPUTS = $(FLOW_BUILD)/6_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
 CLOCK_TREE_INPUTS = $(FLOW_BUILD)/7_detail_place.odb flow/clock_tree.tcl flow/clock_sinks.tcl flow/clock_report.tcl $(FLOW_COMMON)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
@@ -131,7 +131,7 @@ flow-image: $(FLOW_BUILD)/7_detail_place.odb
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/reports/7_detail_place.png
 
 flow-image-routed: $(FLOW_BUILD)/final.odb
-	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/final/adwa_acq.def $(FLOW_BUILD)/reports/final_routed.png routed
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/final/adwa_acq.def $(FLOW_BUILD)/reports/final_routed.png
 
 # Early sign-off on the placed database
 flow-early: $(FLOW_BUILD)/7_detail_place.odb
@@ -143,7 +143,10 @@ check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 
 # Show the check failing on the placed database with the edits of a bad case
 check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
-	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/flow/bad_floorplan.tcl
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/flow/bad_floorplan.tcl \
+	  | tee $(FLOW_BUILD)/reports/check_floorplan_bad.txt
+	grep -q "FAIL power_region in band B" $(FLOW_BUILD)/reports/check_floorplan_bad.txt
+	grep -q "FAIL u_engine/power cells inside power_region" $(FLOW_BUILD)/reports/check_floorplan_bad.txt
 
 # Hand-off views: LEF, a Liberty model and parasitics at each corner, netlist, constraints and GDS
 VIEWS := build/views

@@ -3,7 +3,10 @@
 source flow/load.tcl
 load_stage 5_grid.odb
 
-# Aim the placer a tenth above the density that the cells need
+# Fence the large units into their bands
+source flow/regions.tcl
+
+# Aim the placer a tenth above the density that the cells need, or the fullest fence
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo 10.0
@@ -19,13 +22,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set density [expr {min(0.9, max(0.5, $cell_area / $free_area + 0.10))}]
+set density [expr {min(0.9, max(0.5, $cell_area / $free_area + 0.10, $fence_fill + 0.10))}]
 puts [format "flow: %.0f um2 of cells in %.0f um2 free, placed at a density of %.2f" $cell_area $free_area $density]
 
-# Place the cells, read-capture registers inside their strips
+# Place the cells, read-capture registers inside their strips and units inside their fences
 # The default step coefficient of 1.05 diverged (GPL-0307) on the netlist of the
 # frozen RTL with and without routability; 1.02 converged.
 global_placement -density $density -routability_driven -max_phi_coef 1.02 -pad_left 1 -pad_right 1
+
+# Put the read-capture strips back
+restore_strips
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
@@ -43,5 +49,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 500
 report_worst_slack -max
 report_tns
+
+# Keep repair buffers where repair put them
+join_regions
 
 save_stage 6_global_place.odb

@@ -30,6 +30,13 @@ PIN_SIDES = [
     ("west", ["capture_in_*"]),
     ("east", ["capture_out_*"]),
 ]
+UNIT_REGIONS = [
+    ("fft_region", "u_engine/fft/"),
+    ("samples_region", "u_engine/samples/"),
+    ("power_region", "u_engine/power/"),
+    ("result_region", "u_result_port/"),
+    ("scheduler_region", "u_scheduler/"),
+]
 CHAINS = {index: "compute_clk" for index in range(7)}
 CHAINS[7] = "fabric_clk"
 
@@ -49,8 +56,17 @@ puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
+  set group [$inst getGroup]
   puts $out [list inst [$inst getName] [$master getName] [$master isBlock] [$inst getOrient] \
-    [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [expr {$group eq "NULL" ? "" : [$group getName]}]]
+}
+foreach region [$block getRegions] {
+  set line [list region [$region getName] [$region getRegionType]]
+  foreach box [$region getBoundaries] {
+    lappend line [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts $out $line
 }
 foreach net [$block getNets] {
   set line [list net [$net getName] [$net getSigType]]
@@ -118,7 +134,7 @@ def read_facts(odb, edit):
         if run.returncode != 0 or not os.path.exists(facts_file):
             print(run.stdout[-3000:])
             sys.exit("check_floorplan: FAIL the database could not be read")
-        facts = {"inst": {}, "net": {}, "swire": [], "wire": set(), "pin": []}
+        facts = {"inst": {}, "net": {}, "swire": [], "wire": set(), "pin": [], "region": {}}
         with open(facts_file) as handle:
             for line in handle:
                 kind, rest = line.split(" ", 1)
@@ -130,7 +146,11 @@ def read_facts(odb, edit):
                 if kind == "inst":
                     name, master, block, orient, status = fields[:5]
                     facts["inst"][name] = {"master": master, "block": block == "1", "orient": orient,
-                                           "status": status, "box": [int(v) for v in fields[5:9]]}
+                                           "status": status, "box": [int(v) for v in fields[5:9]],
+                                           "group": fields[9] if len(fields) > 9 else ""}
+                elif kind == "region":
+                    facts["region"][fields[0]] = {"type": fields[1],
+                                                  "boxes": [[int(v) for v in box.split()] for box in fields[2:]]}
                 elif kind == "net":
                     facts["net"][fields[0]] = {"type": fields[1],
                                                "terms": [tcl_list(term) for term in fields[2:]]}
@@ -310,6 +330,80 @@ def check_capture_strips(check, facts, macros):
                      f"{len(registers)} registers, {len(far)} farther than {reach / dbu:.1f} um")
 
 
+def unit_bands(facts, macros):
+    """Each fence's band: the box it must lie in, and the edges it must reach."""
+    dbu = facts["dbu"]
+    core = facts["core"]
+    halo = int(HALO * dbu)
+    box = {wrapper: macros[wrapper][1]["box"] for wrapper in macros}
+    centre_x0 = box["ws0"][2] + halo
+    centre_x1 = box["ws1"][0] - halo
+    return {
+        "fft_region": ("band A, from the ws0 and cg0 pin edges to the ws1 and cg1 pin edges",
+                       [core[0], box["cg0"][3] + halo, core[2], box["ws0"][1] - halo],
+                       lambda b: b[0] <= box["ws0"][0] and b[2] >= box["ws1"][2]),
+        "samples_region": ("centre column above tw, on the north edge",
+                           [centre_x0, box["tw"][3] + halo, centre_x1, core[3]],
+                           lambda b: b[3] == core[3]),
+        "result_region": ("centre column, on the south edge",
+                          [centre_x0, core[1], centre_x1, box["rep"][1] - halo],
+                          lambda b: b[1] == core[1]),
+        "scheduler_region": ("west row 4 and band B west, on the south edge",
+                             [core[0], core[1], (core[0] + core[2]) // 2, box["rep"][1] - halo],
+                             lambda b: b[0] == core[0] and b[1] == core[1] and b[2] >= box["rep"][2]),
+        "power_region": ("band B, from the centre column to the nc0 and nc1 pin edges",
+                         [centre_x0, box["nc1"][3] + halo, core[2], box["nc0"][1] - halo],
+                         lambda b: b[0] < box["nc0"][0] and b[2] >= box["nc0"][2]),
+    }
+
+
+def inside(inner, outer):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def check_regions(check, facts, macros):
+    dbu = facts["dbu"]
+    regions = facts["region"]
+    if not all(wrapper in macros for wrapper in ORIENTATIONS):
+        check.expect(False, "unit fences", "SRAMs missing, bands unknown")
+        return
+    bands = unit_bands(facts, macros)
+    for name, prefix in UNIT_REGIONS:
+        region = regions.get(name)
+        check.expect(region is not None and len(region["boxes"]) == 1 and region["type"] == "EXCLUSIVE",
+                     f"{name} present, one fence box",
+                     "missing" if region is None else f"{region['type']}, {len(region['boxes'])} boxes")
+        if region is None or not region["boxes"]:
+            continue
+        box = region["boxes"][0]
+        text, band, reaches = bands[name]
+        microns = " ".join(f"{value / dbu:.2f}" for value in box)
+        check.expect(inside(box, band) and reaches(box), f"{name} in {text}", f"box {microns} um")
+        cells = [cell for cell_name, cell in facts["inst"].items()
+                 if cell_name.startswith(prefix) and not cell["group"].endswith("_capture")]
+        # Repair buffers take the unit's name but join the fence only where they stand in it
+        members = [cell for cell in cells if cell["group"] == name]
+        outside = [cell for cell in members if not inside(cell["box"], box)]
+        stray = [cell for cell in cells if cell["group"] != name
+                 and not re.match(r"sg13g2_(buf|inv|dlygate)", cell["master"])]
+        buffers = len(cells) - len(members) - len(stray)
+        check.expect(members and not outside and not stray, f"{prefix.rstrip('/')} cells inside {name}",
+                     f"{len(members)} cells" + (f", {len(outside)} outside" if outside else "")
+                     + (f", {len(stray)} logic cells not in the fence" if stray else "")
+                     + (f", {buffers} repair buffers outside" if buffers else ""))
+
+    # Keep fences off the SRAM keep-outs and apart from each other
+    halo = int(HALO * dbu) - 1
+    boxes = [(name, box) for name, region in regions.items() for box in region["boxes"]]
+    grown = [[m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo]
+             for _, m in macros.values()]
+    over_macro = [name for name, box in boxes if any(overlap(box, keep_out) for keep_out in grown)]
+    check.expect(not over_macro, "no region over an SRAM or its keep-out", ", ".join(sorted(set(over_macro))))
+    crossing = [f"{a} and {b}" for index, (a, box_a) in enumerate(boxes)
+                for b, box_b in boxes[index + 1:] if overlap(box_a, box_b)]
+    check.expect(not crossing, "regions apart", ", ".join(crossing[:3]))
+
+
 def check_pins(check, facts, macros):
     die = facts["die"]
     sides = {}
@@ -456,6 +550,7 @@ def main():
     check_outline(check, facts, start)
     macros = check_macros(check, facts)
     check_capture_strips(check, facts, macros)
+    check_regions(check, facts, macros)
     check_pins(check, facts, macros)
     check_layers(check, facts, macros, arguments.settings)
     check_grid(check, facts, macros)
