@@ -111,6 +111,23 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - Flops are estimated at 63.5 µm², the scheduler also takes band B west,
        and the outline is recomputed from the first synthesis.
      - first synthesis and placement density, recorded in ``runs/``
+   * - R16
+     - The layout picture shows neither the macros nor the units, so a
+       placement fault such as a unit split by an SRAM row cannot be seen.
+     - moderate
+     - ``flow/image.py`` outlines the die, the macros and the fences, colours
+       every cell by its unit with a legend, and leaves the routing out.
+     - ``make flow-image``, picture of run ``placement_regions``
+   * - R18
+     - The power unit's registers and unit clock gate stand on both sides of
+       an SRAM row, so its clock branch and its register-to-register paths
+       detour round the macro.
+     - serious
+     - A fence for each large unit in the band that its data flow calls for
+       (``flow/regions.tcl``). The power unit no longer crosses a row, but
+       placed timing is 1.2 ns worse, so the fence set is still open.
+     - ``make check-floorplan`` and ``check-floorplan-bad``, run
+       ``placement_regions``; clock tree and routed timing not yet run
    * - C1
      - The NCO phase at the start of a 2 ms interval's second millisecond was
        undefined. Restarting it at zero cancels a satellite 500 Hz off a whole

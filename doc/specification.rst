@@ -501,6 +501,61 @@ the slot table, and ``tw`` sits in the centre column beside the butterfly.
 Rows 2 and 3 stand back to back around the capture corridor, where the
 capture path's pins sit on the west and east edges.
 
+Each large unit is fenced into the band that its data flow calls for
+(``flow/regions.tcl``, sourced by global placement). Band A lies between
+rows 1 and 2, band B between rows 3 and 4 in the east and down to the south
+edge in the west. Every fence stands off the read-capture strips by a
+channel of four rows (15.12 µm), in which the wrappers' own logic and repair
+buffers are placed. The fences are exclusive regions, because OpenROAD's
+global and detailed placers keep other cells out of any region whatever its
+type, so a softer guide is not available. The boxes are in µm from the die
+origin, snapped inward to the site and row grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Unit
+     - Band
+     - Box (x0, y0, x1, y1)
+   * - ``fft_region``
+     - ``u_engine/fft``
+     - band A over the full core width, between the ``ws`` and ``cg`` pin
+       edges and above ``tw``
+     - 20.16, 1137.78, 2424.48, 1338.12
+   * - ``samples_region``
+     - ``u_engine/samples``
+     - centre column from the top of band A to the north edge, under the
+       replay pins
+     - 815.04, 1341.90, 1629.60, 1625.40
+   * - ``power_region``
+     - ``u_engine/power``
+     - band B, from the centre column, where the inverse transform's
+       output arrives, to the ``nc0`` and ``nc1`` pin edges
+     - 1122.72, 257.04, 2424.48, 510.30
+   * - ``result_region``
+     - ``u_result_port``
+     - centre column on the south edge, over the result pins
+     - 1059.84, 22.68, 1629.60, 253.26
+   * - ``scheduler_region``
+     - ``u_scheduler``
+     - west row 4 and band B west, with the west 245 µm of the centre column
+     - 20.16, 22.68, 1059.36, 510.30
+
+A cell that is already in a read-capture strip stays in its strip. During
+global placement the strips are lifted and put back afterwards with the same
+registers, because strips that settle early otherwise make the placer stop
+on divergence. The target density is a tenth above the fullest fence's fill,
+counted with the placement padding. Buffers that repair inserts inside a
+fence join it before detailed placement, since detailed placement would
+otherwise move them out to the fence's edge. The floorplan check holds every
+fence to its band and every cell of its unit inside it.
+
+Note that with these fences placed timing is 1.2 ns worse than without them
+(run ``placement_regions``), because the units left outside them are
+squeezed into the corridor. The effect on the clock tree and the routed
+timing, which the fences are meant to improve, is not yet measured.
+
 An SRAM read leaves under 1 ns for wire, setup and skew (8.138 ns less 6.6 ns
 of clock-to-output with its 5% derate and 250 ps of uncertainty), so each
 read-capture register is placed along its macro's pin edge and must be clocked

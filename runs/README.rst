@@ -144,6 +144,15 @@ area that OpenROAD reports.
      - none
      - 0 router markers; kit DRC and extra rules pass
      - 2,515,140 (flow)
+   * - :doc:`placement_regions`
+     - branch ``s5_regions`` on ``cd502b1``, five fences
+     - detailed placement
+     - −1.222 (compute), +2.314 (fabric)
+     - −19.13
+     - −0.67
+     - n/a (global placement converged to its overflow target of 0.1)
+     - not routed
+     - 2,322,039
    * - :doc:`gate_placement`
      - branch ``flow-closure-trial``; routed trial before ``1a5f6ab``'s last fix-ups
      - tree trials; one routed trial to GDS and sign-off without DRC
