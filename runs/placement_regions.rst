@@ -100,6 +100,15 @@ Results
      - 2,314,235
      - 2,322,039
 
+The detailed-placement stage printed, without and with the fences:
+
+.. code-block:: text
+
+   flow: compute_clk worst setup slack -0.010 ns      flow: compute_clk worst setup slack -1.222 ns
+   flow: fabric_clk worst setup slack 2.091 ns        flow: fabric_clk worst setup slack 2.314 ns
+   tns max -0.01                                      tns max -19.13
+   Design area 2314235 um^2 60% utilization.          Design area 2322039 um^2 60% utilization.
+
 .. figure:: images/placement_no_regions.png
 
    Detailed placement without regions (``make flow-image``): the power unit
