@@ -18,6 +18,13 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ADWA_RO
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS)
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/adwa_acq/base
 
+# Unit fences at global placement: 0 leaves them out, 1 puts them in (runs/placement_regions.rst)
+ADWA_REGIONS ?= 0
+export ADWA_REGIONS
+FLOW_SETTINGS := $(shell mkdir -p $(FLOW_STAMPS) && echo "ADWA_REGIONS=$(ADWA_REGIONS)" > $(FLOW_STAMPS)/settings.new && \
+  (cmp -s $(FLOW_STAMPS)/settings.new $(FLOW_STAMPS)/settings || mv $(FLOW_STAMPS)/settings.new $(FLOW_STAMPS)/settings); \
+  rm -f $(FLOW_STAMPS)/settings.new; echo $(FLOW_STAMPS)/settings)
+
 # Inputs of each stage; a stage reruns only when the content of one of them changes
 FLOW_COMMON := flow/load.tcl constraints/adwa_acq_func.sdc constraints/adwa_acq_common.sdc
 SYNTH_INPUTS = $(ADWA_RTL_FILES) flow/config.mk flow/synth.tcl
@@ -25,7 +32,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 PINS_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
 SCAN_INPUTS = $(FLOW_BUILD)/3_pins.odb flow/scan.tcl $(FLOW_COMMON)
 GRID_INPUTS = $(FLOW_BUILD)/4_scan.odb flow/grid.tcl $(FLOW_COMMON)
-GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/5_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/gate_place.tcl $(FLOW_COMMON)
+GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/5_grid.odb $(FLOW_SETTINGS) flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/gate_place.tcl $(FLOW_COMMON)
 DETAIL_PLACE_INPUTS = $(FLOW_BUILD)/6_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
 CLOCK_TREE_INPUTS = $(FLOW_BUILD)/7_detail_place.odb flow/clock_tree.tcl flow/clock_sinks.tcl flow/clock_report.tcl $(FLOW_COMMON)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
@@ -131,7 +138,7 @@ flow-image: $(FLOW_BUILD)/7_detail_place.odb
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/reports/7_detail_place.png
 
 flow-image-routed: $(FLOW_BUILD)/final.odb
-	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/final/adwa_acq.def $(FLOW_BUILD)/reports/final_routed.png routed
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/final/adwa_acq.def $(FLOW_BUILD)/reports/final_routed.png
 
 # Early sign-off on the placed database
 flow-early: $(FLOW_BUILD)/7_detail_place.odb
@@ -139,11 +146,16 @@ flow-early: $(FLOW_BUILD)/7_detail_place.odb
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
-	$(PYTHON_EXE) scripts/check_floorplan.py --odb $<
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $< --regions $(ADWA_REGIONS)
 
 # Show the check failing on the placed database with the edits of a bad case
 check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
-	! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --edit tests/cases/flow/bad_floorplan.tcl
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_floorplan.py --odb $< --regions $(ADWA_REGIONS) \
+	  --edit tests/cases/flow/bad_floorplan.tcl | tee $(FLOW_BUILD)/reports/check_floorplan_bad.txt
+	grep -q "FAIL die 2444.64 x 1648.08 um" $(FLOW_BUILD)/reports/check_floorplan_bad.txt
+	if [ "$(ADWA_REGIONS)" = 1 ]; then \
+	  grep -q "FAIL power_region in band B" $(FLOW_BUILD)/reports/check_floorplan_bad.txt && \
+	  grep -q "FAIL u_engine/power cells inside power_region" $(FLOW_BUILD)/reports/check_floorplan_bad.txt; fi
 
 # Hand-off views: LEF, a Liberty model and parasitics at each corner, netlist, constraints and GDS
 # The views name the run whose final database they come from; set VIEWS_RUN to that run.
