@@ -30,9 +30,11 @@ odb::dbBox_create $pin $layer $x0 [expr {$top - $height}] $x1 $top
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 48000}] [$die yMax]]
 
-# Give the power unit's fence a box 400 um further north, across the nc0 row
+# Give the power unit's fence a box 400 um further north, across the nc0 row, where the flow placed fences
 set region [$block findRegion power_region]
-set box [lindex [$region getBoundaries] 0]
-set fence [list [$box xMin] [expr {[$box yMin] + 400000}] [$box xMax] [expr {[$box yMax] + 400000}]]
-odb::dbBox_destroy $box
-odb::dbBox_create $region {*}$fence
+if {$region ne "NULL"} {
+  set box [lindex [$region getBoundaries] 0]
+  set fence [list [$box xMin] [expr {[$box yMin] + 400000}] [$box xMax] [expr {[$box yMax] + 400000}]]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $region {*}$fence
+}
