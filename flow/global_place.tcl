@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.9, max(0.5, $cell_area / $free_area + 0.10, $fence_fill + 0.10))}]
 puts [format "flow: %.0f um2 of cells in %.0f um2 free, placed at a density of %.2f" $cell_area $free_area $density]
 
-# Place the cells, read-capture registers inside their strips and units inside their fences
+# Place the cells, units inside their fences
 # The default step coefficient of 1.05 diverged (GPL-0307) on the netlist of the
 # frozen RTL with and without routability; 1.02 converged.
 global_placement -density $density -routability_driven -max_phi_coef 1.02 -pad_left 1 -pad_right 1

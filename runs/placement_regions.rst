@@ -151,11 +151,10 @@ placer and the repair has to work from there.
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` was run on the saved detailed-placement
-database of the five fences, the command of ``make check-floorplan`` and
-``check-floorplan-bad`` run by hand because the worktree's build then held
-the power-only trial. It passed, with every fence in its band and every cell
-of its unit inside, repair buffers named after the unit aside:
+``make check-floorplan check-floorplan-bad`` rebuilt global and detailed
+placement with the five fences (same figures as above) and then ran the
+check. It passed, with every fence in its band and every cell of its unit
+inside, repair buffers named after the unit aside:
 
 .. code-block:: text
 
