@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+source flow/long_nets.tcl
 detailed_placement
 check_placement -verbose
 
