@@ -56,22 +56,24 @@ proc is_clock_sink {iterm} {
   return 1
 }
 
-# Split pins into groups of at most size, halving along the wider side
-proc cluster_pins {pins size} {
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
+# Split pins into groups of at most size and at most reach across, halving along the wider side
+proc cluster_pins {pins size {reach 0}} {
   set points {}
   foreach pin $pins {
     lappend points [concat [pin_location $pin] [list $pin]]
   }
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] <= $size && ($reach == 0 || [llength $pins] == 1 || $width + $height <= $reach)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size] \
-            [cluster_pins [lrange $sorted $half end] $size]]
+  return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+            [cluster_pins [lrange $sorted $half end] $size $reach]]
 }
 
 # Put a buffer between a net and some of its loads, at the loads' centre or at a given place
@@ -138,21 +140,24 @@ puts "flow: $repowered clock gates drive their branch through a buffer"
 
 # Hang registers that sit on nets feeding clock buffers on leaves of their own
 # Such registers take the clock early, and a trunk's long wire gave them the
-# worst clock slew of the first full pass.
+# worst clock slew of the first full pass. The tree builder's dummy loads stay
+# where they are, and a leaf reaches at most 60 um, because a leaf shared by a
+# register and a dummy load 350 um apart broke the clock-slew limit.
 set hung 0
 set new_leaves 0
 foreach net [clock_nets] {
   set sinks {}
   set buffers 0
   foreach load [loads_of $net] {
-    if {[is_clock_sink $load]} {
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} {
       lappend sinks $load
-    } else {
+    } elseif {![is_clock_sink $load]} {
       incr buffers
     }
   }
   if {$buffers == 0 || [llength $sinks] == 0} continue
-  foreach group [cluster_pins $sinks $leaf_size] {
+  foreach group [cluster_pins $sinks $leaf_size [expr {60 * $dbu}]] {
     insert_clock_buffer $net $group sg13g2_buf_4 clkbuf_trunk_leaf
     incr hung [llength $group]
     incr new_leaves
