@@ -187,6 +187,15 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - ``flow/image.py`` outlines the die, the macros and the fences, colours
        every cell by its unit with a legend, and leaves the routing out.
      - ``make flow-image``, picture of run ``placement_regions``
+   * - R17
+     - The flow timed nominal capacitance while sign-off scales it by 1.12
+       at the slow corner and 0.88 at the fast one, which hid 0.7 ns of
+       setup at run ``flow_frozen_rtl``.
+     - serious
+     - Every stage that estimates or reads parasitics uses sign-off's scale
+       for each corner.
+     - ``runs/correlation.rst``: the flow's final slack and sign-off's agree
+       within 0.3 ps on run ``closure_frozen_rtl``
    * - R18
      - The power unit's registers and unit clock gate stand on both sides of
        an SRAM row, so its clock branch and its register-to-register paths

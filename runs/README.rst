@@ -189,3 +189,30 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - 2,070,231 (synthesis)
+   * - :doc:`clock_tree_power`
+     - ``cd502b1``
+     - clock tree, seven tree trials from one placement
+     - −0.311 (root ``buf_8``)
+     - −0.31
+     - +0.10
+     - n/a
+     - n/a
+     - 2,437,901
+   * - :doc:`closure_frozen_rtl`
+     - ``25e9c96``
+     - final database and GDS; sign-off without drc, mutants and simulation
+     - −0.231 at sign-off
+     - −0.43 at sign-off
+     - +0.035 at sign-off
+     - none
+     - 0 after the ECO, 0 antenna nets, 0 opens
+     - 2,516,261
+   * - :doc:`correlation`
+     - ``25e9c96``
+     - flow's final report against sign-off on one database
+     - −0.231 (flow), −0.23066 (sign-off)
+     - −0.43, −0.4269
+     - +0.03, +0.035
+     - n/a
+     - n/a
+     - n/a
