@@ -162,7 +162,7 @@ check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func scan
-VIEWS_RUN ?= clean_checkout
+VIEWS_RUN ?= closure_merged_rtl
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/adwa_acq_$(mode).sdc)
 VIEW_READBACK = ADWA_VIEWS=$(VIEWS) ADWA_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS)/readback/$$corner.log flow/views_readback.tcl
