@@ -13,11 +13,11 @@ model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # Regenerate the testbench vectors and compare them with the committed ones
-# The flow, four-state and power folders hold the project's own check inputs, which the model doesn't write.
+# The flow, four-state, power and views folders hold the project's own check inputs, which the model doesn't write.
 cases:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q -x flow -x xcheck -x power tests/cases build/cases
+	diff -r -q -x flow -x xcheck -x power -x views tests/cases build/cases
 
 # Top-level testbench on the RTL, through the sign-off tool
 bench:
