@@ -119,29 +119,30 @@ inside the block.
 
 Feed the block from TopMetal2 straps that run east to west across these
 stripes, with a TopVia2 array at every crossing of a strap with a stripe of
-its own net. The block's IR drop is to be computed with the feed points at
-those crossings, for straps of each net at a pitch of 100.8 µm, that is 16
-VDD and 16 VSS straps over the block's height and 752 VDD and 768 VSS feed
-points. The static IR-drop limit of 3% per rail covers the chip and the block
-together. The block takes 1.5% of it, and the chip grid up to the straps may
-drop the other 1.5%.
+its own net. The block's IR drop is computed with the feed points at those
+crossings only, for straps of each net at a pitch of 200 µm: VDD straps at
+y = 100 + 200k µm and VSS straps at y = 200 + 200k µm, which gives 8 straps
+of each net over the block's height, 376 VDD and 384 VSS feed points
+(``scripts/ir_sources.py`` writes them into ``[power] sources`` of
+``signoff/adwa_acq.toml``). If your straps lie elsewhere or further apart,
+the block's figure below no longer holds. The limit is 3% per rail.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Block IR drop at the strap crossings
-     - Block share
+     - Run
    * - VDD
-     - to be filled from the final run
-     - 1.5% (18 mV)
+     - 0.173% (2.08 mV) at 67.4 mW
+     - sign-off ``ir`` on the database of ``clean_checkout``
    * - VSS
-     - to be filled from the final run
-     - 1.5% (18 mV)
+     - 0.089% (1.07 mV)
+     - the same
 
-Sign-off has so far fed the grid over every TopMetal1 stripe along its whole
-length, which is optimistic. Fed so, it dropped 0.17% on VDD and 0.08% on VSS
-at 67.4 mW (run ``clean_checkout``, the same as run ``flow_frozen_rtl``).
+Fed over every TopMetal1 stripe along its whole length, the same database
+dropped 0.17% on VDD and 0.08% on VSS, so the 4 µm stripes spread the
+current well between straps 200 µm apart (``runs/ir_feed_points.rst``).
 
 Clocks
 ------
