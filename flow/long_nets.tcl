@@ -3,7 +3,9 @@
 # Repair judges a net by its Steiner estimate, and a net that detours round an
 # SRAM row is up to 2.5 times longer once routed (the power unit's gate enable:
 # 0.22 pF routed, 3.9 ns of slew at sign-off). Each such net is read from the
-# extracted parasitics, and a buffer beside its driver takes the routed wire.
+# extracted parasitics, and a buffer beside its driver pin takes the routed
+# wire. The pin, not the cell's origin, places it: an SRAM's origin lies up to
+# 780 um from its data outputs.
 proc limit_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -47,7 +49,11 @@ dict for {name net} [limit_violators] {
   }
   [$buffer findITerm A] connect $db_net
   [$buffer findITerm X] connect $branch
-  $buffer setLocation {*}[[$driver getInst] getLocation]
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
 puts "flow: $long_nets nets over the slew or capacitance limit buffered beside their driver"
