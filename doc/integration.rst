@@ -8,8 +8,10 @@ page gives what you need to place it, feed it and time it at the chip top.
 
 Unless a figure names another run, it comes from run ``clean_checkout``
 (commit ``7b445fc``), the routed database that ``make signoff`` rebuilt from a
-clean checkout. The block is not signed off yet (see the README), so the
-figures below will be renewed from the final run.
+clean checkout. The views, the clock insertion delays and the supply figures
+come from run ``closure_merged_rtl`` (commit ``999add8``), as each says. The
+block is not signed off yet (see the README), so every figure will be renewed
+from the final run.
 
 Views
 -----
@@ -134,15 +136,16 @@ the block's figure below no longer holds. The limit is 3% per rail.
      - Block IR drop at the strap crossings
      - Run
    * - VDD
-     - 0.173% (2.08 mV) at 67.4 mW
-     - sign-off ``ir`` on the database of ``clean_checkout``
+     - 0.162% (1.94 mV) at 58.8 mW
+     - sign-off ``ir``, run ``closure_merged_rtl``
    * - VSS
-     - 0.089% (1.07 mV)
+     - 0.073% (0.88 mV)
      - the same
 
-Fed over every TopMetal1 stripe along its whole length, the same database
-dropped 0.17% on VDD and 0.08% on VSS, so the 4 µm stripes spread the
-current well between straps 200 µm apart (``runs/ir_feed_points.rst``).
+On the database of ``clean_checkout`` the same feed gave 0.173% on VDD and
+fed over every TopMetal1 stripe along its whole length 0.17%, so the 4 µm
+stripes spread the current well between straps 200 µm apart
+(``runs/ir_feed_points.rst``).
 
 Clocks
 ------
@@ -156,7 +159,7 @@ reference arrival below.
 
 Insertion delay over all the registers of each clock, from the clock pin,
 with extracted parasitics and 5% derate (mid-point of early and late
-arrival):
+arrival), from the final database of run ``closure_merged_rtl``:
 
 .. list-table::
    :header-rows: 1
@@ -172,56 +175,56 @@ arrival):
    * - ``compute_clk``
      - slow
      - 10,103
-     - 3.642
-     - 4.154
-     - 6.802
-     - 3.160
-     - 3.865 to 4.272
+     - 3.099
+     - 3.749
+     - 4.663
+     - 1.565
+     - 3.382 to 3.738
    * - ``compute_clk``
      - typical
      - 10,103
-     - 2.383
-     - 2.711
-     - 4.457
-     - 2.073
-     - 2.488 to 2.749
+     - 1.958
+     - 2.351
+     - 2.909
+     - 0.951
+     - 2.121 to 2.344
    * - ``compute_clk``
      - fast
      - 10,103
-     - 1.684
-     - 1.889
-     - 3.084
-     - 1.400
-     - 1.739 to 1.922
+     - 1.288
+     - 1.562
+     - 1.946
+     - 0.658
+     - 1.432 to 1.582
    * - ``fabric_clk``
      - slow
      - 384
-     - 1.185
-     - 1.507
-     - 1.690
-     - 0.505
-     - 1.584 to 1.751
+     - 0.946
+     - 1.101
+     - 1.322
+     - 0.376
+     - 1.256 to 1.388
    * - ``fabric_clk``
      - typical
      - 384
-     - 0.773
-     - 1.002
-     - 1.125
-     - 0.352
-     - 1.050 to 1.160
+     - 0.624
+     - 0.716
+     - 0.848
+     - 0.224
+     - 0.805 to 0.890
    * - ``fabric_clk``
      - fast
      - 384
-     - 0.542
-     - 0.718
-     - 0.817
-     - 0.275
-     - 0.759 to 0.838
+     - 0.440
+     - 0.495
+     - 0.575
+     - 0.135
+     - 0.546 to 0.603
 
-The port registers of ``compute_clk`` lie within 4.06 to 4.60 ns at
-the slow corner and 1.76 to 2.02 ns at the fast one, those of ``fabric_clk``
-within 1.57 to 2.08 ns and 0.67 to 0.94 ns (flow report
-``11_final_clock_arrivals``). The reference is the register nearest the mean
+The port registers of ``compute_clk`` lie within 3.80 to 4.58 ns at
+the slow corner and 1.53 to 1.86 ns at the fast one, those of ``fabric_clk``
+within 1.31 to 1.70 ns and 0.54 to 0.68 ns (flow report
+``11_final_clock_arrivals`` of run ``closure_merged_rtl``). The reference is the register nearest the mean
 arrival, and every port budget below counts from its clock.
 
 Resets

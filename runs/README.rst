@@ -216,3 +216,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - :doc:`closure_merged_rtl`
+     - ``9f0085b`` flow, views at ``999add8``
+     - synthesis to GDS and views; sign-off of every check, ``drc`` in a run of its own
+     - −0.667 at sign-off
+     - −10.98 at sign-off
+     - −0.016 at sign-off
+     - none
+     - 0 after the ECO, 0 antenna nets, 0 opens
+     - 2,460,833

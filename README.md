@@ -8,56 +8,90 @@ peak scan reports the four strongest code phases of every bin. The block is
 closed as one flat level, `adwa_acq`, on IHP SG13G2 at 122.88 MHz, with eight
 SRAM macros.
 
-![Routed Adwa-ACQ: four rows of SRAMs at the west and east edges, the twiddle SRAM in the centre column, the logic bands between them](runs/images/routed.png)
+![Adwa-ACQ placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit](runs/images/closure_merged_rtl.png)
 
-*Routed layout after the timing ECO, run `flow_frozen_rtl` (commit `c2c919a`).*
+*Final database of run `closure_merged_rtl` (commit `999add8`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
 
-**Status: not signed off.** The RTL is frozen at commit `5a6b1f1` (see the
-specification). It passes its testbench, bit-exact against the reference
-model, with mutants and coverage in CI. The full pass of the frozen RTL (run
-`flow_frozen_rtl`) went from synthesis through clock tree, global and detailed
-route, a timing ECO, fill, GDS and the hand-off views, and the full `signoff
-run` ran on it in both modes at every corner. `make signoff` then ran from a
-clean checkout of commit `7b445fc` (run `clean_checkout`, 217 minutes) and
-gave the same figures. The detailed route is clean, DRC passes with the kit's
-extra rules, LVS and IR drop pass, and the gate-level simulation passes every
-bench run. The `record` check fails, since no `runs/signoff.csv` row has been
-committed. Closure trials (run `gate_placement`, on branch
-`flow-closure-trial`) took setup at sign-off to -1.48 ns but left opens, and
-are not on this branch. Setup at the slow corner misses by 2.17 ns, slew and capacitance
-limits are broken on long nets across the SRAM rows, three nets break the
-antenna rule, and both power ratios miss. Every open item stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** The last full pass, run `closure_merged_rtl`,
+took the RTL with the review fixes R13 and R14 from synthesis through the
+clock tree, global and detailed route, the timing ECO, GDS and the hand-off
+views, and `signoff run` checked it in both modes at every corner. The flow's
+timing now agrees with sign-off's (the same setup slack to the picosecond),
+routing, LVS, equivalence, gate-level simulation, crossings, power, IR drop at
+the chip's strap crossings, mutants and coverage pass, and no antenna or open
+is left. Still open: setup −0.667 ns at 35 endpoints and hold −0.016 ns at 6,
+slew at 11 pins and capacitance at 18 SRAM data outputs, clock slew at
+typical (275 ps at 32 pins), compute port skew (0.507 ns against 0.5), and
+the partial-load power ratio (45.5% against 45%). The idle ratio is now met. The flow of run `closure_frozen_rtl`, on the frozen RTL
+with the `buf_16` tree, came closer on setup (−0.231 ns at 6 endpoints). Every
+open item stands in `signoff/pending` with its figure and cause, and the
+runs that gave them are recorded in `runs/`. `make signoff` has not been run
+from a clean checkout of the current commit.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Transform | at most 11,600 cycles | 11,404 | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Hand-off after a detection | at most 6 cycles | 3 | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Slot setup | at most 12,400 cycles | 11,913 | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 80% (16 of 20) | `make function`, `5a6b1f1` | met |
-| RTL coverage over all runs | 90% of lines and of branches | 97.97% of lines, 96.88% of branches | `make function`, `5a6b1f1` | met |
-| Four-state outputs after reset | no unknown output | none | `make xcheck`, `5a6b1f1` | met |
-| Gate-level simulation | every bench run passes on the final netlist | 22 of 22 items | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Size | about 31,000 cells (ceiling 93,000 logic cells) | 59,515 (55,705 logic, 3,768 buffers, 42 ties) | `make cell-count`, `flow_frozen_rtl`, `c2c919a` | over plan, within ceiling |
-| Starting utilization | 54% | 54.1% | `flow_frozen_rtl`, `c2c919a` | met |
-| Aspect ratio | 1.5 to 1 | 1.50 (core 2,404.32 × 1,602.72 µm) | `flow_frozen_rtl`, `c2c919a` | met |
-| Setup at placement, `compute_clk` | at least −0.41 ns | −0.041 ns (TNS −0.30 ns) | `flow_frozen_rtl`, `c2c919a` | met |
-| Setup, slow corner, both clocks | slack ≥ 0 | −2.171 ns, 259 of 21,828 endpoints (TNS −85.1 ns) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | missed |
-| Hold, every corner | slack ≥ 0 | −0.041 ns at the register-port inputs (8 to 13 endpoints) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | missed |
-| Slew and capacitance limits | none over | 108 pins over slew, 49 over capacitance (slow corner) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | missed |
-| Global route | no overflow | no overflow | `flow_frozen_rtl`, `c2c919a` | met |
-| Detailed route | no violation | 0 after pass 4, and 0 after the ECO | `flow_frozen_rtl`, `c2c919a` | met |
-| Antennas | no violation | 3 nets over the ratio | `signoff run`, `flow_frozen_rtl`, `c2c919a` | missed |
-| DRC | no violation | 3 of 3 items pass: main rules and all six extra decks, no marker (density not checked) | `make signoff`, `clean_checkout`, `7b445fc` | met |
-| LVS | match | match (the SRAMs as black boxes) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Static IR drop | at most 3% per rail | 0.17% on VDD, 0.08% on VSS at 67.4 mW, fed over every top strap (no pad or bump sources given) | `signoff run`, `flow_frozen_rtl`, `c2c919a` | met |
-| Idle standard-cell power | at most 15% of full load | 15.3% (7.49 of 49.07 mW, typical corner, extracted parasitics) | `make power-ratio`, `flow_frozen_rtl`, `c2c919a` | missed |
-| Partial-load power | at most 45% of full load | 48.4% (23.76 of 49.07 mW) | `make power-ratio`, `flow_frozen_rtl`, `c2c919a` | missed |
-| Flops behind clock gates | at least 90% | 99.6% (10,156 of 10,197, the capture path left out) | `make clock-gate-share`, `flow_frozen_rtl`, `c2c919a` | met |
-| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make scan-shift`, `flow_frozen_rtl`, `c2c919a` | met |
+| Transform | at most 11,600 cycles | 11,404 | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Slot setup | at most 12,400 cycles | 11,913 | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Four-state outputs after reset | no unknown output | none | `make xcheck`, `3f29b96` | met |
+| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Size, first estimate | about 31,000 cells | 59,475 | `make cell-count`, `closure_merged_rtl` | exceeded; plan corrected below |
+| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `make cell-count`, `closure_merged_rtl`, `999add8` | met |
+| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan`, `closure_merged_rtl`, `999add8` | met |
+| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan`, `closure_merged_rtl` | met |
+| Setup, slow corner, both clocks | slack ≥ 0 | −0.667 ns, 35 of 21,828 endpoints (TNS −10.98 ns) | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
+| Hold, every corner | slack ≥ 0 | −0.016 ns at 6 endpoints (scan input into the register bridge, fast corner) | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
+| Flow's final slack against sign-off's | within 2% of the period | the same −0.667 ns; −0.231 against −0.23066 ns on `closure_frozen_rtl` | `runs/correlation.rst` | met |
+| Slew and capacitance limits | none over | 11 pins over slew, 18 over capacitance (slow corner) | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
+| Clock slew at typical | at most 150 ps | 275.2 ps at 32 of 10,487 clock pins | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
+| Port skew | at most 0.5 ns | compute 0.507 ns, fabric within | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
+| Clock fanout | at most 8 | 0 pins over | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| SRAM clock against its capture registers | within 90 ps | within 61 ps at the tree stage (placement parasitics) | `runs/clock_tree_power.rst` | met (estimate) |
+| Global route | no overflow | no overflow | `closure_merged_rtl` | met |
+| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing, `closure_merged_rtl`, `999add8` | met |
+| DRC | no violation | see the DRC line below | `signoff run --only drc`, `closure_merged_rtl`, `999add8` | not judged on this database |
+| LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.162% on VDD, 0.073% on VSS at 58.8 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_merged_rtl`, `999add8` | met |
+| Idle standard-cell power | at most 15% of full load | 13.1% (5.38 of 41.22 mW, typical corner, extracted parasitics; 15.3% in `flow_frozen_rtl`) | `make power-ratio`, `closure_merged_rtl`, `999add8` | met |
+| Partial-load power | at most 45% of full load | 45.5% (18.73 of 41.22 mW) with the transform busy 33.33% of the window; 48.4% in `flow_frozen_rtl` | `make power-ratio`, `closure_merged_rtl`, `999add8` | missed |
+| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make clock-gate-share`, `closure_merged_rtl`, `999add8` | met |
+| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make scan-shift`, `closure_merged_rtl`, `999add8` | met |
+| Hand-off views read back | each port group's setup and hold within 40 ps of the block | 72 of 72 figures agree | `make views-readback`, `closure_merged_rtl`, `999add8` | met |
+
+DRC on the final database of `closure_merged_rtl` ran in a sign-off run of
+its own (`--only drc`), which takes about two hours with the kit's extra
+decks. It had not finished when this commit was made, so DRC is not judged on
+this database. The last verdict is PASS, 3 of 3 items with the main rules and
+all six extra decks, on run `clean_checkout` (commit `7b445fc`).
+
+## Open items
+
+Each stands in `signoff/pending` with its figure:
+
+- **Setup.** The FFT's registers are clocked about 0.5 ns after the spectral
+  unit's, because the tree builder balances the gated branches only coarsely,
+  and a control net of the FFT fans out through five small buffers, so the
+  paths from the FFT into the spectral unit miss by up to 0.667 ns.
+- **Hold.** Six endpoints fed from a scan input miss by at most 16 ps at the
+  fast corner.
+- **Slew and capacitance.** The ECO's long-net buffers stood at their driver
+  cell's origin instead of its pin, so 18 SRAM data outputs drive long wires
+  (fixed in `5651f3e`, not yet run); 11 pins of the power unit are over slew.
+- **Clocks.** Clock slew at typical on 32 pins of long leaves, and the result
+  port's registers are clocked 7 ps beyond the port-skew limit.
+- **Partial-load power.** 45.5% of the workload's against 45%. The idle
+  ratio is met since the tree's branch roots and delay buffers became
+  `buf_8` (13.1%).
+
+Placement fences for the large units (`ADWA_REGIONS=1`) held each unit in its
+band but cost 1.2 ns of placed slack, so the flow places without them
+(`runs/placement_regions.rst`).
 
 ## Using the repository
 
@@ -80,10 +114,15 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
 | `make power-ratio` | idle and partial-load standard-cell power against the workload, from each run's own activity on the routed netlist and the partial load's transform busy share (`flow/power.mk`); `make power-ratio-bad` and `make power-busy-bad` must see it miss |
 | `make power-breakdown` | each run's power by unit and by part (ungated and gated clock, registers, logic, leakage, SRAMs), after `make power-ratio` |
+| `make views-readback` | reads the views back in a fresh session and compares each port group with the block's own timing; `make views-readback-bad` must see it fail on a view with an arc removed |
+| `make check-routed` | every pin of the final database on its net's wires (`scripts/check_routed.py`, also run by the ECO stage); `make check-routed-bad` must see it fail |
+| `make ir-sources` | checks the IR feed points of the sign-off configuration against `scripts/ir_sources.py`; `make ir-sources-bad` must see it fail |
 | `make signoff` | everything above to GDS and views, then the full `signoff run` and the project's own checks |
 
 Placement runs at four threads (`FLOW_THREADS`), because its result depends on
 the thread count, and detailed routing and the ECO at eight (`ROUTE_THREADS`).
+`ADWA_REGIONS=1` places the large units in fences (`runs/placement_regions.rst`);
+the default is 0.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the design review table
