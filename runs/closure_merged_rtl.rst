@@ -152,6 +152,23 @@ every condition fell, the idle one most: the tree's branch roots and delay
 buffers are ``buf_8`` in place of ``buf_16``, and the sample loader's gate
 opens only in cycles that change a register behind it.
 
+``make power-breakdown`` of the same runs:
+
+.. code-block:: text
+
+   part                                 idle    partial   workload
+   compute clock tree, ungated         3.294      3.299      3.310
+   gated clock nets                    0.276      4.707     11.285
+   registers                           0.582      6.508     16.445
+   combinational data                  0.749      3.741      9.700
+   compute_clk delay buffers, ungated (175)      2.263      2.263      2.263
+
+The 175 delay buffers ahead of the gates still draw 2.26 mW in every
+condition (4.31 mW as ``buf_16`` in ``power_breakdown``). Moving them behind
+their gates, as ``runs/power_breakdown.rst`` proposes, is the next step for
+the partial load, together with the sequencer's gate, which its enable keeps
+open 97% of the partial window.
+
 Causes
 ------
 
