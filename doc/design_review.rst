@@ -186,7 +186,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - moderate
      - ``flow/image.py`` outlines the die, the macros and the fences, colours
        every cell by its unit with a legend, and leaves the routing out.
-     - ``make flow-image``, picture of run ``placement_regions``
+     - ``make flow-image``, pictures of run ``placement_regions``; the
+       README's picture is ``make flow-image-routed`` of run
+       ``closure_merged_rtl``
    * - R17
      - The flow timed nominal capacitance while sign-off scales it by 1.12
        at the slow corner and 0.88 at the fast one, which hid 0.7 ns of
@@ -201,11 +203,16 @@ none) and the testbench run or flow run that covers it. The runs are those of
        an SRAM row, so its clock branch and its register-to-register paths
        detour round the macro.
      - serious
-     - A fence for each large unit in the band that its data flow calls for
-       (``flow/regions.tcl``). The power unit no longer crosses a row, but
-       placed timing is 1.2 ns worse, so the fence set is still open.
-     - ``make check-floorplan`` and ``check-floorplan-bad``, run
-       ``placement_regions``; clock tree and routed timing not yet run
+     - Still open. A fence for each large unit in the band that its data
+       flow calls for (``flow/regions.tcl``) kept the power unit off the
+       rows but cost 1.2 ns of placed slack, so it stands behind
+       ``ADWA_REGIONS=1``. Without fences, the gate moves to the centre of
+       its registers and a strong buffer drives its branch; the unit's paths
+       then missed by 0.231 ns at sign-off (``closure_frozen_rtl``) and were
+       not among the worst in ``closure_merged_rtl``.
+     - ``make check-floorplan`` and ``check-floorplan-bad``, runs
+       ``placement_regions``, ``closure_frozen_rtl`` and
+       ``closure_merged_rtl``
    * - R19
      - The IR drop was fed over the whole length of every TopMetal1 stripe,
        which is more even than the chip's TopMetal2 straps feed it, so the
