@@ -209,7 +209,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
        ``ADWA_REGIONS=1``. Without fences, the gate moves to the centre of
        its registers and a strong buffer drives its branch; the unit's paths
        then missed by 0.231 ns at sign-off (``closure_frozen_rtl``) and were
-       not among the worst in ``closure_merged_rtl``.
+       not among the worst paths of sign-off's report in
+       ``closure_merged_rtl``, whose worst paths run from the FFT into the
+       spectral unit.
      - ``make check-floorplan`` and ``check-floorplan-bad``, runs
        ``placement_regions``, ``closure_frozen_rtl`` and
        ``closure_merged_rtl``
