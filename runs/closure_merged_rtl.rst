@@ -191,6 +191,35 @@ Causes
 - **Hold.** Six scan-input and register-bridge endpoints at the fast corner,
   by 16 ps at most; the ECO's hold repair read them as met on its estimates.
 
-An ECO-only trial of ``5651f3e`` on this run's routed database was started
-after sign-off; its figures are given below if it finished before this
-record was committed.
+ECO-only trial
+--------------
+
+``flow/eco.tcl`` and ``flow/final.tcl`` of commit ``5651f3e`` (long-net
+buffers at the driver pin) ran on this run's routed database in a scratch
+folder, six threads for the ECO. Sign-off was not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, extracted, scaled)
+     - ``closure_merged_rtl``
+     - ECO trial of ``5651f3e``
+   * - Setup WNS / TNS (ns)
+     - −0.667 / −10.98
+     - −0.782 / −13.96
+   * - Hold (ns)
+     - +0.02
+     - +0.04
+   * - Nets rerouted, diodes, opens
+     - 1,611, 150, 0
+     - 1,689, see log, 0
+   * - Slew / capacitance violations (flow, all corners)
+     - not counted
+     - 8 / 17
+
+The worst paths stay those of the FFT into the spectral unit, 0.1 ns worse
+after the second reroute, and the capacitance misses did not clear, so the
+buffer place alone is not their whole cause. The trial's database was not
+used. The pin placement stays in the flow because it is correct for a macro
+driver; the make flow now runs the ECO of ``5651f3e``, not the one that made
+this run's database.
