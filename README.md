@@ -26,7 +26,9 @@ the partial-load power ratio (45.5% against 45%). The idle ratio is now met. The
 with the `buf_16` tree, came closer on setup (−0.231 ns at 6 endpoints). Every
 open item stands in `signoff/pending` with its figure and cause, and the
 runs that gave them are recorded in `runs/`. `make signoff` has not been run
-from a clean checkout of the current commit.
+from a clean checkout of the current commit. Since the run, the ECO places
+its long-net buffers at the driver pin (`5651f3e`); an ECO-only trial of that
+on the run's routed database read −0.782 ns, and its database was not used.
 
 ## Targets
 
