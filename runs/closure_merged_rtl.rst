@@ -98,6 +98,17 @@ Sign-off
    ir                 VDD 0.16158% (1.94 mV), VSS 0.072917% at the 200 um strap crossings
    figures            power_mw 58.82 (workload, typical), clock_latency_ns 4.077, clock_slew_ps 275.24
 
+The ``drc`` run on the same GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7668 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+
+Its ``--record`` wrote no figure (``record``: the checks that ran gave no
+figure), so ``runs/signoff.csv`` holds the figures of the main run only.
+
 The flow's final report and sign-off read the same setup slack (−0.667 ns).
 
 Against ``closure_frozen_rtl``

@@ -57,7 +57,7 @@ on the run's routed database read −0.782 ns, and its database was not used.
 | SRAM clock against its capture registers | within 90 ps | within 61 ps at the tree stage (placement parasitics) | `runs/clock_tree_power.rst` | met (estimate) |
 | Global route | no overflow | no overflow | `closure_merged_rtl` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing, `closure_merged_rtl`, `999add8` | met |
-| DRC | no violation | see the DRC line below | `signoff run --only drc`, `closure_merged_rtl`, `999add8` | not judged on this database |
+| DRC | no violation | 3 of 3 items pass: main rules and all six extra decks, no marker (density not checked, SRAMs as the kit's black boxes) | `signoff run --only drc`, `closure_merged_rtl`, `999add8` | met |
 | LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_merged_rtl`, `999add8` | met |
 | Static IR drop at the chip's strap crossings | at most 3% per rail | 0.162% on VDD, 0.073% on VSS at 58.8 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_merged_rtl`, `999add8` | met |
 | Idle standard-cell power | at most 15% of full load | 13.1% (5.38 of 41.22 mW, typical corner, extracted parasitics; 15.3% in `flow_frozen_rtl`) | `make power-ratio`, `closure_merged_rtl`, `999add8` | met |
@@ -67,10 +67,7 @@ on the run's routed database read −0.782 ns, and its database was not used.
 | Hand-off views read back | each port group's setup and hold within 40 ps of the block | 72 of 72 figures agree | `make views-readback`, `closure_merged_rtl`, `999add8` | met |
 
 DRC on the final database of `closure_merged_rtl` ran in a sign-off run of
-its own (`--only drc`), which takes about two hours with the kit's extra
-decks. It had not finished when this commit was made, so DRC is not judged on
-this database. The last verdict is PASS, 3 of 3 items with the main rules and
-all six extra decks, on run `clean_checkout` (commit `7b445fc`).
+its own (`--only drc`, 7,668 s with the kit's extra decks) and passed.
 
 ## Open items
 
