@@ -225,3 +225,21 @@ area that OpenROAD reports.
      - none
      - 0 after the ECO, 0 antenna nets, 0 opens
      - 2,460,833
+   * - :doc:`views_readback`
+     - views of ``clean_checkout`` (``9175f48``); read back again on ``closure_merged_rtl`` (``999add8``)
+     - hand-off views and their read-back at three corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ECO trial (:doc:`closure_merged_rtl`)
+     - ``5651f3e`` on the routed database of ``closure_merged_rtl``
+     - ECO and final report only, no sign-off; not adopted
+     - −0.782 (flow)
+     - −13.96 (flow)
+     - +0.04 (flow)
+     - n/a
+     - 0 opens, 0 antenna nets
+     - n/a

@@ -127,3 +127,27 @@ one extraction, since the kit gives one rule set. The block's slack here is
 taken with no driving cell and with the test controls free, so it is not the
 sign-off figure (which has ``sg13g2_buf_4`` on every input). The views come
 from the ``clean_checkout`` database and will be rebuilt from the final one.
+
+Views of run closure_merged_rtl
+-------------------------------
+
+``make views`` and ``make views-readback`` ran again on the final database of
+run ``closure_merged_rtl`` (commit ``999add8``, whose ``views/`` holds the
+LEF and timing models they wrote). All 72 figures agreed, the largest
+difference 24 ps:
+
+.. code-block:: text
+
+   readback: slow passed
+   readback: typ passed
+   readback: fast passed
+   views-readback: every corner agrees
+
+``make views-readback-bad`` failed as it must:
+
+.. code-block:: text
+
+   readback: MISS replay_valid has no hold:compute_clk arc
+   views-readback-bad: the read-back failed as it must
+
+Sign-off's ``rebuilt`` passed 4 of 4 items on the same commit.

@@ -40,22 +40,22 @@ on the run's routed database read −0.782 ns, and its database was not used.
 | Slot setup | at most 12,400 cycles | 11,913 | `signoff run`, `closure_merged_rtl`, `999add8` | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `signoff run`, `closure_merged_rtl`, `999add8` | met |
 | RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `signoff run`, `closure_merged_rtl`, `999add8` | met |
-| Four-state outputs after reset | no unknown output | none | `make xcheck`, `3f29b96` | met |
+| Four-state outputs after reset | no unknown output | none | `make xcheck` and `make xcheck-bad` in `make ci`, clean clone of `be53237` | met |
 | Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `signoff run`, `closure_merged_rtl`, `999add8` | met |
 | Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `signoff run`, `closure_merged_rtl`, `999add8` | met |
-| Size, first estimate | about 31,000 cells | 59,475 | `make cell-count`, `closure_merged_rtl` | exceeded; plan corrected below |
+| Size, first estimate | about 31,000 cells | 59,475 | `make cell-count`, `closure_merged_rtl`, `999add8` | exceeded; plan corrected below |
 | Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `make cell-count`, `closure_merged_rtl`, `999add8` | met |
 | Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan`, `closure_merged_rtl`, `999add8` | met |
-| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan`, `closure_merged_rtl` | met |
+| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan`, `closure_merged_rtl`, `999add8` | met |
 | Setup, slow corner, both clocks | slack ≥ 0 | −0.667 ns, 35 of 21,828 endpoints (TNS −10.98 ns) | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
 | Hold, every corner | slack ≥ 0 | −0.016 ns at 6 endpoints (scan input into the register bridge, fast corner) | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
-| Flow's final slack against sign-off's | within 2% of the period | the same −0.667 ns; −0.231 against −0.23066 ns on `closure_frozen_rtl` | `runs/correlation.rst` | met |
+| Flow's final slack against sign-off's | within 2% of the period | the same −0.667 ns; −0.231 against −0.23066 ns on `closure_frozen_rtl` | `closure_merged_rtl`, `999add8`; `closure_frozen_rtl`, `25e9c96` (`runs/correlation.rst`) | met |
 | Slew and capacitance limits | none over | 11 pins over slew, 18 over capacitance (slow corner) | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
 | Clock slew at typical | at most 150 ps | 275.2 ps at 32 of 10,487 clock pins | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
 | Port skew | at most 0.5 ns | compute 0.507 ns, fabric within | `signoff run`, `closure_merged_rtl`, `999add8` | missed |
 | Clock fanout | at most 8 | 0 pins over | `signoff run`, `closure_merged_rtl`, `999add8` | met |
-| SRAM clock against its capture registers | within 90 ps | within 61 ps at the tree stage (placement parasitics) | `runs/clock_tree_power.rst` | met (estimate) |
-| Global route | no overflow | no overflow | `closure_merged_rtl` | met |
+| SRAM clock against its capture registers | within 90 ps | within 61 ps at the tree stage (placement parasitics) | tree trial of `runs/clock_tree_power.rst` (root `buf_8`), `cd502b1` | met at the tree stage (estimate); not measured routed |
+| Global route | no overflow | no overflow | `closure_merged_rtl`, `999add8` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing, `closure_merged_rtl`, `999add8` | met |
 | DRC | no violation | 3 of 3 items pass: main rules and all six extra decks, no marker (density not checked, SRAMs as the kit's black boxes) | `signoff run --only drc`, `closure_merged_rtl`, `999add8` | met |
 | LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_merged_rtl`, `999add8` | met |
