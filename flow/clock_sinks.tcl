@@ -165,6 +165,43 @@ foreach net [clock_nets] {
 }
 puts "flow: $hung registers moved from trunk nets onto $new_leaves new leaves"
 
+# Split leaves that reach far
+# The tree builder gathers the few ungated registers of the SRAM wrappers onto
+# shared leaves: one buf_8 leaf ran to four registers 650 um apart, and its far
+# pins took 275 ps of clock slew at the typical corner (run closure_merged_rtl).
+# Sinks of a leaf spread over more than 200 um (width and height) go onto
+# buffers of their own, each over sinks within 60 um. Measured from the leaf's
+# driver instead, 366 leaves qualified and the tree grew by 1,336 buffers.
+set far_leaves 0
+foreach net [clock_nets] {
+  set sinks {}
+  set buffers 0
+  foreach load [loads_of $net] {
+    if {[is_clock_sink $load]} {
+      lappend sinks $load
+    } else {
+      incr buffers
+    }
+  }
+  if {$buffers || [llength $sinks] < 2} continue
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [pin_location $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= 200 * $dbu} continue
+  set groups [cluster_pins $sinks $leaf_size [expr {60 * $dbu}]]
+  if {[llength $groups] < 2} continue
+  foreach group $groups {
+    insert_clock_buffer $net $group sg13g2_buf_4 clkbuf_far_leaf
+  }
+  incr far_leaves
+}
+puts "flow: $far_leaves leaves spread over 200 um split by place"
+
 # Keep every clock net within the fanout limit
 # The tree builder drives up to 32 leaf buffers from the root of a wide gated
 # branch; a level of strong buffers, each over at most eight of them, is added.

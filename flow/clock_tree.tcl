@@ -60,6 +60,10 @@ foreach wrapper $wrappers {
 }
 detailed_placement
 
+# Lighter delay buffers, and the gated branches balanced again
+source flow/clock_balance.tcl
+detailed_placement
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/adwa_acq_func.sdc
@@ -69,8 +73,11 @@ source flow/clock_report.tcl
 report_clock_arrivals $build/reports/8_clock_tree_arrivals.txt
 
 # Repair setup, then hold at both corners
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 200
+if {[remove_buffer_chains]} {
+  repair_timing -setup -repair_tns 100 -max_passes 200 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

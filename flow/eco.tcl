@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+source flow/port_hold.tcl
 source flow/long_nets.tcl
 detailed_placement
 check_placement -verbose

@@ -48,10 +48,17 @@ source flow/scan_stitch.tcl
 # Put each clock gate at the centre of its registers
 source flow/gate_place.tcl
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Set the read-capture registers under their SRAM pins
+source flow/capture_place.tcl
+
+# Buffer the ports and repair slew, capacitance, fanout and long wires
+# The capture path's inputs cross the block from the west pins to the east
+# ones, 2.3 mm, and their port buffers then drove 0.66 pF against 0.60 once
+# routed (run closure_merged_rtl). Repair cuts every wire at 1.4 mm, the length
+# under which the resizer warns that repeaters add delay.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 
 # Repair setup at both corners before legalizing

@@ -42,8 +42,17 @@ global_route -congestion_iterations 100 -critical_nets_percentage 10 \
 estimate_parasitics -global_routing
 
 # Repair what the routed wires changed
-repair_design
+# Setup repair can merge loads past the fanout limit (a spectral-unit select drove
+# 33 loads here), and the ECO's repair then split it into a chain of six buf_2
+# that cost 2 ns on the worst path of run closure_merged_rtl. Design repair runs
+# again after setup repair, and setup repair once more on what it built.
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 100
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns 100 -max_passes 50
+if {[remove_buffer_chains]} {
+  repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

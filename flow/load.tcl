@@ -54,6 +54,9 @@ proc constrain_design {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 }
 
+# Longest wire that repair leaves without a repeater, in um
+set max_wire_length 1400
+
 # Route signals on Metal2 to Metal5, once the tracks exist; Metal1 serves pin access only
 proc set_layers {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -66,6 +69,37 @@ proc set_route_adjustments {} {
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_layer_adjustment Metal3 0.2
   set_global_routing_layer_adjustment Metal4-Metal5 0.05
+}
+
+# Take out chains of repair buffers
+# Setup repair can string single-load rebuffer cells one after another on a side
+# path and then fail on it: at the clock tree stage of the balanced tree, 25
+# buf_2 in a row cost 2.7 ns into the sample loader. Every rebuffer cell that
+# drives only another one, and that one, is removed.
+proc remove_buffer_chains {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {[string match "*rebuffer*" [$next getName]] && [[$next getMaster] getName] eq [[$inst getMaster] getName]} {
+      dict set names [$inst getName] 1
+      dict set names [$next getName] 1
+    }
+  }
+  puts "flow: [dict size $names] chained repair buffers removed"
+  if {[dict size $names]} {
+    remove_buffers {*}[dict keys $names]
+  }
+  return [dict size $names]
 }
 
 proc load_stage {database} {
