@@ -44,7 +44,7 @@ FINAL_INPUTS = $(FLOW_BUILD)/10_eco.odb flow/final.tcl flow/clock_report.tcl $(F
 define content_digest
 $(FLOW_STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $$($(2)) > $$@.new
+	@sha256sum $$($(2)) | sed -e "s|  $(CURDIR)/|  |" > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 $(eval $(call content_digest,synth,SYNTH_INPUTS,))
