@@ -169,9 +169,11 @@ puts "flow: $hung registers moved from trunk nets onto $new_leaves new leaves"
 # The tree builder gathers the few ungated registers of the SRAM wrappers onto
 # shared leaves: one buf_8 leaf ran to four registers 650 um apart, and its far
 # pins took 275 ps of clock slew at the typical corner (run closure_merged_rtl).
-# Sinks of a leaf spread over more than 200 um (width and height) go onto
-# buffers of their own, each over sinks within 60 um. Measured from the leaf's
-# driver instead, 366 leaves qualified and the tree grew by 1,336 buffers.
+# Sinks of a leaf spread over more than 300 um (width and height) go onto
+# buffers of their own, each over sinks within 100 um. Measured from the leaf's
+# driver over 150 um, 366 leaves qualified and the tree grew by 1,336 buffers;
+# at a spread of 200 um, 347 did. Of the tree builder's 2,376 leaves in run
+# closure_merged_rtl, 151 spread 300 um or more.
 set far_leaves 0
 foreach net [clock_nets] {
   set sinks {}
@@ -192,15 +194,15 @@ foreach net [clock_nets] {
     lappend ys $y
   }
   set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$spread <= 200 * $dbu} continue
-  set groups [cluster_pins $sinks $leaf_size [expr {60 * $dbu}]]
+  if {$spread <= 300 * $dbu} continue
+  set groups [cluster_pins $sinks $leaf_size [expr {100 * $dbu}]]
   if {[llength $groups] < 2} continue
   foreach group $groups {
     insert_clock_buffer $net $group sg13g2_buf_4 clkbuf_far_leaf
   }
   incr far_leaves
 }
-puts "flow: $far_leaves leaves spread over 200 um split by place"
+puts "flow: $far_leaves leaves spread over 300 um split by place"
 
 # Keep every clock net within the fanout limit
 # The tree builder drives up to 32 leaf buffers from the root of a wide gated
