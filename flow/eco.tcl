@@ -1,13 +1,20 @@
 # Adwa-ACQ timing ECO on the routed database
+# Two rounds: the first on the detailed route's parasitics, the second on those
+# of the first round's result. The first ECO of run closure_balanced repaired
+# setup to -0.014 ns on its estimates, with the changed nets timed on global
+# routes, and its result read -0.475 ns once extracted: a buf_2 that repair
+# added drove 0.40 pF. The second round repairs on the extracted wires.
 
 source flow/load.tcl
-load_stage 10_detail_route.odb
+set eco_in [expr {[info exists ::env(ADWA_ECO_IN)] ? $::env(ADWA_ECO_IN) : "10_detail_route"}]
+set eco_out [expr {[info exists ::env(ADWA_ECO_OUT)] ? $::env(ADWA_ECO_OUT) : "10_eco"}]
+load_stage $eco_in.odb
 set ::clock_tree_built 1
 read_sdc constraints/adwa_acq_func.sdc
 set block [ord::get_db_block]
 
 # Time the routed wires at each corner's scale
-read_corner_spef $build/10_detail_route.spef
+read_corner_spef $build/$eco_in.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -51,7 +58,7 @@ puts "flow: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # Route the changed nets
-detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 12 -verbose 1
+detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
 
 # Repair the antennas that the detailed route left, and route again
 # The diodes are placed by the repair itself. A detailed placement here moved
@@ -59,23 +66,23 @@ detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 12 -ve
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   puts "flow: antenna round $round"
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 12 -verbose 1
+  detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
 }
 
 # Fill the rows again
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set antenna_nets [check_antennas -report_file $build/reports/10_eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $build/reports/${eco_out}_antennas.txt]
 
 # Stop on a route violation, an antenna or an open pin left
-set drc_file [open $build/reports/10_eco_drc.rpt]
+set drc_file [open $build/reports/${eco_out}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
-write_db $build/10_eco_check.odb
-set opens [catch {exec openroad -exit -no_init -python scripts/check_routed.py $build/10_eco_check.odb >@ stdout 2>@ stderr}]
+write_db $build/${eco_out}_check.odb
+set opens [catch {exec openroad -exit -no_init -python scripts/check_routed.py $build/${eco_out}_check.odb >@ stdout 2>@ stderr}]
 puts "flow: ECO leaves $violations route violations, $antenna_nets antenna nets, open pins [expr {$opens ? "found" : "none"}]"
 if {$violations || $antenna_nets || $opens} {
   error "ECO left route violations, antennas or opens"
 }
 
-save_stage 10_eco.odb
+save_stage $eco_out.odb

@@ -38,7 +38,7 @@ CLOCK_TREE_INPUTS = $(FLOW_BUILD)/7_detail_place.odb flow/clock_tree.tcl flow/cl
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
 DETAIL_ROUTE_INPUTS = $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS = $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef flow/eco.tcl flow/port_hold.tcl flow/long_nets.tcl scripts/check_routed.py $(FLOW_COMMON)
-FINAL_INPUTS = $(FLOW_BUILD)/10_eco.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
+FINAL_INPUTS = $(FLOW_BUILD)/10_eco2.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 
 # Write a stage's input digest, and touch it only when it differs
 define content_digest
@@ -58,7 +58,7 @@ $(eval $(call content_digest,clock_tree,CLOCK_TREE_INPUTS,$(FLOW_BUILD)/7_detail
 $(eval $(call content_digest,global_route,GLOBAL_ROUTE_INPUTS,$(FLOW_BUILD)/8_clock_tree.odb))
 $(eval $(call content_digest,detail_route,DETAIL_ROUTE_INPUTS,$(FLOW_BUILD)/9_global_route.odb))
 $(eval $(call content_digest,eco,ECO_INPUTS,$(FLOW_BUILD)/10_detail_route.spef))
-$(eval $(call content_digest,final,FINAL_INPUTS,$(FLOW_BUILD)/10_eco.odb))
+$(eval $(call content_digest,final,FINAL_INPUTS,$(FLOW_BUILD)/10_eco2.odb))
 
 .PHONY: FORCE synth floorplan pins scan grid global_place detail_place clock_tree global_route detail_route eco final gds flow-early flow-image flow-image-routed check-floorplan check-floorplan-bad
 FORCE:
@@ -73,7 +73,7 @@ detail_place: $(FLOW_BUILD)/7_detail_place.odb
 clock_tree: $(FLOW_BUILD)/8_clock_tree.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
-eco: $(FLOW_BUILD)/10_eco.odb
+eco: $(FLOW_BUILD)/10_eco2.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -109,8 +109,17 @@ $(FLOW_BUILD)/10_detail_route.spef: $(FLOW_BUILD)/10_detail_route.odb flow/extra
 	ADWA_FLOW_SDC=1 ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_extract.log flow/extract.tcl
 $(FLOW_BUILD)/10_eco.odb: private FLOW_THREADS := $(ROUTE_THREADS)
 
+# Second ECO round, on the parasitics of the first round's result
+$(FLOW_BUILD)/10_eco.spef: $(FLOW_BUILD)/10_eco.odb flow/extract.tcl
+	ADWA_EXTRACT=10_eco ADWA_FLOW_SDC=1 ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_extract_eco.log flow/extract.tcl
+$(FLOW_BUILD)/10_eco2.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_BUILD)/10_eco.spef
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	ADWA_ECO_IN=10_eco ADWA_ECO_OUT=10_eco2 ADWA_FLOW_SDC=1 ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) \
+	  -log $(FLOW_BUILD)/logs/10_eco2.log flow/eco.tcl
+$(FLOW_BUILD)/10_eco2.odb: private FLOW_THREADS := $(ROUTE_THREADS)
+
 # Final database, DEF, netlists and parasitics
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_BUILD)/10_eco.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_BUILD)/10_eco2.odb
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	ADWA_FLOW_SDC=1 ADWA_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/11_final.log flow/final.tcl
 
@@ -162,7 +171,7 @@ check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func scan
-VIEWS_RUN ?= closure_merged_rtl
+VIEWS_RUN ?= closure_balanced
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/adwa_acq_$(mode).sdc)
 VIEW_READBACK = ADWA_VIEWS=$(VIEWS) ADWA_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS)/readback/$$corner.log flow/views_readback.tcl
