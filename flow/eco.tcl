@@ -8,6 +8,8 @@
 source flow/load.tcl
 set eco_in [expr {[info exists ::env(ADWA_ECO_IN)] ? $::env(ADWA_ECO_IN) : "10_detail_route"}]
 set eco_out [expr {[info exists ::env(ADWA_ECO_OUT)] ? $::env(ADWA_ECO_OUT) : "10_eco"}]
+# Names of the cells and nets each round adds begin with its tag (eco, eco2)
+set eco_tag [string map {10_ ""} $eco_out]
 load_stage $eco_in.odb
 set ::clock_tree_built 1
 read_sdc constraints/adwa_acq_func.sdc
@@ -28,6 +30,8 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+source flow/clock_slew.tcl
+source flow/gate_skew.tcl
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2

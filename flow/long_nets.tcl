@@ -41,8 +41,8 @@ dict for {name net} [limit_violators] {
 
   # Move the loads onto a new net behind a buffer at the driver
   incr long_nets
-  set buffer [odb::dbInst_create $block $buffer_master "long_net_buffer_$long_nets"]
-  set branch [odb::dbNet_create $block "long_net_$long_nets"]
+  set buffer [odb::dbInst_create $block $buffer_master "${::eco_tag}_long_net_buffer_$long_nets"]
+  set branch [odb::dbNet_create $block "${::eco_tag}_long_net_$long_nets"]
   foreach load $loads {
     $load disconnect
     $load connect $branch

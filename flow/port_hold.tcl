@@ -50,8 +50,8 @@ dict for {pin_name pin} $port_endpoints {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   incr port_delays
-  set delay [odb::dbInst_create $port_block $port_delay_master "port_hold_delay_$port_delays"]
-  set branch [odb::dbNet_create $port_block "port_hold_net_$port_delays"]
+  set delay [odb::dbInst_create $port_block $port_delay_master "${::eco_tag}_port_hold_delay_$port_delays"]
+  set branch [odb::dbNet_create $port_block "${::eco_tag}_port_hold_net_$port_delays"]
   $iterm disconnect
   $iterm connect $branch
   [$delay findITerm A] connect $net
