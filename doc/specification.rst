@@ -590,6 +590,24 @@ from the same branch of the clock tree as the macro. The clock tree stage takes
 the macros' clock pins off the clock net before the tree is built, because the
 tree builder would otherwise put them on a tree of their own, and then joins
 each macro's clock pin to a leaf that drives its read-capture register.
+Each read-capture register stands under its own A_DOUT pin, with the test
+multiplexer's cells between it and the pin (``flow/capture_place.tcl``),
+because an A_DOUT pin may drive only 64 fF.
+
+The compute clock reaches 28 unit gates, and below them 249 register-group
+gates. After the tree builder and the structural fixes of
+``flow/clock_sinks.tcl`` (a strong buffer behind each far or large gate,
+trunk registers onto leaves of their own, spread leaves split, every net
+within the fanout limit), ``flow/clock_balance.tcl`` brings the mean register
+arrival of every unit gate's branch up to that of the latest large branch
+with buf_2 stages in front of the gate. In front, not behind, because a gate
+whose registers move later than its own clock pin loses the same time on the
+enable paths that those registers launch. Where a gate's enable still misses
+after routing and its branch has room, the ECO moves that gate's branch later
+in the same way (``flow/gate_skew.tcl``). Repair cuts wires at 1.4 mm, so the
+capture path's 2.3 mm crossing from the west pins to the east ones is
+repeated, and the timing ECO runs twice, the second round on the extracted
+wires of the first.
 
 Leaves drive at most seven sinks, so that the macro's pin fits within the
 kit's fanout limit of 8. The flow's own report (``flow/clock_report.tcl``)

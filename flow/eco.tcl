@@ -32,6 +32,7 @@ remove_fillers
 global_route -start_incremental
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
+source flow/weak_drivers.tcl
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
