@@ -1,9 +1,10 @@
 # Adwa-ACQ timing ECO on the routed database
-# Two rounds: the first on the detailed route's parasitics, the second on those
-# of the first round's result. The first ECO of run closure_balanced repaired
+# Three rounds: the first on the detailed route's parasitics, each later one on
+# those of the round before. The first ECO of run closure_balanced repaired
 # setup to -0.014 ns on its estimates, with the changed nets timed on global
 # routes, and its result read -0.475 ns once extracted: a buf_2 that repair
-# added drove 0.40 pF. The second round repairs on the extracted wires.
+# added drove 0.40 pF. The second round read -0.03 ns extracted, the third
+# +0.25 ns.
 
 source flow/load.tcl
 set eco_in [expr {[info exists ::env(ADWA_ECO_IN)] ? $::env(ADWA_ECO_IN) : "10_detail_route"}]
