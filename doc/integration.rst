@@ -9,7 +9,7 @@ page gives what you need to place it, feed it and time it at the chip top.
 Unless a figure names another run, it comes from run ``clean_checkout``
 (commit ``7b445fc``), the routed database that ``make signoff`` rebuilt from a
 clean checkout. The views, the clock insertion delays and the supply figures
-come from run ``closure_merged_rtl`` (commit ``999add8``), as each says. The
+come from run ``closure_balanced`` (commit ``23a2980``), as each says. The
 block is not signed off yet (see the README), so every figure will be renewed
 from the final run.
 
@@ -136,10 +136,10 @@ the block's figure below no longer holds. The limit is 3% per rail.
      - Block IR drop at the strap crossings
      - Run
    * - VDD
-     - 0.162% (1.94 mV) at 58.8 mW
-     - sign-off ``ir``, run ``closure_merged_rtl``
+     - 0.145% (1.74 mV) at 59.9 mW
+     - sign-off ``ir``, run ``closure_balanced``
    * - VSS
-     - 0.073% (0.88 mV)
+     - 0.125% (1.50 mV)
      - the same
 
 On the database of ``clean_checkout`` the same feed gave 0.173% on VDD and
@@ -159,7 +159,8 @@ reference arrival below.
 
 Insertion delay over all the registers of each clock, from the clock pin,
 with extracted parasitics and 5% derate (mid-point of early and late
-arrival), from the final database of run ``closure_merged_rtl``:
+arrival), from the final database of run ``closure_balanced`` (views of
+``23a2980``, ``build/views/block/``):
 
 .. list-table::
    :header-rows: 1
@@ -175,56 +176,56 @@ arrival), from the final database of run ``closure_merged_rtl``:
    * - ``compute_clk``
      - slow
      - 10,103
-     - 3.099
-     - 3.749
-     - 4.663
-     - 1.565
-     - 3.382 to 3.738
+     - 4.076
+     - 4.479
+     - 5.251
+     - 1.176
+     - 4.196 to 4.638
    * - ``compute_clk``
      - typical
      - 10,103
-     - 1.958
-     - 2.351
-     - 2.909
-     - 0.951
-     - 2.121 to 2.344
+     - 2.588
+     - 2.823
+     - 3.307
+     - 0.719
+     - 2.635 to 2.913
    * - ``compute_clk``
      - fast
      - 10,103
-     - 1.288
-     - 1.562
-     - 1.946
-     - 0.658
-     - 1.432 to 1.582
+     - 1.732
+     - 1.892
+     - 2.236
+     - 0.504
+     - 1.729 to 1.911
    * - ``fabric_clk``
      - slow
      - 384
-     - 0.946
-     - 1.101
-     - 1.322
-     - 0.376
-     - 1.256 to 1.388
+     - 0.931
+     - 1.091
+     - 1.335
+     - 0.404
+     - 1.249 to 1.380
    * - ``fabric_clk``
      - typical
      - 384
-     - 0.624
-     - 0.716
+     - 0.616
+     - 0.709
      - 0.848
-     - 0.224
-     - 0.805 to 0.890
+     - 0.233
+     - 0.794 to 0.877
    * - ``fabric_clk``
      - fast
      - 384
-     - 0.440
-     - 0.495
-     - 0.575
-     - 0.135
-     - 0.546 to 0.603
+     - 0.432
+     - 0.490
+     - 0.581
+     - 0.148
+     - 0.534 to 0.590
 
-The port registers of ``compute_clk`` lie within 3.80 to 4.58 ns at
-the slow corner and 1.53 to 1.86 ns at the fast one, those of ``fabric_clk``
-within 1.31 to 1.70 ns and 0.54 to 0.68 ns (flow report
-``11_final_clock_arrivals`` of run ``closure_merged_rtl``). The reference is the register nearest the mean
+The port registers of ``compute_clk`` lie within 4.70 to 5.02 ns at
+the slow corner and 1.92 to 2.08 ns at the fast one, those of ``fabric_clk``
+within 1.27 to 1.69 ns and 0.53 to 0.68 ns (flow report
+``11_final_clock_arrivals`` of run ``closure_balanced``). The reference is the register nearest the mean
 arrival, and every port budget below counts from its clock.
 
 Resets
@@ -348,7 +349,7 @@ Power
 
 Power at the typical corner (1.20 V, 25 C), from the activity of each bench
 run on the routed netlist with extracted parasitics (``make power-ratio``,
-run ``clean_checkout``):
+run ``closure_balanced``, ``23a2980``):
 
 .. list-table::
    :header-rows: 1
@@ -359,25 +360,27 @@ run ``clean_checkout``):
      - SRAMs (mW, estimate)
      - Capture path (mW)
    * - Workload (sustained 1 ms bins)
-     - 49.07
-     - 0.020
+     - 41.52
+     - 0.019
      - 12.59
-     - 5.91
+     - 5.99
    * - Partial (one search, FFT busy a third of the time)
-     - 23.76
-     - 0.020
+     - 18.53
+     - 0.019
      - 1.78
-     - 5.91
+     - 5.99
    * - Idle (register port polled)
-     - 7.49
-     - 0.020
+     - 4.80
+     - 0.019
      - 0.005
-     - 5.91
+     - 5.99
 
 The SRAM figures rest on the kit's SRAM models, which give no leakage, and are
 estimates. The capture path is counted apart because it belongs to the
 fabric's data flow. Sign-off's own power figure for the workload, all parts
-together, is 67.4 mW.
+together, is 59.9 mW (run ``closure_balanced``). For a chip-level estimate,
+use each run's activity as the bench gives it: the workload for sustained
+search, the partial load for one search at a time.
 
 Scan
 ----

@@ -243,3 +243,21 @@ area that OpenROAD reports.
      - n/a
      - 0 opens, 0 antenna nets
      - n/a
+   * - :doc:`closure_balanced`
+     - ``7c22d42`` to ``0239b37`` (stages listed in the record), views and sign-off at ``23a2980``
+     - global placement to GDS and views, three ECO rounds; sign-off of every check, ``drc`` in a run of its own
+     - +0.247 at sign-off
+     - 0.00 at sign-off
+     - +0.051 at sign-off
+     - none
+     - 0 after the ECO, 0 antenna nets, 0 opens
+     - 2,474,622
+   * - Third-round trial (:doc:`closure_balanced`)
+     - ``1bd7d3c`` ECO with ``-setup_margin 0.1`` on the first second-round database
+     - ECO and final report only, no sign-off; not adopted
+     - −0.274 (flow)
+     - n/a
+     - +0.05 (flow)
+     - n/a
+     - 0 opens, 0 antenna nets
+     - n/a

@@ -44,3 +44,9 @@ The limit is 2% of the 8.138 ns period, 163 ps. The flow's worst path is the
 one sign-off reports, ``u_engine/power/lane_power[0][0]`` to
 ``added[0][30]``. The hold figures are printed by the flow to two decimals
 only.
+
+On run ``closure_balanced`` (final database after the third ECO round,
+sign-off at ``23a2980``) the flow's ``11_final.log`` reads setup +0.247 ns
+and hold +0.05 ns, and sign-off reads +0.24694 ns (``u_engine/spectral/
+align_shift[4]`` to ``shifted_round[0][1]``) and +0.051241 ns at the fast
+corner: within 1 ps on setup (see ``runs/closure_balanced.rst``).
