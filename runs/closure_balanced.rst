@@ -28,8 +28,10 @@ records named:
   ``buf_4`` now (187 in this run). The 28 unit gates' branches are then
   balanced: each branch's mean register arrival is brought up to that of the
   latest branch of 100 registers or more, with ``buf_2`` stages in front of
-  the gate (65 stages in front of 14 gates; the means went from 3.64 to
-  4.80 ns to 4.64 to 4.80 ns at the tree stage, slow corner).
+  the gate (65 stages in front of 14 gates). At the tree stage, slow
+  corner, the branches of 100 registers or more went from 3.63 to 4.69 ns
+  to 4.63 to 4.72 ns; small branches later than the target stay as they
+  are (up to 5.13 ns).
 - **Spread leaves** (``flow/clock_sinks.tcl``). Leaves whose sinks spread
   300 µm or more are split by place (153 leaves); the worst clock slew of
   ``closure_merged_rtl`` was on such a leaf, 650 µm across.
