@@ -231,7 +231,9 @@ checkout):
    views-readback    FAIL at typical: replay_out hold, block 0.653 ns, model
                      0.697 ns, 43 ps apart (tolerance 40 ps); 71 of 72 figures
                      agree; views-readback-bad fails as it must
-   power-ratio-bad, power-busy-bad: running when this record was committed
+   power-ratio-bad   the idle check misses (100.0%) on the workload's activity, as it must
+   power-busy-bad    the busy check misses (96.8% of the window) on the workload's
+                     activity, as it must
 
 Against ``closure_merged_rtl``
 ------------------------------
