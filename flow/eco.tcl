@@ -1,10 +1,12 @@
 # Adwa-ACQ timing ECO on the routed database
-# Three rounds: the first on the detailed route's parasitics, each later one on
+# Four rounds: the first on the detailed route's parasitics, each later one on
 # those of the round before. The first ECO of run closure_balanced repaired
 # setup to -0.014 ns on its estimates, with the changed nets timed on global
 # routes, and its result read -0.475 ns once extracted: a buf_2 that repair
 # added drove 0.40 pF. The second round read -0.03 ns extracted, the third
-# +0.25 ns.
+# +0.25 ns with one output at 304.9 fF against 300 at sign-off, which the flow's
+# extraction read under the limit. Design repair therefore keeps 5% of margin
+# to the capacitance and slew limits; the fourth round so made cleared it.
 
 source flow/load.tcl
 set eco_in [expr {[info exists ::env(ADWA_ECO_IN)] ? $::env(ADWA_ECO_IN) : "10_detail_route"}]
@@ -34,7 +36,7 @@ global_route -start_incremental
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
 source flow/weak_drivers.tcl
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 source flow/port_hold.tcl
