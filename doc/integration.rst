@@ -9,7 +9,7 @@ page gives what you need to place it, feed it and time it at the chip top.
 Unless a figure names another run, it comes from run ``clean_checkout``
 (commit ``7b445fc``), the routed database that ``make signoff`` rebuilt from a
 clean checkout. The views, the clock insertion delays and the supply figures
-come from run ``closure_balanced`` (commit ``23a2980``), as each says. The
+come from run ``closure_balanced`` (commit ``675df37``), as each says. The
 block is not signed off yet (see the README), so every figure will be renewed
 from the final run.
 
@@ -160,7 +160,7 @@ reference arrival below.
 Insertion delay over all the registers of each clock, from the clock pin,
 with extracted parasitics and 5% derate (mid-point of early and late
 arrival), from the final database of run ``closure_balanced`` (views of
-``23a2980``, ``build/views/block/``):
+``675df37``, ``build/views/block/``):
 
 .. list-table::
    :header-rows: 1
@@ -176,27 +176,27 @@ arrival), from the final database of run ``closure_balanced`` (views of
    * - ``compute_clk``
      - slow
      - 10,103
-     - 4.076
+     - 4.074
      - 4.479
-     - 5.251
-     - 1.176
-     - 4.196 to 4.638
+     - 5.249
+     - 1.175
+     - 4.195 to 4.637
    * - ``compute_clk``
      - typical
      - 10,103
-     - 2.588
+     - 2.587
      - 2.823
-     - 3.307
+     - 3.306
      - 0.719
-     - 2.635 to 2.913
+     - 2.634 to 2.912
    * - ``compute_clk``
      - fast
      - 10,103
-     - 1.732
-     - 1.892
-     - 2.236
-     - 0.504
-     - 1.729 to 1.911
+     - 1.731
+     - 1.891
+     - 2.235
+     - 0.503
+     - 1.728 to 1.910
    * - ``fabric_clk``
      - slow
      - 384
@@ -211,7 +211,7 @@ arrival), from the final database of run ``closure_balanced`` (views of
      - 0.616
      - 0.709
      - 0.848
-     - 0.233
+     - 0.232
      - 0.794 to 0.877
    * - ``fabric_clk``
      - fast
@@ -222,8 +222,8 @@ arrival), from the final database of run ``closure_balanced`` (views of
      - 0.148
      - 0.534 to 0.590
 
-The port registers of ``compute_clk`` lie within 4.70 to 5.02 ns at
-the slow corner and 1.92 to 2.08 ns at the fast one, those of ``fabric_clk``
+The port registers of ``compute_clk`` lie within 4.70 to 5.06 ns at
+the slow corner and 1.92 to 2.09 ns at the fast one, those of ``fabric_clk``
 within 1.27 to 1.69 ns and 0.53 to 0.68 ns (flow report
 ``11_final_clock_arrivals`` of run ``closure_balanced``). The reference is the register nearest the mean
 arrival, and every port budget below counts from its clock.
@@ -349,7 +349,7 @@ Power
 
 Power at the typical corner (1.20 V, 25 C), from the activity of each bench
 run on the routed netlist with extracted parasitics (``make power-ratio``,
-run ``closure_balanced``, ``23a2980``):
+run ``closure_balanced``, ``675df37``):
 
 .. list-table::
    :header-rows: 1
@@ -360,17 +360,17 @@ run ``closure_balanced``, ``23a2980``):
      - SRAMs (mW, estimate)
      - Capture path (mW)
    * - Workload (sustained 1 ms bins)
-     - 41.52
+     - 41.55
      - 0.019
      - 12.59
      - 5.99
    * - Partial (one search, FFT busy a third of the time)
-     - 18.53
+     - 18.55
      - 0.019
      - 1.78
      - 5.99
    * - Idle (register port polled)
-     - 4.80
+     - 4.82
      - 0.019
      - 0.005
      - 5.99

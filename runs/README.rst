@@ -244,14 +244,14 @@ area that OpenROAD reports.
      - 0 opens, 0 antenna nets
      - n/a
    * - :doc:`closure_balanced`
-     - ``7c22d42`` to ``0239b37`` (stages listed in the record), views and sign-off at ``23a2980``
-     - global placement to GDS and views, three ECO rounds; sign-off of every check, ``drc`` in a run of its own
-     - +0.247 at sign-off
+     - ``7c22d42`` to ``6de5b42`` (stages listed in the record), views and sign-off at ``675df37``
+     - global placement to GDS and views, four ECO rounds; sign-off of every check but ``drc`` (``drc`` not run to its end)
+     - +0.219 at sign-off
      - 0.00 at sign-off
-     - +0.051 at sign-off
+     - +0.032 at sign-off
      - none
      - 0 after the ECO, 0 antenna nets, 0 opens
-     - 2,474,622
+     - 2,475,060
    * - Third-round trial (:doc:`closure_balanced`)
      - ``1bd7d3c`` ECO with ``-setup_margin 0.1`` on the first second-round database
      - ECO and final report only, no sign-off; not adopted

@@ -12,13 +12,16 @@ come from these commits, because the ECO changed while the run went on:
 - first ECO round: ``35b2d45``;
 - second and third ECO rounds: ``1bd7d3c`` (the third ran in a scratch
   folder with the same scripts, and ``0239b37`` added it to ``flow/flow.mk``);
-- final database, GDS and views: ``0239b37``; views committed at ``23a2980``,
-  where sign-off ran.
+- fourth ECO round: the scripts of ``1bd7d3c`` with 5% margins to the
+  capacitance and slew limits in the ECO's design repair, in a scratch
+  folder; ``6de5b42`` put both into the flow;
+- final database, GDS and views: ``6de5b42``, at eight threads; views
+  committed at ``675df37``, where sign-off ran.
 
-``make`` on ``0239b37`` or later runs all three ECO rounds with the
-weak-driver step of ``flow/weak_drivers.tcl``, which the first round of this
-run did not have, so a rebuild can differ from this run in the cells that
-step adds to the first round.
+``make`` on ``6de5b42`` or later runs four ECO rounds, each with the
+weak-driver step of ``flow/weak_drivers.tcl`` and the repair margins, which
+the earlier rounds of this run did not all have, so a rebuild can differ
+from this run in the cells that those steps add.
 
 What changed against ``closure_merged_rtl``, each for a cause that the run
 records named:
@@ -49,8 +52,10 @@ records named:
   slow corner go up a size (``flow/clock_slew.tcl``); a gate whose enable
   misses gets stages in front when its branch has the room
   (``flow/gate_skew.tcl``); weak drivers on failing paths get a ``buf_8``
-  (``flow/weak_drivers.tcl``, second and third rounds only in this run).
-  A third round repairs on the second round's extraction.
+  (``flow/weak_drivers.tcl``, second to fourth rounds only in this run).
+  A third and a fourth round repair on the extraction of the round before;
+  design repair keeps 5% of margin to the capacitance and slew limits
+  (fourth round only in this run).
 
 Trials that led here
 --------------------
@@ -136,11 +141,16 @@ Flow, stage by stage
      - −0.09
      - +0.02
      - 2,473,211
-   * - third ECO round, final, extracted
+   * - third ECO round, extracted
      - +0.247
      - 0.00
      - +0.05
      - 2,474,622
+   * - fourth ECO round, final, extracted
+     - +0.219
+     - 0.00
+     - +0.03
+     - 2,475,060
 
 The tree stage moved 107 registers from trunk nets onto 88 leaves, split 153
 spread leaves, split 36 nets to the fanout limit (744 buffers added in all),
@@ -172,8 +182,24 @@ After the second round the worst paths were the FFT's ``pass_replica``
 into the spectral unit's ``align_pair`` again, at −0.03 ns (−0.667 ns in
 ``closure_merged_rtl``). The third round found the enables met, buffered 1
 weak driver, gave 44 input-port hold paths a delay cell and rerouted 608
-nets; its final report reads +0.247 ns setup and +0.05 ns hold, within a
-picosecond of sign-off.
+nets; its final report read +0.247 ns setup and +0.05 ns hold, and sign-off
+on it (``23a2980``) passed every check it ran but ``electrical``: one output,
+``u_engine/engine_busy`` Q, drove 304.9 fF against 300 fF, which the flow's
+own extraction read under the limit. The fourth round keeps 5% of margin to
+the limits in design repair: it repaired 13 nets near the capacitance limit
+and 2 near the slew limit, gave 11 input-port hold paths a delay cell and
+rerouted 337 nets:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0036] Found 13 capacitance violations.
+   [INFO RSZ-0038] Inserted 13 buffers in 16 nets.
+   flow: 11 input-port hold paths under 0.12 ns given a delay cell
+   flow: 337 nets rerouted
+   flow: ECO leaves 0 route violations, 0 antenna nets, open pins none
+
+Its final report reads +0.219 ns setup and +0.03 ns hold.
 
 A first pass of the two ECO rounds, with round one of ``8eb2e2a`` and round
 two of ``35b2d45`` (no weak-driver step), read −0.110 ns with hold +0.04 ns;
@@ -184,42 +210,55 @@ Sign-off
 --------
 
 ``signoff run signoff/adwa_acq.toml --record`` with every check but ``drc``,
-seven cores, on ``23a2980`` in the run's checkout (1,253 s), and ``drc`` in a
-run of its own (``--only drc``, eight cores):
+twelve cores, on ``675df37`` in the run's checkout (about 900 s):
 
 .. code-block:: text
 
-   PASS  rebuilt, design, size, structure, placement, crossings, equiv, antenna,
-         parasitics, slack, corners, grid, coverage, macros, power, bench,
-         exceptions, clocks, constrained, sdc, routing, gatesim, ir, mutants,
-         lvs, rtl, goals
-   OPEN  electrical   capacitance/func/slow and scan/slow: 1 pin over;
-                      u_engine/engine_busy$_DFF_PN0_/Q 304.9 fF (at most 300)
-   SIGNOFF PARTIAL adwa_acq (not signed off): 27 passed; open: electrical;
-         not applicable: lock, frozen, levels, faults, record; not run: drc
+   PASS  rebuilt, design, size, structure, bench, antenna, equiv, placement,
+         coverage, crossings, grid, electrical, parasitics, slack, corners,
+         macros, exceptions, clocks, constrained, gatesim, sdc, power,
+         routing, mutants, ir, rtl, lvs, goals
+   SIGNOFF PARTIAL adwa_acq (not signed off): 28 passed; not applicable: lock,
+         frozen, levels, faults, record; not run: drc
 
-   slack     setup 0.24694 ns (func, slow), hold 0.051241 ns (func, fast);
-             scan mode setup 28.29 ns, hold 0.051 ns
-   clocks    clock slew 132.9 ps at typical (at most 150); port skew
-             compute_clk 0.263 ns, fabric_clk 0.257 ns (at most 0.5)
-   ir        VDD 0.14475%, VSS 0.12517% at the 200 um strap crossings
-   mutants   27 of 30 (90%), control 16 of 20 (80%); coverage 99.04% lines,
-             97.12% branches; gatesim 24 of 24; rtl 10552 of 10565 next
-             states proved, 0 differences in 64 random runs
-   figures   power_mw 59.90 (workload, typical), clock_latency_ns 4.862,
-             cell_area_um2 1,374,417, utilisation 64.2%, wire 5,804,169 um
+   slack       setup 0.219479 ns (func, slow), hold 0.03236 ns
+   electrical  no pin over; worst capacitance 293.5 fF of 300
+               (u_engine/power/lane_power[0][47] Q), worst slew 0.5869 of 0.5952 ns
+   clocks      clock slew 132.91 ps at typical (at most 150); port skew
+               compute_clk 0.260 ns, fabric_clk 0.257 ns (at most 0.5)
+   ir          VDD 0.14475%, VSS 0.12517% at the 200 um strap crossings
+   mutants     27 of 30 (90%), control 16 of 20 (80%); coverage 99.04% lines,
+               97.12% branches; gatesim 24 of 24; rtl 10552 of 10565 next
+               states proved, 0 differences in 64 random runs
+   figures     power_mw 59.93 (workload, typical), clock_latency_ns 4.865,
+               cell_area_um2 1,374,854, utilisation 64.2%, wire 5,806,742 um
 
-The ``drc`` run on the same GDS started at the same time as the main run; it
-had not finished when this record was committed, and DRC is not judged on
-this database.
+``drc`` was not run to its end on this database. A ``drc`` run on the third
+round's GDS (``23a2980``) started an hour before the fourth round and was
+stopped when that round replaced the database; DRC takes about two hours
+here (7,668 s on ``closure_merged_rtl``).
 
-The project's own checks on the same database (``make`` targets in the run's
-checkout):
+The sign-off on the third round's database (``23a2980``, every check but
+``drc``) had passed 27 checks with ``electrical`` open at one pin
+(``u_engine/engine_busy`` Q, 304.9 fF against 300), setup +0.24694 ns and
+hold +0.051241 ns; the fourth round cleared that pin.
+
+The project's own checks on the final database (``675df37``):
 
 .. code-block:: text
 
-   power-ratio       idle 11.6% (4.802 of 41.523 mW), partial 44.6% (18.528 mW),
+   power-ratio       idle 11.6% (4.817 of 41.545 mW), partial 44.6% (18.545 mW),
                      transform busy 33.33% of the partial window: PASS
+   check-routed      PASS; check-floorplan PASS
+   views-readback    FAIL at every corner on one group: replay_out hold, model
+                     above the block by 0.040 (fast), 0.061 (slow) and 0.063 ns
+                     (typical), tolerance 0.040; 69 of 72 figures agree
+
+On the third round's database (``23a2980``) the rest of the own checks ran
+too:
+
+.. code-block:: text
+
    power-breakdown   ungated compute tree 3.02 mW, of which 157 ungated delay
                      buffers 1.66 mW (2.26 mW in closure_merged_rtl)
    check-floorplan   PASS, and its failing case fails (check-floorplan-bad)
@@ -228,12 +267,11 @@ checkout):
                      59,475 within the planned 60,000; each failing case fails
    ir-sources        PASS, and its failing case fails
    check-routed      79,102 nets, 0 with open pins: PASS; failing case fails
-   views-readback    FAIL at typical: replay_out hold, block 0.653 ns, model
-                     0.697 ns, 43 ps apart (tolerance 40 ps); 71 of 72 figures
-                     agree; views-readback-bad fails as it must
-   power-ratio-bad   the idle check misses (100.0%) on the workload's activity, as it must
-   power-busy-bad    the busy check misses (96.8% of the window) on the workload's
-                     activity, as it must
+   views-readback    replay_out hold at typical 43 ps apart, the only miss;
+                     views-readback-bad fails as it must
+   power-ratio-bad   the idle check misses (100.0%) on the workload's activity
+   power-busy-bad    the busy check misses (96.8% of the window) on the
+                     workload's activity
 
 Against ``closure_merged_rtl``
 ------------------------------
@@ -246,22 +284,22 @@ Against ``closure_merged_rtl``
      - ``closure_balanced``
    * - Setup, slow (ns)
      - −0.667 at 35 endpoints
-     - +0.247
+     - +0.219
    * - Hold, worst (ns)
      - −0.016 at 6
-     - +0.051
+     - +0.032
    * - Slew / capacitance pins over (slow)
      - 11 / 18
-     - 0 / 1 (304.9 fF against 300)
+     - 0 / 0
    * - Clock slew at typical
      - 275.2 ps at 32 pins
      - 132.9 ps, none over
    * - Compute port skew (ns)
      - 0.507
-     - 0.263
+     - 0.260
    * - Workload power, typical (mW)
      - 58.82
-     - 59.90
+     - 59.93
    * - Idle / partial-load ratio
      - 13.1% / 45.5%
      - 11.6% / 44.6%
@@ -269,19 +307,12 @@ Against ``closure_merged_rtl``
 Causes of what stays open
 -------------------------
 
-- **Capacitance.** ``u_engine/engine_busy`` drives 304.9 fF at sign-off's
-  slow corner (its own extraction, capacitance times 1.12) and 274.2 fF at
-  typical. The flow's check on its own extraction read the net under the
-  limit, so no ECO round buffered it; the ECO's long-net step acts only on
-  nets that its check reads over. A capacitance margin in that check is the
-  next step; it was not made or run.
-- **Views.** ``make views-readback`` compares 72 figures; at typical, the
-  replay outputs' hold reads 0.697 ns from the model against 0.653 ns from
-  the block, 43 ps against a tolerance of 40 ps (27 to 29 ps at the other
-  corners). The Liberty header states that its delay arcs are nominal while
-  its check arcs carry the block's derates; the 0.95 early derate on the
-  replay outputs' clock-to-output path would account for about that much,
-  which was not confirmed. It is a listed miss.
-- **Rebuild.** The run's stages came from five commits (listed above); a
+- **DRC.** Not run to its end on the final database (above).
+- **Views.** The replay outputs' hold figure of the Liberty model is 40 to
+  63 ps above the block's at the three corners (tolerance 40 ps). The
+  Liberty header states that its delay arcs are nominal while its check arcs
+  carry the block's derates; the 0.95 early derate on the replay outputs'
+  clock-to-output path would account for about that much, which was not
+  confirmed. It is a listed miss.
+- **Rebuild.** The run's stages came from several commits (listed above); a
   ``make`` from a clean checkout of the current commit was not run.
-

@@ -45,8 +45,8 @@ one sign-off reports, ``u_engine/power/lane_power[0][0]`` to
 ``added[0][30]``. The hold figures are printed by the flow to two decimals
 only.
 
-On run ``closure_balanced`` (final database after the third ECO round,
-sign-off at ``23a2980``) the flow's ``11_final.log`` reads setup +0.247 ns
-and hold +0.05 ns, and sign-off reads +0.24694 ns (``u_engine/spectral/
-align_shift[4]`` to ``shifted_round[0][1]``) and +0.051241 ns at the fast
-corner: within 1 ps on setup (see ``runs/closure_balanced.rst``).
+On run ``closure_balanced`` the flow's ``11_final.log`` read setup +0.247 ns
+after the third ECO round against sign-off's +0.24694 ns (``23a2980``, the
+same path, ``u_engine/spectral/align_shift[4]`` to ``shifted_round[0][1]``),
+and +0.219 ns after the fourth against sign-off's +0.219479 ns
+(``675df37``): within 1 ps (see ``runs/closure_balanced.rst``).

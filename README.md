@@ -10,79 +10,81 @@ SRAM macros.
 
 ![Adwa-ACQ placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit](runs/images/closure_balanced.png)
 
-*Final database of run `closure_balanced` (views at commit `23a2980`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
+*Final database of run `closure_balanced` (views at commit `675df37`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
 
 **Status: not signed off.** The last full pass, run `closure_balanced`, took
 the netlist of `closure_merged_rtl` from global placement through a clock
-tree whose gated branches are balanced, global and detailed route, three
+tree whose gated branches are balanced, global and detailed route, four
 timing-ECO rounds, GDS and the hand-off views, and `signoff run` checked it
-in both modes at every corner. Setup (+0.247 ns) and hold (+0.051 ns) are met
-at every corner, and so are clock slew at typical (132.9 ps), port skew
-(0.263 ns), routing, LVS, equivalence, gate-level simulation, crossings,
-power, IR drop at the chip's strap crossings, mutants and coverage; the
-idle and partial-load power ratios are met (11.6% and 44.6%). One item is
-open: one register output drives 304.9 fF against its 300 fF limit at the
-slow corner (`signoff/pending`). The views' read-back misses one of its 72
-figures by 3 ps. DRC of this database had not finished when this was committed (below). The run's stages came from five commits while
-the ECO changed (`runs/closure_balanced.rst`), and `make signoff` has not
-been run from a clean checkout of the current commit, so release 1.0 has not
-been made.
+in both modes at every corner with every check but `drc`: all of them pass
+(SIGNOFF PARTIAL only because `drc` was left to a run of its own). Setup
+(+0.219 ns) and hold (+0.032 ns), slew and capacitance, clock slew at typical,
+port skew, routing, LVS, equivalence, gate-level simulation, crossings,
+power, IR drop at the chip's strap crossings, mutants and coverage pass, and
+`signoff/pending` is empty. Not done: DRC on this database (no `drc` run
+could finish on it before this commit; the last DRC pass is that of
+`closure_merged_rtl`), `make signoff` from a clean checkout of the current
+commit (the run's stages came from several commits while the ECO changed,
+`runs/closure_balanced.rst`), and so release 1.0. The views' read-back
+misses 3 of its 72 figures (the replay outputs' hold, 40 to 63 ps against a
+tolerance of 40 ps).
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Transform | at most 11,600 cycles | 11,404 | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Slot setup | at most 12,400 cycles | 11,913 | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `signoff run`, `closure_balanced`, `23a2980` | met |
-| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `signoff run`, `closure_balanced`, `23a2980` | met |
+| Transform | at most 11,600 cycles | 11,404 | `signoff run`, `closure_balanced`, `675df37` | met |
+| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `signoff run`, `closure_balanced`, `675df37` | met |
+| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `signoff run`, `closure_balanced`, `675df37` | met |
+| Slot setup | at most 12,400 cycles | 11,913 | `signoff run`, `closure_balanced`, `675df37` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `signoff run`, `closure_balanced`, `675df37` | met |
+| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `signoff run`, `closure_balanced`, `675df37` | met |
 | Four-state outputs after reset | no unknown output | none | `make xcheck` and `make xcheck-bad` in `make ci`, clean clone of `be53237` | met |
-| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Size, first estimate | about 31,000 cells | 59,475 | `signoff run` size, `closure_balanced`, `23a2980` | exceeded; plan corrected below |
-| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `signoff run` size, `closure_balanced`, `23a2980` | met |
-| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan`, `closure_balanced`, `23a2980` | met |
-| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan`, `closure_balanced`, `23a2980` | met |
-| Setup, slow corner, both clocks | slack ≥ 0 | +0.247 ns (−0.667 ns in `closure_merged_rtl`) | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Hold, every corner | slack ≥ 0 | +0.051 ns (fast corner) | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Flow's final slack against sign-off's | within 2%% of the period | +0.247 against +0.24694 ns | `closure_balanced`, `23a2980`; earlier runs in `runs/correlation.rst` | met |
-| Slew and capacitance limits | none over | slew none over; capacitance 1 pin over (`u_engine/engine_busy` Q, 304.9 fF against 300, slow corner) | `signoff run`, `closure_balanced`, `23a2980` | missed |
-| Clock slew at typical | at most 150 ps | 132.9 ps | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Port skew | at most 0.5 ns | compute 0.263 ns, fabric 0.257 ns (slow corner) | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Clock fanout | at most 8 | 0 pins over | `signoff run`, `closure_balanced`, `23a2980` | met |
-| SRAM clock against its capture registers | within 90 ps | within 67 ps at the slow corner on the routed database (flow's final clock report, extracted) | `closure_balanced`, `0239b37` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
+| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `signoff run`, `closure_balanced`, `675df37` | met |
+| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `signoff run`, `closure_balanced`, `675df37` | met |
+| Size, first estimate | about 31,000 cells | 59,475 | `signoff run` size, `closure_balanced`, `675df37` | exceeded; plan corrected below |
+| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `signoff run` size, `closure_balanced`, `675df37` | met |
+| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan`, `closure_balanced`, `675df37` | met |
+| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan`, `closure_balanced`, `675df37` | met |
+| Setup, slow corner, both clocks | slack ≥ 0 | +0.219 ns (−0.667 ns in `closure_merged_rtl`) | `signoff run`, `closure_balanced`, `675df37` | met |
+| Hold, every corner | slack ≥ 0 | +0.032 ns | `signoff run`, `closure_balanced`, `675df37` | met |
+| Flow's final slack against sign-off's | within 2%% of the period | +0.219 against +0.21948 ns | `closure_balanced`, `675df37`; earlier runs in `runs/correlation.rst` | met |
+| Slew and capacitance limits | none over | none over (worst capacitance 293.5 of 300 fF, slow corner) | `signoff run`, `closure_balanced`, `675df37` | met |
+| Clock slew at typical | at most 150 ps | 132.9 ps | `signoff run`, `closure_balanced`, `675df37` | met |
+| Port skew | at most 0.5 ns | compute 0.260 ns, fabric 0.257 ns (slow corner) | `signoff run`, `closure_balanced`, `675df37` | met |
+| Clock fanout | at most 8 | 0 pins over | `signoff run`, `closure_balanced`, `675df37` | met |
+| SRAM clock against its capture registers | within 90 ps | within 67 ps at the slow corner on the routed database (flow's final clock report, extracted) | `closure_balanced`, `6de5b42` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
 | Global route | no overflow | no overflow | `closure_balanced`, `cadbabd` | met |
-| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing and antenna, `closure_balanced`, `23a2980` | met |
-| DRC | no violation | not finished on `closure_balanced` when committed; 3 of 3 items passed on `closure_merged_rtl` (main rules and all six extra decks, density not checked, SRAMs as the kit's black boxes) | `signoff run --only drc`, `closure_balanced`, `23a2980` (running); `closure_merged_rtl`, `999add8` | not judged |
-| LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_balanced`, `23a2980` | met |
-| Idle standard-cell power | at most 15% of full load | 11.6% (4.80 of 41.52 mW, typical corner, extracted parasitics; 13.1% in `closure_merged_rtl`) | `make power-ratio`, `closure_balanced`, `23a2980` | met |
-| Partial-load power | at most 45% of full load | 44.6% (18.53 of 41.52 mW) with the transform busy 33.33% of the window; 45.5% in `closure_merged_rtl` | `make power-ratio`, `closure_balanced`, `23a2980` | met |
+| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing and antenna, `closure_balanced`, `675df37` | met |
+| DRC | no violation | not run to its end on `closure_balanced`; 3 of 3 items passed on `closure_merged_rtl` (main rules and all six extra decks, density not checked, SRAMs as the kit's black boxes) | `signoff run --only drc`, `closure_merged_rtl`, `999add8` | not judged on this run |
+| LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_balanced`, `675df37` | met |
+| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_balanced`, `675df37` | met |
+| Idle standard-cell power | at most 15% of full load | 11.6% (4.82 of 41.55 mW, typical corner, extracted parasitics; 13.1% in `closure_merged_rtl`) | `make power-ratio`, `closure_balanced`, `675df37` | met |
+| Partial-load power | at most 45% of full load | 44.6% (18.55 of 41.55 mW) with the transform busy 33.33% of the window; 45.5% in `closure_merged_rtl` | `make power-ratio`, `closure_balanced`, `675df37` | met |
 | Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks`, `closure_balanced`, `23a2980` | met |
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks`, `closure_balanced`, `23a2980` | met |
-| Hand-off views read back | each port group's setup and hold within 40 ps of the block | 71 of 72 figures agree; replay outputs' hold at typical 43 ps apart | `make views-readback`, `closure_balanced`, `23a2980` | missed |
+| Hand-off views read back | each port group's setup and hold within 40 ps of the block | 69 of 72 figures agree; the replay outputs' hold is 40 to 63 ps apart at the three corners | `make views-readback`, `closure_balanced`, `675df37` | missed |
 
-DRC on the final database of `closure_balanced` runs in a sign-off run of
-its own (`--only drc`, eight cores). It had not finished when this was committed, so DRC is not judged on this database. The last complete DRC run
-was on `closure_merged_rtl` (7,668 s with the kit's extra decks), and passed.
+DRC was not judged on the final database of `closure_balanced`: the `drc`
+run takes about two hours (7,668 s on `closure_merged_rtl`), and the one
+started on the third ECO round's database was stopped when the fourth round
+replaced it. The last complete DRC run, on `closure_merged_rtl`, passed.
 
 ## Open items
 
-- **Capacitance** (`signoff/pending`). `u_engine/engine_busy` drives 304.9 fF
-  at the slow corner against the 300 fF of its flop's output. The flow's own
-  check read the net under the limit on its extraction, so no ECO round
-  buffered it; a capacitance margin in the ECO's long-net step is the next
-  step and has not been made.
-- **Views read-back** (`make views-readback`, a listed miss). At typical, the
-  replay outputs' hold figure of the Liberty model is 43 ps above the
-  block's (tolerance 40 ps); the other 71 figures agree.
-- **Clean-checkout sign-off and release.** The run's stages came from five
-  commits while the ECO changed; `make signoff` from a clean checkout of the
-  current commit has not been run, so release 1.0 has not been made.
-- **Rebuild difference.** From `0239b37` on, `make` runs the weak-driver step
-  in all three ECO rounds; the run's first round did not have it.
+`signoff/pending` is empty: every check that ran on `closure_balanced` passes.
+
+- **DRC** on the final database has not been run.
+- **Views read-back** (`make views-readback`, a listed miss). The replay
+  outputs' hold figure of each Liberty model is 40 to 63 ps above the
+  block's (tolerance 40 ps); the other 69 figures agree. The cause is not
+  confirmed.
+- **Clean-checkout sign-off and release.** The run's stages came from
+  several commits while the ECO changed; `make signoff` from a clean
+  checkout of the current commit has not been run, so release 1.0 has not
+  been made. From `6de5b42` on, `make` runs four ECO rounds, each with the
+  weak-driver step and the repair margins, which the run's earlier rounds
+  did not all have, so a rebuild can differ.
 
 Placement fences for the large units (`ADWA_REGIONS=1`) held each unit in its
 band but cost 1.2 ns of placed slack, so the flow places without them
