@@ -606,8 +606,9 @@ enable paths that those registers launch. Where a gate's enable still misses
 after routing and its branch has room, the ECO moves that gate's branch later
 in the same way (``flow/gate_skew.tcl``). Repair cuts wires at 1.4 mm, so the
 capture path's 2.3 mm crossing from the west pins to the east ones is
-repeated, and the timing ECO runs twice, the second round on the extracted
-wires of the first.
+repeated, and the timing ECO runs four rounds, each on the extracted wires
+of the round before, with 5% of margin to the capacitance and slew limits in
+its design repair.
 
 Leaves drive at most seven sinks, so that the macro's pin fits within the
 kit's fanout limit of 8. The flow's own report (``flow/clock_report.tcl``)
