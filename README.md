@@ -17,7 +17,7 @@ the netlist of `closure_merged_rtl` from global placement through a clock
 tree whose gated branches are balanced, global and detailed route, four
 timing-ECO rounds, GDS and the hand-off views, and `signoff run` checked it
 in both modes at every corner with every check but `drc`: all of them pass
-(SIGNOFF PARTIAL only because `drc` was left to a run of its own). Setup
+(SIGNOFF PARTIAL, because `drc` was not run on this database). Setup
 (+0.219 ns) and hold (+0.032 ns), slew and capacitance, clock slew at typical,
 port skew, routing, LVS, equivalence, gate-level simulation, crossings,
 power, IR drop at the chip's strap crossings, mutants and coverage pass, and
