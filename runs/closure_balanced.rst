@@ -249,7 +249,10 @@ The project's own checks on the final database (``675df37``):
 
    power-ratio       idle 11.6% (4.817 of 41.545 mW), partial 44.6% (18.545 mW),
                      transform busy 33.33% of the partial window: PASS
-   check-routed      PASS; check-floorplan PASS
+   check-routed      PASS; check-floorplan PASS; ir-sources PASS
+   netlist-checks    scan shift: 8 chains shift through exactly their length;
+                     clock-gate share 99.6%; cell count 59,475; each failing
+                     case fails
    views-readback    FAIL at every corner on one group: replay_out hold, model
                      above the block by 0.040 (fast), 0.061 (slow) and 0.063 ns
                      (typical), tolerance 0.040; 69 of 72 figures agree

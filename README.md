@@ -61,8 +61,8 @@ tolerance of 40 ps).
 | Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_balanced`, `675df37` | met |
 | Idle standard-cell power | at most 15% of full load | 11.6% (4.82 of 41.55 mW, typical corner, extracted parasitics; 13.1% in `closure_merged_rtl`) | `make power-ratio`, `closure_balanced`, `675df37` | met |
 | Partial-load power | at most 45% of full load | 44.6% (18.55 of 41.55 mW) with the transform busy 33.33% of the window; 45.5% in `closure_merged_rtl` | `make power-ratio`, `closure_balanced`, `675df37` | met |
-| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks`, `closure_balanced`, `23a2980` | met |
-| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks`, `closure_balanced`, `23a2980` | met |
+| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks`, `closure_balanced`, `675df37` | met |
+| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks`, `closure_balanced`, `675df37` | met |
 | Hand-off views read back | each port group's setup and hold within 40 ps of the block | 69 of 72 figures agree; the replay outputs' hold is 40 to 63 ps apart at the three corners | `make views-readback`, `closure_balanced`, `675df37` | missed |
 
 DRC was not judged on the final database of `closure_balanced`: the `drc`
