@@ -261,3 +261,12 @@ area that OpenROAD reports.
      - n/a
      - 0 opens, 0 antenna nets
      - n/a
+   * - Tree and placement trials (:doc:`closure_balanced`)
+     - ``7c22d42`` and working copies before it, on the placed database of ``closure_merged_rtl``
+     - clock tree stage (balance behind the gates, rejected: −1.063; in front: −0.265, then −0.31 with the chains removed) and global placement (capture placement, repeaters, ``-buffer_gain``)
+     - −0.31 (tree stage, best)
+     - −0.31
+     - n/a
+     - n/a
+     - not routed
+     - n/a

@@ -21,7 +21,8 @@ in both modes at every corner with every check but `drc`: all of them pass
 (+0.219 ns) and hold (+0.032 ns), slew and capacitance, clock slew at typical,
 port skew, routing, LVS, equivalence, gate-level simulation, crossings,
 power, IR drop at the chip's strap crossings, mutants and coverage pass, and
-`signoff/pending` is empty. Not done: DRC on this database (no `drc` run
+no sign-off item is pending; `signoff/pending` holds only the views' read-back
+miss. Not done: DRC on this database (no `drc` run
 could finish on it before this commit; the last DRC pass is that of
 `closure_merged_rtl`), `make signoff` from a clean checkout of the current
 commit (the run's stages came from several commits while the ECO changed,
@@ -72,10 +73,10 @@ replaced it. The last complete DRC run, on `closure_merged_rtl`, passed.
 
 ## Open items
 
-`signoff/pending` is empty: every check that ran on `closure_balanced` passes.
+Every check that `signoff run` made on `closure_balanced` passes; `signoff/pending` holds one row, for the project's own views read-back below.
 
 - **DRC** on the final database has not been run.
-- **Views read-back** (`make views-readback`, a listed miss). The replay
+- **Views read-back** (`make views-readback`, a listed miss, row `views_readback` in `signoff/pending`). The replay
   outputs' hold figure of each Liberty model is 40 to 63 ps above the
   block's (tolerance 40 ps); the other 69 figures agree. The cause is not
   confirmed.
