@@ -53,11 +53,15 @@ ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
 # Full build to GDS and hand-off views, then sign-off and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# The project's checks run one after another beside the sign-off run, whose drc takes two hours.
 SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-breakdown power-ratio-bad power-busy-bad ir-sources ir-sources-bad check-routed check-routed-bad views-readback views-readback-bad
+SIGNOFF_ARGS ?=
 signoff: gds views
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat build/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all checks passed"
 

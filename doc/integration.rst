@@ -38,9 +38,12 @@ OpenROAD session with that corner alone loaded.
    * - Parasitics
      - ``adwa_acq_slow.spef``, ``adwa_acq_typ.spef``, ``adwa_acq_fast.spef``
      - one extraction, written once per corner
-   * - Timing models
+   * - Timing models, late
      - ``adwa_acq_slow.lib``, ``adwa_acq_typ.lib``, ``adwa_acq_fast.lib``
      - also committed in ``views/``
+   * - Timing models, early
+     - ``adwa_acq_slow_min.lib``, ``adwa_acq_typ_min.lib``, ``adwa_acq_fast_min.lib``
+     - clock to output from the shortest paths, also committed in ``views/``
    * - Constraints
      - ``adwa_acq_func.sdc``, ``adwa_acq_scan.sdc``
      - the port budgets, referred to the block's clock pins
@@ -48,11 +51,21 @@ OpenROAD session with that corner alone loaded.
 The corners are those of the kit's libraries: slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, −40 C, with the SRAMs at −55 C).
 
+Each corner has two models. The late one gives every output the clock-to-output
+delay of its longest path, as ``write_timing_model`` writes it. The early one
+gives the shortest path instead, and is otherwise the same. The two differ by
+up to 0.6 ns on outputs that several registers drive through logic
+(``replay_ready`` is one). Read both, so that hold at the top sees the short
+paths::
+
+   read_liberty -corner typ -max views/adwa_acq_typ.lib
+   read_liberty -corner typ -min views/adwa_acq_typ_min.lib
+
 ``make views-readback`` reads the views back as you would. In a fresh
 OpenROAD session per corner it reads the technology LEF, ``adwa_acq.lef``, the
-corner's model and ``adwa_acq_func.sdc``, links a top with one ``adwa_acq``,
-and compares each port group's worst setup and hold slack with the block's own
-routed timing. The comparison is recorded in the run record
+corner's two models and ``adwa_acq_func.sdc``, links a top with one
+``adwa_acq``, and compares the worst setup and hold slack of each port group,
+and then of each signal port, with the block's own routed timing. The comparison is recorded in the run record
 ``views_readback``.
 
 Outline and pins
@@ -289,39 +302,39 @@ counts from 0 ns in both directions. The clock uncertainty is 0.25 ns
      - ``replay_*`` in, out
      - ``compute_clk``
      - 3.3
-     - 1.888 / 0.543, 2.322 / 0.453
-     - 3.485 / 0.156, 3.640 / 0.173
+     - 1.317 / 0.400, 2.153 / 1.069
+     - 3.315 / 0.078, 3.597 / 0.464
    * - North
      - ``replica_*`` in, out
      - ``compute_clk``
      - 3.3
-     - 1.397 / 0.713, 2.605 / 0.664
-     - 3.305 / 0.196, 3.728 / 0.280
+     - 2.154 / 0.342, 2.507 / 0.695
+     - 3.723 / 0.089, 3.804 / 0.275
    * - South
      - ``result_ready`` in, ``result_*`` out
      - ``compute_clk``
      - 4.1
-     - 1.322 / 0.445, −0.102 / 0.583
-     - 2.779 / 0.102, 2.195 / 0.229
+     - 0.487 / 1.022, 0.925 / 0.776
+     - 2.575 / 0.297, 2.668 / 0.307
    * - South
      - ``reg_*`` in, ``reg_*`` and ``irq`` out
      - ``fabric_clk``
      - 4.5
-     - 2.565 / 0.126, 3.361 / 0.972
-     - 4.045 / 0.073, 4.498 / 0.346
+     - 2.901 / 0.444, 3.630 / 0.565
+     - 4.315 / 0.126, 4.583 / 0.188
    * - West, east
      - ``capture_in_*``, ``capture_out_*``
      - ``fabric_clk``
      - 5.0
-     - 1.549 / 0.836, 2.783 / 0.277
-     - 3.331 / 0.315, 3.846 / 0.071
+     - 2.212 / 0.959, 3.582 / 0.162
+     - 3.740 / 0.325, 4.238 / 0.055
 
 Each cell gives the input group's figures, then the output group's. The
-slack is the block's own, on the routed database with its own parasitics, the
-budgets above, no driving cell and the test controls free, as the views are
-written. The timing models give the same figures within 40 ps (run record
-``views_readback``). ``result_*`` misses setup at the slow corner by
-0.10 ns, which ``signoff/pending`` lists with the block's other setup misses.
+slack is the block's own, on the final database of run ``closure_balanced``
+with its own parasitics, the budgets above, no driving cell and the test
+controls free, as the views are written. The timing models give the same
+figures within 22 ps, for every group and every port (run record
+``views_readback``).
 
 The capture path leaves the block exactly two fabric cycles after it enters.
 The block's part of it is a register at each end, so the chip's memory fabric

@@ -184,17 +184,18 @@ check-floorplan-bad: $(FLOW_BUILD)/7_detail_place.odb
 	  grep -q "FAIL power_region in band B" $(FLOW_BUILD)/reports/check_floorplan_bad.txt && \
 	  grep -q "FAIL u_engine/power cells inside power_region" $(FLOW_BUILD)/reports/check_floorplan_bad.txt; fi
 
-# Hand-off views: LEF, a Liberty model and parasitics at each corner, netlist, constraints and GDS
+# Hand-off views: LEF, a late and an early Liberty model and parasitics at each corner, netlist, constraints and GDS
 # The views name the run whose final database they come from; set VIEWS_RUN to that run.
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func scan
 VIEWS_RUN ?= closure_balanced
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner).lib)
+VIEW_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adwa_acq_$(corner)_min.lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/adwa_acq_$(mode).sdc)
-VIEW_READBACK = ADWA_VIEWS=$(VIEWS) ADWA_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS)/readback/$$corner.log flow/views_readback.tcl
+VIEW_READBACK = ADWA_VIEWS=$(VIEWS) ADWA_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS)/readback/$$corner$$case.log flow/views_readback.tcl
 .PHONY: views views-readback views-readback-bad views-commit
-views: $(FLOW_BUILD)/final.gds $(VIEW_LIBS) $(VIEW_SDCS)
+views: $(FLOW_BUILD)/final.gds $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS)
 	cp $(FLOW_BUILD)/final.gds $(VIEWS)/adwa_acq.gds
 	@ls -l $(VIEWS)
 
@@ -204,27 +205,34 @@ $(VIEWS)/adwa_acq_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 	ADWA_CORNER=$* ADWA_VIEWS=$(VIEWS) ADWA_BUILD=$(FLOW_BUILD) ADWA_VIEWS_RUN=$(VIEWS_RUN) \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/13_views_$*.log flow/views.tcl
 
+# The early model, for hold, comes from the same session as its corner's model
+$(VIEWS)/adwa_acq_%_min.lib: $(VIEWS)/adwa_acq_%.lib
+	@test -f $@ || { echo "views: $@ missing; remove $< and run make views"; exit 1; }
+
 # Boundary constraints, with the port budgets referred to the block's clock pins
 $(VIEWS)/adwa_acq_%.sdc: constraints/adwa_acq_%.sdc constraints/adwa_acq_common.sdc flow/view_sdc.py $(VIEW_LIBS)
 	$(PYTHON) flow/view_sdc.py --mode $* --run $(VIEWS_RUN) --out $@ \
 	  --block $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/block/adwa_acq_$(corner).txt)
 
 # Read the views back at each corner against the block's own routed timing
-views-readback: $(VIEW_LIBS) $(VIEW_SDCS)
+views-readback: $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS)
 	mkdir -p $(VIEWS)/readback
 	@failed=""; for corner in $(VIEW_CORNERS); do $(VIEW_READBACK) || failed="$$failed $$corner"; done; \
 	if [ -n "$$failed" ]; then echo "views-readback: failed at$$failed"; exit 1; fi; \
 	echo "views-readback: every corner agrees"
 
-# The read-back must fail on a model with one arc removed
-views-readback-bad: $(VIEW_LIBS) $(VIEW_SDCS)
+# The read-back must fail on a model with one arc removed, and with the late model read for hold
+views-readback-bad: $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS)
 	mkdir -p $(VIEWS)/bad $(VIEWS)/readback
 	$(PYTHON) flow/drop_arc.py --case tests/cases/views/dropped_arc.txt $(VIEWS)/adwa_acq_slow.lib $(VIEWS)/bad/adwa_acq_slow.lib
-	corner=slow; ! ADWA_READBACK_LIB=$(VIEWS)/bad/adwa_acq_slow.lib $(VIEW_READBACK)
-	@echo "views-readback-bad: the read-back failed as it must"
+	corner=slow; case=_dropped_arc; ! ADWA_READBACK_LIB=$(VIEWS)/bad/adwa_acq_slow.lib $(VIEW_READBACK)
+	@echo "views-readback-bad: the read-back failed on a dropped arc as it must"
+	corner=typ; case=_late_for_hold; ! ADWA_READBACK_MIN_LIB=$(VIEWS)/adwa_acq_typ.lib $(VIEW_READBACK)
+	grep -q "port replay_ready  *hold .*MISS" $(VIEWS)/readback/typ_late_for_hold.log
+	@echo "views-readback-bad: the read-back failed with the late model read for hold as it must"
 
 # Copy the abstract and the timing models into views/, for the [[rebuilt]] comparison
 views-commit: views-readback
 	mkdir -p views
-	cp $(VIEWS)/adwa_acq.lef $(VIEW_LIBS) views/
+	cp $(VIEWS)/adwa_acq.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) views/
 	@echo "views-commit: views/ now holds the views of run $(VIEWS_RUN); commit them"

@@ -199,6 +199,20 @@ foreach {group patterns} $port_groups {
   }
   puts $record "group $group [llength $ports] {$patterns} [join $figures]"
 }
+
+# Worst setup and hold slack of each signal port, so that the read-back compares every arc
+# A group's worst figure can come from another port in the model than in the block.
+foreach port [get_ports -filter "direction == input || direction == output"] {
+  set name [get_full_name $port]
+  if {[string match *_clk $name]} continue
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set figures {}
+  foreach check {max min} {
+    set paths [find_timing_paths $side $port -path_delay $check -sort_by_slack -group_path_count 1]
+    lappend figures [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts $record "port $name [join $figures]"
+}
 close $record
 puts "flow: wrote $views/block/adwa_acq_$corner.txt"
 
@@ -247,6 +261,54 @@ set derated_reference [reference_arrivals $corner]
 unset_timing_derate
 set nominal [input_slacks]
 set nominal_reference [reference_arrivals $corner]
+
+# Measure each output's longest and shortest arrival at every load of its tables
+# write_timing_model takes the output wire as a lumped load, and its tables were up to
+# 65 ps off the block's own arrival at the slow corner. The late model gets the longest
+# arrival at each load, and the early model the shortest.
+set channel [open $liberty r]
+set pin ""
+set direction ""
+set table ""
+set table_loads {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+    set direction ""
+  } elseif {[regexp {direction : (\w+);} $line -> direction]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {$direction eq "output" && $table eq "cell_rise" && [regexp {^\s*index_1\("([-0-9.e, ]+)"\);$} $line -> indices]} {
+    dict set table_loads $pin [lmap value [split $indices ,] {string trim $value}]
+  }
+}
+close $channel
+set port_load 0.010
+if {![regexp "\nset_load $port_load \\\[all_outputs\\\]\n" [exec cat constraints/adwa_acq_common.sdc]]} {
+  error "views: constraints/adwa_acq_common.sdc sets no output load of $port_load pF"
+}
+set output_arrivals {}
+dict for {name loads} $table_loads {
+  set port [get_ports $name]
+  foreach load $loads {
+    set_load $load $port
+    foreach edge {rise fall} {
+      foreach check {max min} {
+        set paths [find_timing_paths -${edge}_to $port -path_delay $check -group_path_count 1]
+        if {![llength $paths]} {
+          error "views: no $check path to $name ($edge)"
+        }
+        set path [lindex $paths 0]
+        set start [get_full_name [get_property $path startpoint]]
+        if {$start in {compute_rst_n fabric_rst_n scan_enable test_mode}} {
+          error "views: the $check path to $name starts at $start, not at a register"
+        }
+        dict lappend output_arrivals "$name $edge $check" [get_property [lindex [get_property $path points] end] arrival]
+      }
+    }
+  }
+  set_load $port_load $port
+}
+puts "flow: measured the clock-to-output arrival of [dict size $table_loads] outputs at their table loads"
+
 set shifts {}
 dict for {name checks} $derated {
   set shift_setup 0.0
@@ -277,12 +339,18 @@ dict for {name checks} $derated {
 set channel [open $liberty r]
 set lines [split [read $channel] \n]
 close $channel
+# The early model is the same, with each clock-to-output table moved to the shortest path.
+set early_liberty $views/adwa_acq_${corner}_min.lib
 set pin ""
 set type ""
 set direction ""
+set table ""
 set moved 0
+set early_moved 0
 set output {}
+set early_output {}
 foreach line $lines {
+  set early_line ""
   if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
     set type ""
     set direction ""
@@ -290,6 +358,7 @@ foreach line $lines {
   } elseif {$direction eq "output" && [regexp {^(\s*capacitance : )[0-9.]+;$} $line -> head]} {
     set line "${head}0.0000;"
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
   } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*values\(")([-0-9.e]+)("\);)$} $line -> head value tail]} {
     if {![dict exists $shifts $pin]} {
       error "views: no derate measured for $pin"
@@ -297,13 +366,35 @@ foreach line $lines {
     set shift [lindex [dict get $shifts $pin] [expr {$type eq "setup_rising" ? 0 : 1}]]
     set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
     incr moved
+  } elseif {[regexp {^\s*index_1\("([-0-9.e, ]+)"\);$} $line -> indices]} {
+    set indices [lmap value [split $indices ,] {string trim $value}]
+  } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([-0-9.e, ]+)("\);)$} $line -> head values tail]} {
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    if {![dict exists $table_loads $pin] || $indices ne [dict get $table_loads $pin]} {
+      error "views: the $table table of $pin has loads that were not measured"
+    }
+    set line "$head[join [lmap value [dict get $output_arrivals "$pin $edge max"] {format %.5f $value}] ,]$tail"
+    set early_line "$head[join [lmap value [dict get $output_arrivals "$pin $edge min"] {format %.5f $value}] ,]$tail"
+    incr early_moved
   }
   if {[regexp {^\s*comment\s*:\s*"";} $line]} {
-    set line "  comment : \"Adwa-ACQ timing model at the $corner corner, generated by $origin. Check arcs include the block's derates, delay arcs are nominal.\";"
+    set early_line "  comment : \"Adwa-ACQ early timing model at the $corner corner, generated by $origin. Clock-to-output arcs from the shortest paths, for hold; check arcs include the block's derates, delay arcs are nominal.\";"
+    set line "  comment : \"Adwa-ACQ timing model at the $corner corner, generated by $origin. Check arcs include the block's derates, delay arcs are nominal; adwa_acq_${corner}_min.lib holds the early clock-to-output arcs.\";"
+  }
+  if {[regexp {^(\s*library\s*\()(\w+)(\).*)$} $line -> head name tail]} {
+    set early_line "$head${name}_min$tail"
   }
   lappend output $line
+  lappend early_output [expr {$early_line eq "" ? $line : $early_line}]
+}
+if {!$early_moved} {
+  error "views: no clock-to-output table found for the early model"
 }
 set channel [open $liberty w]
 puts -nonewline $channel [join $output \n]
 close $channel
 puts "flow: wrote $liberty ($moved check values moved by the derates)"
+set channel [open $early_liberty w]
+puts -nonewline $channel [join $early_output \n]
+close $channel
+puts "flow: wrote $early_liberty ($early_moved clock-to-output tables measured on the block)"

@@ -4,8 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(ADWA_VIEWS)
 set corner $::env(ADWA_CORNER)
 set liberty $views/adwa_acq_$corner.lib
+set early_liberty $views/adwa_acq_${corner}_min.lib
 if {[info exists ::env(ADWA_READBACK_LIB)]} {
   set liberty $::env(ADWA_READBACK_LIB)
+}
+if {[info exists ::env(ADWA_READBACK_MIN_LIB)]} {
+  set early_liberty $::env(ADWA_READBACK_MIN_LIB)
 }
 set work $views/readback
 file mkdir $work
@@ -25,10 +29,12 @@ proc miss {message} {
 define_corners $corner
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $views/adwa_acq.lef
-read_liberty -corner $corner $liberty
+# The late model serves setup, and the early one, with the shortest clock-to-output paths, hold
+read_liberty -corner $corner -max $liberty
+read_liberty -corner $corner -min $early_liberty
 set master [[ord::get_db] findMaster adwa_acq]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts "readback: $corner corner, $liberty"
+puts "readback: $corner corner, $liberty and $early_liberty"
 
 # Check the outline, the edge of every signal pin and the supply pins
 set width [expr {[$master getWidth] / double($dbu)}]
@@ -197,6 +203,64 @@ close $record
 if {$compared != 24} {
   miss "$compared of 24 port-group figures compared"
 }
+
+# Compare each signal port's worst slack too, since a group's worst can come from another port
+set record [open $views/block/adwa_acq_$corner.txt r]
+set port_lines 0
+set port_figures 0
+set port_unconstrained 0
+set port_misses 0
+set worst {0.0 ""}
+set port_by_name {}
+foreach port [get_ports -filter "direction == input || direction == output"] {
+  dict set port_by_name [get_full_name $port] $port
+}
+foreach line [split [read $record] \n] {
+  if {![string match "port *" $line]} continue
+  lassign $line - name block_setup block_hold
+  incr port_lines
+  if {![dict exists $port_by_name $name]} {
+    miss "port $name of the block's record is not on the model"
+    continue
+  }
+  set port [dict get $port_by_name $name]
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach check {max min} block [list $block_setup $block_hold] label {setup hold} {
+    set paths [find_timing_paths $side $port -path_delay $check -sort_by_slack -group_path_count 1]
+    set model [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    if {$model eq "none" && $block eq "none"} {
+      incr port_unconstrained
+      continue
+    }
+
+    # The block's constraints give the reset ports no input delay, and the hand-off ones do
+    if {$block eq "none" && $name in {compute_rst_n fabric_rst_n}} {
+      incr port_unconstrained
+      continue
+    }
+    if {$model eq "none" || $block eq "none"} {
+      miss "port $name $label: block $block, model $model"
+      continue
+    }
+    set difference [expr {$model - $block}]
+    if {abs($difference) > abs([lindex $worst 0])} {
+      set worst [list $difference "$name $label"]
+    }
+    if {abs($difference) > $tolerance} {
+      puts [format "readback: %-5s port %-28s %-5s block %8.3f  model %8.3f  difference %7.3f  MISS" \
+        $corner $name $label $block $model $difference]
+      incr port_misses
+      incr ::failures
+    }
+    incr port_figures
+  }
+}
+close $record
+if {$port_lines != $checked} {
+  miss "$port_lines ports in the block's record, $checked in the abstract"
+}
+puts [format "readback: %-5s %d port figures compared, %d without a path in the block, %d misses, largest difference %.3f ns (%s)" \
+  $corner $port_figures $port_unconstrained $port_misses {*}$worst]
 
 if {$failures} {
   puts "readback: $corner FAILED, $failures misses"

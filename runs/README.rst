@@ -226,7 +226,7 @@ area that OpenROAD reports.
      - 0 after the ECO, 0 antenna nets, 0 opens
      - 2,460,833
    * - :doc:`views_readback`
-     - views of ``clean_checkout`` (``9175f48``); read back again on ``closure_merged_rtl`` (``999add8``)
+     - views of ``clean_checkout`` (``9175f48``); read back again on ``closure_merged_rtl`` (``999add8``) and, with early models and a comparison per port, on ``closure_balanced``
      - hand-off views and their read-back at three corners
      - n/a
      - n/a

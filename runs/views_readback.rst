@@ -101,7 +101,9 @@ Every corner passes. At the slow corner:
 The inputs agree to the picosecond at every corner. The outputs differ because
 one clock-to-output table serves both the late and the early path of a pin,
 and because the table is sampled at 1 and 23.4 fF around the 10 fF port load.
-The model can therefore read an output's hold slack up to 22 ps high.
+The model can therefore read an output's hold slack up to 22 ps high. (A
+comparison of each port later showed much larger differences on single
+outputs, see the last section.)
 
 ``make views-readback-bad`` removes the hold arc of ``replay_valid`` from a
 copy of the slow model (``tests/cases/views/dropped_arc.txt``), and the
@@ -151,3 +153,92 @@ difference 24 ps:
    views-readback-bad: the read-back failed as it must
 
 Sign-off's ``rebuilt`` passed 4 of 4 items on the same commit.
+
+Early models and a comparison for each port (closure_balanced)
+--------------------------------------------------------------
+
+On the final database of run ``closure_balanced`` the read-back missed the
+replay outputs' hold by 40 to 63 ps (commit ``675df37``). The block's worst
+hold path to that group ends at ``replay_ready``, which a ``nand2_1`` drives
+from ``samples/discard[1]`` and other registers. ``write_timing_model`` writes
+one clock-to-output arc for each output, from the longest path, so the model's
+``replay_ready`` arrived 0.585 ns later than the block's shortest path at the
+typical corner:
+
+.. code-block:: text
+
+   block  u_engine/samples/discard[1]$_DFFE_PN0P_ ... ^ replay_ready (out)   3.3346 data arrival time   0.6502 slack
+   model  u_acq/replay_ready (adwa_acq)                                     3.9197 data arrival time   1.2354 slack
+
+The group comparison hid most of it, because the model's worst hold in the
+group then came from ``replay_request_valid``. A first comparison of each port
+found three outputs whose hold the single model read 0.58 to 0.87 ns high
+(``replay_ready``, ``replica_ready``, ``result_valid``), and, at the slow
+corner, 21 outputs whose clock-to-output tables were 40 to 65 ps early against
+the block. At 1 fF the table of ``replay_request_channel[0]`` gave 5.757 ns
+where the block arrives at 5.819 ns, because ``write_timing_model`` takes the
+output wire as a lumped load.
+
+``flow/views.tcl`` now measures every output's longest and shortest arrival on
+the routed block at each load of its table, without derates. The late model
+(``adwa_acq_CORNER.lib``) gets the longest arrivals, and a second, early model
+(``adwa_acq_CORNER_min.lib``) the shortest. The chip top reads them with
+``read_liberty -max`` and ``-min``. The read-back reads both, and then
+compares the worst setup and hold slack of every signal port as well as of
+every group.
+
+.. list-table:: Largest difference from the block's slack (model minus block, ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``replay_out`` hold, before
+     - ``replay_out`` hold, after
+     - Any group, after
+     - Any port, after
+   * - slow
+     - +0.061
+     - +0.012
+     - −0.022 (``scan_out`` setup)
+     - −0.022 (``scan_out[5]`` setup)
+   * - typical
+     - +0.063
+     - +0.008
+     - −0.014 (``scan_out`` setup)
+     - −0.014 (``scan_out[5]`` setup)
+   * - fast
+     - +0.040
+     - +0.005
+     - −0.008 (``scan_out`` setup)
+     - −0.008 (``scan_out[5]`` setup)
+
+.. code-block:: text
+
+   readback: slow  1176 port figures compared, 8 without a path in the block, 0 misses, largest difference -0.022 ns (scan_out[5] setup)
+   readback: slow passed
+   readback: typ   1176 port figures compared, 8 without a path in the block, 0 misses, largest difference -0.014 ns (scan_out[5] setup)
+   readback: typ passed
+   readback: fast  1176 port figures compared, 8 without a path in the block, 0 misses, largest difference -0.008 ns (scan_out[5] setup)
+   readback: fast passed
+   views-readback: every corner agrees
+
+The eight figures without a path are the setup of the two reset ports, which
+the block's constraints leave without an input delay, and six figures with no
+path in block or model. ``make views-readback-bad`` now also reads the late
+typical model in place of the early one, and the read-back must then miss the
+hold of ``replay_ready``:
+
+.. code-block:: text
+
+   readback: typ   port replay_ready                 hold  block    0.650  model    1.243  difference   0.593  MISS
+   readback: typ   port replica_ready                hold  block    0.438  model    1.017  difference   0.578  MISS
+   readback: typ   port result_valid                 hold  block    0.593  model    1.463  difference   0.870  MISS
+   readback: typ FAILED, 4 misses
+   views-readback-bad: the read-back failed with the late model read for hold as it must
+
+The dropped-arc case still fails (``readback: MISS port replay_valid hold:
+block 0.4939, model none``). Since the output tables are now measured on the
+block, the output comparison at the 10 fF port load shows only the tables'
+interpolation between their loads (1 and 46.8 fF), and no longer an
+independent model error. The transition tables are still those of
+``write_timing_model``. The views, built by ``make views`` in this form from
+the final database of ``closure_balanced``, are committed in ``views/``.

@@ -21,14 +21,13 @@ in both modes at every corner with every check but `drc`: all of them pass
 (+0.219 ns) and hold (+0.032 ns), slew and capacitance, clock slew at typical,
 port skew, routing, LVS, equivalence, gate-level simulation, crossings,
 power, IR drop at the chip's strap crossings, mutants and coverage pass, and
-no sign-off item is pending; `signoff/pending` holds only the views' read-back
-miss. Not done: DRC on this database (no `drc` run
+no sign-off item is pending, and `signoff/pending` is empty. Not done: DRC on this database (no `drc` run
 could finish on it before this commit; the last DRC pass is that of
 `closure_merged_rtl`), `make signoff` from a clean checkout of the current
 commit (the run's stages came from several commits while the ECO changed,
-`runs/closure_balanced.rst`), and so release 1.0. The views' read-back
-misses 3 of its 72 figures (the replay outputs' hold, 40 to 63 ps against a
-tolerance of 40 ps).
+`runs/closure_balanced.rst`), and so release 1.0. The hand-off views now
+carry an early timing model for hold beside the late one at each corner, and
+read back within 22 ps of the block at every port (`runs/views_readback.rst`).
 
 ## Targets
 
@@ -64,7 +63,7 @@ tolerance of 40 ps).
 | Partial-load power | at most 45% of full load | 44.6% (18.55 of 41.55 mW) with the transform busy 33.33% of the window; 45.5% in `closure_merged_rtl` | `make power-ratio`, `closure_balanced`, `675df37` | met |
 | Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks`, `closure_balanced`, `675df37` | met |
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks`, `closure_balanced`, `675df37` | met |
-| Hand-off views read back | each port group's setup and hold within 40 ps of the block | 69 of 72 figures agree; the replay outputs' hold is 40 to 63 ps apart at the three corners | `make views-readback`, `closure_balanced`, `675df37` | missed |
+| Hand-off views read back | each port group's and each port's setup and hold within 40 ps of the block | 72 of 72 group figures and 1,176 of 1,176 port figures agree, largest difference 22 ps (`scan_out[5]` setup, slow corner) | `make views-readback`, views of `closure_balanced` rebuilt with early models at this commit | met |
 
 DRC was not judged on the final database of `closure_balanced`: the `drc`
 run takes about two hours (7,668 s on `closure_merged_rtl`), and the one
@@ -73,13 +72,9 @@ replaced it. The last complete DRC run, on `closure_merged_rtl`, passed.
 
 ## Open items
 
-Every check that `signoff run` made on `closure_balanced` passes; `signoff/pending` holds one row, for the project's own views read-back below.
+Every check that `signoff run` made on `closure_balanced` passes, and `signoff/pending` is empty.
 
 - **DRC** on the final database has not been run.
-- **Views read-back** (`make views-readback`, a listed miss, row `views_readback` in `signoff/pending`). The replay
-  outputs' hold figure of each Liberty model is 40 to 63 ps above the
-  block's (tolerance 40 ps); the other 69 figures agree. The cause is not
-  confirmed.
 - **Clean-checkout sign-off and release.** The run's stages came from
   several commits while the ECO changed; `make signoff` from a clean
   checkout of the current commit has not been run, so release 1.0 has not
@@ -107,15 +102,15 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make function` | the same with mutants and coverage, as CI runs it |
 | `make xcheck` | Icarus four-state simulation after both resets (`scripts/xcheck.py`); `make xcheck-bad` must see it fail |
 | `make detail_place` | synthesis and the flow stages up to detailed placement, in `build/flow/` |
-| `make gds` | the flow on through clock tree, global and detailed route and three timing-ECO rounds to `build/flow/final.odb` and `final.gds` |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, a Liberty model and parasitics at each corner, netlist and constraints |
+| `make gds` | the flow on through clock tree, global and detailed route and four timing-ECO rounds to `build/flow/final.odb` and `final.gds` |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, a late and an early Liberty model and parasitics at each corner, netlist and constraints |
 | `make netlist-checks` | scan shift simulation, clock-gate share and cell count, each with its failing case (`flow/checks.mk`) |
 | `make power-ratio` | idle and partial-load standard-cell power against the workload, from each run's own activity on the routed netlist and the partial load's transform busy share (`flow/power.mk`); `make power-ratio-bad` and `make power-busy-bad` must see it miss |
 | `make power-breakdown` | each run's power by unit and by part (ungated and gated clock, registers, logic, leakage, SRAMs), after `make power-ratio` |
-| `make views-readback` | reads the views back in a fresh session and compares each port group with the block's own timing; `make views-readback-bad` must see it fail on a view with an arc removed |
+| `make views-readback` | reads the views back in a fresh session and compares each port group and each port with the block's own timing; `make views-readback-bad` must see it fail on a view with an arc removed and with the late model read for hold |
 | `make check-routed` | every pin of the final database on its net's wires (`scripts/check_routed.py`, also run by the ECO stage); `make check-routed-bad` must see it fail |
 | `make ir-sources` | checks the IR feed points of the sign-off configuration against `scripts/ir_sources.py`; `make ir-sources-bad` must see it fail |
-| `make signoff` | everything above to GDS and views, then the full `signoff run` and the project's own checks |
+| `make signoff` | everything above to GDS and views, then the full `signoff run` and, beside it, the project's own checks (`SIGNOFF_ARGS` passes options such as `--record` to `signoff run`) |
 
 Placement runs at four threads (`FLOW_THREADS`), because its result depends on
 the thread count, and detailed routing and the ECO at eight (`ROUTE_THREADS`).
