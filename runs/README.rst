@@ -46,7 +46,7 @@ area that OpenROAD reports.
      - not routed
      - n/a
    * - :doc:`bench_mutants`
-     - ``1bbd78e``, ``3f29b96``, ``9525067``
+     - ``1bbd78e``, ``3f29b96``, ``9525067``, ``6ae8100``
      - RTL bench, mutants and coverage
      - n/a
      - n/a

@@ -68,16 +68,19 @@ Survivors with no test
        fabric side sees the same as a reset that arrived one cycle later,
        and the outcome at the ports (the access completes exactly once after
        the reset) is unchanged. The reset runs check that outcome.
-   * - ``sram_512x64.sv:25``, ``cg0`` enable register stuck at 1 (control)
-     - The macro is also read between accesses, from the held address, and
-       the read-capture register reloads. No run showed a changed result.
-       This was not analysed further.
-   * - ``peak_scan.sv:103``, satellite compare of a finishing bin stuck at 1
-       (control)
-     - A bin of another satellite that finishes in exactly the cycle in which
-       a detection is registered would be dropped. The bench can aim at that
-       cycle only through port timing, at a cost of about one bin for every
-       cycle offset tried, so no run does. This one is a gap in the bench.
+   * - ``sram_512x64.sv:26``, ``cg0`` enable register stuck at 1 (control)
+     - The macro then reads the held address at every edge that is not a
+       write, and the read-capture register reloads one edge later. The
+       reload gives a new value only when the last access was a write, from
+       the fourth cycle after that write request, and only until the next
+       read lands. A read lands in the third cycle after its request. The FFT
+       (replica transform operands) and the spectral unit (first-millisecond
+       term) take cg0's data only in that cycle and the next, on pipelines
+       that no input stalls. In those two cycles the register holds the same
+       value in both, because after the read lands the mutant's next reload
+       either repeats that read, when the following cycle is idle, or follows
+       the next access as the design does. An abort or a reset clears both
+       pipelines, and test mode holds the macro off in both.
 
 Coverage and the four-state check
 ---------------------------------
@@ -287,3 +290,111 @@ test yet. The gate-level runs (``gatesim``) and the flow were not run,
 so the databases of ``5a6b1f1`` do not hold the loader change. The four-state
 check passes on the new loader (``make xcheck``), and its bad input is still
 rejected.
+
+Satellite compares of the scan queue and the ``cg0`` enable
+-----------------------------------------------------------
+
+A registered detection is compared by satellite with three bins in the peak
+scan: the bin that finishes in the detection cycle (``accept``,
+``peak_scan.sv:109``) and the two queue entries (``keep``, line 104). Earlier
+versions of the tool reported the compare of the finishing bin at line 103.
+With ``signoff`` 1.6d, the default draw on the RTL and bench of ``6ae8100``
+holds none of the three compares, and the bench meets both bars. The console
+line, the two items of ``report.json`` and the survivor of interest read:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 459 s
+   all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   control   80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+   note: survivor 95 (control): rtl/sram_512x64.sv:26: u_engine.cg0.enable_q stuck at 1
+
+The compare of the finishing bin stuck at 1 is entry 112 of the control pool,
+the next replacement after the 20 counted. You can run it through the check's
+own mutated model by giving ``+signoff_mutant=112`` to
+``mutants/bench0/test=backpressure.sh`` in the check's output folder. The run
+fails in its same-cycle pass.
+Slot 2 (G11) ends its bin in the cycle in which the detection of slot 1 (G03)
+is registered, the bin is dropped, and no result word follows:
+
+.. code-block:: text
+
+   3966404.8 ns backpressure: slot 2 times its bin end against a detection of slot 1
+   5191397.0 ns result: slot 1 bin 0, detection
+   ERROR 6421164.8 ns backpressure: watchdog: no result word for 150126 cycles (STATUS 00000200; ...)
+
+The gap listed for this mutant at ``bddfd99`` was therefore closed by the
+same-cycle pass of ``de2bc47``, and it needs no new run. Its row has been
+taken out of the table of survivors. In the draws of seeds 2 to 40 the change
+is never among the first 30 or 20 drawn. The draw of ``--seed 2`` holds the
+compare of the first queue entry stuck at 1, and ``backpressure`` catches it
+in the pass in which a bin of another satellite waits behind a detection:
+
+.. code-block:: text
+
+   9,all,caught,test=backpressure,"rtl/peak_scan.sv:104: 'entry_satellite[i] == decision_satellite' stuck at 1 ..."
+   95,control,survived,,"rtl/peak_scan.sv:104: 'dropping & (entry_satellite[i] == decision_satellite)' stuck at 0 ..."
+
+Mutant 95 of the ``--seed 2`` draw acts on the second queue entry. No legal
+input can show it, nor the same compare stuck at 1. The second entry is valid
+in a detection cycle only if, in the cycle before, one bin was popped while a
+second waited and a third finished. Each of the three would need its own
+noncoherent store, and a store is released only once its decision is
+registered, so the engine never finishes the third bin. A copy of the RTL with
+the second entry's compare stuck at 1 passes ``backpressure``.
+
+The ``cg0`` enable register stuck at 1 is explained in the table of survivors
+above. The draw of ``--seed 2`` also holds the same change on ``nc1`` (mutant
+14), which survives and was not analysed. That draw misses the bar for all
+modules with 24 of 30, and its other survivors were not analysed either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where it was run
+     - Result
+   * - ``accept`` compare stuck at 1 (line 109)
+     - entry 112 of the default pool, ``backpressure`` on the check's model
+     - caught
+   * - first entry's compare stuck at 1 (line 104)
+     - ``--seed 2``, mutant 9
+     - caught by ``backpressure``
+   * - ``accept`` compare stuck at 1, and apart from it the first entry's
+       compare stuck at 1
+     - copy of the RTL, ``backpressure``
+     - each caught
+   * - second entry's compare stuck at 1
+     - copy of the RTL, ``backpressure``
+     - passes, no input shows it
+   * - second entry's term stuck at 0 (line 104)
+     - ``--seed 2``, mutant 95
+     - survives, no input shows it
+   * - ``cg0.enable_q`` stuck at 1 (``sram_512x64.sv:26``)
+     - default draw, mutant 95
+     - survives, no input shows it
+
+Neither the bench nor the RTL changed, so the figures of the default draw
+stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``6ae8100``)
+     - After (this record)
+   * - Mutants caught, all modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - Mutants caught, control
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+   * - Bench runs, sum of run times inside the check
+     - 17.8 s
+     - 17.9 s
+
+The figures are from ``signoff run signoff/adwa_acq.toml --only
+lock,design,bench,mutants -j 4``, each call with its own ``--out`` folder. The
+bench check took 99 s in both calls with the machine under load, Verilator's
+build included. ``make cases`` matched the committed vectors. Coverage, the
+gate-level runs, the four-state check and the flow were not run.
