@@ -81,6 +81,12 @@ Every check that `signoff run` made on `closure_balanced` passes, and `signoff/p
   been made. From `6de5b42` on, `make` runs four ECO rounds, each with the
   weak-driver step and the repair margins, which the run's earlier rounds
   did not all have, so a rebuild can differ.
+- **Mutants of another draw.** The default draw of the mutants check
+  catches 27 of 30 and 16 of 20 in control logic. The draw of `--seed 2`
+  catches 24 of 30, under the bar of 85%. One of its survivors (the second
+  queue entry's compare in the peak scan) can't be shown by any legal input,
+  and the others were not analysed
+  (`runs/bench_mutants.rst`).
 
 Placement fences for the large units (`ADWA_REGIONS=1`) held each unit in its
 band but cost 1.2 ns of placed slack, so the flow places without them
