@@ -245,12 +245,12 @@ area that OpenROAD reports.
      - n/a
    * - :doc:`closure_balanced`
      - ``7c22d42`` to ``6de5b42`` (stages listed in the record), views and sign-off at ``675df37``
-     - global placement to GDS and views, four ECO rounds; sign-off of every check but ``drc`` (``drc`` not run to its end)
+     - global placement to GDS and views, four ECO rounds; sign-off of every check but ``drc``, then ``drc`` alone (3 of 3 passed)
      - +0.219 at sign-off
      - 0.00 at sign-off
      - +0.032 at sign-off
      - none
-     - 0 after the ECO, 0 antenna nets, 0 opens
+     - 0 after the ECO, 0 antenna nets, 0 opens; sign-off drc passed
      - 2,475,060
    * - Third-round trial (:doc:`closure_balanced`)
      - ``1bd7d3c`` ECO with ``-setup_margin 0.1`` on the first second-round database

@@ -233,10 +233,21 @@ twelve cores, on ``675df37`` in the run's checkout (about 900 s):
    figures     power_mw 59.93 (workload, typical), clock_latency_ns 4.865,
                cell_area_um2 1,374,854, utilisation 64.2%, wire 5,806,742 um
 
-``drc`` was not run to its end on this database. A ``drc`` run on the third
-round's GDS (``23a2980``) started an hour before the fourth round and was
-stopped when that round replaced the database; DRC takes about two hours
-here (7,668 s on ``closure_merged_rtl``).
+``drc`` ran afterwards on the same GDS, in a run of its own
+(``signoff run signoff/adwa_acq.toml --only drc -j 8``, same checkout), and
+passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7016 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL adwa_acq (not signed off): 1 passed; not run: lock, design, ...
+
+Every check of ``signoff run`` has therefore passed on this database, but in
+two runs, so no single run gave SIGNOFF PASS. An earlier ``drc`` run on the
+third round's GDS (``23a2980``) was stopped when the fourth round replaced
+the database.
 
 The sign-off on the third round's database (``23a2980``, every check but
 ``drc``) had passed 27 checks with ``electrical`` open at one pin
@@ -310,12 +321,12 @@ Against ``closure_merged_rtl``
 Causes of what stays open
 -------------------------
 
-- **DRC.** Not run to its end on the final database (above).
-- **Views.** The replay outputs' hold figure of the Liberty model is 40 to
-  63 ps above the block's at the three corners (tolerance 40 ps). The
-  Liberty header states that its delay arcs are nominal while its check arcs
-  carry the block's derates; the 0.95 early derate on the replay outputs'
-  clock-to-output path would account for about that much, which was not
-  confirmed. It is a listed miss.
+- **DRC.** Passed on the final database in a run of its own (above).
+- **Views.** The replay outputs' hold figure of the Liberty model was 40 to
+  63 ps above the block's at the three corners (tolerance 40 ps). The derate
+  was not the cause: ``write_timing_model`` gives each output one arc, from its
+  longest path, and ``replay_ready`` has a path 0.585 ns shorter. The views
+  now carry an early model for hold, and were rebuilt from this database with
+  it; the read-back then passes at every port (``runs/views_readback.rst``).
 - **Rebuild.** The run's stages came from several commits (listed above); a
   ``make`` from a clean checkout of the current commit was not run.

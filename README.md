@@ -17,13 +17,11 @@ the netlist of `closure_merged_rtl` from global placement through a clock
 tree whose gated branches are balanced, global and detailed route, four
 timing-ECO rounds, GDS and the hand-off views, and `signoff run` checked it
 in both modes at every corner with every check but `drc`: all of them pass
-(SIGNOFF PARTIAL, because `drc` was not run on this database). Setup
+(SIGNOFF PARTIAL), and `drc` then passed in a run of its own. Setup
 (+0.219 ns) and hold (+0.032 ns), slew and capacitance, clock slew at typical,
 port skew, routing, LVS, equivalence, gate-level simulation, crossings,
 power, IR drop at the chip's strap crossings, mutants and coverage pass, and
-no sign-off item is pending, and `signoff/pending` is empty. Not done: DRC on this database (no `drc` run
-could finish on it before this commit; the last DRC pass is that of
-`closure_merged_rtl`), `make signoff` from a clean checkout of the current
+no sign-off item is pending, and `signoff/pending` is empty. Not done: `make signoff` from a clean checkout of the current
 commit (the run's stages came from several commits while the ECO changed,
 `runs/closure_balanced.rst`), and so release 1.0. The hand-off views now
 carry an early timing model for hold beside the late one at each corner, and
@@ -56,7 +54,7 @@ read back within 22 ps of the block at every port (`runs/views_readback.rst`).
 | SRAM clock against its capture registers | within 90 ps | within 67 ps at the slow corner on the routed database (flow's final clock report, extracted) | `closure_balanced`, `6de5b42` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
 | Global route | no overflow | no overflow | `closure_balanced`, `cadbabd` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing and antenna, `closure_balanced`, `675df37` | met |
-| DRC | no violation | not run to its end on `closure_balanced`; 3 of 3 items passed on `closure_merged_rtl` (main rules and all six extra decks, density not checked, SRAMs as the kit's black boxes) | `signoff run --only drc`, `closure_merged_rtl`, `999add8` | not judged on this run |
+| DRC | no violation | 3 of 3 items passed (main rules and all six extra decks, density not checked, SRAMs as the kit's black boxes), in a run of its own | `signoff run --only drc`, `closure_balanced`, `675df37` | met |
 | LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_balanced`, `675df37` | met |
 | Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_balanced`, `675df37` | met |
 | Idle standard-cell power | at most 15% of full load | 11.6% (4.82 of 41.55 mW, typical corner, extracted parasitics; 13.1% in `closure_merged_rtl`) | `make power-ratio`, `closure_balanced`, `675df37` | met |
@@ -65,16 +63,14 @@ read back within 22 ps of the block at every port (`runs/views_readback.rst`).
 | Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks`, `closure_balanced`, `675df37` | met |
 | Hand-off views read back | each port group's and each port's setup and hold within 40 ps of the block | 72 of 72 group figures and 1,176 of 1,176 port figures agree, largest difference 22 ps (`scan_out[5]` setup, slow corner) | `make views-readback`, views of `closure_balanced` rebuilt with early models at this commit | met |
 
-DRC was not judged on the final database of `closure_balanced`: the `drc`
-run takes about two hours (7,668 s on `closure_merged_rtl`), and the one
-started on the third ECO round's database was stopped when the fourth round
-replaced it. The last complete DRC run, on `closure_merged_rtl`, passed.
+DRC ran on the final database of `closure_balanced` in a run of its own
+(7,016 s), after the run of every other check, so the two runs together
+passed every check but no single run gave SIGNOFF PASS.
 
 ## Open items
 
 Every check that `signoff run` made on `closure_balanced` passes, and `signoff/pending` is empty.
 
-- **DRC** on the final database has not been run.
 - **Clean-checkout sign-off and release.** The run's stages came from
   several commits while the ECO changed; `make signoff` from a clean
   checkout of the current commit has not been run, so release 1.0 has not
