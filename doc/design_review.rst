@@ -188,7 +188,7 @@ none) and the testbench run or flow run that covers it. The runs are those of
        every cell by its unit with a legend, and leaves the routing out.
      - ``make flow-image``, pictures of run ``placement_regions``; the
        README's picture is ``make flow-image-routed`` of run
-       ``closure_balanced`` (``6de5b42``)
+       ``release_1_0`` (``3d3ae85``)
    * - R17
      - The flow timed nominal capacitance while sign-off scales it by 1.12
        at the slow corner and 0.88 at the fast one, which hid 0.7 ns of
@@ -197,8 +197,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - Every stage that estimates or reads parasitics uses sign-off's scale
        for each corner.
      - ``runs/correlation.rst``: the flow's final slack and sign-off's agree
-       within 0.3 ps on run ``closure_frozen_rtl`` and within 1 ps on run
-       ``closure_balanced`` (+0.219 against +0.219479 ns, ``675df37``)
+       within 0.3 ps on run ``closure_frozen_rtl`` and within 1 ps on runs
+       ``closure_balanced`` (+0.219 against +0.219479 ns, ``675df37``) and
+       ``release_1_0`` (+0.128 against +0.128267 ns, ``3d3ae85``)
    * - R18
      - The power unit's registers and unit clock gate stand on both sides of
        an SRAM row, so its clock branch and its register-to-register paths
@@ -212,9 +213,10 @@ none) and the testbench run or flow run that covers it. The runs are those of
        then missed by 0.231 ns at sign-off (``closure_frozen_rtl``) and were
        not among the worst paths of sign-off's report in
        ``closure_merged_rtl``, whose worst paths run from the FFT into the
-       spectral unit. In ``closure_balanced`` (no fences, balanced tree) setup
-       is met everywhere (+0.219 ns), so the detour costs no slack there; the
-       fences themselves have not been routed.
+       spectral unit. In ``closure_balanced`` and ``release_1_0`` (no fences,
+       balanced tree) setup is met everywhere (+0.219 and +0.128 ns), so the
+       detour costs no slack there; the fences themselves have not been
+       routed.
      - ``make check-floorplan`` and ``check-floorplan-bad``, runs
        ``placement_regions``, ``closure_frozen_rtl``,
        ``closure_merged_rtl`` and ``closure_balanced``

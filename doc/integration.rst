@@ -6,12 +6,10 @@ has two clocks, two resets, three interfaces on its north and south edges and
 the memory fabric's capture path, which crosses it from west to east. This
 page gives what you need to place it, feed it and time it at the chip top.
 
-Unless a figure names another run, it comes from run ``clean_checkout``
-(commit ``7b445fc``), the routed database that ``make signoff`` rebuilt from a
-clean checkout. The views, the clock insertion delays and the supply figures
-come from run ``closure_balanced`` (commit ``675df37``), as each says. The
-block is not signed off yet (see the README), so every figure will be renewed
-from the final run.
+Unless a figure names another run, it comes from run ``release_1_0``, the
+database that ``make signoff`` built from an empty build folder and signed
+off at commit ``3d3ae85`` (``runs/release_1_0.rst``). The committed views are
+that run's.
 
 Views
 -----
@@ -54,8 +52,8 @@ The corners are those of the kit's libraries: slow (1.08 V, 125 C), typical
 Each corner has two models. The late one gives every output the clock-to-output
 delay of its longest path, as ``write_timing_model`` writes it. The early one
 gives the shortest path instead, and is otherwise the same. The two differ by
-up to 0.6 ns on outputs that several registers drive through logic
-(``replay_ready`` is one). Read both, so that hold at the top sees the short
+up to 0.9 ns on outputs that several registers drive through logic
+(``result_valid``, ``replay_ready`` and ``replica_ready``). Read both, so that hold at the top sees the short
 paths::
 
    read_liberty -corner typ -max views/adwa_acq_typ.lib
@@ -150,7 +148,7 @@ the block's figure below no longer holds. The limit is 3% per rail.
      - Run
    * - VDD
      - 0.145% (1.74 mV) at 59.9 mW
-     - sign-off ``ir``, run ``closure_balanced``
+     - sign-off ``ir``, run ``release_1_0``
    * - VSS
      - 0.125% (1.50 mV)
      - the same
@@ -172,8 +170,8 @@ reference arrival below.
 
 Insertion delay over all the registers of each clock, from the clock pin,
 with extracted parasitics and 5% derate (mid-point of early and late
-arrival), from the final database of run ``closure_balanced`` (views of
-``675df37``, ``build/views/block/``):
+arrival), from the final database of run ``release_1_0``
+(``build/views/block/``):
 
 .. list-table::
    :header-rows: 1
@@ -189,57 +187,58 @@ arrival), from the final database of run ``closure_balanced`` (views of
    * - ``compute_clk``
      - slow
      - 10,103
-     - 4.074
-     - 4.479
-     - 5.249
-     - 1.175
-     - 4.195 to 4.637
+     - 3.894
+     - 4.337
+     - 5.098
+     - 1.204
+     - 4.293 to 4.745
    * - ``compute_clk``
      - typical
      - 10,103
-     - 2.587
-     - 2.823
-     - 3.306
-     - 0.719
-     - 2.634 to 2.912
+     - 2.441
+     - 2.714
+     - 3.197
+     - 0.756
+     - 2.763 to 3.054
    * - ``compute_clk``
      - fast
      - 10,103
-     - 1.731
-     - 1.891
-     - 2.235
-     - 0.503
-     - 1.728 to 1.910
+     - 1.605
+     - 1.804
+     - 2.148
+     - 0.544
+     - 1.789 to 1.978
    * - ``fabric_clk``
      - slow
      - 384
-     - 0.931
-     - 1.091
-     - 1.335
-     - 0.404
-     - 1.249 to 1.380
+     - 0.925
+     - 1.094
+     - 1.337
+     - 0.412
+     - 1.256 to 1.389
    * - ``fabric_clk``
      - typical
      - 384
-     - 0.616
-     - 0.709
-     - 0.848
-     - 0.232
-     - 0.794 to 0.877
+     - 0.612
+     - 0.711
+     - 0.850
+     - 0.238
+     - 0.800 to 0.884
    * - ``fabric_clk``
      - fast
      - 384
-     - 0.432
-     - 0.490
-     - 0.581
-     - 0.148
-     - 0.534 to 0.590
+     - 0.430
+     - 0.491
+     - 0.582
+     - 0.152
+     - 0.539 to 0.596
 
-The port registers of ``compute_clk`` lie within 4.70 to 5.06 ns at
-the slow corner and 1.92 to 2.09 ns at the fast one, those of ``fabric_clk``
-within 1.27 to 1.69 ns and 0.53 to 0.68 ns (flow report
-``11_final_clock_arrivals`` of run ``closure_balanced``). The reference is the register nearest the mean
-arrival, and every port budget below counts from its clock.
+The port registers of ``compute_clk`` lie within 0.245 ns of their mean
+arrival (4.695 ns) at the slow corner and within 0.118 ns of 1.901 ns at the
+fast one, those of ``fabric_clk`` within 0.256 ns of 1.445 ns and 0.094 ns of
+0.591 ns (sign-off ``clocks``, port skew, run ``release_1_0``). The reference
+is the register nearest the mean arrival, and every port budget below counts
+from its clock.
 
 Resets
 ------
@@ -302,35 +301,35 @@ counts from 0 ns in both directions. The clock uncertainty is 0.25 ns
      - ``replay_*`` in, out
      - ``compute_clk``
      - 3.3
-     - 1.317 / 0.400, 2.153 / 1.069
-     - 3.315 / 0.078, 3.597 / 0.464
+     - 1.058 / 0.404, 2.455 / 0.800
+     - 3.163 / 0.135, 3.765 / 0.312
    * - North
      - ``replica_*`` in, out
      - ``compute_clk``
      - 3.3
-     - 2.154 / 0.342, 2.507 / 0.695
-     - 3.723 / 0.089, 3.804 / 0.275
+     - 2.130 / 0.507, 2.720 / 0.532
+     - 3.645 / 0.215, 3.960 / 0.137
    * - South
      - ``result_ready`` in, ``result_*`` out
      - ``compute_clk``
      - 4.1
-     - 0.487 / 1.022, 0.925 / 0.776
-     - 2.575 / 0.297, 2.668 / 0.307
+     - 0.355 / 1.163, 1.166 / 0.569
+     - 2.463 / 0.413, 2.820 / 0.173
    * - South
      - ``reg_*`` in, ``reg_*`` and ``irq`` out
      - ``fabric_clk``
      - 4.5
-     - 2.901 / 0.444, 3.630 / 0.565
-     - 4.315 / 0.126, 4.583 / 0.188
+     - 2.897 / 0.450, 3.638 / 0.579
+     - 4.312 / 0.130, 4.588 / 0.192
    * - West, east
      - ``capture_in_*``, ``capture_out_*``
      - ``fabric_clk``
      - 5.0
-     - 2.212 / 0.959, 3.582 / 0.162
-     - 3.740 / 0.325, 4.238 / 0.055
+     - 2.197 / 0.966, 3.591 / 0.159
+     - 3.732 / 0.329, 4.243 / 0.054
 
 Each cell gives the input group's figures, then the output group's. The
-slack is the block's own, on the final database of run ``closure_balanced``
+slack is the block's own, on the final database of run ``release_1_0``
 with its own parasitics, the budgets above, no driving cell and the test
 controls free, as the views are written. The timing models give the same
 figures within 22 ps, for every group and every port (run record
@@ -362,7 +361,7 @@ Power
 
 Power at the typical corner (1.20 V, 25 C), from the activity of each bench
 run on the routed netlist with extracted parasitics (``make power-ratio``,
-run ``closure_balanced``, ``675df37``):
+run ``release_1_0``):
 
 .. list-table::
    :header-rows: 1
@@ -373,25 +372,25 @@ run ``closure_balanced``, ``675df37``):
      - SRAMs (mW, estimate)
      - Capture path (mW)
    * - Workload (sustained 1 ms bins)
-     - 41.55
+     - 41.48
      - 0.019
      - 12.59
-     - 5.99
+     - 6.00
    * - Partial (one search, FFT busy a third of the time)
-     - 18.55
+     - 18.42
      - 0.019
      - 1.78
-     - 5.99
+     - 6.00
    * - Idle (register port polled)
-     - 4.82
+     - 4.69
      - 0.019
      - 0.005
-     - 5.99
+     - 6.00
 
 The SRAM figures rest on the kit's SRAM models, which give no leakage, and are
 estimates. The capture path is counted apart because it belongs to the
 fabric's data flow. Sign-off's own power figure for the workload, all parts
-together, is 59.9 mW (run ``closure_balanced``). For a chip-level estimate,
+together, is 59.9 mW (run ``release_1_0``). For a chip-level estimate,
 use each run's activity as the bench gives it: the workload for sustained
 search, the partial load for one search at a time.
 

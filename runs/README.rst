@@ -252,6 +252,15 @@ area that OpenROAD reports.
      - none
      - 0 after the ECO, 0 antenna nets, 0 opens; sign-off drc passed
      - 2,475,060
+   * - :doc:`release_1_0`
+     - build from ``6ae8100`` (empty folder), views at ``1811c2e``, sign-off at ``3d3ae85``
+     - synthesis to GDS and views, four ECO rounds; ``make signoff`` with ``--release``: SIGNOFF PASS
+     - +0.128 at sign-off
+     - 0.00 at sign-off
+     - +0.055 at sign-off
+     - none
+     - 0 after the ECO, 0 antenna nets, 0 opens; sign-off drc passed (main rules)
+     - 2,473,773
    * - Third-round trial (:doc:`closure_balanced`)
      - ``1bd7d3c`` ECO with ``-setup_margin 0.1`` on the first second-round database
      - ECO and final report only, no sign-off; not adopted

@@ -50,3 +50,8 @@ after the third ECO round against sign-off's +0.24694 ns (``23a2980``, the
 same path, ``u_engine/spectral/align_shift[4]`` to ``shifted_round[0][1]``),
 and +0.219 ns after the fourth against sign-off's +0.219479 ns
 (``675df37``): within 1 ps (see ``runs/closure_balanced.rst``).
+
+On run ``release_1_0`` the flow's ``11_final.log`` read setup +0.128 ns and
+sign-off +0.128267 ns (``3d3ae85``), within 1 ps; the flow's worst
+clock-gate enable path, ``u_engine/spectral/gate.latch_gate/GATE``, has the
+same slack (``runs/release_1_0.rst``).

@@ -8,85 +8,87 @@ peak scan reports the four strongest code phases of every bin. The block is
 closed as one flat level, `adwa_acq`, on IHP SG13G2 at 122.88 MHz, with eight
 SRAM macros.
 
-![Adwa-ACQ placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit](runs/images/closure_balanced.png)
+![Adwa-ACQ placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit](runs/images/release_1_0.png)
 
-*Final database of run `closure_balanced` (views at commit `675df37`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
+*Final database of run `release_1_0` (commit `3d3ae85`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
 
-**Status: not signed off.** The last full pass, run `closure_balanced`, took
-the netlist of `closure_merged_rtl` from global placement through a clock
-tree whose gated branches are balanced, global and detailed route, four
-timing-ECO rounds, GDS and the hand-off views, and `signoff run` checked it
-in both modes at every corner with every check but `drc`: all of them pass
-(SIGNOFF PARTIAL), and `drc` then passed in a run of its own. Setup
-(+0.219 ns) and hold (+0.032 ns), slew and capacitance, clock slew at typical,
-port skew, routing, LVS, equivalence, gate-level simulation, crossings,
-power, IR drop at the chip's strap crossings, mutants and coverage pass, and
-no sign-off item is pending, and `signoff/pending` is empty. Not done: `make signoff` from a clean checkout of the current
-commit (the run's stages came from several commits while the ECO changed,
-`runs/closure_balanced.rst`), and so release 1.0. The hand-off views now
-carry an early timing model for hold beside the late one at each corner, and
-read back within 22 ps of the block at every port (`runs/views_readback.rst`).
+**Status: signed off, release 1.0.** One `make signoff` built the block from
+an empty build folder (synthesis, floorplan, scan, grid, placement, a clock
+tree with balanced gated branches, global and detailed route, four
+timing-ECO rounds, GDS and the hand-off views) and then ran
+`signoff run --release` beside the project's own checks. The verdict is
+SIGNOFF PASS (31 checks passed, frozen, levels and faults not applicable),
+and every project check passes. `signoff/pending` is empty. The release
+run's `drc` leaves out the kit's extra rule decks, as the command does for a
+release of over 10,000 cells; see the open items.
+
+## Release 1.0
+
+Release 1.0 is commit `3d3ae85`, tagged `v1.0`. The release run
+`release_1_0` (`runs/release_1_0.rst`) began in a clean checkout of
+`6ae8100` with an empty build folder; the later commits up to `3d3ae85`
+changed the views script, the committed views, `runs/signoff.csv` and the
+documents, but no input of a flow stage, so `make signoff` at `3d3ae85`
+redid no stage. `make gds` took 6,261 s, the views 211 s, and
+`make signoff SIGNOFF_ARGS="-j 10 --release"` 1,470 s.
 
 ## Targets
 
+Every figure below comes from the release run unless it names another.
+
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Transform | at most 11,600 cycles | 11,404 | `signoff run`, `closure_balanced`, `675df37` | met |
-| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `signoff run`, `closure_balanced`, `675df37` | met |
-| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `signoff run`, `closure_balanced`, `675df37` | met |
-| Slot setup | at most 12,400 cycles | 11,913 | `signoff run`, `closure_balanced`, `675df37` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `signoff run`, `closure_balanced`, `675df37` | met |
-| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `signoff run`, `closure_balanced`, `675df37` | met |
+| Transform | at most 11,600 cycles | 11,404 | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Slot setup | at most 12,400 cycles | 11,913 | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Four-state outputs after reset | no unknown output | none | `make xcheck` and `make xcheck-bad` in `make ci`, clean clone of `be53237` | met |
-| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `signoff run`, `closure_balanced`, `675df37` | met |
-| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `signoff run`, `closure_balanced`, `675df37` | met |
-| Size, first estimate | about 31,000 cells | 59,475 | `signoff run` size, `closure_balanced`, `675df37` | exceeded; plan corrected below |
-| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `signoff run` size, `closure_balanced`, `675df37` | met |
-| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan`, `closure_balanced`, `675df37` | met |
-| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan`, `closure_balanced`, `675df37` | met |
-| Setup, slow corner, both clocks | slack ≥ 0 | +0.219 ns (−0.667 ns in `closure_merged_rtl`) | `signoff run`, `closure_balanced`, `675df37` | met |
-| Hold, every corner | slack ≥ 0 | +0.032 ns | `signoff run`, `closure_balanced`, `675df37` | met |
-| Flow's final slack against sign-off's | within 2%% of the period | +0.219 against +0.21948 ns | `closure_balanced`, `675df37`; earlier runs in `runs/correlation.rst` | met |
-| Slew and capacitance limits | none over | none over (worst capacitance 293.5 of 300 fF, slow corner) | `signoff run`, `closure_balanced`, `675df37` | met |
-| Clock slew at typical | at most 150 ps | 132.9 ps | `signoff run`, `closure_balanced`, `675df37` | met |
-| Port skew | at most 0.5 ns | compute 0.260 ns, fabric 0.257 ns (slow corner) | `signoff run`, `closure_balanced`, `675df37` | met |
-| Clock fanout | at most 8 | 0 pins over | `signoff run`, `closure_balanced`, `675df37` | met |
-| SRAM clock against its capture registers | within 90 ps | within 67 ps at the slow corner on the routed database (flow's final clock report, extracted) | `closure_balanced`, `6de5b42` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
-| Global route | no overflow | no overflow | `closure_balanced`, `cadbabd` | met |
-| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `signoff run` routing and antenna, `closure_balanced`, `675df37` | met |
-| DRC | no violation | 3 of 3 items passed (main rules and all six extra decks, density not checked, SRAMs as the kit's black boxes), in a run of its own | `signoff run --only drc`, `closure_balanced`, `675df37` | met |
-| LVS | match | match (the SRAMs as black boxes) | `signoff run`, `closure_balanced`, `675df37` | met |
-| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `signoff run`, `closure_balanced`, `675df37` | met |
-| Idle standard-cell power | at most 15% of full load | 11.6% (4.82 of 41.55 mW, typical corner, extracted parasitics; 13.1% in `closure_merged_rtl`) | `make power-ratio`, `closure_balanced`, `675df37` | met |
-| Partial-load power | at most 45% of full load | 44.6% (18.55 of 41.55 mW) with the transform busy 33.33% of the window; 45.5% in `closure_merged_rtl` | `make power-ratio`, `closure_balanced`, `675df37` | met |
-| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks`, `closure_balanced`, `675df37` | met |
-| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks`, `closure_balanced`, `675df37` | met |
-| Hand-off views read back | each port group's and each port's setup and hold within 40 ps of the block | 72 of 72 group figures and 1,176 of 1,176 port figures agree, largest difference 22 ps (`scan_out[5]` setup, slow corner) | `make views-readback`, views of `closure_balanced` rebuilt with early models at this commit | met |
-
-DRC ran on the final database of `closure_balanced` in a run of its own
-(7,016 s), after the run of every other check, so the two runs together
-passed every check but no single run gave SIGNOFF PASS.
+| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Size, first estimate | about 31,000 cells | 59,475 | `make signoff`, `release_1_0`, `3d3ae85` | exceeded; plan corrected below |
+| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan` in `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan` in `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Setup, slow corner, both clocks | slack ≥ 0 | +0.128 ns (−0.667 ns in `closure_merged_rtl`) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Hold, every corner | slack ≥ 0 | +0.055 ns (fast corner) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Flow's final slack against sign-off's | within 2% of the period | +0.128 against +0.128267 ns | `release_1_0`; earlier runs in `runs/correlation.rst` | met |
+| Slew and capacitance limits | none over | none over (worst capacitance 293.5 of 300 fF, slow corner) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Clock slew at typical | at most 150 ps | 132.9 ps | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Port skew | at most 0.5 ns | compute 0.244 ns, fabric 0.256 ns (slow corner) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Clock fanout | at most 8 | 0 pins over | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| SRAM clock against its capture registers | within 90 ps | within 70 ps at the slow corner on the routed database (flow's final clock report, extracted) | `release_1_0` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
+| Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_0` | met |
+| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| DRC with the kit's extra decks | no violation | 3 of 3 items passed with all six extra decks on `closure_balanced` (same placement and routing up to the ECO) | `signoff run --only drc`, `closure_balanced`, `675df37` | met on `closure_balanced` |
+| LVS | match | match (the SRAMs as black boxes) | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Idle standard-cell power | at most 15% of full load | 11.3% (4.69 of 41.48 mW, typical corner, extracted parasitics) | `make power-ratio` in `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Partial-load power | at most 45% of full load | 44.4% (18.42 of 41.48 mW) with the transform busy 33.33% of the window | `make power-ratio` in `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks` in `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks` in `make signoff`, `release_1_0`, `3d3ae85` | met |
+| Hand-off views read back | each port group's and each port's setup and hold within 40 ps of the block | 72 of 72 group figures and 1,176 of 1,176 port figures a corner agree, largest difference 22 ps (`scan_out[5]` setup, slow corner) | `make views-readback` in `make signoff`, `release_1_0`, `3d3ae85` | met |
 
 ## Open items
 
-Every check that `signoff run` made on `closure_balanced` passes, and `signoff/pending` is empty.
-
-- **Clean-checkout sign-off and release.** The run's stages came from
-  several commits while the ECO changed; `make signoff` from a clean
-  checkout of the current commit has not been run, so release 1.0 has not
-  been made. From `6de5b42` on, `make` runs four ECO rounds, each with the
-  weak-driver step and the repair margins, which the run's earlier rounds
-  did not all have, so a rebuild can differ.
+- **DRC extra decks on the release GDS.** The release run's `drc` ran the
+  kit's main rules only. The extra decks passed on the GDS of
+  `closure_balanced`; their run on the release GDS is in
+  `runs/release_1_0.rst`.
 - **Mutants of another draw.** The default draw of the mutants check
   catches 27 of 30 and 16 of 20 in control logic. The draw of `--seed 2`
   catches 24 of 30, under the bar of 85%. One of its survivors (the second
   queue entry's compare in the peak scan) can't be shown by any legal input,
-  and the others were not analysed
-  (`runs/bench_mutants.rst`).
-
-Placement fences for the large units (`ADWA_REGIONS=1`) held each unit in its
-band but cost 1.2 ns of placed slack, so the flow places without them
-(`runs/placement_regions.rst`).
+  and the others were not analysed (`runs/bench_mutants.rst`).
+- **Survivors 105 and 107** of the default draw (control logic: the FFT
+  gate enable's reset term, and the scheduler's `take_written` compare) are
+  not analysed in `runs/bench_mutants.rst`.
+- **Placement fences** (review finding R18). Fences for the large units
+  (`ADWA_REGIONS=1`) held each unit in its band but cost 1.2 ns of placed
+  slack, so the flow places without them (`runs/placement_regions.rst`); a
+  fenced run was never routed.
 
 ## Using the repository
 
