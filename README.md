@@ -24,13 +24,14 @@ release of over 10,000 cells; see the open items.
 
 ## Release 1.0
 
-Release 1.0 is commit `3d3ae85`, tagged `v1.0`. The release run
-`release_1_0` (`runs/release_1_0.rst`) began in a clean checkout of
-`6ae8100` with an empty build folder; the later commits up to `3d3ae85`
-changed the views script, the committed views, `runs/signoff.csv` and the
-documents, but no input of a flow stage, so `make signoff` at `3d3ae85`
-redid no stage. `make gds` took 6,261 s, the views 211 s, and
-`make signoff SIGNOFF_ARGS="-j 10 --release"` 1,470 s.
+Release 1.0 is the commit tagged `v1.0`. Its release run, `release_1_0`
+(`runs/release_1_0.rst`), began in a clean checkout of `6ae8100` with an
+empty build folder, and `make signoff SIGNOFF_ARGS="-j 10 --release"` gave
+SIGNOFF PASS at `3d3ae85`. The commits from `6ae8100` to `3d3ae85` changed
+the views script, the committed views, `runs/signoff.csv` and documents, and
+those from `3d3ae85` to `v1.0` documents only, so no input of a flow stage
+changed and `make` redid no stage. `make gds` took 6,261 s, the views 211 s,
+and `make signoff` 1,470 s.
 
 ## Targets
 
