@@ -162,7 +162,8 @@ Not run or not checked
   command's own rule for a release of over 10,000 cells, and density. A
   ``drc`` run of its own with the extra decks (``signoff run ... --only drc``)
   passed on the GDS of ``closure_balanced``, which has the same placement and
-  routing up to the ECO. Its run on this GDS is recorded below.
+  routing up to the ECO. The extra decks were not part of the release run on
+  this GDS.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their power is an
   estimate from models without leakage.
 - The build folder began empty in a clean checkout of ``6ae8100``, and the

@@ -75,9 +75,9 @@ Every figure below comes from the release run unless it names another.
 ## Open items
 
 - **DRC extra decks on the release GDS.** The release run's `drc` ran the
-  kit's main rules only. The extra decks passed on the GDS of
-  `closure_balanced`; their run on the release GDS is in
-  `runs/release_1_0.rst`.
+  kit's main rules only, as the command does for a release of over 10,000
+  cells. The extra decks passed on the GDS of `closure_balanced`, and were
+  not part of the release run on its own GDS.
 - **Mutants of another draw.** The default draw of the mutants check
   catches 27 of 30 and 16 of 20 in control logic. The draw of `--seed 2`
   catches 24 of 30, under the bar of 85%. One of its survivors (the second
