@@ -12,10 +12,10 @@ SRAM macros.
 
 *Final database of run `release_1_0` (commit `3d3ae85`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
 
-**Status: signed off, release 1.0.** One `make signoff` built the block from
+**Status: signed off, release 1.0.** The release run built the block from
 an empty build folder (synthesis, floorplan, scan, grid, placement, a clock
 tree with balanced gated branches, global and detailed route, four
-timing-ECO rounds, GDS and the hand-off views) and then ran
+timing-ECO rounds, GDS and the hand-off views), and `make signoff` then ran
 `signoff run --release` beside the project's own checks. The verdict is
 SIGNOFF PASS (31 checks passed, frozen, levels and faults not applicable),
 and every project check passes. `signoff/pending` is empty. The release
