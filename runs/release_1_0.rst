@@ -172,3 +172,23 @@ Not run or not checked
 - The flow ran at four threads for placement and the tree and eight for
   routing and the ECO, as ``flow/flow.mk`` pins them; other thread counts
   were not tried.
+
+Repeat at the tag
+-----------------
+
+``make signoff SIGNOFF_ARGS="-j 10 --release"`` ran again in the same build
+at the commit tagged ``v1.0`` (``71bbfcc``, documents changed since
+``3d3ae85``). ``make`` redid no stage, and the verdict and every figure were
+the same. Wall time 1,161 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1094 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=59.873 period_ns=8.138 setup_slack_ns=0.12827 hold_slack_ns=0.054901 ...
+   SIGNOFF PASS adwa_acq: 31 passed; not applicable: frozen, levels, faults
+   signoff: all checks passed
+
+CI (``.ci/run``, ``make ci``) passed in a clean clone of ``3d3ae85`` with an
+empty HOME in 754 s.

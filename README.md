@@ -31,7 +31,8 @@ SIGNOFF PASS at `3d3ae85`. The commits from `6ae8100` to `3d3ae85` changed
 the views script, the committed views, `runs/signoff.csv` and documents, and
 those from `3d3ae85` to `v1.0` documents only, so no input of a flow stage
 changed and `make` redid no stage. `make gds` took 6,261 s, the views 211 s,
-and `make signoff` 1,470 s.
+and `make signoff` 1,470 s. The same `make signoff` ran again at the tag
+and gave the same verdict and figures (1,161 s).
 
 ## Targets
 
@@ -45,7 +46,7 @@ Every figure below comes from the release run unless it names another.
 | Slot setup | at most 12,400 cycles | 11,913 | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `make signoff`, `release_1_0`, `3d3ae85` | met |
-| Four-state outputs after reset | no unknown output | none | `make xcheck` and `make xcheck-bad` in `make ci`, clean clone of `be53237` | met |
+| Four-state outputs after reset | no unknown output | none | `make xcheck` and `make xcheck-bad` in `make ci`, clean clone of `3d3ae85` | met |
 | Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Size, first estimate | about 31,000 cells | 59,475 | `make signoff`, `release_1_0`, `3d3ae85` | exceeded; plan corrected below |
