@@ -215,8 +215,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
        ``closure_merged_rtl``, whose worst paths run from the FFT into the
        spectral unit. In ``closure_balanced`` and ``release_1_0`` (no fences,
        balanced tree) setup is met everywhere (+0.219 and +0.128 ns), so the
-       detour costs no slack there; the fences themselves have not been
-       routed.
+       detour costs no slack there. With fences the current flow stops at
+       the clock tree (``DPL-0036``, 593 cells, 555 of them tree cells
+       inside the fences), so the fences have not been routed.
      - ``make check-floorplan`` and ``check-floorplan-bad``, runs
        ``placement_regions``, ``closure_frozen_rtl``,
        ``closure_merged_rtl`` and ``closure_balanced``

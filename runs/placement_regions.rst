@@ -178,3 +178,25 @@ unit's clock branch, which was the cause, is not yet measured. The clock
 tree stage inserts buffers after this stage and legalizes them; those that
 it places inside the power fence join no group and will be moved out of it
 unless that stage calls ``join_regions`` before its own detailed placement.
+
+Fenced run past placement
+-------------------------
+
+The fences were taken on through the current flow once, in a separate build
+(``make ADWA_REGIONS=1 detail_route`` from the ``5_grid.odb`` of run
+``release_1_0``, flow of ``8868b1e``). Detailed placement ended at
+−1.487 ns (TNS −14.78 ns), against −0.026 ns without fences in
+``release_1_0``. The clock-tree stage then stopped in its detailed placement:
+
+.. code-block:: text
+
+   Total Placement Failures:        593
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: clock_tree.tcl, 61 DPL-0036
+
+Of the 593 cells, 555 are clock-tree cells (``clkload``, ``delaybuf``,
+``clkbuf`` and balance stages) that the tree builder puts inside the fences,
+and 37 are ``nc1`` wrapper cells. ``flow/clock_tree.tcl`` doesn't add new
+cells to their fence as detailed placement does (``join_regions``), so with
+fences the flow can't pass the clock tree. The fences were therefore never
+routed, and R18 stays open.

@@ -89,8 +89,10 @@ Every figure below comes from the release run unless it names another.
   not analysed in `runs/bench_mutants.rst`.
 - **Placement fences** (review finding R18). Fences for the large units
   (`ADWA_REGIONS=1`) held each unit in its band but cost 1.2 ns of placed
-  slack, so the flow places without them (`runs/placement_regions.rst`); a
-  fenced run was never routed.
+  slack, so the flow places without them (`runs/placement_regions.rst`). A
+  fenced run of the current flow stops at the clock tree, whose detailed
+  placement can't legalize 593 cells, 555 of them tree cells inside the
+  fences, so the fences were never routed.
 
 ## Using the repository
 
