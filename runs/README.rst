@@ -252,6 +252,15 @@ area that OpenROAD reports.
      - none
      - 0 after the ECO, 0 antenna nets, 0 opens; sign-off drc passed
      - 2,475,060
+   * - Fenced run (:doc:`placement_regions`)
+     - ``8868b1e``, ``ADWA_REGIONS=1`` from the grid of ``release_1_0``
+     - detailed placement; the clock tree stopped at ``DPL-0036`` (593 cells)
+     - −1.487 (placed)
+     - −14.78 (placed)
+     - −0.67 (placed)
+     - n/a
+     - n/a
+     - 2,320,476
    * - :doc:`release_1_0`
      - build from ``6ae8100`` (empty folder), views at ``1811c2e``, sign-off at ``3d3ae85``
      - synthesis to GDS and views, four ECO rounds; ``make signoff`` with ``--release``: SIGNOFF PASS
