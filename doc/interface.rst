@@ -468,6 +468,11 @@ follows.
        Clearing enable lets the bin in flight finish.
    * - Firmware enables a slot in the cycle in which the engine takes a pick
      - The new slot joins the next pick, three cycles later at most.
+   * - Firmware writes the picked slot in the cycle in which the engine would
+       take it
+     - The take waits, and the write is applied first. A write that clears
+       enable leaves the slot untaken, and any other write is taken with the
+       new settings.
    * - A detection and a firmware write to a slot of the same satellite in
        one cycle
      - The write is applied first and the detection then retires the slot if

@@ -398,3 +398,88 @@ lock,design,bench,mutants -j 4``, each call with its own ``--out`` folder. The
 bench check took 99 s in both calls with the machine under load, Verilator's
 build included. ``make cases`` matched the committed vectors. Coverage, the
 gate-level runs, the four-state check and the flow were not run.
+
+A clear against a take, and the FFT gate's reset term
+-----------------------------------------------------
+
+The default draw of ``signoff`` 1.6d on the RTL of ``6ae8100`` left two
+control survivors that no earlier section analysed:
+
+.. code-block:: text
+
+   note: survivor 105 (control): rtl/fft_engine.sv:166: u_engine.fft.butterfly.reset_n inverted in '!reset_n', in the logic of u_engine.fft.gate.enable
+   note: survivor 107 (control): rtl/acq_scheduler.sv:563: 'access_index == take_loaded_slot' stuck at 0 in 'access_write && (access_index == take_loaded_slot)', in the logic of u_scheduler.take_written
+
+Mutant 107 removes the only effective use of ``take_written``, which holds
+the take off in the cycle in which a firmware write lands on the loaded slot.
+(Its other use, in the ``access_read`` branch of ``take_fresh``, is never
+reached, because a read and a write never land together.) With the mutant, a
+write that lands in the take cycle meets a take of the old copy. If the write
+clears the slot's enable, the take also wins over the clear in the state
+update, and the stop request is lost because ``engaged`` is still low. The
+slot then searches all its bins. Without the mutant the slot is not taken.
+A clear one cycle later lands on the active slot and stops it after its first
+bin. The interface has no row for a write in the take cycle, but either order
+leaves the cleared slot with at most one bin, so more than one bin is wrong
+under any reading.
+
+A trial pass at the end of ``detect`` timed the clear against a hand-off.
+Slot 5 (G11) detects in the first of its two bins and aborts the second.
+Slot 0 (G03, three bins) is enabled once slot 5 has been taken, so it waits as
+the pick. With its samples held until 16,000 cycles after the take and
+sources that answer at once, slot 5's header comes a fixed time after the
+release (25,383 cycles, measured in a first run of the slot alone). The clear
+of slot 0's enable is raised at a fabric edge that falls 1.0 to 1.5 ns after a
+compute edge, so that every write crosses in the same number of compute
+cycles, and the release is placed so that the detection follows the raise by
+a chosen lead. The lead is swept down from 7 cycles until the hand-off takes
+slot 0, which must then report exactly one bin. The pass fails if the first
+lead is already taken or if no lead is taken within six tries, so the cycle of
+the take is always covered. On the RTL:
+
+.. code-block:: text
+
+   4826643.7 ns detect: enable of slot 0 cleared 5 cycles before the detection, the slot is not taken
+   5173086.5 ns take: slot 0, satellite 03 (1 candidates)
+   5173623.6 ns detect: enable of slot 0 cleared 4 cycles before the detection, the slot is taken and runs one bin
+
+A lead of 5 cycles lands the write in the take cycle. The check's own mutated
+model, built with the trial bench and run with ``+signoff_mutant=107``, takes
+slot 0 at that lead and fails, from a zero start and from all ones:
+
+.. code-block:: text
+
+   4826643.7 ns detect: enable of slot 0 cleared 5 cycles before the detection, the slot is taken and runs one bin
+   ERROR 5315281.8 ns detect: bin 1 of slot 0 was reported, but no open take expects it
+
+Mutant 105 inverts the reset term of the FFT engine's root clock gate, so the
+gate is always open out of reset and open in reset only while ``running``,
+``start``, ``abort`` or ``done_q`` is high. Out of reset the extra edges
+change nothing that is read. The pass and pair counters, the geometry
+registers and the last-pass flags load only on a start or while running,
+the read delay line shifts in zeros, and the operand selects are reloaded
+before their first use in a transform. In reset, every flop behind the gate
+is cleared by the falling edge of the synchronized reset, so the mutant acts
+only on a reset that is low from time zero and only when all four terms start
+low. The flops behind the gate then keep their start values until the reset
+ends. Every one of them is cleared or reloaded at the first transform start,
+which is the first slot's replica transform. Before that start, a random read
+delay line can give the butterfly up to four operands, and random last-pass
+flags can let the spectral and power units write a few words of garbage into
+the replica, coherent and noncoherent stores. Each of these stores is written
+in full by the pass that next reads it (the replica pass, the first
+millisecond's product pass and the first interval's power pass, which does
+not read the old sums). A random ``first_read_q`` starts the transform
+counter, which restarts at the first read of the first transform. No input
+can therefore show the mutant at the ports. As a check, ``reset_start`` was
+run on the check's mutated model with ``+signoff_mutant=105`` from the random
+starts of Verilator seeds 1 to 240, and every run passed. Whether those seeds
+include starts with all four terms low was not probed.
+
+The trial pass is not in the committed bench. With it, Verilator wrote one
+12 MB C++ file for the bench and g++ at ``-O1`` took about 16 minutes on it,
+against about 1.5 minutes before, most likely because the pass's waits are
+inlined into the ``detect`` coroutine (not confirmed). That build time does
+not suit CI or the sign-off bench check, so mutant 107 stays a survivor and a
+gap in the bench until the pass is rewritten to build quickly. The mutants
+and coverage figures with the trial pass were not measured.

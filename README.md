@@ -84,9 +84,13 @@ Every figure below comes from the release run unless it names another.
   catches 24 of 30, under the bar of 85%. One of its survivors (the second
   queue entry's compare in the peak scan) can't be shown by any legal input,
   and the others were not analysed (`runs/bench_mutants.rst`).
-- **Survivors 105 and 107** of the default draw (control logic: the FFT
-  gate enable's reset term, and the scheduler's `take_written` compare) are
-  not analysed in `runs/bench_mutants.rst`.
+- **Survivors 105 and 107** of the default draw (control logic). Mutant 105
+  (the FFT gate enable's reset term inverted) is shown to reach no port.
+  Mutant 107 (the scheduler's `take_written` compare stuck at 0) can be seen
+  at the ports when a write that clears a slot's enable lands in its take
+  cycle. A trial pass of `detect` catches it on the check's own model, but it
+  raised the bench build from about 1.5 to 16 minutes and is not in the
+  bench, so 107 stays a gap (`runs/bench_mutants.rst`).
 - **Placement fences** (review finding R18). Fences for the large units
   (`ADWA_REGIONS=1`) held each unit in its band but cost 1.2 ns of placed
   slack, so the flow places without them (`runs/placement_regions.rst`). A
