@@ -163,7 +163,7 @@ Not run or not checked
   ``drc`` run of its own with the extra decks (``signoff run ... --only drc``)
   passed on the GDS of ``closure_balanced``, which has the same placement and
   routing up to the ECO. The extra decks were not part of the release run on
-  this GDS.
+  this GDS, and passed on it in a run of their own afterwards (below).
 - The SRAMs are the kit's black boxes in DRC and LVS, and their power is an
   estimate from models without leakage.
 - The build folder began empty in a clean checkout of ``6ae8100``, and the
@@ -192,3 +192,19 @@ the same. Wall time 1,161 s:
 
 CI (``.ci/run``, ``make ci``) passed in a clean clone of ``3d3ae85`` with an
 empty HOME in 754 s.
+
+DRC with the kit's extra decks
+------------------------------
+
+``signoff run signoff/adwa_acq.toml --only drc -j 8`` ran on the release GDS
+in the same build, with the checkout at the tag, after the release run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6246 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL adwa_acq (not signed off): 1 passed; not run: lock, design, ...
+
+This run takes in the kit's six extra decks, which the release run leaves
+out. Density was not checked in either run.

@@ -20,7 +20,8 @@ timing-ECO rounds, GDS and the hand-off views), and `make signoff` then ran
 SIGNOFF PASS (31 checks passed, frozen, levels and faults not applicable),
 and every project check passes. `signoff/pending` is empty. The release
 run's `drc` leaves out the kit's extra rule decks, as the command does for a
-release of over 10,000 cells; see the open items.
+release of over 10,000 cells; they passed on the same GDS in a run of their
+own.
 
 ## Release 1.0
 
@@ -64,7 +65,7 @@ Every figure below comes from the release run unless it names another.
 | Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_0` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff`, `release_1_0`, `3d3ae85` | met |
-| DRC with the kit's extra decks | no violation | 3 of 3 items passed with all six extra decks on `closure_balanced` (same placement and routing up to the ECO) | `signoff run --only drc`, `closure_balanced`, `675df37` | met on `closure_balanced` |
+| DRC with the kit's extra decks | no violation | 3 of 3 items passed with the main rules and all six extra decks, density not checked, in a run of its own (6,246 s) | `signoff run --only drc`, `release_1_0`, `71bbfcc` | met |
 | LVS | match | match (the SRAMs as black boxes) | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Idle standard-cell power | at most 15% of full load | 11.3% (4.69 of 41.48 mW, typical corner, extracted parasitics) | `make power-ratio` in `make signoff`, `release_1_0`, `3d3ae85` | met |
@@ -75,10 +76,10 @@ Every figure below comes from the release run unless it names another.
 
 ## Open items
 
-- **DRC extra decks on the release GDS.** The release run's `drc` ran the
-  kit's main rules only, as the command does for a release of over 10,000
-  cells. The extra decks passed on the GDS of `closure_balanced`, and were
-  not part of the release run on its own GDS.
+- **DRC extra decks.** The release run's `drc` ran the kit's main rules
+  only, as the command does for a release of over 10,000 cells. The extra
+  decks passed on the release GDS in a `drc` run of its own, so they are not
+  part of the release verdict. Density was checked in neither.
 - **Mutants of another draw.** The default draw of the mutants check
   catches 27 of 30 and 16 of 20 in control logic. The draw of `--seed 2`
   catches 24 of 30, under the bar of 85%. One of its survivors (the second
