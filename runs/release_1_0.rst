@@ -197,7 +197,8 @@ DRC with the kit's extra decks
 ------------------------------
 
 ``signoff run signoff/adwa_acq.toml --only drc -j 8`` ran on the release GDS
-in the same build, with the checkout at the tag, after the release run:
+in the same build, started with the checkout at ``3d3ae85`` after the release
+run there (the tag has the same flow and configuration):
 
 .. code-block:: text
 

@@ -65,7 +65,7 @@ Every figure below comes from the release run unless it names another.
 | Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_0` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff`, `release_1_0`, `3d3ae85` | met |
-| DRC with the kit's extra decks | no violation | 3 of 3 items passed with the main rules and all six extra decks, density not checked, in a run of its own (6,246 s) | `signoff run --only drc`, `release_1_0`, `71bbfcc` | met |
+| DRC with the kit's extra decks | no violation | 3 of 3 items passed with the main rules and all six extra decks, density not checked, in a run of its own (6,246 s) | `signoff run --only drc`, `release_1_0`, `3d3ae85` | met |
 | LVS | match | match (the SRAMs as black boxes) | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Static IR drop at the chip's strap crossings | at most 3% per rail | 0.145% on VDD, 0.125% on VSS at 59.9 mW, fed at 200 µm TopMetal2 straps | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Idle standard-cell power | at most 15% of full load | 11.3% (4.69 of 41.48 mW, typical corner, extracted parasitics) | `make power-ratio` in `make signoff`, `release_1_0`, `3d3ae85` | met |
