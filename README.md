@@ -12,16 +12,19 @@ SRAM macros.
 
 *Final database of run `release_1_0` (commit `3d3ae85`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
 
-**Status: signed off, release 1.0.** The release run built the block from
+**Status: signed off, release 1.0.** The release run, `release_1_0`, built the block from
 an empty build folder (synthesis, floorplan, scan, grid, placement, a clock
 tree with balanced gated branches, global and detailed route, four
 timing-ECO rounds, GDS and the hand-off views), and `make signoff` then ran
 `signoff run --release` beside the project's own checks. The verdict is
-SIGNOFF PASS (31 checks passed, frozen, levels and faults not applicable),
-and every project check passes. `signoff/pending` is empty. The release
-run's `drc` leaves out the kit's extra rule decks, as the command does for a
-release of over 10,000 cells; they passed on the same GDS in a run of their
-own.
+SIGNOFF PASS (31 checks passed, frozen, levels and faults not applicable)
+at `3d3ae85` and again at the tag (`71bbfcc`), and every project check
+passes. `signoff/pending` is empty. The release run's `drc` leaves out the
+kit's extra rule decks, as the command does for a release of over 10,000
+cells; they passed on the same GDS in a run of their own (`3d3ae85`).
+Closed: every target of the table below. Open: the mutant 107 gap in the
+bench, the mutants draw of `--seed 2` (24 of 30), and the placement fences
+of review finding R18, which were never routed (see the open items).
 
 ## Release 1.0
 
@@ -56,13 +59,13 @@ Every figure below comes from the release run unless it names another.
 | Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan` in `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Setup, slow corner, both clocks | slack ≥ 0 | +0.128 ns (−0.667 ns in `closure_merged_rtl`) | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Hold, every corner | slack ≥ 0 | +0.055 ns (fast corner) | `make signoff`, `release_1_0`, `3d3ae85` | met |
-| Flow's final slack against sign-off's | within 2% of the period | +0.128 against +0.128267 ns | `release_1_0`; earlier runs in `runs/correlation.rst` | met |
+| Flow's final slack against sign-off's | within 2% of the period | +0.128 against +0.128267 ns | `release_1_0`, flow of `6ae8100`, sign-off at `3d3ae85`; earlier runs in `runs/correlation.rst` | met |
 | Slew and capacitance limits | none over | none over (worst capacitance 293.5 of 300 fF, slow corner) | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Clock slew at typical | at most 150 ps | 132.9 ps | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Port skew | at most 0.5 ns | compute 0.244 ns, fabric 0.256 ns (slow corner) | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | Clock fanout | at most 8 | 0 pins over | `make signoff`, `release_1_0`, `3d3ae85` | met |
-| SRAM clock against its capture registers | within 90 ps | within 70 ps at the slow corner on the routed database (flow's final clock report, extracted) | `release_1_0` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
-| Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_0` | met |
+| SRAM clock against its capture registers | within 90 ps | within 70 ps at the slow corner on the routed database (flow's final clock report, extracted) | `release_1_0`, flow of `6ae8100` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
+| Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_0`, flow of `6ae8100` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff`, `release_1_0`, `3d3ae85` | met |
 | DRC with the kit's extra decks | no violation | 3 of 3 items passed with the main rules and all six extra decks, density not checked, in a run of its own (6,246 s) | `signoff run --only drc`, `release_1_0`, `3d3ae85` | met |
