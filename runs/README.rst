@@ -378,6 +378,24 @@ area that OpenROAD reports.
      - none
      - 0 after the ECO, 0 antenna nets, 0 opens; sign-off drc passed (main rules)
      - 2,429,769
+   * - ``release_1_1_clean`` (:doc:`release_1_1`)
+     - clean clone of ``6391c80``, empty build folder
+     - synthesis to GDS and views, four ECO rounds and the port-skew ECO; ``make signoff SIGNOFF_ARGS="--release"``: SIGNOFF PASS, 8,123 s; every stage database equal to ``release_1_1``'s
+     - +0.135 at sign-off
+     - 0.00 at sign-off
+     - +0.053 at sign-off
+     - none
+     - 0 after the ECO, 0 antenna nets, 0 opens; sign-off drc passed (main rules)
+     - 2,429,769
+   * - ``release_1_1_drc`` (:doc:`release_1_1`)
+     - ``6391c80``, ``release_1_1``'s GDS
+     - ``signoff run --only drc``: main rules and the kit's six extra decks (862 rules), 7,192 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 3 of 3 items passed; density not checked
+     - n/a
    * - Electrical ECO trial (:doc:`release_1_1_a`)
      - ``release_1_1_a``'s fourth ECO round, script kept out of the repository
      - electrical ECO, final, sign-off ``electrical`` and ``slack``

@@ -223,9 +223,78 @@ model read for hold).
    gated clock nets                    0.216      2.825      6.880
    sum, standard cells                 2.785     14.388     34.493
 
+Release run from an empty folder: ``release_1_1_clean``
+-------------------------------------------------------
+
+A clean clone of ``6391c80``, the release 1.1 commit, with an empty build
+folder ran ``make signoff SIGNOFF_ARGS="--release"`` (no ``-j``: sign-off
+chose its own core count; the flow at its pinned four and eight threads).
+It started at 15:34:10 and ended at 17:49:33 UTC on 2026-12-25, 8,123 s in
+all, with exit status 0. ``make gds`` took 6,413 s, longer than the 5,550 s of
+``release_1_1`` because the extra-deck DRC below ran beside it on six cores;
+the views took 503 s, and ``signoff run`` 878 s, followed by the project's own
+checks.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 74 s
+   PASS  slack        39 of 39 items passed, 227 s
+   PASS  clocks       16 of 16 items passed, 365 s
+   PASS  lvs          11 of 11 items passed, 839 s
+   PASS  drc          3 of 3 items passed, 877 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS adwa_acq: 31 passed; not applicable: frozen, levels, faults
+   signoff: all checks passed
+
+(An excerpt of ``build/signoff.log``: the other 23 checks passed too.) Of the
+102 figures in its ``report.json``, all but the RTL simulation's run time
+equal those of ``release_1_1``'s sign-off at ``6391c80``: setup +0.13464 ns,
+hold +0.052685 ns, 52.715 mW, 59,475 cells, IR drop 0.142%, mutants 27 of 30
+and 16 of 20, coverage 99.04% and 97.12%; ``record`` compares them with
+``runs/signoff.csv`` and passed. The own checks gave the same lines as the
+table above (scan shift 8 of 8 chains, clock-gate share 99.6%, 59,475 cells,
+idle 8.1% and partial 41.7%, ungated compute tree 1.195 mW, IR sources,
+routed database, views read back at every corner), and every bad case failed
+as it must.
+
+The build repeated ``release_1_1`` exactly. Every stage database from the
+floorplan to ``final.odb`` has the same MD5 sum as the one in
+``release_1_1``'s build folder (``2_floorplan.odb`` to ``10_eco3.odb``
+compared one by one, and ``final.odb``: ``97b98a7047c898...`` in both). The
+synthesized netlist differs only in the source paths of its attributes (the
+checkouts lie in different folders). The seven committed views are
+byte-for-byte equal to the rebuilt ones. The two GDS files differ in 1,632
+bytes, all in the date fields of the BGNLIB and BGNSTR records;
+``scripts/gds_same.py``, which compares every other record whole, found 0 of
+11,235,955 records different (it reports 1 for a copy with one bit flipped,
+and fails on a cut-off file).
+
+DRC with the kit's extra rules: ``release_1_1_drc``
+---------------------------------------------------
+
+``signoff run signoff/adwa_acq.toml --only drc -j 6`` in ``release_1_1``'s
+checkout at ``6391c80``, on that run's GDS (equal to the one of
+``release_1_1_clean`` apart from the dates, above), with its own output
+folder: 7,192 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7192 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL adwa_acq (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The deck item reads "ran 862 KLayout rules" (the main rules and the six
+extra decks, against 590 in the release run's ``drc``), with 0 markers and
+0 shapes or cells between the database and the GDS that differ. Density was
+not checked: the block carries no metal fill, which the chip adds.
+
 What was not run
 ----------------
 
-No build from an empty folder ran at ``137eacf`` or later. The kit's extra
-DRC decks and density were not run on this GDS. The worst output
-capacitance stands 0.7 fF under its limit.
+Density rules were not run on this GDS (no fill in the block). The worst
+output capacitance stands 0.7 fF under its limit.

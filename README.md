@@ -18,14 +18,17 @@ specification, Release 1.1) in place of release 1.0's tree balanced by delay
 buffers. Its release run, `release_1_1`, gave SIGNOFF PASS with `make signoff
 SIGNOFF_ARGS="-j 10 --release"` at `6391c80` (31 checks passed; frozen,
 levels and faults not applicable), and every project check passes.
-Closed: every release 1.1 target and every target of the table below
-but the extra DRC decks (run `release_1_1`, sign-off at `6391c80`), and review findings R20 to
-R30. Open: no build from an empty folder ran at the release commit (the
-release build began empty at `3ca43e5`, and the port-skew ECO stage was
-added later and run in the same folder); the kit's extra DRC decks were not
-run on release 1.1's GDS; the worst output capacitance has 0.7 fF of margin;
-and the earlier items below (mutant 107, the `--seed 2` draw, the fences of
-R18). To build release 1.0, check out `71bbfcc` and run `make signoff`.
+A clean clone of `6391c80` with an empty build folder ran `make signoff
+SIGNOFF_ARGS="--release"` (run `release_1_1_clean`, 8,123 s) and gave SIGNOFF
+PASS with the same figures and every project check passing; its stage
+databases equal those of `release_1_1`. The kit's extra DRC decks passed on
+release 1.1's GDS in a run of their own (`release_1_1_drc`).
+Closed: every release 1.1 target and every target of the table below (runs
+`release_1_1`, `release_1_1_clean` and `release_1_1_drc` at `6391c80`), and
+review findings R20 to R30. Open: density rules not run (the block carries
+no fill); the worst output capacitance has 0.7 fF of margin; and the earlier
+items below (mutant 107, the `--seed 2` draw, the fences of R18). To build
+release 1.0, check out `71bbfcc` and run `make signoff`.
 
 ## Releases
 
@@ -33,6 +36,7 @@ R18). To build release 1.0, check out `71bbfcc` and run `make signoff`.
 |---|---|---|---|---|
 | 1.0 | `71bbfcc` (built from `6ae8100`, signed off at `3d3ae85` and again at `71bbfcc`) | `release_1_0` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (built from `3ca43e5`, ECO stages up to `137eacf`, signed off at `6391c80`) | `release_1_1` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
+| 1.1 | `6391c80` (clean clone, empty build folder, `make signoff SIGNOFF_ARGS="--release"`) | `release_1_1_clean` | SIGNOFF PASS, 31 checks passed; every project check passes; the same database as `release_1_1` | 2026-12-25 |
 
 ## Release 1.1
 
@@ -44,9 +48,20 @@ stage (`8e8bace` to `137eacf`). `make gds` in the same folder redid only the
 stages that those commits changed (the last ECO round's extraction, the new
 stage, the final stage and the GDS), then the views. The record run wrote
 `runs/signoff.csv`, committed with the views in `6391c80`, and `make signoff
-SIGNOFF_ARGS="-j 10 --release"` there gave SIGNOFF PASS in 1,370 s. No
-input of an earlier stage changed after `3ca43e5`, so a clean build of
-`6391c80` gives the same database, but that build was not run. The first
+SIGNOFF_ARGS="-j 10 --release"` there gave SIGNOFF PASS in 1,370 s.
+
+A clean clone of `6391c80` with an empty build folder then ran `make signoff
+SIGNOFF_ARGS="--release"` in one go (run `release_1_1_clean`, 8,123 s: `make
+gds` 6,413 s beside the DRC run below, views 503 s, `signoff run` 878 s, then
+the project's checks). It gave SIGNOFF PASS, 31 checks passed, and every
+project check passed. Each stage database from the floorplan to `final.odb`
+has the same MD5 sum as `release_1_1`'s, the rebuilt views equal the
+committed ones byte for byte, all figures of its sign-off report but the RTL
+simulation's run time equal `release_1_1`'s, and the GDS differs only in its
+date fields (`scripts/gds_same.py`: 0 of 11,235,955 records differ). The
+kit's extra DRC decks, which a release of over 10,000 cells leaves out, ran
+on release 1.1's GDS in `signoff run --only drc` (run `release_1_1_drc`,
+7,192 s): 862 rules, 0 markers. The first
 build of release 1.1, `release_1_1_a`, missed three targets and led to the
 fixes of `3ca43e5` (`runs/release_1_1_a.rst`); the tree trials are in
 `runs/clock_tree_trials.rst`.
@@ -103,7 +118,8 @@ Every figure below comes from the release 1.1 run, `release_1_1`, unless it name
 | Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_1`, flow of `3ca43e5` | met |
 | Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff`, `release_1_1`, `6391c80` | met |
 | DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff`, `release_1_1`, `6391c80` | met |
-| DRC with the kit's extra decks | no violation | not run on release 1.1's GDS; on release 1.0's, 3 of 3 items passed with the main rules and all six extra decks, density not checked, in a run of its own (6,246 s) | `signoff run --only drc`, `release_1_0`, `3d3ae85` | open for release 1.1 |
+| DRC with the kit's extra decks | no violation | 3 of 3 items passed, 862 rules (main and all six extra decks), 0 markers, density not checked, SRAMs as black boxes, 7,192 s | `signoff run --only drc`, `release_1_1_drc`, `6391c80` | met |
+| Release run from an empty folder | SIGNOFF PASS at the release commit | SIGNOFF PASS, 31 checks passed, every project check passes, 8,123 s; stage databases equal to `release_1_1`'s | `make signoff SIGNOFF_ARGS="--release"`, `release_1_1_clean`, clean clone of `6391c80` | met |
 | LVS | match | match (the SRAMs as black boxes) | `make signoff`, `release_1_1`, `6391c80` | met |
 | Static IR drop at the chip's strap crossings | at most 3% per rail | 0.142% on VDD, 0.118% on VSS at 52.7 mW, fed at 200 µm TopMetal2 straps | `make signoff`, `release_1_1`, `6391c80` | met |
 | Idle standard-cell power | at most 15% of full load | 8.1% (2.79 of 34.49 mW, typical corner, extracted parasitics) | `make power-ratio` in `make signoff`, `release_1_1`, `6391c80` | met |
@@ -114,13 +130,9 @@ Every figure below comes from the release 1.1 run, `release_1_1`, unless it name
 
 ## Open items
 
-- **Release 1.1 from an empty folder at its commit.** The release run's
-  build began at `3ca43e5`, and the port-skew ECO stage came in later
-  commits, whose stages `make` ran in the same folder. No build from an
-  empty folder ran at `6391c80`, so the literal condition of a release run
-  from a clean checkout of the release commit is not yet met.
-- **DRC extra decks on release 1.1.** The release run's `drc` ran the kit's
-  main rules only, and the extra decks were not run on release 1.1's GDS.
+- **Density rules.** Neither release ran the kit's density rules: the block
+  carries no metal fill, which the chip adds. The `drc` runs of both releases
+  say "density was not checked".
 - **Capacitance margin.** The worst output capacitance of release 1.1 is
   299.3 fF against the limit of 300 (`u_engine/cg1/enable_q`, slow corner).
   The timing ECO's design repair works on wire-load models (it reads no
@@ -131,7 +143,8 @@ Every figure below comes from the release 1.1 run, `release_1_1`, unless it name
 - **DRC extra decks on release 1.0.** The release run's `drc` ran the kit's
   main rules only, as the command does for a release of over 10,000 cells.
   The extra decks passed on release 1.0's GDS in a `drc` run of its own, so
-  they are not part of the release verdict. Density was checked in neither.
+  they are not part of the release verdict. The same holds for release 1.1
+  (`release_1_1_drc`).
 - **Mutants of another draw.** The default draw of the mutants check
   catches 27 of 30 and 16 of 20 in control logic. The draw of `--seed 2`
   catches 24 of 30, under the bar of 85%. One of its survivors (the second
@@ -174,6 +187,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make power-breakdown` | each run's power by unit and by part (ungated and gated clock, registers, logic, leakage, SRAMs), after `make power-ratio` |
 | `make views-readback` | reads the views back in a fresh session and compares each port group and each port with the block's own timing; `make views-readback-bad` must see it fail on a view with an arc removed and with the late model read for hold |
 | `make check-routed` | every pin of the final database on its net's wires (`scripts/check_routed.py`, also run by the ECO stage); `make check-routed-bad` must see it fail |
+| `python3 scripts/gds_same.py A.gds B.gds` | compares two GDS streams record by record apart from the date fields, to show that two builds gave the same layout; exits 1 when a record differs |
 | `make ir-sources` | checks the IR feed points of the sign-off configuration against `scripts/ir_sources.py`; `make ir-sources-bad` must see it fail |
 | `make signoff` | everything above to GDS and views, then the full `signoff run` and, beside it, the project's own checks (`SIGNOFF_ARGS` passes options such as `--record` to `signoff run`) |
 
