@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/adwa_acq.toml
 
-.PHONY: all model cases bench mutants coverage function xcheck xcheck-bad ci ci-flow signoff clean
+.PHONY: all model cases bench mutants coverage function xcheck xcheck-bad ci ci-flow signoff clean eco-sources eco-bench eco-function
 
 all: cases bench
 
@@ -40,6 +40,25 @@ xcheck:
 # The same check must report unknown outputs when the fabric reset is never asserted
 xcheck-bad:
 	$(PYTHON) scripts/xcheck.py --case tests/cases/xcheck/fabric_reset_unasserted.txt --out build/xcheck/fabric_reset_unasserted --expect-unknown
+
+# Release 1.2: the abort, as a patch on copies of rtl/ and tb/
+ECO_CONFIG := signoff/adwa_acq_eco.toml
+ECO_SOURCES := build/eco/src
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	@for patch in eco/rtl.patch eco/tb.patch; do \
+	  if [ -f $$patch ]; then echo "eco: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; \
+	  else echo "eco: $$patch missing, its files stay as release 1.1's"; fi; \
+	done
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+eco-function: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
 
 -include flow/flow.mk
 include flow/checks.mk
