@@ -226,7 +226,8 @@ accepted replica request with exactly 64 beats, in order, in the same way.
 
 Both sources sample the request fields only at the edge at which valid and
 ready are both high. Before that, the engine may drop valid or change the
-fields, which it does when a detection aborts the bin that raised the request.
+fields, which it does when an abort (a detection, or in release 1.2 a
+cleared enable) stops the bin that raised the request.
 The engine drains the beats of an aborted request that was accepted by
 counting them, holding ready high and discarding the data. Both sources must
 be reset with ``compute_rst_n``.
@@ -325,7 +326,7 @@ above the number of slots, are unmapped. Bits not listed read as 0.
    * - 0x0000
      - ID
      - R
-     - 0xADA0_0100
+     - 0xADA0_0102 in release 1.2; 0xADA0_0100 in releases 1.0 and 1.1
    * - 0x0001
      - CONTROL
      - RW
@@ -399,8 +400,10 @@ refused twiddle access.
 
 A hand-off is counted from the cycle in which the scan registers a detection
 that aborts the bin in flight to the next cycle in which
-``replay_request_valid`` is high for the next slot's first request. A counter
-saturates at 2^32 − 1.
+``replay_request_valid`` is high for the next slot's first request. In
+release 1.2, HANDOFF_LAST and HANDOFF_MAX also count the hand-off after an
+abort by a cleared enable, from the first cycle in which the slot table holds
+the slot idle (see `Release 1.2`_). A counter saturates at 2^32 − 1.
 
 .. list-table:: Slot registers, at 0x1000 + 16·s + offset for slot s
    :header-rows: 1
@@ -450,6 +453,45 @@ saturates at 2^32 − 1.
 The enable bit reads 1 while the slot is ready or active. The frequency word
 of a Doppler f in hertz is round(f / 2.048 MHz × 2^32) modulo 2^32.
 
+.. list-table:: Slot states
+   :header-rows: 1
+   :widths: 14 6 36 44
+
+   * - State
+     - Code
+     - Entered
+     - Write of SLOT_CONTROL with enable clear
+   * - idle
+     - 0
+     - at reset, and by clearing enable
+     - no change
+   * - ready
+     - 1
+     - by setting enable in any state but ready and active
+     - idle
+   * - active
+     - 2
+     - when the engine takes the slot
+     - release 1.2: the bin in flight is aborted and the slot is idle from
+       the cycle after the write is applied. Release 1.1: the bin in flight
+       finishes, then the slot ends (done after its last bin, idle otherwise).
+   * - done
+     - 3
+     - at the end of the slot's last bin without a detection
+     - no change
+   * - detected
+     - 4
+     - by a detection in one of the slot's bins, in any state
+     - no change
+   * - retired
+     - 5
+     - by a detection of its satellite in another slot, while ready or active
+     - no change
+
+A detection overrides a write in the same cycle only for the slot whose bin
+detected. Otherwise the write is applied first, so a slot that the write makes
+idle is not retired.
+
 Concurrent requests
 -------------------
 
@@ -465,7 +507,30 @@ follows.
    * - Firmware writes a slot that is active
      - The settings are stored and read back, but the search in progress keeps
        the copy it took, and every bin keeps its own threshold and window.
-       Clearing enable lets the bin in flight finish.
+       Release 1.2: clearing enable aborts the bin in flight, without a
+       result, and the slot becomes idle (see `Release 1.2`_). Release 1.1:
+       clearing enable lets the bin in flight finish.
+   * - Firmware clears the enable of the active slot in the cycle in which
+       the scan registers a detection (release 1.2)
+     - The write is applied first. A detection of the slot's own satellite
+       aborts the bin once and hands off as a detection does. A detection of
+       another satellite retires that satellite's ready slots, and the abort
+       goes on. The specification's Release 1.2 section gives the cycles.
+   * - Firmware clears the enable of the active slot while an earlier bin of
+       it waits for its scan (release 1.2)
+     - The waiting bin is scanned and reported. If it is a detection, the
+       idle slot becomes detected and the detection acts as any other.
+   * - Firmware clears the enable of the active slot in the cycle in which its
+       last bin ends (release 1.2)
+     - The slot becomes idle, not done. A bin whose inverse transform has
+       ended before the slot table holds the slot idle is reported, and no
+       abort follows it.
+   * - Firmware enables a slot again, or clears CONTROL.enable, with the next
+       access after an abort (release 1.2)
+     - The hand-off has already taken the next slot when one was ready. A
+       re-enabled slot becomes ready from its first bin. Clearing CONTROL.enable stops only
+       later takes. Drains of aborted requests run on, and the engine reads as
+       busy until they end.
    * - Firmware enables a slot in the cycle in which the engine takes a pick
      - The new slot joins the next pick, three cycles later at most.
    * - Firmware writes the picked slot in the cycle in which the engine would
@@ -488,10 +553,48 @@ follows.
    * - Result backpressure
      - The queue fills, the scan waits before registering its decision, and a
        bin waits before loading into a noncoherent store that has not been
-       scanned. No result word is lost or reordered.
+       scanned. No result word is lost or reordered. An abort in release 1.2
+       drops only the bin in flight, and the hand-off does not wait for the
+       queue.
+   * - An abort while replay or replica requests are outstanding behind a
+       stalled source
+     - Accepted requests drain, and requests not yet accepted are withdrawn.
+       The next slot's first replay request is issued beside at most two
+       draining ones. With three aborted requests outstanding (a second abort
+       during a stalled drain) it waits until at most two remain. The next
+       slot's replica request waits until the aborted one has drained.
    * - A register access during a compute reset
-     - Waits, and completes exactly once after the reset ends.
+     - Waits, and completes exactly once after the reset ends. A compute reset
+       during an abort clears it with everything else, and leaves nothing to
+       drain.
    * - An access interrupted by a fabric reset
      - Not acknowledged. Takes effect once or not at all, never torn.
    * - Two slots with equal priority and uncertainty
      - The lower slot index wins.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule at the register interface: a write of
+SLOT_CONTROL that clears enable in the active slot aborts the bin in flight
+as a detection of its satellite does. You see the following at the ports
+and registers:
+
+- No result words for the aborted bin.
+- Replay and replica requests of the slot withdrawn when not yet accepted,
+  and drained when accepted (``replay_ready`` or ``replica_ready`` held high
+  and the data discarded).
+- The next slot's first ``replay_request_valid`` 5 cycles after the first
+  cycle in which the slot table holds the slot idle (8 after the register
+  file accepts the write), also with two aborted replay requests draining.
+  A detection in the four cycles after that first idle cycle, or a third
+  draining request, can delay it, as the specification gives. The pick
+  leaves out no satellite.
+- SLOT_STATUS of the slot reads 0 (idle), its enable bit reads 0, and
+  IRQ_STATUS.slot_ended is set.
+- HANDOFF_LAST and HANDOFF_MAX count the hand-off.
+- ID reads 0xADA0_0102.
+
+The cycle-by-cycle derivation, the outcome of every case that can meet the
+abort, the pick after an abort and the targets are in the specification's
+Release 1.2 section.

@@ -528,15 +528,26 @@ the slot table, and ``tw`` sits in the centre column beside the butterfly.
 Rows 2 and 3 stand back to back around the capture corridor, where the
 capture path's pins sit on the west and east edges.
 
-Each large unit is fenced into the band that its data flow calls for
-(``flow/regions.tcl``, sourced by global placement). Band A lies between
-rows 1 and 2, band B between rows 3 and 4 in the east and down to the south
-edge in the west. Every fence stands off the read-capture strips by a
-channel of four rows (15.12 µm), in which the wrappers' own logic and repair
-buffers are placed. The fences are exclusive regions, because OpenROAD's
-global and detailed placers keep other cells out of any region whatever its
-type, so a softer guide is not available. The boxes are in µm from the die
-origin, snapped inward to the site and row grid:
+Global placement runs without fences (``ADWA_REGIONS=0``, the default), and
+the floorplan check then holds that the database has no unit fence. Placement
+groups the units by their connections alone, as the layout picture of
+release 1.1 (``runs/images/release_1_1.png``) shows. The butterfly and the
+FFT control fill the centre column from the ``ws`` row down to the ``rep``
+row and the band between ``cg0`` and ``rep`` in the west. The spectral
+multiply takes the band between ``ws0`` and ``cg0`` and the north of the
+centre column. The sample loader stands under the replay pins on the north
+edge and between ``ws1`` and ``cg1``, and the power accumulation in the east
+bands next to ``cg1`` and ``nc0``. The scheduler fills the south band, with
+the sequencer and the register port at its north-west side and the peak scan
+and the result port over the result pins in the south centre. The capture
+path lies in the east corridor between ``cg1`` and ``nc0``.
+
+Fences are an option (``ADWA_REGIONS=1``, ``flow/regions.tcl``). They put
+each large unit into the band that its data flow calls for, as exclusive
+regions standing off the read-capture strips by a channel of four rows
+(15.12 µm), because OpenROAD's placers keep other cells out of any region
+whatever its type. The boxes are in µm from the die origin, snapped inward
+to the site and row grid:
 
 .. list-table::
    :header-rows: 1
@@ -569,19 +580,17 @@ origin, snapped inward to the site and row grid:
      - west row 4 and band B west, with the west 245 µm of the centre column
      - 20.16, 22.68, 1059.36, 510.30
 
-A cell that is already in a read-capture strip stays in its strip. During
-global placement the strips are lifted and put back afterwards with the same
-registers, because strips that settle early otherwise make the placer stop
-on divergence. The target density is a tenth above the fullest fence's fill,
-counted with the placement padding. Buffers that repair inserts inside a
-fence join it before detailed placement, since detailed placement would
-otherwise move them out to the fence's edge. The floorplan check holds every
-fence to its band and every cell of its unit inside it.
-
-Note that with these fences placed timing is 1.2 ns worse than without them
+With the fences, a cell that is already in a read-capture strip stays in its
+strip, the strips are lifted during global placement and put back
+afterwards, and repair buffers inside a fence join it before detailed
+placement. The floorplan check then holds every fence to its band and every
+cell of its unit inside it. The fences cost 1.2 ns of placed setup slack
 (run ``placement_regions``), because the units left outside them are
-squeezed into the corridor. The effect on the clock tree and the routed
-timing, which the fences are meant to improve, is not yet measured.
+squeezed into the corridor, and a fenced run of the current flow stops at
+the clock tree, whose detailed placement can't legalize 593 cells, 555 of
+them tree cells inside the fences. No fenced layout has been routed, so
+their effect on the clock tree and the routed timing is not measured, and
+the releases are built without them.
 
 An SRAM read leaves under 1 ns for wire, setup and skew (8.138 ns less 6.6 ns
 of clock-to-output with its 5% derate and 250 ps of uncertainty), so each
@@ -981,3 +990,349 @@ netlist of ``5a6b1f1`` is:
      - 2,404.32
      - 1,602.72
      - 3.853
+
+Release 1.2: abort on a cleared enable
+--------------------------------------
+
+In release 1.1, clearing ``SLOT_CONTROL.enable`` of the active slot lets its
+bin in flight finish, and a bin at 2 ms coherent integration with 16
+noncoherent intervals holds the engine for about 4.5 ms. In release 1.2 the
+same write aborts the bin in flight as a detection of the slot's satellite
+aborts it. No result word is sent for that bin, accepted replay and replica
+requests of the slot are drained as after a detection, the engine takes the
+next pick, and the slot becomes idle. Nothing was detected, so the next pick
+is made without the aborted slot's satellite exclusion, as after a slot end
+without a detection. Everything else is release 1.1's: the ports, the
+registers apart from ID, the layout and the clocking.
+
+The ID register reads 0xADA0_0102 in release 1.2, against 0xADA0_0100 in
+releases 1.0 and 1.1. Firmware that reads 0xADA0_0102 can rely on the abort.
+
+Build
+~~~~~
+
+``rtl/`` and ``tb/`` stay at release 1.1, and ``make`` still rebuilds
+release 1.1's database from its own scripts. The change is a patch,
+``eco/rtl.patch`` for the RTL and ``eco/tb.patch`` for the testbench, that
+``make eco-sources`` applies to a copy in ``build/eco/src``. Release 1.2 is a
+scripted ECO stage on release 1.1's routed database. It synthesizes the
+patched RTL, brings the changed registers' fan-in cones into the final
+database, removes the cells left without loads, places the new cells in free
+sites without moving any cell of release 1.1, stitches any new register into
+a scan chain and clocks it from an existing gate's branch, reroutes the
+changed nets, and repeats timing and electrical repair on extracted wires.
+Its sign-off level ``adwa_acq_eco`` has the same limits as ``adwa_acq``, a
+``[frozen]`` table against release 1.1's final database, and the targets
+below as its own goals.
+
+The patch changes the next state of five groups of registers and adds none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2 change
+   * - ``u_scheduler.slot_state[i]``
+     - clearing the enable bit makes an active slot idle, as it makes a ready
+       slot idle
+   * - ``u_scheduler.engaged``
+     - also cleared by the write (``stop_write``)
+   * - ``u_scheduler.settle``
+     - loaded with 4 by the write, unless a detection of the slot's
+       satellite aborts it in the same cycle, and not loaded again by a slot
+       end while ``stop_pending`` is set
+   * - ``u_engine.sequencer.abort_q``
+     - also set by ``stop_request`` while the sequencer is active
+   * - ``u_register_port.u_file.global_rdata_q``
+     - the ID value
+
+Hand-off
+~~~~~~~~
+
+The register file applies a slot write two registers after it accepts it.
+Take A as the cycle in which ``u_register_port.u_file`` accepts the write
+(``access_valid``). ``slot_write`` is high in A + 1, and the scheduler applies
+the write in A + 2 (``access_write``, with ``stop_write`` high for the active
+slot). The enable bit of slot s clears in the slot table in cycle T0 = A + 3,
+the first cycle in which ``u_scheduler.slot_state[s]`` holds idle. The
+hand-off is counted from T0 to the next cycle in which
+``replay_request_valid`` is high for the next slot's first request, and
+must not exceed 6 cycles. With no detection in cycles T0 to T0 + 4 and at
+most two aborted replay requests outstanding, it takes 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Cycle
+     - Scheduler
+     - Engine
+   * - A + 2
+     - ``stop_write`` high
+     - active, bin in flight
+   * - T0
+     - ``slot_state[s]`` idle, ``engaged`` low, ``stop_pending`` high,
+       ``settle`` 4; ``candidate`` formed without the exclusion
+     - ``stop_request`` high
+   * - T0 + 1
+     - ``stage1`` holds T0's candidates; ``settle`` 3
+     - ``abort_q`` high: the loaders withdraw or drain, and the FFT, product
+       and power units stop
+   * - T0 + 2
+     - ``stage2``; ``settle`` 2
+     - ``active`` low, so ``take_ready`` is high
+   * - T0 + 3
+     - ``pick``; ``select_onehot`` follows ``pick_next``; ``settle`` 1
+     -
+   * - T0 + 4
+     - ``take_loaded_slot``, ``take_loaded_valid`` and ``take_settings``
+       hold T0's pick; ``settle`` 0; ``take_valid`` high
+     - ``take_fire``; ``replay_issue_valid`` is ``take_valid`` and the loader
+       issues it
+   * - T0 + 5
+     -
+     - ``replay_request_valid`` high
+
+Counted from the acceptance A, the same hand-off takes 8 cycles. The pick
+needs four registered stages after T0 because slots of the aborted satellite
+were left out of every earlier candidate, and ``settle`` holds the take until
+``take_loaded_slot`` holds a pick formed at T0 or later. Between two
+accesses the handshake crosses the clock boundary four times (the
+acknowledge rises and falls in the fabric domain, the request falls and rises
+in the compute domain), which takes more than 82 ns, so the next access is
+accepted in A + 12 at the earliest and no other register access acts in the
+window.
+
+A detection registered in T0 to T0 + 4 can retire the slot that the pick had
+settled on, because the pick at T0 no longer leaves out the aborted satellite.
+The take then waits for a pick formed after the retirement, and the next
+slot's first request follows within 6 cycles of the detection (at most
+T0 + 10), as after any detection.
+
+Outcomes
+~~~~~~~~
+
+The bin in flight at T0 is aborted. The tables give the outcome of each case.
+Every aborted bin leaves the noncoherent store alternation where it was, so
+the next bin reuses its store, and its first interval overwrites the sums
+that the aborted bin left.
+
+.. list-table:: The abort in each phase
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Abort during
+     - Outcome
+   * - Slot setup, replica load
+     - The replica request is withdrawn when it has not been accepted, and
+       its 64 beats are drained otherwise. The first bin's replay requests
+       are withdrawn or drained. CG is left partly written. SETUP_LAST and
+       SETUP_MAX keep their values.
+   * - Slot setup, replica transform
+     - The transform stops at once, and REP is left partly written. The next
+       slot's setup rewrites all of REP before its first forward transform.
+       TRANSFORM_LAST, TRANSFORM_MAX, SETUP_LAST and SETUP_MAX keep their
+       values.
+   * - A bin's load
+     - The sample loader stops writing WS, withdraws a request that was not
+       accepted and drains the rest of every accepted one.
+   * - The forward transform
+     - The transform stops at once. WS is left partly written.
+   * - The product
+     - Forward pass 11 and the product lanes stop. A first millisecond's
+       product is left partly written in CG, a second millisecond's sum in
+       WS.
+   * - The inverse transform
+     - The transform and the power unit stop, leaving the noncoherent store
+       partly written.
+   * - The cycle in which the inverse transform ends
+     - A bin whose last inverse transform issues its last write in T0 or
+       later is aborted without a result. One that issues it in T0 − 1 or
+       earlier is complete, goes to the peak scan and is reported. When that
+       write is in T0 − 1, the slot ends there as after its last bin
+       (``stop_request`` ends it) and there is no abort. The slot stays idle,
+       HANDOFF_LAST keeps its value, and the take is still at T0 + 4. When it
+       is earlier, the next bin has started and is aborted, unless the
+       complete bin was the slot's last (see the last row below).
+   * - The slot's last bin
+     - No result for the bin. The slot becomes idle, not done. The slot end is
+       not reported to the scheduler (``slot_end_valid`` stays low), and
+       IRQ_STATUS.slot_ended is set because the slot leaves the active state.
+
+.. list-table:: The abort with other events
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A bin of the slot waiting for its scan, or being scanned
+     - The bin is complete, so it is scanned and reported (a detection, in
+       contrast, drops it). When it is a detection, the idle slot becomes
+       detected, every ready or active slot of its satellite is retired, and
+       a slot of that satellite that the hand-off gave the engine is aborted
+       as by any detection.
+   * - A detection of the same satellite S, registered in A + 2
+     - The write is applied first, so the slot becomes idle (detected when
+       the detection is of its own bin), and every ready slot of S is
+       retired. The engine takes the detection's abort in T0, the pick keeps
+       the exclusion (no slot of S is left), and the first request follows 3
+       cycles after the detection. ``settle`` is not loaded. HANDOFF_LAST
+       counts from the detection.
+   * - A detection of S registered in T0
+     - One abort, in T0 + 1. Every ready slot of S is retired in T0 + 1. The
+       take is at T0 + 4, or at T0 + 5 when T0's pick named a slot of S, and
+       the first request at T0 + 5 or T0 + 6.
+   * - A detection of another satellite U, registered in A + 2
+     - The abort goes on as without it. Every ready slot of U is retired in
+       T0 and is not in the candidates. The first request is at T0 + 5.
+   * - A detection of U registered in T0
+     - Every ready slot of U is retired in T0 + 1. The take is at T0 + 4, or
+       at T0 + 5 when T0's pick named a slot of U, and the first request at
+       T0 + 5 or T0 + 6.
+   * - Result backpressure
+     - The aborted bin may be waiting to load into an unscanned noncoherent
+       store. It is aborted, its replay requests (issued one load ahead) are
+       withdrawn or drained, and every finished bin still waiting is
+       reported in order. The next slot's first request is issued at T0 + 5
+       as usual, and its first load waits for the same store.
+   * - Replay requests outstanding behind a stalled source
+     - Up to two accepted requests of the aborted slot drain. The next slot's
+       first request is issued at T0 + 5 beside them, so three are then
+       outstanding, and the capture memory's in-order answers give the
+       drained beats first.
+   * - A replica request outstanding behind a stalled source
+     - The accepted replica request drains. The replica loader keeps one
+       request outstanding, so the next slot's replica request waits for the
+       drain. Its setup starts later, but the hand-off does not change.
+   * - The slot enabled again by the next register access
+     - That access is accepted in A + 12 or later, so its write applies in
+       T0 + 11 or later, after the take. The slot becomes ready from its first
+       bin and joins the candidates in the cycle after. It is left out while a
+       slot of its satellite is active. Its replay requests count with any
+       aborted ones still draining, and its replica request waits for the
+       replica drain.
+   * - CONTROL.enable cleared by the next register access
+     - CONTROL.enable clears in T0 + 10 or later, after the take (T0 + 4, or
+       T0 + 9 at the latest after a detection in the window). The taken slot
+       runs to its end, because CONTROL.enable stops only later takes. The
+       drains run to their end. STATUS.busy stays set and the engine-idle
+       interrupt waits until they end, and twiddle accesses are refused
+       meanwhile.
+   * - A compute reset during the abort
+     - The reset clears the slot table, the engine, the loaders, the scan, the
+       result queue and the counters, as any compute reset does. Nothing of
+       the aborted bin is reported. No drain is left, because the replay and
+       replica sources are reset with ``compute_rst_n``.
+   * - A register access in the first cycle after that reset ends
+     - It completes exactly once on the registers as the reset left them:
+       SLOT_STATUS reads 0, HANDOFF_LAST reads 0, ID reads 0xADA0_0102, and a
+       SLOT_CONTROL write with enable set makes its slot ready.
+   * - The write reaches a slot whose last bin has already ended
+     - When the slot end reaches the scheduler in A + 2 or T0, the write is
+       applied first and the slot becomes idle, not done. There is no abort,
+       and the pick is restarted as in the main case. A later write finds the
+       slot done and changes nothing.
+
+Pick after an abort
+~~~~~~~~~~~~~~~~~~~
+
+From T0 the candidates include every ready slot, the aborted slot's
+satellite included, and the rule of priority, then uncertainty, then slot
+index applies. Take ready slots a and b of the aborted satellite S at
+priorities 14 and 6, and c of satellite U at priority 2. The engine takes a
+at T0 + 4. While a is active, b is left out and c waits. When a ends without
+a detection, the pick resettles without the exclusion and takes b. When a
+detects S, b is retired and c is taken. Kept with the exclusion, the pick
+would have put c ahead of a.
+
+Second abort
+~~~~~~~~~~~~
+
+The sample loader keeps at most two replay requests outstanding, and three
+only while it drains. Take slot s1 aborted with two accepted requests
+stalled at the source, and slot s2 taken at its T0 + 4 with its first
+request accepted beside them. When s2's enable is then cleared, three
+aborted requests are outstanding. The next slot s3 is taken at T0 + 4 of the
+second abort, but its first request waits in the sequencer until the
+capture memory has sent all 256 beats of the oldest drained request and at
+most two aborted requests remain. The request is issued in the cycle after
+that last beat and is high one cycle later. The 6-cycle bound holds only
+while at most two aborted requests drain. When s2's first request had not
+been accepted, it is withdrawn, two remain, and s3's first request goes out
+at T0 + 5. Three is the most that can be outstanding, because the loader
+issues nothing while three are.
+
+Hand-off counters
+~~~~~~~~~~~~~~~~~
+
+HANDOFF_LAST and HANDOFF_MAX count every hand-off that follows an abort of
+the bin in flight: from the detection for a detection, as in release 1.1, and
+from T0 for a cleared enable. Each count ends at the next slot's first
+``replay_request_valid``, including any wait for a drain, and is dropped
+when no slot is taken by the 15th cycle after its start. A slot that ends
+without an abort (the row for the cycle in which the inverse transform ends)
+is not counted. After a detection in T0 + 1 to T0 + 4 the count still runs
+from T0, so it can read up to 10.
+
+The testbench prints ``FIGURE abort_handoff_cycles N``, the longest hand-off
+from T0 to the next slot's first ``replay_request_valid`` over the aborts
+by a cleared enable that have at most two aborted requests draining and no
+detection in T0 + 1 to T0 + 4. Its limit is 6. It takes T0 from
+``u_scheduler.slot_state`` and checks the port measurement against
+HANDOFF_LAST.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+These are measured on the ECO's routed database with extracted parasitics,
+by ``signoff`` where it measures them and by the project's own scripts
+otherwise. They are the ECO's targets, not sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Figure
+     - Target
+     - Reason
+   * - Abort hand-off, from the enable bit clearing to the next slot's first
+       replay request
+     - at most 6 compute cycles
+     - A re-planning firmware waits no longer for the engine than the
+       requirements allow after a detection.
+   * - Cells added, removed and resized together (``[frozen]`` figures)
+     - under 1% of the design's cells
+     - The change is a few gates of control logic. A larger count means that
+       repair rebuilt release 1.1's buffering, whose timing was signed off.
+   * - Start cells moved
+     - none
+     - The chip places release 1.1's layout, clock tree and pins. A moved
+       cell would reopen its timing and the clock structure.
+   * - Setup and hold slack at sign-off, every corner and mode
+     - at least 0
+     - The sign-off limit. It replaces release 1.1's bound against release
+       1.0's setup (+0.128 ns), which left 6.4 ps for the abort's logic on the
+       control critical path and for the repair margin step, which cost 27 ps
+       in run ``release_1_1_a``. The setup given up is recorded.
+   * - Capacitance and slew, every net, every corner
+     - at least 5% under the limit
+     - In release 1.1, ``u_engine/cg1/enable_q`` loads 299.3 fF against
+       300 fF at the slow corner, and the chip's own extraction can put a net
+       that close over the limit.
+   * - Full-load standard-cell power
+     - within 2% of release 1.1's 34.49 mW
+     - The added logic switches only on an abort, so a larger change means
+       the ECO disturbed the clock tree or the buffering.
+   * - Idle and partial-load shares of full load
+     - at most 10% and 43%
+     - Release 1.1's targets for the receiver's common conditions (8.1% and
+       41.7% in run ``release_1_1``).
+
+Every other figure of release 1.1 carries over and must hold on the ECO's
+database: SIGNOFF PASS with the same limits, the die, the cell count within
+the plan, the transform, bin and detection hand-off cycles, mean and latest
+``compute_clk`` insertion of at most 3.0 and 3.6 ns at the slow corner, the
+ungated compute tree at most 1.50 mW at idle, clock slew at most 150 ps at
+typical, each SRAM clock within 90 ps of its capture registers, port skew,
+scan through all eight chains, a clock-gate share of at least 90%, IR drop,
+DRC and LVS.

@@ -8,12 +8,13 @@ POWER_ODB ?= build/flow/final.odb
 POWER_SPEF ?= build/flow/final/adwa_acq.spef
 POWER_THREADS ?= 4
 POWER_BUILD ?= build/power
+POWER_DESIGN ?= design.json
 
 # Set POWER_PARASITICS=placement for an estimate on an unrouted database
 POWER_PARASITICS ?= spef
 POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
   --spef $(POWER_SPEF) --parasitics $(POWER_PARASITICS) --corner $(POWER_CORNER) \
-  --threads $(POWER_THREADS) --build $(POWER_BUILD)
+  --threads $(POWER_THREADS) --build $(POWER_BUILD) --design $(POWER_DESIGN)
 
 .PHONY: power-ratio power-ratio-bad power-busy-bad power-breakdown
 

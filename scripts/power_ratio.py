@@ -480,10 +480,15 @@ def main():
     parser.add_argument("--build", default="build/power")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--opt", default="-O2", help="C++ optimization of the simulation model")
+    parser.add_argument("--design", default="design.json", help="design file that names the bench")
+    parser.add_argument("--idle-max", type=float, help="tighter idle share of a release, in percent")
+    parser.add_argument("--partial-max", type=float, help="tighter partial-load share of a release, in percent")
+    parser.add_argument("--full-load-mw", type=float, help="full-load power of the release to hold to")
+    parser.add_argument("--full-load-pct", type=float, default=2.0, help="allowed difference from it, in percent")
     args = parser.parse_args()
 
     try:
-        with open("design.json") as handle:
+        with open(require(args.design, "design file")) as handle:
             design = json.load(handle)
         require(args.netlist, "netlist")
         require(args.odb, "database")
@@ -611,6 +616,10 @@ def report(args, results, windows, swap, busy, path):
         span = f"{window['start_ns']:,} to {window['end_ns']:,}"
         ratio = totals["total"] / full if full > 0 else float("inf")
         limit = LIMITS.get(run)
+        if run == "idle" and args.idle_max is not None:
+            limit = min(limit, args.idle_max / 100)
+        if run == "partial" and args.partial_max is not None:
+            limit = min(limit, args.partial_max / 100)
         state = "full load"
         if limit is not None:
             state = "met" if ratio <= limit else "MISSED"
@@ -621,6 +630,16 @@ def report(args, results, windows, swap, busy, path):
                      f"{'' if limit is None else f'{100 * limit:.0f}%':>6}  {state}")
     if full <= 0:
         errors.append("the workload shows no power")
+
+    # Full load against the release it replaces
+    if args.full_load_mw is not None:
+        change = 100 * (1e3 * full - args.full_load_mw) / args.full_load_mw
+        state = "met" if abs(change) <= args.full_load_pct else "MISSED"
+        lines.append(f"full load {1e3 * full:.3f} mW against {args.full_load_mw:.3f} mW: "
+                     f"{change:+.2f}%, limit {args.full_load_pct:.1f}%: {state}")
+        if state != "met":
+            misses.append(f"full load: {1e3 * full:.3f} mW is {change:+.2f}% from {args.full_load_mw:.3f} mW, "
+                          f"limit {args.full_load_pct:.1f}%")
     lines.append("")
     lines.append("Left out (mW): " + ", ".join(
         f"{run} SRAMs {1e3 * results[run]['excluded']['macro']:.3f}, capture path "
