@@ -63,6 +63,8 @@ eco-function: eco-sources
 -include flow/flow.mk
 include flow/checks.mk
 -include flow/power.mk
+-include flow/eco.mk
+include flow/eco_checks.mk
 
 # Continuous integration: function, then the flow through placement
 ci: model cases function xcheck xcheck-bad ir-sources ir-sources-bad ci-flow

@@ -8,6 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+marked_list = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 srams = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 WIDTH = 1200
@@ -55,6 +56,7 @@ macro_layer = picture_layout.layer(100, 0)
 region_layer = picture_layout.layer(101, 0)
 die_layer = picture_layout.layer(102, 0)
 label_layer = picture_layout.layer(103, 0)
+marker_layer = picture_layout.layer(104, 0)
 patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
 generator = db.TextGenerator.default_generator()
 
@@ -71,6 +73,15 @@ for path in config.lef_files[1:]:
                                            open(path).read(), re.S):
         cell_sizes[macro] = (round(float(width) / source.dbu), round(float(height) / source.dbu))
 
+# Cells to mark, such as those that an ECO added, drawn 12 um wide so that they show at this scale
+marked = set()
+if marked_list:
+    with open(marked_list) as handle:
+        marked = {line.split()[0].replace("\\", "") for line in handle if line.strip() and not line.startswith("#")}
+    print(f"image: {len(marked)} cells to mark from {marked_list}")
+marker_size = round(12.0 / source.dbu)
+marked_found = 0
+
 counts = [0] * len(UNITS)
 for instance in top.each_inst():
     name = instance.property("name")
@@ -80,6 +91,11 @@ for instance in top.each_inst():
     if re.match(r"sg13g2_(fill|decap)", instance.cell.name) or instance.cell.name not in cell_sizes:
         continue
     box = db.Box(0, 0, *cell_sizes[instance.cell.name]).transformed(instance.trans)
+    if name in marked:
+        centre = box.center()
+        canvas.shapes(marker_layer).insert(db.Box(centre.x - marker_size // 2, centre.y - marker_size // 2,
+                                                  centre.x + marker_size // 2, centre.y + marker_size // 2))
+        marked_found += 1
     if instance.cell.name.startswith("RM_IHPSG13"):
         canvas.shapes(macro_layer).insert(box)
         wrapper = re.search(r"(ws0|ws1|cg0|cg1|rep|nc0|nc1|tw)/", name)
@@ -99,6 +115,11 @@ die = top.bbox()
 canvas.shapes(die_layer).insert(die)
 for (name, _, _), count in zip(UNITS, counts):
     print(f"image: {name:14} {count:6} cells")
+if marked_list:
+    missing = len(marked) - marked_found
+    print(f"image: {marked_found} marked cells drawn")
+    if missing:
+        sys.exit(f"image: {missing} cells of {marked_list} are not in {definition}")
 
 # Write the legend under the die, three columns
 line_height = int(die.height() * 0.035)
@@ -109,6 +130,14 @@ for index, (name, _, _) in enumerate(UNITS):
     swatch = db.Box(x, int(y), x + line_height, int(y + line_height))
     canvas.shapes(unit_layers[index]).insert(swatch)
     text = label(name, line_height * 0.8)
+    canvas.shapes(label_layer).insert(text.moved(x + int(1.5 * line_height) - text.bbox().left,
+                                                 int(y) - text.bbox().bottom + line_height // 10))
+if marked_list:
+    index = len(UNITS)
+    x = die.left + (index % 3) * column_width + line_height
+    y = die.bottom - (index // 3 + 1) * line_height * 1.4
+    canvas.shapes(marker_layer).insert(db.Box(x, int(y), x + line_height, int(y + line_height)))
+    text = label(f"ECO cells ({marked_found})", line_height * 0.8)
     canvas.shapes(label_layer).insert(text.moved(x + int(1.5 * line_height) - text.bbox().left,
                                                  int(y) - text.bbox().bottom + line_height // 10))
 
@@ -133,6 +162,7 @@ def show(layer_index, colour, solid, width=1):
 
 for layer_index, (_, _, colour) in zip(unit_layers, UNITS):
     show(layer_index, colour, True)
+show(marker_layer, "#000000", True)
 show(region_layer, "#303030", False)
 show(macro_layer, "#000000", False, 2)
 show(die_layer, "#000000", False, 2)

@@ -9,12 +9,14 @@ POWER_SPEF ?= build/flow/final/adwa_acq.spef
 POWER_THREADS ?= 4
 POWER_BUILD ?= build/power
 POWER_DESIGN ?= design.json
+# Release bars, tighter than the specification's
+POWER_RATIO_ARGS ?=
 
 # Set POWER_PARASITICS=placement for an estimate on an unrouted database
 POWER_PARASITICS ?= spef
 POWER_RATIO = $(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
   --spef $(POWER_SPEF) --parasitics $(POWER_PARASITICS) --corner $(POWER_CORNER) \
-  --threads $(POWER_THREADS) --build $(POWER_BUILD) --design $(POWER_DESIGN)
+  --threads $(POWER_THREADS) --build $(POWER_BUILD) --design $(POWER_DESIGN) $(POWER_RATIO_ARGS)
 
 .PHONY: power-ratio power-ratio-bad power-busy-bad power-breakdown
 
