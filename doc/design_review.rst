@@ -10,7 +10,10 @@ mutants check. R20 to R22 were raised against release 1.0. R23 to R30 come
 from an independent review of release 1.1's clocking plan (specification,
 Release 1.1) against the requirements, made apart from its design, which
 worked cases through trial ``clock_a``'s tree-stage database at the slow,
-fast and typical corners.
+fast and typical corners. R31 to R38 were raised against release 1.1 and the
+release 1.2 plan, and R39 onwards come from an independent review of release
+1.2's specification, made apart from its design, which worked cases cycle by
+cycle through the release 1.1 RTL and a model of the patch.
 Each row gives the failing case, its severity, the fix (or the reason for
 none) and the testbench run or flow run that covers it. The runs are those of
 ``tb/adwa_acq_tb.sv`` and the flow stages in ``flow/``.
@@ -356,3 +359,220 @@ none) and the testbench run or flow run that covers it. The runs are those of
        sign-off judge the result.
      - ``clock_a_reset`` log (five levels); run ``release_1_1``: sign-off
        ``slack`` passed, recovery and removal included
+   * - R31
+     - The floorplan section said that each large unit is fenced into its
+       band and that the floorplan check holds every fence, while the flow
+       places without fences by default (``ADWA_REGIONS=0``) and the check
+       then asserts that there are none.
+     - moderate
+     - The section describes the floorplan as built, with the unit grouping
+       that placement gives and the picture shows, and the fences as an
+       option with their measured cost and run.
+     - ``make check-floorplan`` (no unit fence)
+   * - R32
+     - ``u_engine/cg1/enable_q`` loads 299.3 fF against 300 fF at the slow
+       corner in run ``release_1_1``, 0.7 fF of margin, and the chip's own
+       extraction can put it over.
+     - moderate
+     - Capacitance and slew at least 5% under the limit on every net at
+       every corner, a target of release 1.2 on the ECO's database.
+     - run ``release_1_2`` (pending)
+   * - R33
+     - The README ran to about 17,600 characters, most of them release
+       narratives that the run records already hold.
+     - minor
+     - The README is cut to the design, the picture, the status, the
+       releases and the targets, and each release points to its run record.
+     - README
+   * - R34
+     - Kept with the satellite's exclusion, the pick after an abort by a
+       cleared enable puts a ready slot of the aborted satellite at priority
+       14 behind a slot of another satellite at priority 2.
+     - serious
+     - Nothing was detected, so the pick is made without the exclusion, as
+       after a slot end without a detection.
+     - testbench run (named when the testbench patch lands), with two ready
+       slots of the aborted satellite and one of another
+   * - R35
+     - The register file applies a write two registers after it accepts it,
+       and a resettled pick needs four registered stages, so a hand-off
+       counted from the acceptance takes 8 cycles, over 6.
+     - serious
+     - The hand-off is counted from T0 = A + 3, the first cycle in which
+       ``u_scheduler.slot_state`` holds the slot idle, and derived through
+       the pick's stages (5 cycles).
+     - ``abort_handoff_cycles`` in a testbench run (named when the testbench
+       patch lands), and the specification's derivation
+   * - R36
+     - A second abort while the first slot's requests still drain behind a
+       stalled source leaves three aborted replay requests outstanding, one
+       more than the loader allows beside a new slot's request.
+     - serious
+     - The specification gives the outcome. The next slot's first request
+       waits for the oldest drained request's last beat, and the 6-cycle
+       bound holds only while at most two drain (see R39).
+     - testbench run (named when the testbench patch lands), with the replay
+       source stalled across two aborts
+   * - R37
+     - The bench already has twelve runs, the most that ``signoff`` takes, so
+       the abort's cases can't get runs of their own. Two register writes
+       can't land in adjacent compute cycles, so a case that writes again
+       during the hand-off needs the next access.
+     - moderate
+     - The cases join existing runs other than ``workload``, ``idle`` and
+       ``partial``, whose activity the power targets compare. A second write
+       uses the next register access, in A + 12 at the earliest.
+     - testbench run (named when the testbench patch lands), and the bench
+       build time and CI time in the release record
+   * - R38
+     - Release 1.1's own bound (setup no less than release 1.0's +0.128 ns)
+       leaves 6.4 ps of its +0.13464 ns for the abort's logic and any
+       electrical repair, which cost 27 ps of setup in run ``release_1_1_a``.
+     - moderate
+     - Setup and hold of at least 0 at sign-off replace the bound, and the
+       setup given up is recorded with its cause (see R48).
+     - sign-off ``slack`` on the ECO's database, run ``release_1_2``
+       (pending)
+   * - R39
+     - With the replay source stalled in slot 0's load, the enables of slots
+       0 and 1 (both of satellite S) are cleared 14 cycles apart, so two
+       aborted requests drain and slot 2 of S is taken with its first request
+       accepted beside them. A detection of S in cycle 339 aborts slot 2,
+       three requests drain, and slot 3's first request waits for the oldest
+       drained request's last beat, high in cycle 551, 212 cycles after the
+       detection against requirement 8's 6.
+     - serious
+     - No RTL change. The loader's 2-bit counts hold three requests only
+       while draining, and widening them would add registers, which the ECO
+       does not. The specification states that three aborts within one stall
+       (three detections in release 1.1, also cleared enables in release
+       1.2) make the request wait for the oldest drain's last beat, which
+       misses requirement 8 for that detection, a known limit of release 1.2
+       listed in the README.
+     - testbench run (named when the testbench patch lands), with the replay
+       source stalled across two cleared enables and a detection
+   * - R40
+     - Slot 0 of S is aborted by a cleared enable while slot 3 of U at
+       priority 15 and slot 1 of S at priority 2 are ready, and T0's pick
+       names slot 3. A detection of U in T0 + 4 retires slot 3, slot 1 is
+       taken in T0 + 9 and the request is high in T0 + 10. With three aborted
+       requests draining there is no bound, yet the target and the
+       hand-off's "must" sentence carried no conditions.
+     - serious
+     - Both hold only with at most two aborted replay requests draining at
+       T0 and no detection registered in A + 2 to T0 + 4. Otherwise the
+       request follows a detection in T0 to T0 + 4 within 6 cycles (T0 + 10
+       at the latest), and with three draining it follows the oldest drain's
+       last beat.
+     - ``abort_handoff_cycles`` and the detections in the hand-off window,
+       in a testbench run (named when the testbench patch lands)
+   * - R41
+     - HANDOFF_MAX also counts cleared-enable hand-offs in release 1.2, so
+       ``handoff_cycles`` (limit 6), the larger of the port measurement and
+       HANDOFF_MAX, reads 10 after the cleared enable of R40, in which no
+       detection aborts a bin. A run that covers the abort's cases then fails
+       the detection figure even when every detection hands off in 3 cycles,
+       and the figure can't tell a detection miss from an enable miss.
+     - moderate
+     - The counters count both kinds, as the patch does. Release 1.2's
+       ``handoff_cycles`` is the longest port-measured hand-off from a
+       detection that aborts the bin in flight with at most two aborted
+       replay requests draining, and no longer reads HANDOFF_MAX. The
+       counters are checked against the port measurement case by case.
+     - ``handoff_cycles`` in a testbench run (named when the testbench patch
+       lands)
+   * - R42
+     - A detection of S registered in A + 2 aborts the bin at T0, and the
+       request is high in T0 + 2 while HANDOFF_LAST reads 3, counted from
+       the detection. A one-bin slot whose inverse transform ends with
+       ``fft_done`` in cycle 758 and whose write is accepted in 755 to 757
+       has its slot end reach the scheduler in A + 2 to T0 + 1. It is not
+       aborted, the request is high in T0 + 5, and HANDOFF_LAST keeps its old
+       value. Both fell inside ``abort_handoff_cycles``, whose check against
+       HANDOFF_LAST then fails.
+     - moderate
+     - The figure covers only cleared-enable aborts with no detection
+       registered in A + 2 to T0 + 4, no slot end reaching the scheduler in
+       A + 2 to T0 + 1 and at most two aborted replay requests draining at
+       T0, and the HANDOFF_LAST check applies there only. The specification
+       gives the expected HANDOFF_LAST of the other cases.
+     - ``abort_handoff_cycles`` in a testbench run (named when the testbench
+       patch lands)
+   * - R43
+     - A detection of S registered at T0, with T0's pick naming a slot of S,
+       retires that slot in T0 + 1, the take is in T0 + 5 and the request
+       high in T0 + 6. One of S in A + 2 gives T0 + 2. The interface gave 5
+       cycles with an open delay, and its concurrent-requests row did not say
+       whether the detection was in A + 2 or T0.
+     - moderate
+     - The interface's Release 1.2 section gives the request's cycle for each
+       detection timing and for three drains, and the concurrent-requests
+       row names A + 2.
+     - testbench run (named when the testbench patch lands), with detections
+       in A + 2 and T0
+   * - R44
+     - The target is counted from T0, but its reason said that re-planning
+       firmware waits no longer than after a detection. Worked from the
+       acceptance A, the slot is idle in A + 3, the abort acts in A + 4, the
+       take is in A + 7 and the request high in A + 8, so the firmware waits
+       8 cycles.
+     - moderate
+     - The target is stated as the block's latency from T0, the slot table's
+       clear, with the firmware's view of 8 cycles from A, and the reason
+       makes no claim about the firmware's wait.
+     - specification
+   * - R45
+     - A one-bin slot's inverse transform ends with ``fft_done`` in cycle
+       758. With the write accepted in 756 the bin is complete, is reported,
+       and its slot end reaches the scheduler in T0, but the phase table
+       pointed to the row of an aborted last bin, which gives no result and
+       no slot end.
+     - moderate
+     - The row points to "The write reaches a slot whose last bin has already
+       ended", and "The slot's last bin" covers only an aborted last bin.
+     - specification
+   * - R46
+     - The Scheduler section still said that clearing enable lets an active
+       slot finish its bin, that a slot ending without a detection has no
+       latency limit, and that the next slot's first replay request does not
+       wait for a drain, against the Release 1.2 section.
+     - moderate
+     - The first two are marked as release 1.1's and refer to the Release 1.2
+       section. The drain rule holds while at most two aborted requests
+       drain, and refers to the three-drain case.
+     - specification
+   * - R47
+     - The register accesses' spacing was derived as more than 82 ns, 10.1
+       compute cycles, which supports only A + 11. An access in A + 11 would
+       clear CONTROL.enable in T0 + 9 and stop the latest take after a
+       detection in the window.
+     - minor
+     - The spacing is derived from the bridge's registered stages, more than
+       5 compute and 5 fabric cycles (90.7 ns, 11.1 compute cycles), so
+       A + 12 at the earliest, and 12 to 14 cycles over the clocks' phases.
+     - specification
+   * - R48
+     - The setup row's reason said that release 1.1's bound left 6.4 ps for
+       the abort's logic on the control critical path and the repair margin
+       step, which cost 27 ps in run ``release_1_1_a``. Release 1.1's worst
+       path runs from ``u_engine/spectral/quantize_valid`` to an FFT gate
+       enable (+0.13464 ns), the scheduler's paths had +0.20 ns, and the
+       27 ps came from the electrical ECO trial, while the margin step raised
+       setup from +0.077 to +0.135 ns.
+     - minor
+     - The reason names the 5% capacitance margin as what costs setup, with
+       the trial's figures (1.1 times the slow corner's capacitance,
+       ``buf_8`` at 14 drivers, setup from +0.077 to +0.050 ns).
+     - specification, and the setup given up in run ``release_1_2``
+       (pending)
+   * - R49
+     - The result-backpressure and stalled-source rows said that the next
+       slot's first request is issued at T0 + 5, where it is issued in T0 + 4
+       and high in T0 + 5. The text also had a slot aborted with two accepted
+       requests, but a running slot has at most one replay request of its
+       own outstanding, so two draining requests need an earlier abort and
+       three need three aborts in one stall.
+     - minor
+     - Reworded, and the three-drain case is described as three aborts
+       within one stall.
+     - specification

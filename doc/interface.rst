@@ -510,12 +510,15 @@ follows.
        Release 1.2: clearing enable aborts the bin in flight, without a
        result, and the slot becomes idle (see `Release 1.2`_). Release 1.1:
        clearing enable lets the bin in flight finish.
-   * - Firmware clears the enable of the active slot in the cycle in which
-       the scan registers a detection (release 1.2)
+   * - Firmware clears the enable of the active slot, and the scan registers
+       a detection in A + 2, the cycle in which the scheduler applies the
+       write (release 1.2, see `Release 1.2`_)
      - The write is applied first. A detection of the slot's own satellite
-       aborts the bin once and hands off as a detection does. A detection of
+       aborts the bin once and hands off as a detection does, with the next
+       slot's first request 3 cycles after it (T0 + 2). A detection of
        another satellite retires that satellite's ready slots, and the abort
-       goes on. The specification's Release 1.2 section gives the cycles.
+       goes on (T0 + 5). `Release 1.2`_ gives the cycles for a detection in
+       T0 to T0 + 4.
    * - Firmware clears the enable of the active slot while an earlier bin of
        it waits for its scan (release 1.2)
      - The waiting bin is scanned and reported. If it is a detection, the
@@ -560,8 +563,9 @@ follows.
        stalled source
      - Accepted requests drain, and requests not yet accepted are withdrawn.
        The next slot's first replay request is issued beside at most two
-       draining ones. With three aborted requests outstanding (a second abort
-       during a stalled drain) it waits until at most two remain. The next
+       draining ones. With three aborted requests draining (three aborts
+       within one stall of the capture memory) it waits for the last beat of
+       the oldest drained request, so the hand-off has no bound. The next
        slot's replica request waits until the aborted one has drained.
    * - A register access during a compute reset
      - Waits, and completes exactly once after the reset ends. A compute reset
@@ -577,23 +581,45 @@ Release 1.2
 
 Release 1.2 changes one rule at the register interface: a write of
 SLOT_CONTROL that clears enable in the active slot aborts the bin in flight
-as a detection of its satellite does. You see the following at the ports
-and registers:
+as a detection of its satellite does. Take A as the cycle in which the
+register file accepts the write, and T0 = A + 3 as the first cycle in which
+the slot table holds the slot idle. You see the following at the ports and
+registers:
 
 - No result words for the aborted bin.
 - Replay and replica requests of the slot withdrawn when not yet accepted,
   and drained when accepted (``replay_ready`` or ``replica_ready`` held high
   and the data discarded).
-- The next slot's first ``replay_request_valid`` 5 cycles after the first
-  cycle in which the slot table holds the slot idle (8 after the register
-  file accepts the write), also with two aborted replay requests draining.
-  A detection in the four cycles after that first idle cycle, or a third
-  draining request, can delay it, as the specification gives. The pick
-  leaves out no satellite.
+- The next slot's first ``replay_request_valid`` in the cycle that the table
+  below gives. The pick leaves out no satellite.
 - SLOT_STATUS of the slot reads 0 (idle), its enable bit reads 0, and
   IRQ_STATUS.slot_ended is set.
-- HANDOFF_LAST and HANDOFF_MAX count the hand-off.
+- HANDOFF_LAST and HANDOFF_MAX count the hand-off from T0, or from the
+  detection when one of the slot's own satellite in A + 2 aborts the bin.
 - ID reads 0xADA0_0102.
+
+.. list-table:: First replay request of the next slot
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - ``replay_request_valid`` first high in
+   * - No detection registered in A + 2 to T0 + 4, and at most two aborted
+       replay requests draining
+     - T0 + 5, which is A + 8
+   * - A detection of the slot's own satellite registered in A + 2
+     - T0 + 2, 3 cycles after the detection
+   * - A detection of another satellite registered in A + 2
+     - T0 + 5
+   * - A detection registered in T0
+     - T0 + 5, or T0 + 6 when the slot that the pick had settled on is
+       retired by it
+   * - A detection registered in T0 + 1 to T0 + 4
+     - within 6 cycles of the detection, T0 + 10 at the latest
+   * - Three aborted replay requests draining (three aborts within one stall
+       of the capture memory)
+     - the cycle after the oldest drained request's last beat, plus one,
+       with no bound
 
 The cycle-by-cycle derivation, the outcome of every case that can meet the
 abort, the pick after an abort and the targets are in the specification's

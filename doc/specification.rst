@@ -374,8 +374,9 @@ Each slot holds the settings listed in :doc:`interface` and a state:
      - another slot of the same satellite detected it
 
 Setting the enable bit of a slot that is not ready or active makes it ready
-from its first bin. Clearing it makes a ready slot idle, and lets an active
-slot finish its bin in flight and then go idle.
+from its first bin. Clearing it makes a ready slot idle. In release 1.1 it
+lets an active slot finish its bin in flight and then go idle. In release 1.2
+it aborts the bin in flight (see `Release 1.2: abort on a cleared enable`_).
 
 The pick runs continuously in a registered tree of three stages. Among ready
 slots it takes the highest priority, then the smallest aiding uncertainty,
@@ -404,19 +405,23 @@ A detection of satellite S acts in the cycle after the scan registers it:
 
 Otherwise the bin in flight goes on. When a slot ends without a detection
 there is no latency limit, and the pick resettles without the exclusion, so a
-ready slot of the same satellite with a higher priority comes first.
+ready slot of the same satellite with a higher priority comes first. In
+release 1.2 the abort by a cleared enable, which also ends a slot without a
+detection, has a hand-off target of its own (see `Hand-off`_).
 
 An aborted load does not cut a replay or replica response short. The loaders
 count the beats of every accepted request and drain the rest of an aborted
 one. A request that was not yet accepted is withdrawn and replaced, because
 the sources sample request fields only when valid and ready are both high.
 
-The next slot's first replay request does not wait for a drain. It is issued
-while up to two requests of the aborted slot are still being drained, so up
-to three replay requests can then be outstanding. The capture memory answers
-in order, so the drained beats still arrive first. Without this, a source
-that stalls a drained request would hold up the hand-off for as long as it
-stalls.
+While at most two aborted replay requests drain, the next slot's first replay
+request does not wait for them. It is issued beside them, so up to three
+replay requests can then be outstanding. The capture memory answers in order,
+so the drained beats still arrive first. Without this, a source that stalls a
+drained request would hold up the hand-off for as long as it stalls. Three
+aborted requests drain only after three aborts within one stall of the
+capture memory, and the next slot's first request then waits for a drain,
+which misses requirement 8 (see `Three aborts within one stall`_).
 
 Clocks, resets and modes
 ------------------------
@@ -911,7 +916,11 @@ The testbench prints these figures:
      - 11,600
    * - ``FIGURE handoff_cycles N``
      - from a detection to the next slot's first ``replay_request_valid``, the
-       larger of the port measurement and the HANDOFF_MAX counter
+       larger of the port measurement and the HANDOFF_MAX counter. Release
+       1.2: the longest port-measured hand-off from a detection that aborts
+       the bin in flight with at most two aborted replay requests draining.
+       It no longer reads HANDOFF_MAX, which also counts the hand-offs of
+       cleared enables (see `Hand-off counters`_).
      - 6
    * - ``FIGURE slot_setup_cycles N``
      - longest slot setup, from the SETUP_MAX counter
@@ -920,8 +929,12 @@ The testbench prints these figures:
 The detection is the cycle in which the peak scan registers its threshold
 decision. With the result queue empty this is the cycle in which the
 detection's first result word is first presented, so the port measurement
-holds only then. The counter covers the runs in which ``result_ready`` is held
-low.
+holds only then. In release 1.1 the counter covers the runs in which
+``result_ready`` is held low. In release 1.2 HANDOFF_LAST and HANDOFF_MAX are
+checked against the port measurement case by case, in the runs where they
+apply. Under result backpressure the port does not show the detection, so
+there HANDOFF_LAST is read after each detection's hand-off and must not
+exceed 6 while at most two aborted replay requests drain.
 
 RTL freeze
 ----------
@@ -1056,9 +1069,9 @@ the write in A + 2 (``access_write``, with ``stop_write`` high for the active
 slot). The enable bit of slot s clears in the slot table in cycle T0 = A + 3,
 the first cycle in which ``u_scheduler.slot_state[s]`` holds idle. The
 hand-off is counted from T0 to the next cycle in which
-``replay_request_valid`` is high for the next slot's first request, and
-must not exceed 6 cycles. With no detection in cycles T0 to T0 + 4 and at
-most two aborted replay requests outstanding, it takes 5:
+``replay_request_valid`` is high for the next slot's first request. It must
+not exceed 6 cycles while at most two aborted replay requests drain at T0 and
+no detection is registered in A + 2 to T0 + 4. In that case it takes 5:
 
 .. list-table::
    :header-rows: 1
@@ -1072,42 +1085,83 @@ most two aborted replay requests outstanding, it takes 5:
      - active, bin in flight
    * - T0
      - ``slot_state[s]`` idle, ``engaged`` low, ``stop_pending`` high,
-       ``settle`` 4; ``candidate`` formed without the exclusion
+       ``settle`` 4, and ``candidate`` formed without the exclusion
      - ``stop_request`` high
    * - T0 + 1
-     - ``stage1`` holds T0's candidates; ``settle`` 3
-     - ``abort_q`` high: the loaders withdraw or drain, and the FFT, product
-       and power units stop
+     - ``stage1`` holds T0's candidates, ``settle`` 3
+     - ``abort_q`` high, so the loaders withdraw or drain, and the FFT,
+       product and power units stop
    * - T0 + 2
-     - ``stage2``; ``settle`` 2
+     - ``stage2``, ``settle`` 2
      - ``active`` low, so ``take_ready`` is high
    * - T0 + 3
-     - ``pick``; ``select_onehot`` follows ``pick_next``; ``settle`` 1
+     - ``pick``, ``select_onehot`` follows ``pick_next``, ``settle`` 1
      -
    * - T0 + 4
      - ``take_loaded_slot``, ``take_loaded_valid`` and ``take_settings``
-       hold T0's pick; ``settle`` 0; ``take_valid`` high
-     - ``take_fire``; ``replay_issue_valid`` is ``take_valid`` and the loader
-       issues it
+       hold T0's pick, ``settle`` 0, ``take_valid`` high
+     - ``take_fire``, and the loader issues ``replay_issue_valid``, which is
+       ``take_valid``
    * - T0 + 5
      -
      - ``replay_request_valid`` high
 
-Counted from the acceptance A, the same hand-off takes 8 cycles. The pick
-needs four registered stages after T0 because slots of the aborted satellite
-were left out of every earlier candidate, and ``settle`` holds the take until
-``take_loaded_slot`` holds a pick formed at T0 or later. Between two
-accesses the handshake crosses the clock boundary four times (the
-acknowledge rises and falls in the fabric domain, the request falls and rises
-in the compute domain), which takes more than 82 ns, so the next access is
-accepted in A + 12 at the earliest and no other register access acts in the
-window.
+The pick needs four registered stages after T0 because slots of the aborted
+satellite were left out of every earlier candidate, and ``settle`` holds the
+take until ``take_loaded_slot`` holds a pick formed at T0 or later. Seen
+from the firmware, the hand-off is counted from the acceptance A and takes 8
+cycles.
 
-A detection registered in T0 to T0 + 4 can retire the slot that the pick had
-settled on, because the pick at T0 no longer leaves out the aborted satellite.
-The take then waits for a pick formed after the retirement, and the next
-slot's first request follows within 6 cycles of the detection (at most
-T0 + 10), as after any detection.
+Otherwise these bounds apply:
+
+- A detection registered in A + 2 acts with the write. One of the slot's own
+  satellite aborts the bin itself, and the request is high in T0 + 2, 3
+  cycles after the detection. One of another satellite leaves it at T0 + 5.
+- After a detection registered in T0 to T0 + 4 the request is high within 6
+  cycles of that detection, so in T0 + 10 at the latest. Such a detection can
+  retire the slot that the pick had settled on, because the pick at T0 no
+  longer leaves out the aborted satellite, and the take then waits for a pick
+  formed after the retirement.
+- With three aborted replay requests draining, the request follows the
+  oldest drained request's last beat, and there is no bound (see
+  `Three aborts within one stall`_).
+
+No other register access acts in the window, because the next access is
+accepted in A + 12 at the earliest. Between two accesses the bridge's
+handshake passes through these registered stages in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Stage
+     - Clock
+     - Least time
+   * - Acknowledge raised (``ack``)
+     - compute
+     - 1 cycle, in A + 1
+   * - Acknowledge synchronized, ``reg_ack`` raised and ``request`` dropped
+     - fabric
+     - more than 2 cycles
+   * - Request drop synchronized, ``ack`` dropped
+     - compute
+     - more than 2 cycles
+   * - Acknowledge drop synchronized, next request captured and raised
+       (``capture``, ``request``)
+     - fabric
+     - more than 3 cycles
+   * - Request synchronized, ``access_valid``
+     - compute
+     - more than 2 cycles
+
+A synchronizer's first stage can sample its input just after it changes, so a
+stage of n registers takes more than n − 1 cycles. The stages add up to more
+than 5 compute and 5 fabric cycles (90.7 ns, or 11.1 compute cycles), so the
+next ``access_valid`` is in A + 12 at the earliest. Over every phase of
+``fabric_clk`` against ``compute_clk`` the same stages give 12 to 14 cycles.
+A fabric master that drops ``reg_req`` after the acknowledge and raises it
+again one cycle later, the fastest that the interface allows, has it high
+again before the bridge can accept it.
 
 Outcomes
 ~~~~~~~~
@@ -1152,12 +1206,14 @@ that the aborted bin left.
        write is in T0 − 1, the slot ends there as after its last bin
        (``stop_request`` ends it) and there is no abort. The slot stays idle,
        HANDOFF_LAST keeps its value, and the take is still at T0 + 4. When it
-       is earlier, the next bin has started and is aborted, unless the
-       complete bin was the slot's last (see the last row below).
-   * - The slot's last bin
-     - No result for the bin. The slot becomes idle, not done. The slot end is
-       not reported to the scheduler (``slot_end_valid`` stays low), and
-       IRQ_STATUS.slot_ended is set because the slot leaves the active state.
+       is earlier, the next bin has started and is aborted. When the complete
+       bin was the slot's last, the row "The write reaches a slot whose last
+       bin has already ended" in the next table gives the outcome.
+   * - The slot's last bin, aborted
+     - This row covers only a last bin that is aborted. No result for the bin.
+       The slot becomes idle, not done. The slot end is not reported to the
+       scheduler (``slot_end_valid`` stays low), and IRQ_STATUS.slot_ended is
+       set because the slot leaves the active state.
 
 .. list-table:: The abort with other events
    :header-rows: 1
@@ -1193,13 +1249,18 @@ that the aborted bin left.
      - The aborted bin may be waiting to load into an unscanned noncoherent
        store. It is aborted, its replay requests (issued one load ahead) are
        withdrawn or drained, and every finished bin still waiting is
-       reported in order. The next slot's first request is issued at T0 + 5
-       as usual, and its first load waits for the same store.
+       reported in order. The next slot's first request is issued in T0 + 4
+       and is high in T0 + 5 as usual, and its first load waits for the same
+       store.
    * - Replay requests outstanding behind a stalled source
-     - Up to two accepted requests of the aborted slot drain. The next slot's
-       first request is issued at T0 + 5 beside them, so three are then
-       outstanding, and the capture memory's in-order answers give the
-       drained beats first.
+     - The accepted requests drain. A running slot has at most one replay
+       request of its own outstanding, so a second draining request is left
+       from an earlier abort in the same stall. With up to two draining, the
+       next slot's first request is issued in T0 + 4 beside them and is high
+       in T0 + 5, so three are then outstanding, and the capture memory's
+       in-order answers give the drained beats first. Three draining requests
+       follow three aborts within one stall (see `Three aborts within one
+       stall`_).
    * - A replica request outstanding behind a stalled source
      - The accepted replica request drains. The replica loader keeps one
        request outstanding, so the next slot's replica request waits for the
@@ -1245,41 +1306,95 @@ a detection, the pick resettles without the exclusion and takes b. When a
 detects S, b is retired and c is taken. Kept with the exclusion, the pick
 would have put c ahead of a.
 
-Second abort
-~~~~~~~~~~~~
+Three aborts within one stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sample loader keeps at most two replay requests outstanding, and three
-only while it drains. Take slot s1 aborted with two accepted requests
-stalled at the source, and slot s2 taken at its T0 + 4 with its first
-request accepted beside them. When s2's enable is then cleared, three
-aborted requests are outstanding. The next slot s3 is taken at T0 + 4 of the
-second abort, but its first request waits in the sequencer until the
-capture memory has sent all 256 beats of the oldest drained request and at
-most two aborted requests remain. The request is issued in the cycle after
-that last beat and is high one cycle later. The 6-cycle bound holds only
-while at most two aborted requests drain. When s2's first request had not
-been accepted, it is withdrawn, two remain, and s3's first request goes out
-at T0 + 5. Three is the most that can be outstanding, because the loader
-issues nothing while three are.
+only while it drains. Its 2-bit counts can't hold a fourth request, so while
+three aborted requests drain, the next slot's first request waits. A running
+slot has at most one replay request of its own outstanding, because it issues
+the next one only after the last beat of the one before. Three aborted
+requests therefore need three aborts within one stall of the capture memory.
+In release 1.1 these are three detections, at least one scan (2,048 cycles)
+apart. In release 1.2 two cleared enables, about 12 cycles apart, and one
+detection are enough:
+
+1. Slot s1 is aborted by a cleared enable while its request stalls at the
+   source. Slot s2 is taken at T0 + 4, and its first request is accepted
+   beside the draining one.
+2. The next register access clears the enable of s2. Both requests drain, and
+   slot s3 is taken and has its first request accepted beside them, so three
+   are outstanding.
+3. A detection of s3's satellite aborts s3, and all three drain. The next
+   slot s4 is taken at the usual cycle, but its first request waits in the
+   sequencer until the capture memory has sent all 256 beats of the oldest
+   drained request. It is issued in the cycle after that last beat and is
+   high one cycle later.
+
+Requirement 8 (at most 6 cycles from a detection to the next slot's first
+replay request) is then missed for that detection, because the request
+follows the oldest drain's last beat, however long the source stalls. A
+cleared enable in place of the detection in step 3 has no bound either. This
+is a known limit of release 1.2. Widening the loader's counts would add
+registers, which the ECO does not, and the capture memory would have to
+accept a fourth request. When the first request of s2 or s3 had not been
+accepted at the next abort, it is withdrawn, at most two remain, and the
+hand-off is the usual one. Three is the most that can be outstanding, because
+the loader issues nothing while three are.
 
 Hand-off counters
 ~~~~~~~~~~~~~~~~~
 
-HANDOFF_LAST and HANDOFF_MAX count every hand-off that follows an abort of
-the bin in flight: from the detection for a detection, as in release 1.1, and
-from T0 for a cleared enable. Each count ends at the next slot's first
-``replay_request_valid``, including any wait for a drain, and is dropped
-when no slot is taken by the 15th cycle after its start. A slot that ends
-without an abort (the row for the cycle in which the inverse transform ends)
-is not counted. After a detection in T0 + 1 to T0 + 4 the count still runs
-from T0, so it can read up to 10.
+In release 1.2, HANDOFF_LAST and HANDOFF_MAX count both kinds of hand-off
+that follow an abort of the bin in flight: from the detection for a
+detection, as in release 1.1, and from T0 for a cleared enable. Each count
+ends at the next slot's first ``replay_request_valid``, including any wait
+for a drain, and is dropped when no slot is taken by the 15th cycle after its
+start. HANDOFF_MAX therefore gives requirement 8's figure only in a run
+without cleared-enable aborts and without three draining requests.
+
+.. list-table:: Expected HANDOFF_LAST after a cleared enable
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - First request high in
+     - HANDOFF_LAST
+   * - No detection registered in A + 2 to T0 + 4, no slot end reaching the
+       scheduler in A + 2 to T0 + 1, at most two aborted replay requests
+       draining at T0
+     - T0 + 5
+     - 5
+   * - A detection of the slot's own satellite registered in A + 2
+     - T0 + 2
+     - 3, counted from the detection
+   * - A detection of another satellite registered in A + 2
+     - T0 + 5
+     - 5
+   * - A detection registered in T0
+     - T0 + 5 or T0 + 6
+     - 5 or 6
+   * - A detection registered in T0 + 1 to T0 + 4
+     - T0 + 5 to T0 + 10
+     - 5 to 10, counted from T0
+   * - Three aborted replay requests draining
+     - the cycle after the oldest drained request's last beat, plus one
+     - cycles from T0, no bound
+   * - A slot end reaching the scheduler in A + 2 to T0 + 1 (no abort)
+     - T0 + 5
+     - unchanged
+   * - No ready slot
+     - none
+     - unchanged
 
 The testbench prints ``FIGURE abort_handoff_cycles N``, the longest hand-off
-from T0 to the next slot's first ``replay_request_valid`` over the aborts
-by a cleared enable that have at most two aborted requests draining and no
-detection in T0 + 1 to T0 + 4. Its limit is 6. It takes T0 from
-``u_scheduler.slot_state`` and checks the port measurement against
-HANDOFF_LAST.
+from T0 to the next slot's first ``replay_request_valid`` over the aborts by
+a cleared enable of the table's first row. Its limit is 6. The testbench
+takes A from ``u_register_port.u_file.access_valid``, T0 from
+``u_scheduler.slot_state``, detections from ``u_scheduler.decision_valid``
+with ``decision_detect``, slot ends from ``u_scheduler.slot_end_valid``, and
+the draining requests from the replay port. It checks HANDOFF_LAST against
+the port measurement in these cases only.
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1295,11 +1410,18 @@ otherwise. They are the ECO's targets, not sign-off limits.
    * - Figure
      - Target
      - Reason
-   * - Abort hand-off, from the enable bit clearing to the next slot's first
-       replay request
+   * - Abort hand-off by a cleared enable, from T0 (the slot table's clear)
+       to the next slot's first replay request, with at most two aborted
+       replay requests draining at T0 and no detection registered in A + 2 to
+       T0 + 4
      - at most 6 compute cycles
-     - A re-planning firmware waits no longer for the engine than the
-       requirements allow after a detection.
+     - The block's own latency, held to the 6 cycles that requirement 8
+       allows after a detection and counted in the same way, from the first
+       cycle in which the block holds the event (for a detection its
+       registered decision, here the slot table's clear). The firmware sees
+       8 cycles from the acceptance A, because the write is applied two
+       registers after it is accepted. `Hand-off`_ gives the bounds outside
+       these conditions.
    * - Cells added, removed and resized together (``[frozen]`` figures)
      - under 1% of the design's cells
      - The change is a few gates of control logic. A larger count means that
@@ -1311,9 +1433,17 @@ otherwise. They are the ECO's targets, not sign-off limits.
    * - Setup and hold slack at sign-off, every corner and mode
      - at least 0
      - The sign-off limit. It replaces release 1.1's bound against release
-       1.0's setup (+0.128 ns), which left 6.4 ps for the abort's logic on the
-       control critical path and for the repair margin step, which cost 27 ps
-       in run ``release_1_1_a``. The setup given up is recorded.
+       1.0's setup (+0.128 ns), because the capacitance margin of the next
+       row costs setup. Release 1.1's worst setup path runs from
+       ``u_engine/spectral/quantize_valid`` to an FFT gate enable
+       (+0.13464 ns), and the scheduler's control paths, which the abort's
+       logic joins, had +0.20 ns at worst (``engaged_satellite`` into the
+       pick's first stage, flow's final report of run ``release_1_1``). The
+       electrical ECO trial of run ``release_1_1_a`` read the extraction at
+       1.1 times the slow corner's capacitance and gave each of the 14
+       drivers then over the limit a ``buf_8``, which took setup from +0.077
+       to +0.050 ns (27 ps) and hold from +0.054 to +0.026 ns. The setup
+       given up is recorded.
    * - Capacitance and slew, every net, every corner
      - at least 5% under the limit
      - In release 1.1, ``u_engine/cg1/enable_q`` loads 299.3 fF against
@@ -1330,9 +1460,10 @@ otherwise. They are the ECO's targets, not sign-off limits.
 
 Every other figure of release 1.1 carries over and must hold on the ECO's
 database: SIGNOFF PASS with the same limits, the die, the cell count within
-the plan, the transform, bin and detection hand-off cycles, mean and latest
-``compute_clk`` insertion of at most 3.0 and 3.6 ns at the slow corner, the
-ungated compute tree at most 1.50 mW at idle, clock slew at most 150 ps at
-typical, each SRAM clock within 90 ps of its capture registers, port skew,
-scan through all eight chains, a clock-gate share of at least 90%, IR drop,
-DRC and LVS.
+the plan, the transform and bin cycles, the detection hand-off cycles with
+at most two aborted replay requests draining (see `Three aborts within one
+stall`_), mean and latest ``compute_clk`` insertion of at most 3.0 and 3.6 ns
+at the slow corner, the ungated compute tree at most 1.50 mW at idle, clock
+slew at most 150 ps at typical, each SRAM clock within 90 ps of its capture
+registers, port skew, scan through all eight chains, a clock-gate share of at
+least 90%, IR drop, DRC and LVS.
