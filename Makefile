@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/adwa_acq.toml
 
-.PHONY: all model cases bench mutants coverage function xcheck xcheck-bad ci ci-flow signoff clean eco-sources eco-bench eco-function
+.PHONY: all model cases bench mutants coverage function xcheck xcheck-bad ci ci-flow signoff clean eco-sources eco-bench eco-function eco-early
 
 all: cases bench
 
@@ -60,29 +60,36 @@ eco-bench: eco-sources
 eco-function: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
 
+eco-early: eco-synth
+	signoff run $(ECO_CONFIG) --early build/eco/flow/1_synth.v
+
 -include flow/flow.mk
 include flow/checks.mk
 -include flow/power.mk
 -include flow/eco.mk
 include flow/eco_checks.mk
 
-# Continuous integration: function, then the flow through placement
-ci: model cases function xcheck xcheck-bad ir-sources ir-sources-bad ci-flow
+# Continuous integration: function of both releases, then the flow through placement, and release 1.2's
+# constraints on its synthesized netlist, since CI places only release 1.1
+ci: model cases function eco-function xcheck xcheck-bad ir-sources ir-sources-bad eco-ir-sources ci-flow eco-early
 	@echo "ci: all steps passed"
 
 ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
-# Full build to GDS and hand-off views, then sign-off and the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did.
-# The project's checks run one after another beside the sign-off run, whose drc takes two hours.
+# Full build to GDS and hand-off views of release 1.1 and of release 1.2's ECO, then sign-off of both
+# levels and the project's own checks. Every check runs even when an earlier one fails, and the target
+# fails if any did. The project's checks run one after another beside the two sign-off runs.
 SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-breakdown power-ratio-bad power-busy-bad ir-sources ir-sources-bad check-routed check-routed-bad views-readback views-readback-bad
 SIGNOFF_ARGS ?=
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	wait $$signoff_pid || failed="$$failed signoff"; \
-	cat build/signoff.log; \
+	( signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status; \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1; echo $$? > build/signoff_eco.status ) & signoff_pid=$$!; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	wait $$signoff_pid; \
+	cat build/signoff.log build/signoff_eco.log; \
+	test "$$(cat build/signoff.status)" = 0 || failed="$$failed signoff-adwa_acq"; \
+	test "$$(cat build/signoff_eco.status)" = 0 || failed="$$failed signoff-adwa_acq_eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all checks passed"
 

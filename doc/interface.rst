@@ -292,7 +292,9 @@ words, so a decision never waits inside the block, and with the queue empty
 word 0 is presented in the cycle in which the decision is registered.
 
 With the scan idle and the queue empty, word 0 of a bin is presented 2,055
-cycles after the cycle in which the bin's last inverse transform ends. A
+cycles after the cycle that follows the last write of the bin's last inverse
+transform. The abort outcomes of release 1.2 count from that last write
+itself. A
 decision that waits for room is registered in the second cycle after the
 cycle in which the result word that frees the room is taken, so the
 testbench can place a detection in a chosen cycle.

@@ -917,10 +917,10 @@ The testbench prints these figures:
    * - ``FIGURE handoff_cycles N``
      - from a detection to the next slot's first ``replay_request_valid``, the
        larger of the port measurement and the HANDOFF_MAX counter. Release
-       1.2: the longest port-measured hand-off from a detection that aborts
-       the bin in flight with at most two aborted replay requests draining.
-       It no longer reads HANDOFF_MAX, which also counts the hand-offs of
-       cleared enables (see `Hand-off counters`_).
+       1.2: the larger of the port measurement and HANDOFF_MAX over every
+       hand-off that follows an abort, detections and cleared enables alike
+       (see `Hand-off counters`_), leaving out only a wait for the oldest of
+       three aborted replay requests, which the testbench checks on its own.
      - 6
    * - ``FIGURE slot_setup_cycles N``
      - longest slot setup, from the SETUP_MAX counter
@@ -1390,11 +1390,15 @@ without cleared-enable aborts and without three draining requests.
 The testbench prints ``FIGURE abort_handoff_cycles N``, the longest hand-off
 from T0 to the next slot's first ``replay_request_valid`` over the aborts by
 a cleared enable of the table's first row. Its limit is 6. The testbench
-takes A from ``u_register_port.u_file.access_valid``, T0 from
-``u_scheduler.slot_state``, detections from ``u_scheduler.decision_valid``
-with ``decision_detect``, slot ends from ``u_scheduler.slot_end_valid``, and
-the draining requests from the replay port. It checks HANDOFF_LAST against
-the port measurement in these cases only.
+reaches into no signal of the design, so it derives T0 from the register
+port: the bridge takes ``reg_req`` at the first fabric edge that sees it and
+raises its crossing request at the next fabric edge, and T0 is the sixth
+compute cycle after the first compute edge that follows that crossing. A
+write that the testbench places for a chosen cycle fails the run when the
+cycle that it reaches differs from this prediction. Detections,
+slot ends and the draining requests are known to the testbench from the
+stimulus that it gives and from the result and replay ports. It checks
+HANDOFF_LAST against the port measurement in these cases only.
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
