@@ -391,8 +391,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - serious
      - Nothing was detected, so the pick is made without the exclusion, as
        after a slot end without a detection.
-     - testbench run (named when the testbench patch lands), with two ready
-       slots of the aborted satellite and one of another
+     - ``detect`` (``make eco-bench`` at ``7a90627``): slots of the aborted satellite at priorities 14
+       and 6 and one of another at 2 are taken in that order
    * - R35
      - The register file applies a write two registers after it accepts it,
        and a resettled pick needs four registered stages, so a hand-off
@@ -401,8 +401,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - The hand-off is counted from T0 = A + 3, the first cycle in which
        ``u_scheduler.slot_state`` holds the slot idle, and derived through
        the pick's stages (5 cycles).
-     - ``abort_handoff_cycles`` in a testbench run (named when the testbench
-       patch lands), and the specification's derivation
+     - ``abort_handoff_cycles`` 5 in ``detect``, ``coherent2``,
+       ``extremes`` and ``backpressure`` (``make eco-bench`` at ``7a90627``), and the specification's
+       derivation
    * - R36
      - A second abort while the first slot's requests still drain behind a
        stalled source leaves three aborted replay requests outstanding, one
@@ -411,8 +412,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - The specification gives the outcome. The next slot's first request
        waits for the oldest drained request's last beat, and the 6-cycle
        bound holds only while at most two drain (see R39).
-     - testbench run (named when the testbench patch lands), with the replay
-       source stalled across two aborts
+     - ``detect`` (``make eco-bench`` at ``7a90627``): three aborts by cleared enables behind a stalled
+       replay source, the next request two cycles after the oldest drain's
+       last beat
    * - R37
      - The bench already has twelve runs, the most that ``signoff`` takes, so
        the abort's cases can't get runs of their own. Two register writes
@@ -422,8 +424,10 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - The cases join existing runs other than ``workload``, ``idle`` and
        ``partial``, whose activity the power targets compare. A second write
        uses the next register access, in A + 12 at the earliest.
-     - testbench run (named when the testbench patch lands), and the bench
-       build time and CI time in the release record
+     - the cases in ``detect``, ``coherent2``, ``extremes``,
+       ``backpressure``, ``registers``, ``reset_compute`` and
+       ``reset_fabric``, 16 of 16 items in 39 s (``make eco-bench`` at ``7a90627``); CI time in the
+       release record
    * - R38
      - Release 1.1's own bound (setup no less than release 1.0's +0.128 ns)
        leaves 6.4 ps of its +0.13464 ns for the abort's logic and any
@@ -449,8 +453,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
        1.2) make the request wait for the oldest drain's last beat, which
        misses requirement 8 for that detection, a known limit of release 1.2
        listed in the README.
-     - testbench run (named when the testbench patch lands), with the replay
-       source stalled across two cleared enables and a detection
+     - ``detect`` (``make eco-bench`` at ``7a90627``) checks the wait with three aborts by cleared
+       enables. The review's own case, two cleared enables and then a
+       detection, is not in the testbench.
    * - R40
      - Slot 0 of S is aborted by a cleared enable while slot 3 of U at
        priority 15 and slot 1 of S at priority 2 are ready, and T0's pick
@@ -464,8 +469,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
        request follows a detection in T0 to T0 + 4 within 6 cycles (T0 + 10
        at the latest), and with three draining it follows the oldest drain's
        last beat.
-     - ``abort_handoff_cycles`` and the detections in the hand-off window,
-       in a testbench run (named when the testbench patch lands)
+     - ``abort_handoff_cycles`` (``make eco-bench`` at ``7a90627``) and detections in A + 2 in
+       ``backpressure``. Detections in T0 to T0 + 4 are not in the
+       testbench.
    * - R41
      - HANDOFF_MAX also counts cleared-enable hand-offs in release 1.2, so
        ``handoff_cycles`` (limit 6), the larger of the port measurement and
@@ -475,12 +481,12 @@ none) and the testbench run or flow run that covers it. The runs are those of
        and the figure can't tell a detection miss from an enable miss.
      - moderate
      - The counters count both kinds, as the patch does. Release 1.2's
-       ``handoff_cycles`` is the longest port-measured hand-off from a
-       detection that aborts the bin in flight with at most two aborted
-       replay requests draining, and no longer reads HANDOFF_MAX. The
-       counters are checked against the port measurement case by case.
-     - ``handoff_cycles`` in a testbench run (named when the testbench patch
-       lands)
+       ``handoff_cycles`` is the larger of the port measurement and
+       HANDOFF_MAX over both kinds, leaving out only a wait for the oldest
+       of three aborted requests, which the testbench checks on its own, so
+       it reads 5, the cleared enables' hand-off, against release 1.1's 3.
+       The counters are checked against the port measurement case by case.
+     - ``handoff_cycles`` 5 (``make eco-bench`` at ``7a90627``)
    * - R42
      - A detection of S registered in A + 2 aborts the bin at T0, and the
        request is high in T0 + 2 while HANDOFF_LAST reads 3, counted from
@@ -496,8 +502,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
        A + 2 to T0 + 1 and at most two aborted replay requests draining at
        T0, and the HANDOFF_LAST check applies there only. The specification
        gives the expected HANDOFF_LAST of the other cases.
-     - ``abort_handoff_cycles`` in a testbench run (named when the testbench
-       patch lands)
+     - ``abort_handoff_cycles`` (``make eco-bench`` at ``7a90627``), with HANDOFF_LAST 3 after a
+       detection in A + 2 (``backpressure``) and unchanged after a last
+       inverse write in T0 − 1 (``extremes``)
    * - R43
      - A detection of S registered at T0, with T0's pick naming a slot of S,
        retires that slot in T0 + 1, the take is in T0 + 5 and the request
@@ -508,8 +515,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - The interface's Release 1.2 section gives the request's cycle for each
        detection timing and for three drains, and the concurrent-requests
        row names A + 2.
-     - testbench run (named when the testbench patch lands), with detections
-       in A + 2 and T0
+     - ``backpressure`` (``make eco-bench`` at ``7a90627``), detections of the same and of another
+       satellite in A + 2. Detections registered in T0 are not in the
+       testbench.
    * - R44
      - The target is counted from T0, but its reason said that re-planning
        firmware waits no longer than after a detection. Worked from the
