@@ -9,7 +9,38 @@ page gives what you need to place it, feed it and time it at the chip top.
 Unless a figure names another run, it comes from run ``release_1_1``, the
 database that ``make signoff`` signed off at commit ``6391c80``
 (``runs/release_1_1.rst``), with release 1.0's (run ``release_1_0``) beside
-it where the two differ. The committed views are release 1.1's.
+it where the two differ. The committed views are release 1.1's, and they are
+the ones to take until release 1.2 is signed off.
+
+Release 1.2 (the abort of the active slot) is an ECO on release 1.1's
+layout. It keeps the ports, pins, outline, placement and clock tree of
+release 1.1, which sign-off's ``frozen`` check holds, and changes 285 cells
+of the control logic (run ``release_1_2_a``, ``runs/release_1_2.rst``). Its
+views are written by ``make eco-views`` into ``build/eco/views/`` and will be
+committed in ``views/release_1_2/`` once it is signed off. Its ID register
+reads 0xADA0_0102 (:doc:`interface`).
+
+.. list-table:: Release 1.2's first build against release 1.1 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``release_1_2_a``)
+     - Release 1.1 (``release_1_1``)
+   * - Setup slack, slow corner
+     - +0.1667 ns
+     - +0.13464 ns
+   * - Hold slack, fast corner
+     - +0.052671 ns
+     - +0.052685 ns
+   * - Port skew
+     - 0.386 ns
+     - 0.395 ns
+   * - Clock slew at typical
+     - 101.2 ps
+     - 101.2 ps
+   * - Worst capacitance, slow corner
+     - 284 of 300 fF
+     - 299.3 of 300 fF
 
 Views
 -----

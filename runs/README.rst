@@ -414,3 +414,12 @@ area that OpenROAD reports.
      - none
      - port skew 0.51062 of 0.5 ns (``u_engine/nc1/read_data[1]``)
      - n/a
+   * - :doc:`release_1_2` (``release_1_2_a``)
+     - ``9dd0979`` with the ECO scripts of that time, on ``release_1_1``'s final database
+     - functional ECO, two repair rounds, final; sign-off ``frozen``, ``equiv`` and timing only
+     - +0.1667 at sign-off
+     - n/a
+     - +0.052671 at sign-off
+     - none
+     - 0 route violations, 0 antenna nets; 258 cells added, 27 removed, 0 moved
+     - n/a

@@ -1,0 +1,151 @@
+Release 1.2
+===========
+
+Release 1.2 makes a cleared ``SLOT_CONTROL.enable`` abort the active slot's
+bin in flight (specification, Release 1.2). It is built as an ECO on release
+1.1's routed database: ``rtl/`` and ``tb/`` stay at release 1.1,
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies in
+``build/eco/src``, and the stages of ``flow/eco.mk`` edit release 1.1's
+``final.odb``. Release 1.2 is not signed off yet. This record holds its first
+build, ``release_1_2_a``.
+
+Run ``release_1_2_a``
+---------------------
+
+The run started from a copy of release 1.1's build folder (run
+``release_1_1``, stage databases equal to those of ``release_1_1_clean``) in
+a clone of ``9dd0979`` that held the files of ``flow/eco.mk``,
+``flow/eco_function.tcl`` and ``scripts/eco_cones.py`` as they were then
+written (committed later with small changes, see below). Placement ran at four
+threads and routing at eight.
+
+Synthesis of the patched RTL took 45 s. Yosys numbers internal objects across
+the whole design, so the patch changed the mapping of seven units whose RTL it
+leaves alone, and a first try with that netlist as ``files.synth`` left twelve
+of the sample loader's wipe-off registers undecided in ``equiv``. The ECO's
+netlist therefore keeps release 1.1's synthesis of the 21 unchanged modules
+and takes the scheduler, the sequencer and the register file from the patched
+synthesis (``eco_cones.py splice``).
+
+The functional stage (``flow/eco_function.tcl``) matched the 23,376 sinks of
+the patched netlist (register inputs, gate enables, outputs, macro inputs)
+against the database: 22,674 were structurally equal, 1,286 alike in random
+simulation and 1,254 of those proved equal by ABC, and 22 changed. Seven
+rounds of patch building settled on 54 changed sinks and 161 new cells, with
+no new register and no clock move. The stage then swept 27 cells left without
+a load, buffered the new loads of 85 start nets beside their drivers, placed
+the new cells with the 77,106 start cells locked (none moved), and rerouted
+476 nets with 0 route violations, 0 antenna nets and no open pin. Two timing
+and electrical repair rounds (``flow/eco.tcl``) on extracted wires followed,
+with the start cells locked, then the flow's final stage.
+
+.. list-table:: Stage times (``/usr/bin/time``, seconds)
+   :header-rows: 1
+
+   * - Functional stage
+     - Extraction
+     - Repair round 1
+     - Repair round 2
+     - Final
+   * - 621
+     - 22
+     - 353
+     - 305
+     - 74
+
+Sign-off was run on the final database for the checks that judge the ECO
+(``signoff run --only frozen,equiv,timing`` with the level's configuration
+and ``frozen.start`` at release 1.1's database):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 85 s
+           note: placement: frozen.except allows 27 changes
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  parasitics   3 of 3 items passed, 148 s
+   PASS  electrical   19 of 19 items passed, 148 s
+   PASS  slack        39 of 39 items passed, 150 s
+   PASS  corners      12 of 12 items passed, 150 s
+   PASS  exceptions   3 of 3 items passed, 265 s
+   PASS  clocks       16 of 16 items passed, 265 s
+   PASS  sdc          21 of 21 items passed, 265 s
+   figures: period_ns=8.138 setup_slack_ns=0.1667 hold_slack_ns=0.052671
+
+.. list-table:: Release 1.2's targets on ``release_1_2_a`` against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``release_1_2_a``
+     - Release 1.1 (``release_1_1``)
+   * - Cells added, removed and resized (``[frozen]``)
+     - under 1% (595 of 59,475)
+     - 258 added, 27 removed, 0 resized: 285 (0.48%)
+     - n/a
+   * - Start cells moved
+     - none
+     - 0
+     - n/a
+   * - Nets rerouted (``[frozen]``)
+     - no target
+     - 639
+     - n/a
+   * - Setup slack, every corner and mode
+     - at least 0
+     - +0.1667 ns (slow, ``u_engine/spectral/quantize_valid`` to an FFT
+       gate enable)
+     - +0.13464 ns, the same path
+   * - Hold slack, every corner and mode
+     - at least 0
+     - +0.052671 ns (fast)
+     - +0.052685 ns
+   * - Capacitance, worst pin, slow corner
+     - at least 5% under 300 fF
+     - 284 fF (5.3% under), ``u_engine/fft/butterfly/x_out_real[4]``
+     - 299.3 fF (0.2% under), ``u_engine/cg1/enable_q``
+   * - Slew, worst pin, slow corner
+     - at least 5% under the limit
+     - 2.357 of 2.507 ns (6.0% under)
+     - not recorded
+   * - Clock slew at typical
+     - at most 150 ps
+     - 101.2 ps
+     - 101.2 ps
+   * - Port skew
+     - at most 0.5 ns
+     - 0.386 ns
+     - 0.395 ns
+   * - Abort hand-off (testbench, ``make eco-bench`` at ``7a90627``)
+     - at most 6 cycles
+     - 5
+     - n/a
+
+No setup was given up: the repair rounds left the worst path 32 ps better
+than in release 1.1, and the 5% capacitance margin (R32) cost nothing that
+sign-off shows.
+
+What was not run
+----------------
+
+On ``release_1_2_a`` the following were not run, so release 1.2 is not signed
+off: the checks ``gatesim``, ``size``, ``rtl``, ``structure``, ``crossings``,
+``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``power``,
+``ir``, ``drc``, ``lvs``, ``rebuilt``, ``goals`` and ``record``; the hand-off
+views (``make eco-views``) and their read-back; and the project's checks of
+``flow/eco_checks.mk`` (scan shift, clock-gate share, power shares against
+release 1.1's 34.49 mW, IR feed points, routed pins). The power figures, the
+mean and latest compute insertion from the flow's clock report, the SRAM
+clock against its capture registers and the ungated tree power of release
+1.2 are therefore not measured. ``make signoff`` from an empty build folder,
+which rebuilds release 1.1 and then the ECO and signs off both levels, has not
+run.
+
+The files of ``flow/eco.mk`` and ``flow/eco_function.tcl`` that were committed
+differ from those that built ``release_1_2_a`` (only ``scripts/eco_cones.py``
+is the same), so the next build redoes the ECO stages.
+
+A try to continue ``release_1_2_a``'s database in a second clone with a copy
+of the build folder reran release 1.1's timing-ECO rounds: the rule of
+``10_detail_route.spef`` goes by file dates, the clone's ``flow/extract.tcl``
+was newer than the copied parasitics, and the new extraction differs from the
+old one, so the ECO rounds' content digest changed. That try was stopped.

@@ -17,10 +17,17 @@ SRAM macros.
 (`flow/clock_structure.tcl`). Its release run `release_1_1` and a clean-clone
 rebuild `release_1_1_clean` gave SIGNOFF PASS with every project check
 passing, and the kit's extra DRC decks passed on its GDS (`release_1_1_drc`).
-Release 1.2 (the abort of the active slot, an ECO on release 1.1's routed
-database) is being built: its level is `adwa_acq_eco`
-(`signoff/adwa_acq_eco.toml`), and nothing of it is signed off yet. Open
-items are listed at the end. To build release 1.0, check out `71bbfcc` and run
+Release 1.2 makes a cleared `SLOT_CONTROL.enable` abort the active slot's
+bin in flight (specification, Release 1.2). It is an ECO on release 1.1's
+routed database (`eco/rtl.patch`, `eco/tb.patch`, `flow/eco.mk`), signed off
+at its own level `adwa_acq_eco` (`signoff/adwa_acq_eco.toml`). **Release 1.2
+is not signed off.** Its first build, `release_1_2_a`
+(`runs/release_1_2.rst`), passed sign-off's `frozen`, `equiv` and timing
+checks with 285 cells changed, but the rest of sign-off, its views and the
+project's checks have not run on it, and no `make signoff` from an empty
+folder has run. The hand-off views in `views/` are release 1.1's, the ones
+that the chip takes until release 1.2 is signed off. Open items are listed at
+the end. To build release 1.0, check out `71bbfcc` and run
 `make signoff`.
 
 ## Releases
@@ -30,6 +37,24 @@ items are listed at the end. To build release 1.0, check out `71bbfcc` and run
 | 1.0 | `71bbfcc` (built from `6ae8100`, signed off at `3d3ae85` and again at `71bbfcc`) | `release_1_0` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (built from `3ca43e5`, ECO stages up to `137eacf`, signed off at `6391c80`) | `release_1_1` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (clean clone, empty build folder, `make signoff SIGNOFF_ARGS="--release"`) | `release_1_1_clean` | SIGNOFF PASS, 31 checks passed; every project check passes; the same database as `release_1_1` | 2026-12-25 |
+| 1.2 | not released; first build at `9dd0979` with the ECO scripts of that time | `release_1_2_a` | not signed off: `frozen`, `equiv` and the timing checks pass, the rest not run | 2026-12-25 |
+
+## Release 1.2 targets
+
+Measured on the ECO's routed database of `release_1_2_a` by sign-off's
+`frozen`, `equiv` and timing checks, and by the testbench (`make eco-bench`
+at `7a90627`). The release 1.1 figures beside them are from `release_1_1`.
+
+| Release 1.2 target | Target | Release 1.2 (`release_1_2_a`) | Release 1.1 | State |
+|---|---|---|---|---|
+| Abort hand-off, from the slot table's clear to the next slot's first replay request | at most 6 cycles, with at most two aborted requests draining | 5 | n/a | met |
+| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | n/a | met |
+| Start cells moved | none | 0 | n/a | met |
+| Setup and hold slack, every corner and mode | at least 0 | setup +0.1667 ns, hold +0.052671 ns | +0.13464, +0.052685 ns | met |
+| Capacitance and slew, worst pin | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%) | 299.3 of 300 fF | met |
+| Full-load standard-cell power | within 2% of 34.49 mW | not measured | 34.49 mW | open |
+| Idle and partial-load shares | at most 10% and 43% | not measured | 8.1%, 41.7% | open |
+| SIGNOFF PASS from an empty folder, both levels | pass | not run | pass (`release_1_1_clean`) | open |
 
 ## Release 1.1 targets
 
@@ -99,6 +124,20 @@ Every figure below comes from release 1.1's run `release_1_1`, signed off at `63
 
 ## Open items
 
+- **Release 1.2 is not signed off.** `make signoff` from an empty build
+  folder has not run; on `release_1_2_a` only `frozen`, `equiv` and the
+  timing checks ran, and the power, views and project checks did not
+  (`runs/release_1_2.rst`).
+- **Requirement 8 with three aborted requests draining** (R39). When three
+  aborts fall within one stall of the capture memory (three detections in
+  release 1.1, also cleared enables in release 1.2), the next slot's first
+  replay request waits for the oldest drain's last beat, and a detection's
+  hand-off then exceeds 6 cycles. The loader's 2-bit counts can't hold a
+  fourth request, and the ECO adds no register. The testbench holds the
+  three-enable case, not the review's two-enables-and-a-detection case.
+- **Abort cases not in the testbench**: detections registered in T0 to
+  T0 + 4, a slot end reaching the scheduler in A + 2 or T0, and the abort of
+  a second millisecond's sum in WS.
 - **Density rules** were not run on either release: the block carries no
   metal fill, which the chip adds.
 - **Capacitance margin.** Release 1.1's worst output capacitance is 299.3 fF
@@ -107,7 +146,8 @@ Every figure below comes from release 1.1's run `release_1_1`, signed off at `63
   (`runs/release_1_1_a.rst`).
 - **Mutants.** The `--seed 2` draw catches 24 of 30, under the bar of 85%,
   and survivor 107 of the default draw (the scheduler's `take_written`
-  compare) is a bench gap (`runs/bench_mutants.rst`).
+  compare) is a gap of release 1.1's bench (`runs/bench_mutants.rst`).
+  Release 1.2's bench catches it (17 of 20 in control, `make eco-function`).
 - **Placement fences** (R18). Fenced placement (`ADWA_REGIONS=1`) cost
   1.2 ns of placed slack and stops at the clock tree, so the fences were
   never routed (`runs/placement_regions.rst`).
@@ -137,7 +177,9 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make check-routed` | every pin of the final database on its net's wires (`scripts/check_routed.py`, also run by the ECO stage); `make check-routed-bad` must see it fail |
 | `python3 scripts/gds_same.py A.gds B.gds` | compares two GDS streams record by record apart from the date fields, to show that two builds gave the same layout; exits 1 when a record differs |
 | `make ir-sources` | checks the IR feed points of the sign-off configuration against `scripts/ir_sources.py`; `make ir-sources-bad` must see it fail |
-| `make signoff` | everything above to GDS and views, then the full `signoff run` and, beside it, the project's own checks (`SIGNOFF_ARGS` passes options such as `--record` to `signoff run`) |
+| `make eco-bench`, `make eco-function` | release 1.2's testbench (patched copies in `build/eco/src`), alone or with mutants and coverage |
+| `make eco-gds`, `make eco-views` | release 1.2's ECO on release 1.1's final database (`flow/eco.mk`) to `build/eco/flow/final.gds`, and its views in `build/eco/views` |
+| `make signoff` | everything above to GDS and views for both releases, then the full `signoff run` of both levels and, beside them, the project's own checks (`SIGNOFF_ARGS` passes options such as `--record` to `signoff run`) |
 
 Placement runs at four threads (`FLOW_THREADS`), because its result depends on
 the thread count, and detailed routing and the ECO at eight (`ROUTE_THREADS`).
