@@ -14,9 +14,9 @@ Run ``release_1_2_a``
 
 The run started from a copy of release 1.1's build folder (run
 ``release_1_1``, stage databases equal to those of ``release_1_1_clean``) in
-a clone of ``9dd0979`` that held the files of ``flow/eco.mk``,
-``flow/eco_function.tcl`` and ``scripts/eco_cones.py`` as they were then
-written (committed later with small changes, see below). Placement ran at four
+a clone of ``9dd0979`` that held ``flow/eco.mk``, ``flow/eco_function.tcl``
+and ``scripts/eco_cones.py`` as they were then written (committed later with
+three comment lines changed, see below). Placement ran at four
 threads and routing at eight.
 
 Synthesis of the patched RTL took 45 s. Yosys numbers internal objects across
@@ -140,9 +140,12 @@ clock against its capture registers and the ungated tree power of release
 which rebuilds release 1.1 and then the ECO and signs off both levels, has not
 run.
 
-The files of ``flow/eco.mk`` and ``flow/eco_function.tcl`` that were committed
-differ from those that built ``release_1_2_a`` (only ``scripts/eco_cones.py``
-is the same), so the next build redoes the ECO stages.
+The committed ``flow/eco.mk`` and ``flow/eco_function.tcl`` differ from those
+that built ``release_1_2_a`` in three comment lines, and
+``scripts/eco_cones.py`` is the same. Since the stages' content digests take
+in their scripts, the next build redoes the ECO stages. The start database
+of ``release_1_2_a`` was ``release_1_1``'s build folder, not one that make
+had rebuilt in this checkout.
 
 A try to continue ``release_1_2_a``'s database in a second clone with a copy
 of the build folder reran release 1.1's timing-ECO rounds: the rule of
