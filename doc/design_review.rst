@@ -376,7 +376,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - moderate
      - Capacitance and slew at least 5% under the limit on every net at
        every corner, a target of release 1.2 on the ECO's database.
-     - run ``release_1_2`` (pending)
+     - run ``release_1_2_a``: worst capacitance 284 of 300 fF at sign-off
+       (5.3% under); release 1.2 not signed off
    * - R33
      - The README ran to about 17,600 characters, most of them release
        narratives that the run records already hold.
@@ -435,8 +436,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - moderate
      - Setup and hold of at least 0 at sign-off replace the bound, and the
        setup given up is recorded with its cause (see R48).
-     - sign-off ``slack`` on the ECO's database, run ``release_1_2``
-       (pending)
+     - sign-off ``slack`` on the ECO's database, run ``release_1_2_a``:
+       setup +0.1667 ns, hold +0.052671 ns, no setup given up
    * - R39
      - With the replay source stalled in slot 0's load, the enables of slots
        0 and 1 (both of satellite S) are cleared 14 cycles apart, so two
@@ -571,8 +572,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - The reason names the 5% capacitance margin as what costs setup, with
        the trial's figures (1.1 times the slow corner's capacitance,
        ``buf_8`` at 14 drivers, setup from +0.077 to +0.050 ns).
-     - specification, and the setup given up in run ``release_1_2``
-       (pending)
+     - specification; run ``release_1_2_a`` gave up no setup (+0.1667
+       against +0.13464 ns)
    * - R49
      - The result-backpressure and stalled-source rows said that the next
        slot's first request is issued at T0 + 5, where it is issued in T0 + 4

@@ -416,7 +416,7 @@ area that OpenROAD reports.
      - n/a
    * - :doc:`release_1_2` (``release_1_2_a``)
      - ``9dd0979`` with the ECO scripts of that time, on ``release_1_1``'s final database
-     - functional ECO, two repair rounds, final; sign-off ``frozen``, ``equiv`` and timing only
+     - functional ECO, two repair rounds, final; ``signoff run --release`` at ``086dcfe``: 30 passed, ``rebuilt`` and ``record`` failed
      - +0.1667 at sign-off
      - n/a
      - +0.052671 at sign-off

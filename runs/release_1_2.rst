@@ -124,19 +124,50 @@ No setup was given up: the repair rounds left the worst path 32 ps better
 than in release 1.1, and the 5% capacitance margin (R32) cost nothing that
 sign-off shows.
 
+Whole sign-off on ``release_1_2_a``
+-----------------------------------
+
+``signoff run signoff/adwa_acq_eco.toml --release -j 6`` then ran on the same
+database in a clone of ``086dcfe`` with the configuration's ``[frozen]``
+except list of ``977c377`` and the patched sources of ``make eco-sources``
+(run ``release_1_2_a_signoff``). Every check that judges the design passed.
+The two that failed are the record-keeping ones: ``rebuilt``, because
+release 1.2's views have not been written and committed in
+``views/release_1_2``, and ``record``, because ``runs/signoff.csv`` has no
+row for ``adwa_acq_eco`` yet.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1063 s
+   PASS  ir           2 of 2 items passed, 1240 s
+   PASS  lvs          11 of 11 items passed, 1248 s
+   PASS  rtl          7 of 7 items passed, 1352 s
+   PASS  mutants      2 of 2 items passed, 1388 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for adwa_acq_eco: run once with --record, and commit it
+   SIGNOFF FAIL adwa_acq_eco (not signed off): 30 passed; failed: rebuilt, record; not applicable: levels, faults
+
+Its figures: total power 52.72 mW on the workload at the typical corner
+(release 1.1: 52.7 mW, SRAMs and standard cells together), IR drop 0.142% on
+VDD and 0.118% on VSS, 59,499 synthesized cells in the spliced netlist, mean
+compute clock arrival 2.760 ns at the slow corner (sign-off's figure over all
+compute registers), port skew 0.386 ns, clock slew 101.2 ps at typical,
+``bench_abort_handoff_cycles`` 5 and ``bench_handoff_cycles`` 5. The main DRC
+deck passed (the extra decks are left out for a release of over 10,000
+cells, and density was not checked).
+
 What was not run
 ----------------
 
 On ``release_1_2_a`` the following were not run, so release 1.2 is not signed
-off: the checks ``gatesim``, ``size``, ``rtl``, ``structure``, ``crossings``,
-``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``power``,
-``ir``, ``drc``, ``lvs``, ``rebuilt``, ``goals`` and ``record``; the hand-off
-views (``make eco-views``) and their read-back; and the project's checks of
-``flow/eco_checks.mk`` (scan shift, clock-gate share, power shares against
-release 1.1's 34.49 mW, IR feed points, routed pins). The power figures, the
-mean and latest compute insertion from the flow's clock report, the SRAM
-clock against its capture registers and the ungated tree power of release
-1.2 are therefore not measured. ``make signoff`` from an empty build folder,
+off: the hand-off views (``make eco-views``) and their read-back, the record
+run that writes ``adwa_acq_eco``'s rows into ``runs/signoff.csv``, and the
+project's checks of ``flow/eco_checks.mk`` (scan shift, clock-gate share,
+standard-cell power shares and full load against release 1.1's 34.49 mW,
+routed pins). The standard-cell power shares, the latest compute insertion
+from the flow's clock report, the SRAM clock against its capture registers
+and the ungated tree power of release 1.2 are therefore not measured. ``make signoff`` from an empty build folder,
 which rebuilds release 1.1 and then the ECO and signs off both levels, has not
 run.
 

@@ -22,8 +22,9 @@ bin in flight (specification, Release 1.2). It is an ECO on release 1.1's
 routed database (`eco/rtl.patch`, `eco/tb.patch`, `flow/eco.mk`), signed off
 at its own level `adwa_acq_eco` (`signoff/adwa_acq_eco.toml`). **Release 1.2
 is not signed off.** Its first build, `release_1_2_a`
-(`runs/release_1_2.rst`), passed sign-off's `frozen`, `equiv` and timing
-checks with 285 cells changed, but the rest of sign-off, its views and the
+(`runs/release_1_2.rst`), changed 285 cells, and a whole `signoff run
+--release` on it passed 30 checks and failed only `rebuilt` and `record`,
+because its views and its `runs/signoff.csv` rows are not written yet. The
 project's checks have not run on it, and no `make signoff` from an empty
 folder has run. The hand-off views in `views/` are release 1.1's, the ones
 that the chip takes until release 1.2 is signed off. Open items are listed at
@@ -37,13 +38,13 @@ the end. To build release 1.0, check out `71bbfcc` and run
 | 1.0 | `71bbfcc` (built from `6ae8100`, signed off at `3d3ae85` and again at `71bbfcc`) | `release_1_0` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (built from `3ca43e5`, ECO stages up to `137eacf`, signed off at `6391c80`) | `release_1_1` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (clean clone, empty build folder, `make signoff SIGNOFF_ARGS="--release"`) | `release_1_1_clean` | SIGNOFF PASS, 31 checks passed; every project check passes; the same database as `release_1_1` | 2026-12-25 |
-| 1.2 | not released; first build at `9dd0979` with the ECO scripts of that time | `release_1_2_a` | not signed off: `frozen`, `equiv` and the timing checks pass, the rest not run | 2026-12-25 |
+| 1.2 | not released; first build at `9dd0979` with the ECO scripts of that time, signed at `086dcfe` | `release_1_2_a` | SIGNOFF FAIL: 30 checks passed, `rebuilt` and `record` failed (no views or record rows yet) | 2026-12-25 |
 
 ## Release 1.2 targets
 
-Measured on the ECO's routed database of `release_1_2_a` by sign-off's
-`frozen`, `equiv` and timing checks, and by the testbench (`make eco-bench`
-at `7a90627`). The release 1.1 figures beside them are from `release_1_1`.
+Measured on the ECO's routed database of `release_1_2_a` by `signoff run
+--release` at `086dcfe`, and by the testbench (`make eco-bench` at
+`7a90627`). The release 1.1 figures beside them are from `release_1_1`.
 
 | Release 1.2 target | Target | Release 1.2 (`release_1_2_a`) | Release 1.1 | State |
 |---|---|---|---|---|
@@ -52,7 +53,7 @@ at `7a90627`). The release 1.1 figures beside them are from `release_1_1`.
 | Start cells moved | none | 0 | n/a | met |
 | Setup and hold slack, every corner and mode | at least 0 | setup +0.1667 ns, hold +0.052671 ns | +0.13464, +0.052685 ns | met |
 | Capacitance and slew, worst pin | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%) | 299.3 of 300 fF | met |
-| Full-load standard-cell power | within 2% of 34.49 mW | not measured | 34.49 mW | open |
+| Full-load standard-cell power | within 2% of 34.49 mW | not measured (sign-off's total with SRAMs 52.72 mW, release 1.1 52.7 mW) | 34.49 mW | open |
 | Idle and partial-load shares | at most 10% and 43% | not measured | 8.1%, 41.7% | open |
 | SIGNOFF PASS from an empty folder, both levels | pass | not run | pass (`release_1_1_clean`) | open |
 
@@ -125,9 +126,9 @@ Every figure below comes from release 1.1's run `release_1_1`, signed off at `63
 ## Open items
 
 - **Release 1.2 is not signed off.** `make signoff` from an empty build
-  folder has not run; on `release_1_2_a` only `frozen`, `equiv` and the
-  timing checks ran, and the power, views and project checks did not
-  (`runs/release_1_2.rst`).
+  folder has not run. On `release_1_2_a` sign-off passed 30 checks and
+  failed `rebuilt` and `record` (no views or record rows yet), and the views
+  and the project's checks did not run (`runs/release_1_2.rst`).
 - **Requirement 8 with three aborted requests draining** (R39). When three
   aborts fall within one stall of the capture memory (three detections in
   release 1.1, also cleared enables in release 1.2), the next slot's first
