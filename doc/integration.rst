@@ -16,8 +16,9 @@ Release 1.2 (the abort of the active slot) is an ECO on release 1.1's
 layout. It keeps the ports, pins, outline, placement and clock tree of
 release 1.1, which sign-off's ``frozen`` check holds, and changes 285 cells
 of the control logic (run ``release_1_2_a``, ``runs/release_1_2.rst``). Its
-views are written by ``make eco-views`` into ``build/eco/views/`` and will be
-committed in ``views/release_1_2/`` once it is signed off. Its ID register
+views are written by ``make eco-views`` into ``build/eco/views/``, and those
+of run ``release_1_2_a`` are committed in ``views/release_1_2/``. They are
+not signed off, so take release 1.1's views in ``views/`` until they are. Its ID register
 reads 0xADA0_0102 (:doc:`interface`).
 
 .. list-table:: Release 1.2's first build against release 1.1 (sign-off)

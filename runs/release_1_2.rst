@@ -157,13 +157,28 @@ compute registers), port skew 0.386 ns, clock slew 101.2 ps at typical,
 deck passed (the extra decks are left out for a release of over 10,000
 cells, and density was not checked).
 
+Views of ``release_1_2_a``
+--------------------------
+
+``flow/views.tcl`` then wrote release 1.2's views from the same database,
+one OpenROAD session a corner (``ADWA_VIEWS_RUN=release_1_2_a``), and
+``flow/view_sdc.py`` their constraints. The read-back
+(``flow/views_readback.tcl`` at each corner) compared 1,176 port figures a
+corner with 0 misses, the largest difference 19 ps (``replay_request_valid``
+setup, slow corner), as for release 1.1. The LEF and the six Liberty models
+are committed in ``views/release_1_2``, and ``signoff run --only rebuilt``
+passed on them (7 of 7 items). The read-back's bad cases were not run on
+these views. A record run could not join the release run
+(``--release`` and ``--record`` are refused together), and a record run
+without ``--release`` also runs the kit's extra DRC decks, about two hours,
+so ``runs/signoff.csv`` has no ``adwa_acq_eco`` row yet.
+
 What was not run
 ----------------
 
 On ``release_1_2_a`` the following were not run, so release 1.2 is not signed
-off: the hand-off views (``make eco-views``) and their read-back, the record
-run that writes ``adwa_acq_eco``'s rows into ``runs/signoff.csv``, and the
-project's checks of ``flow/eco_checks.mk`` (scan shift, clock-gate share,
+off: the record run that writes ``adwa_acq_eco``'s rows into
+``runs/signoff.csv``, and the project's checks of ``flow/eco_checks.mk`` (scan shift, clock-gate share,
 standard-cell power shares and full load against release 1.1's 34.49 mW,
 routed pins). The standard-cell power shares, the latest compute insertion
 from the flow's clock report, the SRAM clock against its capture registers

@@ -23,11 +23,12 @@ routed database (`eco/rtl.patch`, `eco/tb.patch`, `flow/eco.mk`), signed off
 at its own level `adwa_acq_eco` (`signoff/adwa_acq_eco.toml`). **Release 1.2
 is not signed off.** Its first build, `release_1_2_a`
 (`runs/release_1_2.rst`), changed 285 cells, and a whole `signoff run
---release` on it passed 30 checks and failed only `rebuilt` and `record`,
-because its views and its `runs/signoff.csv` rows are not written yet. The
-project's checks have not run on it, and no `make signoff` from an empty
-folder has run. The hand-off views in `views/` are release 1.1's, the ones
-that the chip takes until release 1.2 is signed off. Open items are listed at
+--release` on it passed 30 checks and failed only `rebuilt` and `record`.
+Its views have since been written, read back and committed in
+`views/release_1_2` (`rebuilt` passes on them), but its `runs/signoff.csv`
+rows are not written, the project's checks have not run on it, and no `make
+signoff` from an empty folder has run. The hand-off views in `views/` are
+release 1.1's, the ones that the chip takes until release 1.2 is signed off. Open items are listed at
 the end. To build release 1.0, check out `71bbfcc` and run
 `make signoff`.
 
@@ -127,8 +128,8 @@ Every figure below comes from release 1.1's run `release_1_1`, signed off at `63
 
 - **Release 1.2 is not signed off.** `make signoff` from an empty build
   folder has not run. On `release_1_2_a` sign-off passed 30 checks and
-  failed `rebuilt` and `record` (no views or record rows yet), and the views
-  and the project's checks did not run (`runs/release_1_2.rst`).
+  failed `rebuilt` and `record`; its views are now committed, but its record
+  rows and the project's checks are not (`runs/release_1_2.rst`).
 - **Requirement 8 with three aborted requests draining** (R39). When three
   aborts fall within one stall of the capture memory (three detections in
   release 1.1, also cleared enables in release 1.2), the next slot's first
