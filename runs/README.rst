@@ -423,3 +423,12 @@ area that OpenROAD reports.
      - none
      - 0 route violations, 0 antenna nets; 258 cells added, 27 removed, 0 moved
      - n/a
+   * - ECO tries before ``release_1_2_a`` (:doc:`release_1_2`)
+     - ``9dd0979`` with scratch versions of the ECO scripts
+     - functional ECO and repair rounds; stopped by equiv ERROR (full patched synthesis), DPL-0033, RSZ-3006
+     - −0.19 (flow) at worst, −0.0175 at sign-off
+     - n/a
+     - +0.05 (flow)
+     - none
+     - n/a
+     - n/a

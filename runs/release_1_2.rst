@@ -53,6 +53,23 @@ with the start cells locked, then the flow's final stage.
      - 305
      - 74
 
+Five earlier tries of the same stages, in the same clone, decided the
+method and were not kept:
+
+- With the full patched synthesis as ``files.synth``, ``equiv`` ended in
+  ERROR with 12 of the sample loader's wipe-off registers undecided and setup
+  read −0.0175 ns on a butterfly path. That led to the splice above.
+- With the start cells plainly ``LOCKED``, the repair round upsized one and
+  stopped in ``check_placement`` (DPL-0033), and with them ``dont_touch``,
+  ``repair_design`` stopped (RSZ-3006). The rounds now keep them locked with
+  ``set_opt_config -limit_sizing_area 1.0``, which the release step clears.
+- A repair round that buffered two inherited butterfly nets, nine loads
+  with their antenna diodes, took the multiplier path from +0.17 to
+  −0.19 ns at the flow's extraction. The functional stage now splits them
+  with a copy of their buffer first.
+- Without buffers beside the drivers of far or over-fanout new loads, the
+  sample loader's gate enable missed by 0.20 ns. The stage now adds them.
+
 Sign-off was run on the final database for the checks that judge the ECO
 (``signoff run --only frozen,equiv,timing`` with the level's configuration
 and ``frozen.start`` at release 1.1's database):

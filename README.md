@@ -47,16 +47,18 @@ Measured on the ECO's routed database of `release_1_2_a` by `signoff run
 --release` at `086dcfe`, and by the testbench (`make eco-bench` at
 `7a90627`). The release 1.1 figures beside them are from `release_1_1`.
 
-| Release 1.2 target | Target | Release 1.2 (`release_1_2_a`) | Release 1.1 | State |
-|---|---|---|---|---|
-| Abort hand-off, from the slot table's clear to the next slot's first replay request | at most 6 cycles, with at most two aborted requests draining | 5 | n/a | met |
-| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | n/a | met |
-| Start cells moved | none | 0 | n/a | met |
-| Setup and hold slack, every corner and mode | at least 0 | setup +0.1667 ns, hold +0.052671 ns | +0.13464, +0.052685 ns | met |
-| Capacitance and slew, worst pin | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%) | 299.3 of 300 fF | met |
-| Full-load standard-cell power | within 2% of 34.49 mW | not measured (sign-off's total with SRAMs 52.72 mW, release 1.1 52.7 mW) | 34.49 mW | open |
-| Idle and partial-load shares | at most 10% and 43% | not measured | 8.1%, 41.7% | open |
-| SIGNOFF PASS from an empty folder, both levels | pass | not run | pass (`release_1_1_clean`) | open |
+| Release 1.2 target | Target | Release 1.2 | Run, commit | Release 1.1 (`release_1_1`, `6391c80`) | State |
+|---|---|---|---|---|---|
+| Abort hand-off, from the slot table's clear to the next slot's first replay request | at most 6 cycles, with at most two aborted requests draining | 5 | `make eco-bench`, `7a90627` | n/a | met |
+| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | `release_1_2_a`, sign-off `frozen` at `086dcfe` | n/a | met |
+| Start cells moved | none | 0 | `release_1_2_a`, `086dcfe` | n/a | met |
+| Setup and hold slack, every corner and mode | at least 0 | setup +0.1667 ns, hold +0.052671 ns | `release_1_2_a`, `086dcfe` | +0.13464, +0.052685 ns | met |
+| Capacitance and slew, worst pin | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%) | `release_1_2_a`, `086dcfe` | 299.3 of 300 fF | met |
+| Views read back | each port figure within 40 ps | 0 misses of 1,176 a corner, largest 19 ps | `release_1_2_a` views, `36629cc` | 0 misses, 19 ps | met |
+| Full-load standard-cell power | within 2% of 34.49 mW | not measured (sign-off's total with SRAMs 52.72 mW) | `release_1_2_a`, `086dcfe` | 34.49 mW | open, not run |
+| Idle and partial-load shares | at most 10% and 43% | not measured | none | 8.1%, 41.7% | open, not run |
+| Detection hand-off (requirement 8) with three aborted requests draining | at most 6 cycles | waits for the oldest drain (212 cycles in the review's scratch model) | not a project run (R39) | the same limit | missed, listed |
+| SIGNOFF PASS from an empty folder, both levels | pass | not run; `release_1_2_a` gave 30 passed, `rebuilt` and `record` failed | `release_1_2_a`, `086dcfe` | pass (`release_1_1_clean`) | open |
 
 ## Release 1.1 targets
 
