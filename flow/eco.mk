@@ -56,6 +56,17 @@ $(ECO_BUILD)/1_synth.v: eco-synth-patched $(ECO_START_SYNTH) scripts/eco_cones.p
 	  --changed $(ECO_CHANGED_MODULES) --out $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Yosys's cell report of the spliced netlist, which make cell-count compares with its own count
+# The patched synthesis's own report counts the changed modules' neighbours as mapped anew, so
+# it differs from the spliced netlist (40 cell types in release 1.2's first build).
+ECO_STAT_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+$(ECO_BUILD)/reports/1_synth_stat.txt: $(ECO_BUILD)/1_synth.v
+	mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	yosys -q -l $(ECO_BUILD)/logs/1_synth_stat.log -p "$(foreach lib,$(ECO_STAT_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $<; hierarchy -check -top adwa_acq; tee -q -o $@.new stat -liberty $(word 1,$(ECO_STAT_LIBS))"
+	mv $@.new $@
+
 # Functional stage: the patched netlist's changed cones brought into release 1.1's routed database
 $(ECO_BUILD)/10_eco_function.odb: $(ECO_STAMPS)/function.sha256
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports

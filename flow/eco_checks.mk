@@ -59,7 +59,7 @@ eco-views-commit: eco-views-readback
 	@echo "eco-views-commit: views/release_1_2 now holds the views of run $(ECO_VIEWS_RUN); commit them"
 
 # Scan shift, clock-gate share and cell count on the patched netlists
-eco-netlist-checks:
+eco-netlist-checks: $(ECO_FLOW)/reports/1_synth_stat.txt
 	$(MAKE) --no-print-directory netlist-checks SYNTH_NETLIST=$(ECO_FLOW)/1_synth.v \
 	  SYNTH_STAT=$(ECO_FLOW)/reports/1_synth_stat.txt FINAL_NETLIST=$(ECO_FLOW)/final/adwa_acq.v CHECKS_BUILD=$(ECO_CHECKS)
 
