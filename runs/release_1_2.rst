@@ -190,6 +190,126 @@ these views. A record run could not join the release run
 without ``--release`` also runs the kit's extra DRC decks, about two hours,
 so ``runs/signoff.csv`` has no ``adwa_acq_eco`` row yet.
 
+Record run on ``release_1_2_a``
+-------------------------------
+
+In a clone of ``b7a18c7`` on the same build folder (the database of
+``release_1_2_a`` and the patched sources of ``make eco-sources``), as for
+release 1.1:
+
+.. code-block:: text
+
+   signoff run signoff/adwa_acq_eco.toml --only bench,size,placement,routing,
+     power,slack,exceptions,constrained,clocks,electrical --record -j 7
+
+passed 10 of 10 groups in 268 s and wrote the 20 figures of
+``adwa_acq_eco`` into ``runs/signoff.csv`` (committed in ``8599dca``):
+setup +0.166703 ns, hold +0.052671 ns, 52.72 mW, 59,499 synthesized cells,
+wire length 5.76666e6 µm against release 1.1's 5.75057e6 (+0.28%),
+``bench_abort_handoff_cycles`` 5 and ``bench_handoff_cycles`` 5. Its
+``record`` check failed only because the pending row for the missing record
+was still listed (``nothing fails under the pending row``), and that row was
+then removed.
+
+Project checks on ``release_1_2_a``
+-----------------------------------
+
+The checks of ``flow/eco_checks.mk`` ran in the same clone, one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on ``release_1_2_a``
+     - Release 1.1 (``release_1_1``)
+   * - ``make eco-netlist-checks``: scan shift
+     - 8 chains shift through exactly their length (1,444 × 6, 1,439, 384
+       flops, 10,487 scan flops); the broken-chain case fails on chain 3
+     - the same chains
+   * - clock-gate share
+     - 99.6% at synthesis and in the routed netlist; the bypassed case fails
+       at 70.0%
+     - 99.6%
+   * - cell count
+     - first FAILED: the netlist and the report differed on 40 cell types,
+       because the report was the patched synthesis's, not that of the
+       spliced netlist. ``8599dca`` writes Yosys's report of the spliced
+       netlist (``build/eco/flow/reports/1_synth_stat.txt``): 59,499 cells,
+       PASS; the case one cell over the plan fails
+     - 59,475
+   * - ``make eco-power-ratio`` (bars: idle 10%, partial 43%, full load
+       within 2% of 34.49 mW)
+     - idle 2.784 mW (8.1%), partial 14.387 mW (41.7%, transform busy
+       33.33%), full load 34.497 mW (+0.02%): PASS
+     - 2.79 mW (8.1%), 14.39 mW (41.7%), 34.49 mW
+   * - ``make eco-power-full-bad``
+     - the full-load bar misses on a 30.0 mW reference, as it must
+     - n/a
+   * - ``make eco-power-breakdown``
+     - compute clock tree ahead of the gates 1.192 mW at idle (limit
+       1.50 mW)
+     - 1.195 mW
+   * - ``make eco-ir-sources``
+     - ``signoff/adwa_acq_eco.toml`` holds the 760 feed points
+     - the same points
+   * - ``make eco-check-routed``, ``-bad``
+     - 77,590 nets, 0 with open pins; with ``result_valid``'s wire taken
+       off it fails on that net
+     - PASS
+   * - ``make eco-views-readback``, ``-bad``
+     - 1,176 port figures a corner, 0 misses, largest 19, 12 and 8 ps at
+       slow, typical and fast; the dropped arc fails at slow (2 misses) and
+       the late model read for hold at typical (3 misses)
+     - 0 misses, 19 ps
+
+The clock figures of release 1.2, read from the views' block reports
+(``build/eco/views/block/``, slow corner) and the final stage's clock report:
+mean ``compute_clk`` insertion 2.705 ns and latest 3.170 ns at the slow
+corner (limits 3.0 and 3.6 ns; release 1.1 2.714 and 3.196 ns), and each
+SRAM's clock pin within 81 ps of its capture registers at the slow corner
+(``ws0``, limit 90 ps; release 1.1 81 ps).
+
+In that clone ``make eco-check-routed`` first began to rebuild release 1.1's
+timing-ECO rounds, since the rule of ``10_detail_route.spef`` goes by file
+dates (the same cause as the stopped try below). It was stopped at once
+(release 1.1's databases in that folder are dated before it), and the
+remaining checks ran with ``make -o build/eco/flow/final.odb``.
+
+Release sign-off on ``release_1_2_a``
+-------------------------------------
+
+With the record rows and the project checks in place, ``signoff run
+signoff/adwa_acq_eco.toml --release -j 4`` ran again in the same clone on the
+same database (the content of ``8599dca``, with the project's own pending
+row ``eco_project_checks`` still listed; run ``release_1_2_a_release``),
+2,148 s for the slowest group:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  bench        16 of 16 items passed, 344 s
+   PASS  electrical   19 of 19 items passed, 351 s
+   PASS  slack        39 of 39 items passed, 354 s
+   PASS  coverage     3 of 3 items passed, 460 s
+   PASS  clocks       16 of 16 items passed, 667 s
+   PASS  lvs          11 of 11 items passed, 1137 s
+   PASS  drc          3 of 3 items passed, 1285 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  gatesim      24 of 24 items passed, 1744 s
+   PASS  ir           2 of 2 items passed, 1853 s
+   PASS  rtl          7 of 7 items passed, 1990 s
+   PASS  mutants      2 of 2 items passed, 2148 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS adwa_acq_eco: 32 passed; not applicable: levels, faults
+
+Its figures equal those of ``release_1_2_a_signoff``: setup +0.166703 ns and
+hold +0.052671 ns (scan, fast corner), 258 cells added, 27 removed, none
+resized or moved, 639 nets rerouted, port skew 0.386 ns, clock slew
+101.2 ps, IR drop 0.142%, 52.72 mW, mutants 90% (27 of 30) and control 85%
+(17 of 20), coverage 99.04% of lines and 97.11% of branches.
+
 What was not run
 ----------------
 
