@@ -376,15 +376,19 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - moderate
      - Capacitance and slew at least 5% under the limit on every net at
        every corner, a target of release 1.2 on the ECO's database.
-     - run ``release_1_2_a``: worst capacitance 284 of 300 fF at sign-off
-       (5.3% under); release 1.2 not signed off
+     - run ``release_1_2_a``: worst capacitance 284 of 300 fF and worst
+       slew 2.357 of 2.507 ns at the slow corner (5.3% and 6.0% under),
+       sign-off ``electrical`` in ``release_1_2_a_release`` (SIGNOFF PASS)
    * - R33
      - The README ran to about 17,600 characters, most of them release
        narratives that the run records already hold.
      - minor
      - The README is cut to the design, the picture, the status, the
        releases and the targets, and each release points to its run record.
-     - README
+     - README: design, picture, status, releases, release 1.2 targets,
+       release 1.1 figures, open items and use, about 19,100 characters, of
+       which the two target tables hold about half; release 1.1's targets
+       against release 1.0 moved to ``runs/release_1_1.rst``
    * - R34
      - Kept with the satellite's exclusion, the pick after an abort by a
        cleared enable puts a ready slot of the aborted satellite at priority
@@ -427,8 +431,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
        uses the next register access, in A + 12 at the earliest.
      - the cases in ``detect``, ``coherent2``, ``extremes``,
        ``backpressure``, ``registers``, ``reset_compute`` and
-       ``reset_fabric``, 16 of 16 items in 39 s (``make eco-bench`` at ``7a90627``); CI time in the
-       release record
+       ``reset_fabric``, 16 of 16 items in 39 s (``make eco-bench`` at ``7a90627``); ``.ci/run`` with
+       both configurations 879 s in a clean clone of ``8599dca``
    * - R38
      - Release 1.1's own bound (setup no less than release 1.0's +0.128 ns)
        leaves 6.4 ps of its +0.13464 ns for the abort's logic and any
@@ -436,8 +440,9 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - moderate
      - Setup and hold of at least 0 at sign-off replace the bound, and the
        setup given up is recorded with its cause (see R48).
-     - sign-off ``slack`` on the ECO's database, run ``release_1_2_a``:
-       setup +0.1667 ns, hold +0.052671 ns, no setup given up
+     - sign-off ``slack`` on the ECO's database, run ``release_1_2_a``
+       (``release_1_2_a_release``, SIGNOFF PASS): setup +0.166703 ns, hold
+       +0.052671 ns, no setup given up
    * - R39
      - With the replay source stalled in slot 0's load, the enables of slots
        0 and 1 (both of satellite S) are cleared 14 cycles apart, so two

@@ -6,49 +6,110 @@ has two clocks, two resets, three interfaces on its north and south edges and
 the memory fabric's capture path, which crosses it from west to east. This
 page gives what you need to place it, feed it and time it at the chip top.
 
-Unless a figure names another run, it comes from run ``release_1_1``, the
+Two releases are signed off. Release 1.2 (the abort of the active slot,
+ID 0xADA0_0102, :doc:`interface`) is the one that the chip takes: its
+hand-off views are those in ``views/release_1_2/``, written from the final
+database of its ECO by ``make eco-views`` in run ``release_1_2_clean`` (an
+empty-folder rebuild whose database is byte-equal to that of the first
+build, ``release_1_2_a``) and signed off at the level ``adwa_acq_eco`` in
+run ``release_1_2_signoff``. The views in ``views/`` are release
+1.1's (ID 0xADA0_0100), which ``make views`` writes and the level
+``adwa_acq`` signs off; take them only for a chip that keeps release 1.1.
+
+Release 1.2 is an ECO on release 1.1's layout. It keeps the ports, pins, pin
+order, outline, placement and clock tree of release 1.1, which sign-off's
+``frozen`` check holds, and changes 285 cells of the control logic
+(``runs/release_1_2.rst``). Pins, supplies, port budgets, resets and scan
+below are the same for both releases. The tables of this section give
+release 1.2's figures with release 1.1's beside them. Unless a figure names
+another run, the rest of the page comes from run ``release_1_1``, the
 database that ``make signoff`` signed off at commit ``6391c80``
 (``runs/release_1_1.rst``), with release 1.0's (run ``release_1_0``) beside
-it where the two differ. The committed views are release 1.1's, and they are
-the ones to take until release 1.2 is signed off.
+it where the two differ.
 
-Release 1.2 (the abort of the active slot) is an ECO on release 1.1's
-layout. It keeps the ports, pins, outline, placement and clock tree of
-release 1.1, which sign-off's ``frozen`` check holds, and changes 285 cells
-of the control logic (run ``release_1_2_a``, ``runs/release_1_2.rst``). Its
-views are written by ``make eco-views`` into ``build/eco/views/``, and those
-of run ``release_1_2_a`` are committed in ``views/release_1_2/``. They are
-not signed off, so take release 1.1's views in ``views/`` until they are. Its ID register
-reads 0xADA0_0102 (:doc:`interface`).
-
-.. list-table:: Release 1.2's first build against release 1.1 (sign-off)
+.. list-table:: Release 1.2 against release 1.1 (sign-off, runs ``release_1_2_signoff`` and ``release_1_1``)
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 (``release_1_2_a``)
+     - Release 1.2 (``release_1_2_signoff``)
      - Release 1.1 (``release_1_1``)
    * - Setup slack, slow corner
-     - +0.1667 ns
-     - +0.13464 ns
+     - +0.166703 ns
+     - +0.134641 ns
    * - Hold slack, fast corner
      - +0.052671 ns
      - +0.052685 ns
-   * - Port skew
-     - 0.386 ns
-     - 0.395 ns
+   * - Port skew, ``compute_clk``, slow / typical / fast
+     - 0.386 ns of 2.760 / 0.245 of 1.791 / 0.154 of 1.231 ns
+     - 0.395 ns of 2.769 / n/a / 0.158 of 1.235 ns
+   * - Port skew, ``fabric_clk``, slow / fast
+     - 0.277 ns of 1.371 / 0.103 of 0.568 ns
+     - the same
    * - Clock slew at typical
      - 101.2 ps
      - 101.2 ps
    * - Worst capacitance, slow corner
      - 284 of 300 fF
      - 299.3 of 300 fF
+   * - Static IR drop, VDD / VSS, at the strap crossings
+     - 0.142% / 0.118% at 52.72 mW
+     - 0.142% / 0.118% at 52.7 mW
+   * - Synthesized cells
+     - 59,499
+     - 59,475
+
+.. list-table:: ``compute_clk`` insertion delay over its 10,103 registers (views' block reports of ``release_1_2_clean`` and ``release_1_1``, minimum / mean / maximum)
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.2 (ns)
+     - Release 1.1 (ns)
+     - Reference, early to late (ns), both releases
+   * - slow
+     - 2.007 / 2.705 / 3.170
+     - 2.023 / 2.714 / 3.196
+     - 2.546 to 2.814
+   * - typical
+     - 1.309 / 1.758 / 2.048
+     - 1.321 / 1.764 / 2.064
+     - 1.612 to 1.782
+   * - fast
+     - 0.921 / 1.211 / 1.400
+     - 0.930 / 1.216 / 1.410
+     - 1.125 to 1.243
+
+``fabric_clk``'s insertion and reference are the same in both releases.
+
+.. list-table:: Standard-cell power at the typical corner (``make eco-power-ratio`` in ``release_1_2_signoff``, ``make power-ratio`` in ``release_1_1``)
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2 (mW)
+     - Release 1.1 (mW)
+   * - Workload (full load)
+     - 34.50
+     - 34.49
+   * - Partial
+     - 14.39 (41.7%)
+     - 14.39 (41.7%)
+   * - Idle
+     - 2.78 (8.1%)
+     - 2.79 (8.1%)
+   * - Compute clock tree ahead of the gates, idle
+     - 1.192
+     - 1.195
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/views/``. Each timing model and its parasitics are written in an
-OpenROAD session with that corner alone loaded.
+``make views`` writes release 1.1's hand-off views from its final database
+into ``build/views/``, and ``make eco-views`` writes release 1.2's from the
+ECO's final database into ``build/eco/views/``, with the same script and the
+same files. Each timing model and its parasitics are written in an OpenROAD
+session with that corner alone loaded. The committed copies are in
+``views/`` (release 1.1) and ``views/release_1_2/`` (release 1.2, the ones
+that the chip takes); the examples below name ``views/``, so read
+``views/release_1_2/`` in their place for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +459,8 @@ slack is the block's own, on the final database of run ``release_1_1``
 the budgets above, no driving cell and the test controls free, as the views
 are written. The timing models of release 1.1 give the same figures within
 19 ps, for every group and every port (``make views-readback``, run
-``release_1_1``).
+``release_1_1``), and those of release 1.2 within 19 ps of release 1.2's own
+routed timing (``make eco-views-readback``, run ``release_1_2_signoff``).
 
 The capture path leaves the block exactly two fabric cycles after it enters.
 The block's part of it is a register at each end, so the chip's memory fabric

@@ -423,6 +423,42 @@ area that OpenROAD reports.
      - none
      - 0 route violations, 0 antenna nets; 258 cells added, 27 removed, 0 moved
      - n/a
+   * - ``release_1_2_a_release`` (:doc:`release_1_2`)
+     - content of ``8599dca``, ``release_1_2_a``'s database
+     - record run (``--only`` ten groups, ``--record``), the project's release 1.2 checks, then ``signoff run --release``: SIGNOFF PASS, 32 checks
+     - +0.1667 at sign-off
+     - n/a
+     - +0.052671 at sign-off
+     - none
+     - 0 route violations; sign-off drc passed (main rules); 284 of 300 fF worst capacitance
+     - n/a
+   * - ``release_1_2_clean`` (:doc:`release_1_2`)
+     - clean clone of ``8599dca``, empty build folder
+     - synthesis to GDS and views of release 1.1, the release 1.2 ECO and its views; ``make signoff SIGNOFF_ARGS="-j 10 --release"``, 10,877 s: ``adwa_acq`` PASS, ``adwa_acq_eco`` FAIL on ``rebuilt`` only (the committed LEF's header line); every project check passed; both final databases byte-equal to ``release_1_1``'s and ``release_1_2_a``'s
+     - +0.1667 at sign-off
+     - n/a
+     - +0.052671 at sign-off
+     - none
+     - 0 route violations; sign-off drc passed (main rules)
+     - n/a
+   * - ``release_1_2_signoff`` (:doc:`release_1_2`)
+     - ``96164e8``, ``release_1_2_clean``'s checkout and build folder
+     - ``make signoff SIGNOFF_ARGS="-j 10 --release"``, no stage redone, 2,174 s: SIGNOFF PASS for ``adwa_acq`` (31) and ``adwa_acq_eco`` (32), every project check passed
+     - +0.1667 at sign-off
+     - n/a
+     - +0.052671 at sign-off
+     - none
+     - 0 route violations; sign-off drc passed (main rules)
+     - n/a
+   * - ``release_1_2_drc`` (:doc:`release_1_2`)
+     - ``release_1_2_a``'s GDS (equal to ``release_1_2_clean``'s)
+     - ``signoff run signoff/adwa_acq_eco.toml --only drc -j 5``: main rules and the kit's six extra decks (862 rules), 6,235 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 3 of 3 items passed; density not checked
+     - n/a
    * - ECO tries before ``release_1_2_a`` (:doc:`release_1_2`)
      - ``9dd0979`` with scratch versions of the ECO scripts
      - functional ECO and repair rounds; stopped by equiv ERROR (full patched synthesis), DPL-0033, RSZ-3006

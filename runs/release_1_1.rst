@@ -298,3 +298,52 @@ What was not run
 
 Density rules were not run on this GDS (no fill in the block). The worst
 output capacitance stands 0.7 fF under its limit.
+
+Release 1.1 targets against release 1.0
+---------------------------------------
+
+Release 1.1's own targets, as the README listed them until release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 target
+     - Target
+     - Release 1.1 (run ``release_1_1``, signed off at ``6391c80``)
+     - Release 1.0 (run ``release_1_0``, signed off at ``3d3ae85``)
+     - State
+   * - ``compute_clk`` insertion delay, mean over all its registers, slow corner
+     - at most 3.0 ns
+     - 2.714 ns (``make views``)
+     - 4.337 ns
+     - met
+   * - ``compute_clk`` insertion delay, latest register, slow corner
+     - at most 3.6 ns
+     - 3.196 ns (the same)
+     - 5.098 ns
+     - met
+   * - Ungated ``compute_clk`` tree power, idle run, typical corner
+     - at most half of release 1.0's (1.502 mW)
+     - 1.195 mW (``make power-breakdown`` in ``make signoff``)
+     - 3.004 mW
+     - met
+   * - Idle and partial-load standard-cell power, share of full load
+     - at most 10% and 43%
+     - 8.1% and 41.7% (``make power-ratio`` in ``make signoff``)
+     - 11.3% and 44.4%
+     - met
+   * - Full-load standard-cell power
+     - no more than release 1.0's
+     - 34.49 mW
+     - 41.48 mW
+     - met
+   * - Setup slack at sign-off, slow corner
+     - no less than release 1.0's
+     - +0.134641 ns
+     - +0.128267 ns
+     - met
+   * - Hold slack at sign-off, every corner
+     - at least 0
+     - +0.052685 ns (fast corner)
+     - +0.054901 ns
+     - met

@@ -6,8 +6,10 @@ bin in flight (specification, Release 1.2). It is built as an ECO on release
 1.1's routed database: ``rtl/`` and ``tb/`` stay at release 1.1,
 ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies in
 ``build/eco/src``, and the stages of ``flow/eco.mk`` edit release 1.1's
-``final.odb``. Release 1.2 is not signed off yet. This record holds its first
-build, ``release_1_2_a``.
+``final.odb``. This record holds its first build, ``release_1_2_a``, its
+record and release runs, the rebuild from an empty folder
+(``release_1_2_clean``) and the release sign-off of both levels
+(``release_1_2_signoff``).
 
 Run ``release_1_2_a``
 ---------------------
@@ -308,20 +310,129 @@ Its figures equal those of ``release_1_2_a_signoff``: setup +0.166703 ns and
 hold +0.052671 ns (scan, fast corner), 258 cells added, 27 removed, none
 resized or moved, 639 nets rerouted, port skew 0.386 ns, clock slew
 101.2 ps, IR drop 0.142%, 52.72 mW, mutants 90% (27 of 30) and control 85%
-(17 of 20), coverage 99.04% of lines and 97.11% of branches.
+(17 of 20), coverage 99.04% of lines and 97.12% of branches.
+
+Rebuild from an empty folder: ``release_1_2_clean``
+---------------------------------------------------
+
+In a clone of ``8599dca`` with an empty build folder (a link to a new folder
+under ``/var/cache``):
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS="-j 10 --release"
+
+rebuilt release 1.1 from its RTL and scripts, its views, the ECO and
+release 1.2's views, then ran ``signoff run`` of ``adwa_acq`` and of
+``adwa_acq_eco`` with the project's checks of both releases beside them.
+Wall time 10,877 s (3 h 1 min); the flow's stages took 8,189 s of it
+(detailed route 1,521 s, release 1.1's timing-ECO rounds with their
+extractions 4,852 s, release 1.2's ECO from the functional stage to the
+final stage 1,408 s, and its views 488 s).
+
+- Release 1.1's ``final.odb`` is byte-equal (MD5) to ``release_1_1``'s and
+  to the start database of ``release_1_2_a``.
+- The ECO's ``10_eco_function.odb`` and ``final.odb`` are byte-equal to
+  ``release_1_2_a``'s, and its GDS equals that of ``release_1_2_a`` record by
+  record apart from the dates (``scripts/gds_same.py``: 11,260,575
+  records). The spliced netlist ``build/eco/flow/1_synth.v`` differs from
+  ``release_1_2_a``'s only in the source paths of its ``src`` attributes.
+- ``adwa_acq``: SIGNOFF PASS, 31 checks passed (setup +0.13464 ns, hold
+  +0.052685 ns, 52.715 mW, ``record`` 21 of 21).
+- ``adwa_acq_eco``: SIGNOFF FAIL, 31 passed, ``rebuilt`` failed on
+  ``views/release_1_2/adwa_acq.lef``. The views just built and the committed
+  ones differ in one line only, the header that names the run: ``make
+  eco-views`` writes ``release_1_2`` (``ECO_VIEWS_RUN``), and the committed
+  copies were written with ``release_1_2_a``. Sign-off compares a LEF
+  exactly and a Liberty model by its figures, so only the LEF failed.
+- Every project check of both releases passed: floorplan and its bad case,
+  netlist checks (scan shift 8 of 8 chains, clock-gate share 99.6%, 59,475
+  and 59,499 cells) with their bad cases, power ratios (release 1.1 idle
+  8.1% and partial 41.7%; release 1.2 idle 8.1%, partial 41.7% and full load
+  34.497 mW, +0.02%) with their bad cases, power breakdowns, feed points,
+  routed pins and the views' read-back with their bad cases.
+
+The views of this run, equal to the committed ones but for the header
+line, were committed in ``96164e8``.
+
+Release sign-off of both levels: ``release_1_2_signoff``
+--------------------------------------------------------
+
+In the same checkout, brought to ``96164e8`` (the commits after ``8599dca``
+change this record and the committed views only, no input of a flow
+stage), the same ``make signoff SIGNOFF_ARGS="-j 10 --release"`` ran again.
+``make`` redid no stage and ran the two sign-off runs with the project's
+checks beside them.
+
+Wall time 2,174 s. Both levels passed, and every project check of both
+releases passed (``signoff: all checks passed``):
+
+.. code-block:: text
+
+   SIGNOFF PASS adwa_acq: 31 passed; not applicable: frozen, levels, faults
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 325 s
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  slack        39 of 39 items passed, 193 s
+   PASS  electrical   19 of 19 items passed, 188 s
+   PASS  clocks       16 of 16 items passed, 370 s
+   PASS  gatesim      24 of 24 items passed, 650 s
+   PASS  ir           2 of 2 items passed, 960 s
+   PASS  lvs          11 of 11 items passed, 978 s
+   PASS  mutants      2 of 2 items passed, 1013 s
+   PASS  drc          3 of 3 items passed, 1064 s
+   PASS  rtl          7 of 7 items passed, 1138 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS adwa_acq_eco: 32 passed; not applicable: levels, faults
+
+``adwa_acq_eco``'s figures are those of ``release_1_2_a_release``: setup
++0.166703 ns, hold +0.052671 ns, 258 cells added, 27 removed, none resized
+or moved, 639 nets rerouted, port skew 0.386 ns, clock slew 101.2 ps, IR drop
+0.142%, 52.72 mW, abort hand-off 5 cycles, mutants 90% and control 85%,
+coverage 99.04% and 97.12%. ``adwa_acq``'s equal ``release_1_1``'s (setup
++0.13464 ns, hold +0.052685 ns, 52.715 mW). The project's checks gave on
+release 1.2: scan shift 8 of 8 chains, clock-gate share 99.6%, 59,499 cells,
+idle 2.784 mW (8.1%), partial 14.387 mW (41.7%), full load 34.497 mW
+(+0.02% against 34.49 mW), the full-load bar missing on a 30.0 mW reference,
+feed points, routed pins and the views' read-back at three corners with its
+bad cases; on release 1.1 the same checks with the floorplan check and
+their own bad cases.
+
+Before it, a ``make -n signoff`` in that checkout, meant to list what
+``make`` would redo, ran the signoff recipe itself, because make runs a
+recipe that calls ``$(MAKE)`` even with ``-n``: it gave SIGNOFF PASS for
+``adwa_acq`` (31 checks) and was stopped during ``adwa_acq_eco``; its
+project checks were only printed. It is not counted.
+
+DRC with the kit's extra rules: ``release_1_2_drc``
+---------------------------------------------------
+
+``signoff run signoff/adwa_acq_eco.toml --only drc -j 5``, in the clone of
+``release_1_2_a_release`` on ``release_1_2_a``'s GDS (equal to
+``release_1_2_clean``'s, above), with its own output folder: 6,235 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6235 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item ran 862 KLayout rules (main and the kit's extra decks) with 0
+markers, as for release 1.1 (``release_1_1_drc``).
 
 What was not run
 ----------------
 
-On ``release_1_2_a`` the following were not run, so release 1.2 is not signed
-off: the record run that writes ``adwa_acq_eco``'s rows into
-``runs/signoff.csv``, and the project's checks of ``flow/eco_checks.mk`` (scan shift, clock-gate share,
-standard-cell power shares and full load against release 1.1's 34.49 mW,
-routed pins). The standard-cell power shares, the latest compute insertion
-from the flow's clock report, the SRAM clock against its capture registers
-and the ungated tree power of release 1.2 are therefore not measured. ``make signoff`` from an empty build folder,
-which rebuilds release 1.1 and then the ECO and signs off both levels, has not
-run.
+Density rules were not checked on release 1.2, as on release 1.1: the block
+carries no metal fill, which the chip adds. The testbench has no case for a
+detection registered in T0 to T0 + 4, a slot end reaching the scheduler in
+A + 2 or T0, the abort of a second millisecond's sum, or the review's case of
+two cleared enables and then a detection (R39); requirement 8 with three
+aborted requests draining stays a listed limit (R39).
+
+Earlier notes on ``release_1_2_a``
+----------------------------------
 
 The committed ``flow/eco.mk`` and ``flow/eco_function.tcl`` differ from those
 that built ``release_1_2_a`` in three comment lines, and

@@ -8,29 +8,34 @@ peak scan reports the four strongest code phases of every bin. The block is
 closed as one flat level, `adwa_acq`, on IHP SG13G2 at 122.88 MHz, with eight
 SRAM macros.
 
-![Adwa-ACQ placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit](runs/images/release_1_1.png)
+![Adwa-ACQ release 1.2 placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit, the ECO's cells in black](runs/images/release_1_2_a.png)
 
-*Final database of run `release_1_1` (signed off at commit `6391c80`), cells coloured by unit, routing hidden (`make flow-image-routed`).*
+*Final database of release 1.2's ECO, run `release_1_2_a` (`94f0c4a`), byte-equal to that of `release_1_2_clean` (`8599dca`) and signed off in `release_1_2_signoff` at `96164e8`: cells coloured by unit, the ECO's cells black, routing hidden. Release 1.1's picture is `runs/images/release_1_1.png`.*
 
-**Status: signed off, release 1.1.** This commit builds release 1.1
-(`6391c80`), whose compute clock tree is built by structure
-(`flow/clock_structure.tcl`). Its release run `release_1_1` and a clean-clone
-rebuild `release_1_1_clean` gave SIGNOFF PASS with every project check
-passing, and the kit's extra DRC decks passed on its GDS (`release_1_1_drc`).
-Release 1.2 makes a cleared `SLOT_CONTROL.enable` abort the active slot's
-bin in flight (specification, Release 1.2). It is an ECO on release 1.1's
-routed database (`eco/rtl.patch`, `eco/tb.patch`, `flow/eco.mk`), signed off
-at its own level `adwa_acq_eco` (`signoff/adwa_acq_eco.toml`). **Release 1.2
-is not signed off.** Its first build, `release_1_2_a`
-(`runs/release_1_2.rst`), changed 285 cells, and a whole `signoff run
---release` on it passed 30 checks and failed only `rebuilt` and `record`.
-Its views have since been written, read back and committed in
-`views/release_1_2` (`rebuilt` passes on them), but its `runs/signoff.csv`
-rows are not written, the project's checks have not run on it, and no `make
-signoff` from an empty folder has run. The hand-off views in `views/` are
-release 1.1's, the ones that the chip takes until release 1.2 is signed off. Open items are listed at
-the end. To build release 1.0, check out `71bbfcc` and run
-`make signoff`.
+**Status: signed off, release 1.2.** Release 1.2 makes a cleared
+`SLOT_CONTROL.enable` abort the active slot's bin in flight (specification,
+Release 1.2; ID 0xADA0_0102). It is an ECO on release 1.1's routed database:
+`rtl/` and `tb/` stay at release 1.1, `eco/rtl.patch` and `eco/tb.patch`
+patch copies in the build folder, and the stages of `flow/eco.mk` bring the
+changed logic into release 1.1's final database, which they leave in place
+(258 cells added, 27 removed, none moved). It is signed off at its own
+level `adwa_acq_eco` (`signoff/adwa_acq_eco.toml`). `make signoff
+SIGNOFF_ARGS="-j 10 --release"` in a clean clone of `8599dca` with an empty
+build folder (run `release_1_2_clean`, 10,877 s) rebuilt release 1.1's
+database, byte-equal to `release_1_1`'s, and the ECO, byte-equal to
+`release_1_2_a`'s, and every project check of both releases passed; sign-off
+passed `adwa_acq` and failed `adwa_acq_eco` on `rebuilt` only, because the
+committed LEF named the run `release_1_2_a` in its header line. With the
+views of that run committed (`96164e8`), the same `make signoff` in the same
+checkout redid no stage and gave SIGNOFF PASS for both levels with every
+project check passing (run `release_1_2_signoff`, `runs/release_1_2.rst`).
+The chip takes release 1.2's hand-off views, committed in
+`views/release_1_2`; `views/` holds release 1.1's, which the level
+`adwa_acq` compares. The story of each release is in its run record
+(`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`).
+Open items, among them a limit of requirement 8 with three aborted requests
+draining (R39), are listed at the end. To build release 1.1 alone, check out
+`6391c80`; release 1.0, `71bbfcc`; then run `make signoff`.
 
 ## Releases
 
@@ -39,56 +44,44 @@ the end. To build release 1.0, check out `71bbfcc` and run
 | 1.0 | `71bbfcc` (built from `6ae8100`, signed off at `3d3ae85` and again at `71bbfcc`) | `release_1_0` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (built from `3ca43e5`, ECO stages up to `137eacf`, signed off at `6391c80`) | `release_1_1` | SIGNOFF PASS, 31 checks passed; every project check passes | 2026-12-25 |
 | 1.1 | `6391c80` (clean clone, empty build folder, `make signoff SIGNOFF_ARGS="--release"`) | `release_1_1_clean` | SIGNOFF PASS, 31 checks passed; every project check passes; the same database as `release_1_1` | 2026-12-25 |
-| 1.2 | not released; first build at `9dd0979` with the ECO scripts of that time, signed at `086dcfe` | `release_1_2_a` | SIGNOFF FAIL: 30 checks passed, `rebuilt` and `record` failed (no views or record rows yet) | 2026-12-25 |
+| 1.2 | `8599dca` (ECO scripts of `94f0c4a`, record rows and the cell-count report of the spliced netlist in `8599dca`) | `release_1_2_a_release` | SIGNOFF PASS, 32 checks passed, on `release_1_2_a`'s database; every project check passes | 2026-12-26 |
+| 1.2 | `96164e8` (built from `8599dca` in a clean clone with an empty build folder, run `release_1_2_clean`: `adwa_acq` passed, `adwa_acq_eco` failed `rebuilt` on the committed LEF's header line; views committed in `96164e8`, no stage input changed) | `release_1_2_signoff` | SIGNOFF PASS for `adwa_acq` (31 checks) and `adwa_acq_eco` (32 checks); every project check passes | 2026-12-26 |
 
 ## Release 1.2 targets
 
-Measured on the ECO's routed database of `release_1_2_a` by `signoff run
---release` at `086dcfe`, and by the testbench (`make eco-bench` at
-`7a90627`). The release 1.1 figures beside them are from `release_1_1`.
+Release 1.2's own targets, and those carried over from release 1.1, on the
+ECO's routed database, rebuilt byte-equal from an empty folder in
+`release_1_2_clean` (`8599dca`). Sign-off figures and the project's checks
+are from `release_1_2_signoff` (`make signoff` at `96164e8`); the reports
+that the flow writes are from `release_1_2_clean`, whose build it used. The release 1.1 figures beside them are from
+`release_1_1`.
 
 | Release 1.2 target | Target | Release 1.2 | Run, commit | Release 1.1 (`release_1_1`, `6391c80`) | State |
 |---|---|---|---|---|---|
-| Abort hand-off, from the slot table's clear to the next slot's first replay request | at most 6 cycles, with at most two aborted requests draining | 5 | `make eco-bench`, `7a90627` | n/a | met |
-| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | `release_1_2_a`, sign-off `frozen` at `086dcfe` | n/a | met |
-| Start cells moved | none | 0 | `release_1_2_a`, `086dcfe` | n/a | met |
-| Setup and hold slack, every corner and mode | at least 0 | setup +0.1667 ns, hold +0.052671 ns | `release_1_2_a`, `086dcfe` | +0.13464, +0.052685 ns | met |
-| Capacitance and slew, worst pin | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%) | `release_1_2_a`, `086dcfe` | 299.3 of 300 fF | met |
-| Views read back | each port figure within 40 ps | 0 misses of 1,176 a corner, largest 19 ps | `release_1_2_a` views, `36629cc` | 0 misses, 19 ps | met |
-| Full-load standard-cell power | within 2% of 34.49 mW | not measured (sign-off's total with SRAMs 52.72 mW) | `release_1_2_a`, `086dcfe` | 34.49 mW | open, not run |
-| Idle and partial-load shares | at most 10% and 43% | not measured | none | 8.1%, 41.7% | open, not run |
+| Abort hand-off, from the slot table's clear to the next slot's first replay request | at most 6 cycles, with at most two aborted requests draining | 5 (sign-off `bench` and `goals`) | `release_1_2_signoff`, `96164e8` | n/a | met |
+| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | `release_1_2_signoff`, sign-off `frozen` | n/a | met |
+| Start cells moved | none | 0 | the same | n/a | met |
+| Setup and hold slack, every corner and mode | at least 0 | setup +0.166703 ns, hold +0.052671 ns; no setup given up | the same, sign-off `slack` | +0.134641, +0.052685 ns | met |
+| Capacitance and slew, worst pin (R32) | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%), slow corner | the same, sign-off `electrical` | 299.3 of 300 fF | met |
+| Full-load standard-cell power | within 2% of 34.49 mW | 34.497 mW (+0.02%) | `make eco-power-ratio` in `release_1_2_signoff` | 34.49 mW | met |
+| Idle and partial-load shares | at most 10% and 43% | 8.1% and 41.7% | the same | 8.1%, 41.7% | met |
+| `compute_clk` insertion, mean and latest register, slow corner | at most 3.0 and 3.6 ns | 2.705 and 3.170 ns | views' block report (`build/eco/views/block/`), `release_1_2_clean` | 2.714, 3.196 ns | met |
+| Ungated `compute_clk` tree power, idle | at most 1.50 mW | 1.192 mW | `make eco-power-breakdown` in `release_1_2_signoff` | 1.195 mW | met |
+| Clock slew at typical | at most 150 ps | 101.2 ps | sign-off `clocks`, `release_1_2_signoff` | 101.2 ps | met |
+| SRAM clock against its capture registers | within 90 ps | within 81 ps at the slow corner | ECO's final clock report (`build/eco/flow/reports/11_final_clock_arrivals.txt`), `release_1_2_clean` | 81 ps | met |
+| Port skew | at most 0.5 ns | compute 0.386 ns, fabric 0.277 ns | sign-off `clocks`, `release_1_2_signoff` | 0.395, 0.277 ns | met |
+| Scan, clock-gate share, cell count | 8 chains shift; at least 90%; about 60,000 | 8 of 8 chains; 99.6%; 59,499 cells | `make eco-netlist-checks` in `release_1_2_signoff` | 8 of 8, 99.6%, 59,475 | met |
+| Static IR drop at the strap crossings | at most 3% per rail | 0.142% VDD, 0.118% VSS | sign-off `ir`, `release_1_2_signoff` | the same | met |
+| DRC and LVS | no violation, match | main rules passed, LVS match (SRAMs as black boxes) | sign-off `drc`, `lvs`, `release_1_2_signoff` | the same | met |
+| DRC with the kit's extra decks | no violation | 3 of 3 items, 862 rules, 0 markers, 6,235 s; density not checked, SRAMs as black boxes | `signoff run --only drc`, `release_1_2_drc`, on `release_1_2_a`'s GDS (equal to `release_1_2_clean`'s) | 862 rules, 0 markers (`release_1_1_drc`) | met |
+| Views read back | each port figure within 40 ps | 0 misses of 1,176 a corner, largest 19 ps | `make eco-views-readback` in `release_1_2_signoff` | 0 misses, 19 ps | met |
 | Detection hand-off (requirement 8) with three aborted requests draining | at most 6 cycles | waits for the oldest drain (212 cycles in the review's scratch model) | not a project run (R39) | the same limit | missed, listed |
-| SIGNOFF PASS from an empty folder, both levels | pass | not run; `release_1_2_a` gave 30 passed, `rebuilt` and `record` failed | `release_1_2_a`, `086dcfe` | pass (`release_1_1_clean`) | open |
+| SIGNOFF PASS from an empty folder, both levels | pass | rebuilt in 10,877 s (`release_1_2_clean`, `8599dca`: `adwa_acq` passed, `adwa_acq_eco` failed `rebuilt` on the committed LEF's header line); SIGNOFF PASS for both once the views were committed, no stage redone | `release_1_2_signoff`, `96164e8` | pass (`release_1_1_clean`) | met |
+| CI time with both configurations | within 20 minutes | 879 s (14 min 39 s) | `.ci/run` in a clean clone of `8599dca` | n/a | met |
 
-## Release 1.1 targets
+## Release 1.1 figures
 
-Release 1.1's own targets, against release 1.0. The story of each release is in its run record: `runs/release_1_0.rst`, `runs/release_1_1_a.rst` and `runs/release_1_1.rst`.
-
-| Release 1.1 target | Target | Release 1.1 (run `release_1_1`, signed off at `6391c80`) | Release 1.0 (run `release_1_0`, signed off at `3d3ae85`) | State |
-|---|---|---|---|---|
-| `compute_clk` insertion delay, mean over all its registers, slow corner | at most 3.0 ns | 2.714 ns (`make views`) | 4.337 ns | met |
-| `compute_clk` insertion delay, latest register, slow corner | at most 3.6 ns | 3.196 ns (the same) | 5.098 ns | met |
-| Ungated `compute_clk` tree power, idle run, typical corner | at most half of release 1.0's (1.502 mW) | 1.195 mW (`make power-breakdown` in `make signoff`) | 3.004 mW | met |
-| Idle and partial-load standard-cell power, share of full load | at most 10% and 43% | 8.1% and 41.7% (`make power-ratio` in `make signoff`) | 11.3% and 44.4% | met |
-| Full-load standard-cell power | no more than release 1.0's | 34.49 mW | 41.48 mW | met |
-| Setup slack at sign-off, slow corner | no less than release 1.0's | +0.134641 ns | +0.128267 ns | met |
-| Hold slack at sign-off, every corner | at least 0 | +0.052685 ns (fast corner) | +0.054901 ns | met |
-
-## Release 1.0
-
-Release 1.0 is commit `71bbfcc`. Its release run, `release_1_0`
-(`runs/release_1_0.rst`), began in a clean checkout of `6ae8100` with an
-empty build folder, and `make signoff SIGNOFF_ARGS="-j 10 --release"` gave
-SIGNOFF PASS at `3d3ae85`. The commits from `6ae8100` to `3d3ae85` changed
-the views script, the committed views, `runs/signoff.csv` and documents, and
-those from `3d3ae85` to `71bbfcc` documents only, so no input of a flow stage
-changed and `make` redid no stage. `make gds` took 6,261 s, the views 211 s,
-and `make signoff` 1,470 s. The same `make signoff` ran again at `71bbfcc`
-and gave the same verdict and figures (1,161 s).
-
-## Targets
-
-Every figure below comes from release 1.1's run `release_1_1`, signed off at `6391c80`, unless the row names another run.
+The specification's targets on release 1.1. Every figure below comes from release 1.1's run `release_1_1`, signed off at `6391c80`, unless the row names another run; release 1.1's targets against release 1.0 are in `runs/release_1_1.rst`. Release 1.2 carries these over (table above).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -128,10 +121,6 @@ Every figure below comes from release 1.1's run `release_1_1`, signed off at `63
 
 ## Open items
 
-- **Release 1.2 is not signed off.** `make signoff` from an empty build
-  folder has not run. On `release_1_2_a` sign-off passed 30 checks and
-  failed `rebuilt` and `record`; its views are now committed, but its record
-  rows and the project's checks are not (`runs/release_1_2.rst`).
 - **Requirement 8 with three aborted requests draining** (R39). When three
   aborts fall within one stall of the capture memory (three detections in
   release 1.1, also cleared enables in release 1.2), the next slot's first
@@ -144,10 +133,10 @@ Every figure below comes from release 1.1's run `release_1_1`, signed off at `63
   a second millisecond's sum in WS.
 - **Density rules** were not run on either release: the block carries no
   metal fill, which the chip adds.
-- **Capacitance margin.** Release 1.1's worst output capacitance is 299.3 fF
-  against 300 fF (`u_engine/cg1/enable_q`, slow corner). An electrical ECO
-  that fixed it cost 27 ps of setup and was not kept
-  (`runs/release_1_1_a.rst`).
+- **Capacitance margin of release 1.1.** Release 1.1's worst output
+  capacitance is 299.3 fF against 300 fF (`u_engine/cg1/enable_q`, slow
+  corner). Release 1.2 has 5.3% of margin (284 fF, R32); release 1.1's
+  views keep the thin margin.
 - **Mutants.** The `--seed 2` draw catches 24 of 30, under the bar of 85%,
   and survivor 107 of the default draw (the scheduler's `take_written`
   compare) is a gap of release 1.1's bench (`runs/bench_mutants.rst`).
@@ -183,6 +172,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2
 | `make ir-sources` | checks the IR feed points of the sign-off configuration against `scripts/ir_sources.py`; `make ir-sources-bad` must see it fail |
 | `make eco-bench`, `make eco-function` | release 1.2's testbench (patched copies in `build/eco/src`), alone or with mutants and coverage |
 | `make eco-gds`, `make eco-views` | release 1.2's ECO on release 1.1's final database (`flow/eco.mk`) to `build/eco/flow/final.gds`, and its views in `build/eco/views` |
+| `make eco-netlist-checks`, `make eco-power-ratio`, `make eco-power-breakdown`, `make eco-ir-sources`, `make eco-check-routed`, `make eco-views-readback` | release 1.2's project checks on the ECO's database (`flow/eco_checks.mk`), with their failing cases (`eco-power-full-bad`, `eco-check-routed-bad`, `eco-views-readback-bad`); `make eco-views-commit` copies release 1.2's views into `views/release_1_2` |
 | `make signoff` | everything above to GDS and views for both releases, then the full `signoff run` of both levels and, beside them, the project's own checks (`SIGNOFF_ARGS` passes options such as `--record` to `signoff run`) |
 
 Placement runs at four threads (`FLOW_THREADS`), because its result depends on
