@@ -77,7 +77,7 @@ that the flow writes are from `release_1_2_clean`, whose build it used. The rele
 | Views read back | each port figure within 40 ps | 0 misses of 1,176 a corner, largest 19 ps | `make eco-views-readback` in `release_1_2_signoff` | 0 misses, 19 ps | met |
 | Detection hand-off (requirement 8) with three aborted requests draining | at most 6 cycles | waits for the oldest drain (212 cycles in the review's scratch model) | not a project run (R39) | the same limit | missed, listed |
 | SIGNOFF PASS from an empty folder, both levels | pass | rebuilt in 10,877 s (`release_1_2_clean`, `8599dca`: `adwa_acq` passed, `adwa_acq_eco` failed `rebuilt` on the committed LEF's header line); SIGNOFF PASS for both once the views were committed, no stage redone | `release_1_2_signoff`, `96164e8` | pass (`release_1_1_clean`) | met |
-| CI time with both configurations | within 20 minutes | 879 s (14 min 39 s) | `.ci/run` in a clean clone of `8599dca` | n/a | met |
+| CI time with both configurations | within 20 minutes | 879 s (14 min 39 s) at `8599dca`, 924 s (15 min 24 s) at `3ecabca` | `.ci/run` in a clean clone of each commit | n/a | met |
 
 ## Release 1.1 figures
 
