@@ -425,7 +425,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_2_a_release`` (:doc:`release_1_2`)
      - content of ``8599dca``, ``release_1_2_a``'s database
-     - record run (``--only`` ten groups, ``--record``), the project's release 1.2 checks, then ``signoff run --release``: SIGNOFF PASS, 32 checks
+     - record run (``--only`` ten groups, ``--record``), the project's release 1.2 checks (cell count first FAILED on the patched synthesis's report, fixed in ``8599dca``; ``make eco-check-routed`` began to rebuild release 1.1's ECO rounds and was stopped, then run with ``make -o``), then ``signoff run --release``: SIGNOFF PASS, 32 checks
      - +0.1667 at sign-off
      - n/a
      - +0.052671 at sign-off
@@ -449,6 +449,15 @@ area that OpenROAD reports.
      - +0.052671 at sign-off
      - none
      - 0 route violations; sign-off drc passed (main rules)
+     - n/a
+   * - ``make -n signoff`` at ``96164e8`` (:doc:`release_1_2`)
+     - ``96164e8``, ``release_1_2_clean``'s checkout and build folder
+     - meant to list what make would redo; ran the signoff recipe (a recipe with ``$(MAKE)`` runs under ``-n``): ``adwa_acq`` SIGNOFF PASS, ``adwa_acq_eco`` stopped, project checks only printed; not counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
    * - ``release_1_2_drc`` (:doc:`release_1_2`)
      - ``release_1_2_a``'s GDS (equal to ``release_1_2_clean``'s)

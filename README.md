@@ -59,23 +59,23 @@ that the flow writes are from `release_1_2_clean`, whose build it used. The rele
 | Release 1.2 target | Target | Release 1.2 | Run, commit | Release 1.1 (`release_1_1`, `6391c80`) | State |
 |---|---|---|---|---|---|
 | Abort hand-off, from the slot table's clear to the next slot's first replay request | at most 6 cycles, with at most two aborted requests draining | 5 (sign-off `bench` and `goals`) | `release_1_2_signoff`, `96164e8` | n/a | met |
-| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | `release_1_2_signoff`, sign-off `frozen` | n/a | met |
-| Start cells moved | none | 0 | the same | n/a | met |
-| Setup and hold slack, every corner and mode | at least 0 | setup +0.166703 ns, hold +0.052671 ns; no setup given up | the same, sign-off `slack` | +0.134641, +0.052685 ns | met |
-| Capacitance and slew, worst pin (R32) | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%), slow corner | the same, sign-off `electrical` | 299.3 of 300 fF | met |
-| Full-load standard-cell power | within 2% of 34.49 mW | 34.497 mW (+0.02%) | `make eco-power-ratio` in `release_1_2_signoff` | 34.49 mW | met |
-| Idle and partial-load shares | at most 10% and 43% | 8.1% and 41.7% | the same | 8.1%, 41.7% | met |
-| `compute_clk` insertion, mean and latest register, slow corner | at most 3.0 and 3.6 ns | 2.705 and 3.170 ns | views' block report (`build/eco/views/block/`), `release_1_2_clean` | 2.714, 3.196 ns | met |
-| Ungated `compute_clk` tree power, idle | at most 1.50 mW | 1.192 mW | `make eco-power-breakdown` in `release_1_2_signoff` | 1.195 mW | met |
-| Clock slew at typical | at most 150 ps | 101.2 ps | sign-off `clocks`, `release_1_2_signoff` | 101.2 ps | met |
-| SRAM clock against its capture registers | within 90 ps | within 81 ps at the slow corner | ECO's final clock report (`build/eco/flow/reports/11_final_clock_arrivals.txt`), `release_1_2_clean` | 81 ps | met |
-| Port skew | at most 0.5 ns | compute 0.386 ns, fabric 0.277 ns | sign-off `clocks`, `release_1_2_signoff` | 0.395, 0.277 ns | met |
-| Scan, clock-gate share, cell count | 8 chains shift; at least 90%; about 60,000 | 8 of 8 chains; 99.6%; 59,499 cells | `make eco-netlist-checks` in `release_1_2_signoff` | 8 of 8, 99.6%, 59,475 | met |
-| Static IR drop at the strap crossings | at most 3% per rail | 0.142% VDD, 0.118% VSS | sign-off `ir`, `release_1_2_signoff` | the same | met |
-| DRC and LVS | no violation, match | main rules passed, LVS match (SRAMs as black boxes) | sign-off `drc`, `lvs`, `release_1_2_signoff` | the same | met |
-| DRC with the kit's extra decks | no violation | 3 of 3 items, 862 rules, 0 markers, 6,235 s; density not checked, SRAMs as black boxes | `signoff run --only drc`, `release_1_2_drc`, on `release_1_2_a`'s GDS (equal to `release_1_2_clean`'s) | 862 rules, 0 markers (`release_1_1_drc`) | met |
-| Views read back | each port figure within 40 ps | 0 misses of 1,176 a corner, largest 19 ps | `make eco-views-readback` in `release_1_2_signoff` | 0 misses, 19 ps | met |
-| Detection hand-off (requirement 8) with three aborted requests draining | at most 6 cycles | waits for the oldest drain (212 cycles in the review's scratch model) | not a project run (R39) | the same limit | missed, listed |
+| Cells added, removed and resized | under 1% of 59,475 | 258 + 27 + 0 = 285 (0.48%) | `release_1_2_signoff`, `96164e8`, sign-off `frozen` | n/a | met |
+| Start cells moved | none | 0 | `release_1_2_signoff`, `96164e8`, sign-off `frozen` | n/a | met |
+| Setup and hold slack, every corner and mode | at least 0 | setup +0.166703 ns, hold +0.052671 ns; no setup given up | `release_1_2_signoff`, `96164e8`, sign-off `slack` | +0.134641, +0.052685 ns | met |
+| Capacitance and slew, worst pin (R32) | at least 5% under the limit | 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%), slow corner | `release_1_2_signoff`, `96164e8`, sign-off `electrical` | 299.3 of 300 fF | met |
+| Full-load standard-cell power | within 2% of 34.49 mW | 34.497 mW (+0.02%) | `make eco-power-ratio` in `release_1_2_signoff`, `96164e8` | 34.49 mW | met |
+| Idle and partial-load shares | at most 10% and 43% | 8.1% and 41.7% | `make eco-power-ratio` in `release_1_2_signoff`, `96164e8` | 8.1%, 41.7% | met |
+| `compute_clk` insertion, mean and latest register, slow corner | at most 3.0 and 3.6 ns | 2.705 and 3.170 ns | views' block report (`build/eco/views/block/`), `release_1_2_clean`, `8599dca` | 2.714, 3.196 ns | met |
+| Ungated `compute_clk` tree power, idle | at most 1.50 mW | 1.192 mW | `make eco-power-breakdown` in `release_1_2_signoff`, `96164e8` | 1.195 mW | met |
+| Clock slew at typical | at most 150 ps | 101.2 ps | sign-off `clocks`, `release_1_2_signoff`, `96164e8` | 101.2 ps | met |
+| SRAM clock against its capture registers | within 90 ps | within 81 ps at the slow corner | ECO's final clock report (`build/eco/flow/reports/11_final_clock_arrivals.txt`), `release_1_2_clean`, `8599dca` | 81 ps | met |
+| Port skew | at most 0.5 ns | compute 0.386 ns, fabric 0.277 ns | sign-off `clocks`, `release_1_2_signoff`, `96164e8` | 0.395, 0.277 ns | met |
+| Scan, clock-gate share, cell count | 8 chains shift; at least 90%; about 60,000 | 8 of 8 chains; 99.6%; 59,499 cells | `make eco-netlist-checks` in `release_1_2_signoff`, `96164e8` | 8 of 8, 99.6%, 59,475 | met |
+| Static IR drop at the strap crossings | at most 3% per rail | 0.142% VDD, 0.118% VSS | sign-off `ir`, `release_1_2_signoff`, `96164e8` | the same | met |
+| DRC and LVS | no violation, match | main rules passed, LVS match (SRAMs as black boxes) | sign-off `drc`, `lvs`, `release_1_2_signoff`, `96164e8` | the same | met |
+| DRC with the kit's extra decks | no violation | 3 of 3 items, 862 rules, 0 markers, 6,235 s; density not checked, SRAMs as black boxes | `signoff run --only drc`, `release_1_2_drc`, content of `8599dca`, on `release_1_2_a`'s GDS (equal to `release_1_2_clean`'s) | 862 rules, 0 markers (`release_1_1_drc`) | met |
+| Views read back | each port figure within 40 ps | 0 misses of 1,176 a corner, largest 19 ps | `make eco-views-readback` in `release_1_2_signoff`, `96164e8` | 0 misses, 19 ps | met |
+| Detection hand-off (requirement 8) with three aborted requests draining | at most 6 cycles | waits for the oldest drain (212 cycles in the review's scratch model) | the review's scratch model of the patch, not a project run (R39); the bench's three-enable case in `make eco-bench` at `7a90627` | the same limit | missed, listed |
 | SIGNOFF PASS from an empty folder, both levels | pass | rebuilt in 10,877 s (`release_1_2_clean`, `8599dca`: `adwa_acq` passed, `adwa_acq_eco` failed `rebuilt` on the committed LEF's header line); SIGNOFF PASS for both once the views were committed, no stage redone | `release_1_2_signoff`, `96164e8` | pass (`release_1_1_clean`) | met |
 | CI time with both configurations | within 20 minutes | 879 s (14 min 39 s) at `8599dca`, 924 s (15 min 24 s) at `3ecabca` | `.ci/run` in a clean clone of each commit | n/a | met |
 
@@ -85,39 +85,39 @@ The specification's targets on release 1.1. Every figure below comes from releas
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Transform | at most 11,600 cycles | 11,404 | `make signoff` | met |
-| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `make signoff` | met |
-| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `make signoff` | met |
-| Slot setup | at most 12,400 cycles | 11,913 | `make signoff` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `make signoff` | met |
-| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `make signoff` | met |
+| Transform | at most 11,600 cycles | 11,404 | `make signoff`, `release_1_1`, `6391c80` | met |
+| Bin at 1 ms, after a slot's first | at most 26,000 cycles | 23,330 | `make signoff`, `release_1_1`, `6391c80` | met |
+| Hand-off after a detection | at most 6 cycles | 3, also with two requests draining behind a stalled source (R13) | `make signoff`, `release_1_1`, `6391c80` | met |
+| Slot setup | at most 12,400 cycles | 11,913 | `make signoff`, `release_1_1`, `6391c80` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 80% (16 of 20) | `make signoff`, `release_1_1`, `6391c80` | met |
+| RTL coverage over all runs | 90% of lines and of branches | 99.04% of lines, 97.12% of branches | `make signoff`, `release_1_1`, `6391c80` | met |
 | Four-state outputs after reset | no unknown output | none | `make xcheck` and `make xcheck-bad` in the CI run (`make ci`) of a clean clone of `6391c80` | met |
-| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `make signoff` | met |
-| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `make signoff` | met |
-| Size, first estimate | about 31,000 cells | 59,475 | `make signoff` | exceeded; plan corrected below |
-| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `make signoff` | met |
-| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan` in `make signoff` | met |
-| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan` in `make signoff` | met |
-| Setup, slow corner, both clocks | slack ≥ 0 | +0.134641 ns (release 1.0: +0.128267 ns) | `make signoff` | met |
-| Hold, every corner | slack ≥ 0 | +0.052685 ns (fast corner) | `make signoff` | met |
+| Gate-level simulation | every bench run passes on the final netlist | 24 of 24 items | `make signoff`, `release_1_1`, `6391c80` | met |
+| Equivalence with the RTL | every register paired and proved | 10,552 of 10,565 next states proved, the rest equal in 64 random runs | `make signoff`, `release_1_1`, `6391c80` | met |
+| Size, first estimate | about 31,000 cells | 59,475 | `make signoff`, `release_1_1`, `6391c80` | exceeded; plan corrected below |
+| Size, corrected plan (specification, Size) | about 60,000 cells (ceiling 93,000 logic cells) | 59,475 (55,732 logic, 3,701 buffers, 42 ties) | `make signoff`, `release_1_1`, `6391c80` | met |
+| Die | 2,444.64 × 1,648.08 µm, at most 4,029,000 µm² | 2,444.64 × 1,648.08 µm (4,028,962 µm²) | `make check-floorplan` in `make signoff`, `release_1_1`, `6391c80` | met |
+| Starting utilization, aspect | 54%, 1.5 to 1 | 54.1%, 1.50 | `make check-floorplan` in `make signoff`, `release_1_1`, `6391c80` | met |
+| Setup, slow corner, both clocks | slack ≥ 0 | +0.134641 ns (release 1.0: +0.128267 ns) | `make signoff`, `release_1_1`, `6391c80` | met |
+| Hold, every corner | slack ≥ 0 | +0.052685 ns (fast corner) | `make signoff`, `release_1_1`, `6391c80` | met |
 | Flow's final slack against sign-off's | within 2% of the period | +0.135 against +0.134641 ns | `release_1_1`, flow of `137eacf`, sign-off at `6391c80`; earlier runs in `runs/correlation.rst` | met |
-| Slew and capacitance limits | none over | none over (worst capacitance 299.3 of 300 fF at `u_engine/cg1/enable_q`, slow corner) | `make signoff` | met |
-| Clock slew at typical | at most 150 ps | 101.2 ps | `make signoff` | met |
-| Port skew | at most 0.5 ns | compute 0.395 ns, fabric 0.277 ns (slow corner) | `make signoff` | met |
-| Clock fanout | at most 8 | 0 pins over | `make signoff` | met |
+| Slew and capacitance limits | none over | none over (worst capacitance 299.3 of 300 fF at `u_engine/cg1/enable_q`, slow corner) | `make signoff`, `release_1_1`, `6391c80` | met |
+| Clock slew at typical | at most 150 ps | 101.2 ps | `make signoff`, `release_1_1`, `6391c80` | met |
+| Port skew | at most 0.5 ns | compute 0.395 ns, fabric 0.277 ns (slow corner) | `make signoff`, `release_1_1`, `6391c80` | met |
+| Clock fanout | at most 8 | 0 pins over | `make signoff`, `release_1_1`, `6391c80` | met |
 | SRAM clock against its capture registers | within 90 ps | within 81 ps at the slow corner on the routed database (flow's final clock report, extracted) | `release_1_1`, flow of `137eacf` (`build/flow/reports/11_final_clock_arrivals.txt`) | met |
 | Global route | no overflow | no overflow (the router wrote no congestion report, before or after repair) | `release_1_1`, flow of `3ca43e5` | met |
-| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff` | met |
-| DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff` | met |
+| Detailed route and ECO | no violation, no open | 0 violations, 0 opens, 0 antenna nets | `make signoff`, `release_1_1`, `6391c80` | met |
+| DRC | no violation | 3 of 3 items passed, main rules (590); the kit's extra decks left out by the release run, density not checked, SRAMs as the kit's black boxes | `make signoff`, `release_1_1`, `6391c80` | met |
 | DRC with the kit's extra decks | no violation | 3 of 3 items passed, 862 rules (main and all six extra decks), 0 markers, density not checked, SRAMs as black boxes, 7,192 s | `signoff run --only drc`, `release_1_1_drc`, `6391c80` | met |
 | Release run from an empty folder | SIGNOFF PASS at the release commit | SIGNOFF PASS, 31 checks passed, every project check passes, 8,123 s; stage databases equal to `release_1_1`'s | `make signoff SIGNOFF_ARGS="--release"`, `release_1_1_clean`, clean clone of `6391c80` | met |
-| LVS | match | match (the SRAMs as black boxes) | `make signoff` | met |
-| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.142% on VDD, 0.118% on VSS at 52.7 mW, fed at 200 µm TopMetal2 straps | `make signoff` | met |
-| Idle standard-cell power | at most 15% of full load | 8.1% (2.79 of 34.49 mW, typical corner, extracted parasitics) | `make power-ratio` in `make signoff` | met |
-| Partial-load power | at most 45% of full load | 41.7% (14.39 of 34.49 mW) with the transform busy 33.33% of the window | `make power-ratio` in `make signoff` | met |
-| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks` in `make signoff` | met |
-| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks` in `make signoff` | met |
-| Hand-off views read back | each port group's and each port's setup and hold within 40 ps of the block | 72 of 72 group figures and 1,176 of 1,176 port figures a corner agree, largest difference 19 ps (`replay_request_valid` setup, slow corner) | `make views-readback` in `make signoff` | met |
+| LVS | match | match (the SRAMs as black boxes) | `make signoff`, `release_1_1`, `6391c80` | met |
+| Static IR drop at the chip's strap crossings | at most 3% per rail | 0.142% on VDD, 0.118% on VSS at 52.7 mW, fed at 200 µm TopMetal2 straps | `make signoff`, `release_1_1`, `6391c80` | met |
+| Idle standard-cell power | at most 15% of full load | 8.1% (2.79 of 34.49 mW, typical corner, extracted parasitics) | `make power-ratio` in `make signoff`, `release_1_1`, `6391c80` | met |
+| Partial-load power | at most 45% of full load | 41.7% (14.39 of 34.49 mW) with the transform busy 33.33% of the window | `make power-ratio` in `make signoff`, `release_1_1`, `6391c80` | met |
+| Flops behind clock gates | at least 90% | 99.6% of flops in the synthesized and the routed netlist (capture path left out) | `make netlist-checks` in `make signoff`, `release_1_1`, `6391c80` | met |
+| Scan shift through every chain | every chain shifts through its length | 8 of 8 chains on the routed netlist | `make netlist-checks` in `make signoff`, `release_1_1`, `6391c80` | met |
+| Hand-off views read back | each port group's and each port's setup and hold within 40 ps of the block | 72 of 72 group figures and 1,176 of 1,176 port figures a corner agree, largest difference 19 ps (`replay_request_valid` setup, slow corner) | `make views-readback` in `make signoff`, `release_1_1`, `6391c80` | met |
 
 ## Open items
 
@@ -131,6 +131,12 @@ The specification's targets on release 1.1. Every figure below comes from releas
 - **Abort cases not in the testbench**: detections registered in T0 to
   T0 + 4, a slot end reaching the scheduler in A + 2 or T0, and the abort of
   a second millisecond's sum in WS.
+- **Empty-folder build and sign-off in two steps.** The empty-folder build
+  ran at `8599dca` (`release_1_2_clean`), where `adwa_acq_eco` failed
+  `rebuilt` on the committed LEF's header line; SIGNOFF PASS of both levels
+  came at `96164e8` on that build (`release_1_2_signoff`), after only the
+  committed views and records changed. No empty-folder run was made at
+  `96164e8` itself (about three hours).
 - **Density rules** were not run on either release: the block carries no
   metal fill, which the chip adds.
 - **Capacitance margin of release 1.1.** Release 1.1's worst output
