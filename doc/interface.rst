@@ -328,7 +328,8 @@ above the number of slots, are unmapped. Bits not listed read as 0.
    * - 0x0000
      - ID
      - R
-     - 0xADA0_0102 in release 1.2; 0xADA0_0100 in releases 1.0 and 1.1
+     - 0xADA0_0103 in release 1.3, 0xADA0_0102 in release 1.2, 0xADA0_0100 in
+       releases 1.0 and 1.1
    * - 0x0001
      - CONTROL
      - RW
@@ -626,3 +627,58 @@ registers:
 The cycle-by-cycle derivation, the outcome of every case that can meet the
 abort, the pick after an abort and the targets are in the specification's
 Release 1.2 section.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the pick. A ready slot whose satellite has a bin waiting
+for its peak scan, or being scanned, is not taken until that satellite's last
+waiting bin has been decided. A detection that aborts a bin in flight then
+always hands the engine to the next slot within 6 cycles, whatever the replay
+source, the drains and the register writes do. You see the following at the
+ports and registers:
+
+- A slot of satellite S stays ready while a bin of S waits for its scan, for
+  example under result backpressure. It is taken from the cycle after the
+  decision of the last such bin, and another ready slot is taken meanwhile.
+- A detection that aborts the bin in flight is followed by the next slot's
+  first ``replay_request_valid`` within 6 cycles, 3 in the usual case, also
+  while aborted replay requests drain behind a stalled capture memory.
+- A write of SLOT_CONTROL that clears enable, or a write of SLOT_SATELLITE,
+  leaves its slot out of the pick from the cycle in which the register file
+  presents it, so a clear of the slot on which the pick had settled no
+  longer delays the hand-off past 6 cycles.
+- The abort on a cleared enable is release 1.2's, with its first request in
+  T0 + 5 (T0 + 6 in the cases of the table below) while at most two aborted
+  replay requests drain.
+- ID reads 0xADA0_0103.
+
+.. list-table:: First replay request of the next slot
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - ``replay_request_valid`` first high in
+   * - A detection, in D, aborts the bin in flight, with no write to the
+       slot on which the pick had settled presented in D − 3 to D + 1
+     - D + 3
+   * - The same, with such a write presented in D − 3 to D + 1
+     - D + 6 at the latest
+   * - A cleared enable (T0) with no detection in A + 2 to T0 + 4 and at most
+       two aborted replay requests draining
+     - T0 + 5, or T0 + 6 when a bin of the aborted slot entered the scan
+       queue in A + 2 and the pick had settled on a slot of its satellite
+   * - A cleared enable with a detection of the slot's own satellite in
+       A + 2
+     - T0 + 2, 3 cycles after the detection
+   * - A cleared enable with any other detection in A + 2 to T0 + 4
+     - T0 + 5, or T0 + 6 for a detection in T0 + 4, within 6 cycles of the
+       detection
+   * - A cleared enable with three aborted replay requests draining (three
+       clears within one stall of the capture memory)
+     - the cycle after the oldest drained request's last beat, plus one,
+       with no bound
+
+The specification's Release 1.3 section gives the derivation, every timing
+of a detection against writes, cleared enables, slot ends and drains, and the
+targets.

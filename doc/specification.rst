@@ -377,6 +377,9 @@ Setting the enable bit of a slot that is not ready or active makes it ready
 from its first bin. Clearing it makes a ready slot idle. In release 1.1 it
 lets an active slot finish its bin in flight and then go idle. In release 1.2
 it aborts the bin in flight (see `Release 1.2: abort on a cleared enable`_).
+In release 1.3 a ready slot whose satellite has a bin waiting for its scan is
+left out of the pick (see `Release 1.3: no slot of a satellite with a bin
+waiting`_).
 
 The pick runs continuously in a registered tree of three stages. Among ready
 slots it takes the highest priority, then the smallest aiding uncertainty,
@@ -420,8 +423,12 @@ replay requests can then be outstanding. The capture memory answers in order,
 so the drained beats still arrive first. Without this, a source that stalls a
 drained request would hold up the hand-off for as long as it stalls. Three
 aborted requests drain only after three aborts within one stall of the
-capture memory, and the next slot's first request then waits for a drain,
-which misses requirement 8 (see `Three aborts within one stall`_).
+capture memory. In release 1.2 a detection can make the third, and the next
+slot's first request then waits for a drain, which misses requirement 8 (see
+`Three aborts within one stall`_). Release 1.3 leaves out of the pick every
+satellite with a bin waiting for its scan, so a detection finds no earlier
+drain and requirement 8 holds for every detection (see `Release 1.3: no slot
+of a satellite with a bin waiting`_).
 
 Clocks, resets and modes
 ------------------------
@@ -921,6 +928,8 @@ The testbench prints these figures:
        hand-off that follows an abort, detections and cleared enables alike
        (see `Hand-off counters`_), leaving out only a wait for the oldest of
        three aborted replay requests, which the testbench checks on its own.
+       Release 1.3: detection hand-offs only, every one of them (see `Hand-off
+       counters and figures`_).
      - 6
    * - ``FIGURE slot_setup_cycles N``
      - longest slot setup, from the SETUP_MAX counter
@@ -1335,7 +1344,9 @@ Requirement 8 (at most 6 cycles from a detection to the next slot's first
 replay request) is then missed for that detection, because the request
 follows the oldest drain's last beat, however long the source stalls. A
 cleared enable in place of the detection in step 3 has no bound either. This
-is a known limit of release 1.2. Widening the loader's counts would add
+is a limit of release 1.2, which release 1.3 removes for detections: s3 can
+be taken only when no bin of its satellite waits for its scan, so the bin
+that detects is s3's own, loaded after the first two drains ended. Widening the loader's counts would add
 registers, which the ECO does not, and the capture memory would have to
 accept a fourth request. When the first request of s2 or s3 had not been
 accepted at the next abort, it is withdrawn, at most two remain, and the
@@ -1471,3 +1482,382 @@ at the slow corner, the ungated compute tree at most 1.50 mW at idle, clock
 slew at most 150 ps at typical, each SRAM clock within 90 ps of its capture
 registers, port skew, scan through all eight chains, a clock-gate share of at
 least 90%, IR drop, DRC and LVS.
+
+Release 1.3: no slot of a satellite with a bin waiting
+------------------------------------------------------
+
+In release 1.2 the pick leaves out only the active slot's satellite. A slot of
+satellite S can therefore be taken while an earlier bin of S waits for its
+scan. That bin's detection then aborts the new slot, and with aborted replay
+requests draining behind a stalled capture memory, the next slot's first
+request waits for the oldest drain's last beat (`Three aborts within one
+stall`_). Two such detections can fall within one stall, one for each
+scan-queue entry, so no count of cleared enables bounds the drains at a
+detection.
+
+In release 1.3 the pick also leaves out every slot whose satellite has a bin
+waiting for its peak scan or being scanned. A slot of S is therefore taken
+only when no bin of S is in the engine or the scan queue, and every later bin
+of S that reaches the scan is the new slot's own. A detection that aborts a
+bin in flight judges one of the active slot's own bins, and the replay beats
+of that bin arrived after the last beat of every request drained before it,
+because the capture memory answers in order. At the detection the sample
+loader then has at most one replay request outstanding, the active slot's
+own, which was issued one load ahead. The loader issues the next slot's first
+request beside at most two draining ones, so the first request is issued at
+the take and requirement 8 holds for every detection, whatever the replay
+source, the drains or the register writes do.
+
+The rule costs waiting time only when the best ready slot shares its
+satellite with a bin in the scan queue. Such a slot is taken when the last
+waiting bin of its satellite has been decided, at most one scan (2,052
+cycles) plus the result queue's backpressure later. The engine takes another
+ready slot meanwhile when there is one. The workload, idle and partial runs
+have no ready slot of a satellite whose bin is in the queue, so their figures
+do not move (see `Targets of release 1.3`_).
+
+Release 1.3 also changes when a register write leaves the candidates. A write
+of SLOT_CONTROL that clears enable, and a write of SLOT_SATELLITE, leave their
+slot out of the candidates from the cycle in which the register file presents
+the write to the scheduler (``slot_write``, A + 1), and the slot table holds
+the write from A + 3. In release 1.2 a clear of the slot on which the pick had
+settled, reaching the scheduler in D + 1 or D + 2 after a detection registered
+in D, put the next slot's first request in D + 7 or D + 8.
+
+The ID register reads 0xADA0_0103 in release 1.3. Everything else is release
+1.2's: the ports, the other registers, the abort on a cleared enable, the
+layout and the clocking.
+
+Build
+~~~~~
+
+``rtl/``, ``tb/``, ``eco/rtl.patch`` and ``eco/tb.patch`` stay as they are.
+Release 1.3 is a second patch pair, ``eco/rtl_1_3.patch`` and
+``eco/tb_1_3.patch``, which ``make eco2-sources`` applies after release 1.2's
+pair to a copy in ``build/eco2/src``. The same ECO stages as in release 1.2,
+with their start database, patches and build folder as parameters, bring the
+change into release 1.2's routed database (``build/eco/flow/final.odb``) in
+``build/eco2/flow``. Its sign-off level ``adwa_acq_eco2`` has the same limits
+as the other two levels and a ``[frozen]`` table against release 1.2's final
+database.
+
+The patch changes these registers and adds one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Register
+     - Release 1.3 change
+   * - ``u_scheduler.bin_waiting[i]`` (new, one per slot)
+     - set while slot i's satellite has a bin in the scan queue (see
+       `Waiting bins`_)
+   * - ``u_scheduler.stage1``
+     - its candidates leave out slots with ``bin_waiting`` set and slots
+       that a register write is clearing or renaming
+   * - ``u_scheduler.activity``
+     - reloaded by every decision of the scan, not only by detections, since
+       ``bin_waiting`` follows each decision
+   * - ``u_register_port.u_file.global_rdata_q``
+     - the ID value
+
+``bin_waiting`` is clocked from the scheduler's own gate, whose enable gains
+``decision_valid``, and joins the scheduler's scan chain.
+
+Waiting bins
+~~~~~~~~~~~~
+
+The scan queue holds up to two finished bins, each with its satellite, and
+every bin enters it from the active slot. The scheduler keeps
+``bin_waiting[i]`` from the queue's entries (``entry_valid`` and
+``entry_satellite`` of the peak scan), from E, the satellite of the last take
+(``engaged_satellite``, which holds after the slot ends), and from the
+decisions. The table gives the next value in each cycle c in which the
+scheduler's clock runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case in cycle c
+     - ``bin_waiting[i]`` in c + 1
+   * - Slot i's SLOT_SATELLITE written with satellite W (``access_write``)
+     - set when the queue holds a bin of W in c that a detection in c does
+       not drop, cleared otherwise
+   * - Slot i of satellite E, and the queue holds a bin of E in c that a
+       detection in c does not drop
+     - set
+   * - Slot i of satellite X, and a decision of X (``decision_valid``) that
+       is a detection, or after which the queue holds no bin of X in c
+     - cleared
+   * - Otherwise
+     - unchanged
+
+A decided bin leaves the queue in the cycle in which its decision is
+registered, and ``bin_waiting`` follows a cycle later, so a slot joins the
+candidates one cycle after the last bin of its satellite has left. The
+scheduler's clock runs in every cycle with a register access, a take, a slot
+end or a decision, and for five cycles after one. A bin that enters the queue
+while a slot of E is engaged is therefore seen at the latest in the cycle in
+which the slot end reaches the scheduler (``slot_end_valid``), and
+``bin_waiting`` is set in the cycle in which the engaged state ends. Until
+then the engaged exclusion leaves out the slots of E.
+
+A cleared enable ends the engaged state in T0 before the bin in flight has
+stopped. A bin of the slot that enters the queue in A + 2 is seen in T0, and
+``bin_waiting`` is set in T0 + 1. A bin whose inverse transform issues its last
+write in T0 − 1 ends the slot in T0 (see `Outcomes`_) and is seen when its slot
+end reaches the scheduler in T0 + 1, so ``bin_waiting`` is set in T0 + 2. The
+pick formed before that can still name a slot of X. The take therefore also
+checks ``bin_waiting`` of the slot that it has loaded, and a take held by it
+waits for the pick formed from the cycle in which ``bin_waiting`` is set.
+
+A write of SLOT_SATELLITE changes the slot's satellite in A + 3, and
+``bin_waiting`` follows the written value in the same cycle. A write of
+SLOT_CONTROL with enable clear makes the slot idle in A + 3. In A + 1 and
+A + 2 the scheduler leaves such a slot out of the candidates, decoded from the
+register file's write fields, so no pick formed before the slot table changes
+names it. Other writes leave the candidates alone.
+
+Detection hand-off
+~~~~~~~~~~~~~~~~~~
+
+Take D as the cycle in which the scan registers a detection of satellite X
+that aborts the bin in flight. In the usual case the hand-off takes 3 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Scheduler
+     - Engine
+   * - D
+     - detection, no take offered, ``abort`` high, every ready slot of X
+       retired in D + 1
+     - ``abort_match`` high
+   * - D + 1
+     - ``engaged`` low, and ``take_valid`` high for the settled pick, which
+       leaves out X and every satellite with a waiting bin
+     - ``abort_q`` high, the loaders withdraw or drain at most one request
+   * - D + 2
+     - take
+     - ``active`` low, ``take_fire``, the loader issues
+       ``replay_issue_valid``
+   * - D + 3
+     -
+     - ``replay_request_valid`` high
+
+The pick settled before D stays valid through the hand-off. A detection
+retires only slots of X, and no candidate is of X. ``bin_waiting`` of the
+settled slot can rise only by a write of its SLOT_SATELLITE, which the
+candidates leave out from A + 1. Register writes move the take as follows,
+for a write presented by the register file in cycle A + 1 (``slot_write``):
+
+.. list-table:: First replay request after a detection in D
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Case
+     - First request high in
+     - Hand-off
+   * - No write to the settled slot presented in D − 3 to D + 1
+     - D + 3
+     - 3
+   * - Another write to the settled slot, presented in D − 1 to D + 1 (the
+       take waits for the write and loads it)
+     - D + 3 to D + 5
+     - 3 to 5
+   * - A clear of the settled slot's enable, or a write of its
+       SLOT_SATELLITE, presented in D − 3 to D − 1
+     - D + 3 or D + 4
+     - 3 or 4
+   * - The same presented in D
+     - D + 4 or D + 5
+     - 4 or 5
+   * - The same presented in D + 1
+     - D + 5 or D + 6
+     - 5 or 6
+   * - The detection shares its abort with a cleared enable (registered in
+       T0)
+     - T0 + 5
+     - 5
+
+The earlier cycle of each pair applies when a written slot stays a candidate
+and is the best one. A write presented in D + 2 or later comes after the take
+in D + 2. A clear then aborts the new slot as in release 1.2, with a
+cleared-enable hand-off of its own from T0 = D + 4.
+
+Cleared enable against detections, slot ends and drains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cleared-enable abort keeps release 1.2's timing (`Hand-off`_): the pick
+formed in T0 is taken in T0 + 4, and the first request is high in T0 + 5. In
+release 1.3 that pick also leaves out the satellite of every waiting bin, X
+included when a bin of the aborted slot waits. A
+detection registered in T0 to T0 + 4 is of a satellite whose bin was in the
+queue, so its ready slots were already left out and the detection never
+retires the slot that the pick settled on. X below is the aborted slot's
+satellite and U another one.
+
+.. list-table:: First replay request with a cleared enable applied in A + 2
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - First request high in
+     - Cleared-enable hand-off (from T0)
+     - Detection hand-off (from D)
+   * - No detection in A + 2 to T0 + 4, no slot end reaching the scheduler
+       in A + 2 to T0 + 1, at most two aborted replay requests draining at T0
+     - T0 + 5, or T0 + 6 when a bin of the slot entered the queue in A + 2
+       and T0's pick named a slot of X
+     - 5 or 6
+     - none
+   * - Detection of X in A + 2 (aborts the bin itself, ``settle`` not loaded)
+     - T0 + 2
+     - none, counted from D
+     - 3
+   * - Detection of U in A + 2
+     - T0 + 5
+     - 5
+     - 6
+   * - Detection of X in T0 (one abort in T0 + 1 for both causes)
+     - T0 + 5
+     - none, counted from D
+     - 5
+   * - Detection of U in T0
+     - T0 + 5
+     - 5
+     - 5
+   * - Detection of X or U in T0 + 1 to T0 + 3
+     - T0 + 5
+     - 5
+     - 4 to 2
+   * - Detection of X or U in T0 + 4 (no take offered in a detection cycle)
+     - T0 + 6
+     - 6
+     - 2
+   * - Slot end reaching the scheduler in A + 2 (write applied first, slot
+       idle, no abort)
+     - T0 + 5
+     - none
+     - none
+   * - Slot end reaching the scheduler in T0 (no abort)
+     - T0 + 5, or T0 + 6 when T0's pick named a slot of X
+     - none
+     - none
+   * - Slot end reaching the scheduler in T0 + 1 (no abort)
+     - T0 + 5, or up to T0 + 7 when the pick formed in T0 or T0 + 1 named
+       a slot of X
+     - none
+     - none
+   * - Three aborted replay requests draining at T0 (two earlier cleared
+       enables within one stall)
+     - the cycle after the oldest drained request's last beat, plus one
+     - no bound
+     - none
+
+A detection of X in A + 2 or T0 and the cleared enable make one abort, and
+its hand-off is a detection hand-off, counted from D. A detection of U aborts
+nothing, and the row gives the cycles from it to the next slot's first request
+for completeness. With a slot end in T0 or T0 + 1 the slot's last bin
+completes and waits for its scan, so the pick formed in T0 (and in T0 + 1 for
+the later one) can name a slot of X. The take then waits for the pick formed
+from the cycle after ``bin_waiting`` is set.
+
+Three drains remain possible only through cleared enables: two clears within
+one stall leave two requests draining, the next slot's first request is
+accepted beside them, and a third clear makes three. A detection can't add
+the third, because the active slot's detected bin was loaded after the
+earlier drains ended. The cleared-enable target holds with at most two
+aborted replay requests draining at T0, as in release 1.2.
+
+Hand-off counters and figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+HANDOFF_LAST and HANDOFF_MAX count both kinds of hand-off as in release 1.2.
+The testbench prints the two figures apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - Figure line
+     - Meaning
+     - Limit
+   * - ``FIGURE handoff_cycles N``
+     - the longest detection hand-off, from the cycle in which the scan
+       registers a detection that aborts a bin in flight (alone or with a
+       cleared enable) to the next slot's first ``replay_request_valid``,
+       over every such detection of every run, with nothing left out. A
+       detection of another satellite registered in A + 2 to T0 + 4 of a
+       cleared-enable abort is measured in the same way and included.
+     - 6
+   * - ``FIGURE abort_handoff_cycles N``
+     - the longest cleared-enable hand-off, from T0 to the next slot's
+       first ``replay_request_valid``, over the cleared-enable aborts of the
+       first row of the table above
+     - 6
+
+The testbench derives D from the stimulus and the result port, and T0 from
+the register port as in release 1.2. Under result backpressure, where the
+result port does not show the decision cycle, it reads HANDOFF_LAST after
+each detection's hand-off and includes that value.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+These are measured on release 1.3's routed database with extracted
+parasitics, by ``signoff`` where it measures them and by the project's own
+scripts otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Target
+     - Reason
+   * - Detection hand-off (requirement 8), every case in the testbench
+     - at most 6 compute cycles, no listed limit
+     - Requirement 8 has no condition, and `Detection hand-off`_ shows the
+       bound for every timing of a detection against writes, cleared
+       enables, slot ends and drains.
+   * - Cleared-enable hand-off, under its stated conditions
+     - at most 6 compute cycles
+     - Release 1.2's target, unchanged, since the firmware sees the abort as
+       a detection of its own.
+   * - Cells added, removed and resized together against release 1.2
+     - under 1% of 59,499
+     - The change is a register per slot and the compares that keep it. A
+       larger count means that repair rebuilt signed-off buffering.
+   * - Start cells moved
+     - none
+     - The chip places release 1.2's layout, clock tree and pins.
+   * - Setup and hold slack, every corner and mode
+     - at least 0, with the setup given up against release 1.2's
+       +0.1667 ns recorded and explained
+     - The sign-off limit. The new terms join the pick's first stage, which
+       sets the control critical path (+0.20 ns in release 1.1's flow
+       report), so some setup may be given up there.
+   * - Capacitance and slew, every net, every corner
+     - at least 5% under the limit
+     - As in release 1.2, a margin for the chip's own extraction.
+   * - Full-load standard-cell power
+     - within 2% of release 1.2's 34.497 mW
+     - The new logic switches only on slot ends, decisions and writes. A
+       larger change means the ECO disturbed the clock tree or the
+       buffering.
+   * - Idle and partial-load shares of full load
+     - at most 10% and 43%
+     - Release 1.1's targets for the receiver's common conditions.
+
+Release 1.2's other targets carry over and must hold on release 1.3's
+database: SIGNOFF PASS with the same limits, the die, the cell count within
+the plan, the transform, bin and slot-setup cycles, mean and latest
+``compute_clk`` insertion of at most 3.0 and 3.6 ns at the slow corner, the
+ungated compute tree at most 1.50 mW at idle, clock slew at most 150 ps at
+typical, each SRAM clock within 90 ps of its capture registers, port skew,
+scan through all eight chains, a clock-gate share of at least 90%, IR drop,
+DRC with the extra decks, LVS and the views read back.
