@@ -42,16 +42,20 @@ xcheck-bad:
 	$(PYTHON) scripts/xcheck.py --case tests/cases/xcheck/fabric_reset_unasserted.txt --out build/xcheck/fabric_reset_unasserted --expect-unknown
 
 # Release 1.2: the abort, as a patch on copies of rtl/ and tb/
+# Every ECO target takes its release from these variables, which release 1.3's
+# targets below set on a make of their own.
+ECO_ROOT := build/eco
 ECO_CONFIG := signoff/adwa_acq_eco.toml
-ECO_SOURCES := build/eco/src
+ECO_SOURCES := $(ECO_ROOT)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
 eco-sources:
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
-	@for patch in eco/rtl.patch eco/tb.patch; do \
+	@for patch in $(ECO_PATCHES); do \
 	  if [ -f $$patch ]; then echo "eco: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; \
-	  else echo "eco: $$patch missing, its files stay as release 1.1's"; fi; \
+	  else echo "eco: $$patch missing, its files stay as the release before"; fi; \
 	done
 
 eco-bench: eco-sources
@@ -61,7 +65,29 @@ eco-function: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
 
 eco-early: eco-synth
-	signoff run $(ECO_CONFIG) --early build/eco/flow/1_synth.v
+	signoff run $(ECO_CONFIG) --early $(ECO_BUILD)/1_synth.v
+
+# Release 1.3: the waiting-bin pick, a second patch pair after release 1.2's, built by
+# release 1.2's ECO stages on release 1.2's final database
+ECO2_CONFIG := signoff/adwa_acq_eco2.toml
+ECO2_VARS = ECO_ROOT=build/eco2 ECO_CONFIG=$(ECO2_CONFIG) ECO_DESIGN=eco/adwa_acq_eco2.json \
+  ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/rtl_1_3.patch eco/tb_1_3.patch" ECO_BASE_RTL=build/eco/src/rtl \
+  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco2 \
+  ECO_VIEWS_RUN=release_1_3 ECO_VIEWS_COMMIT=views/release_1_3 ECO_FULL_LOAD_MW=34.497
+ECO2 = $(MAKE) --no-print-directory $(ECO2_VARS)
+ECO2_TARGETS := sources bench function early gds views views-readback views-readback-bad views-commit \
+  netlist-checks power-ratio power-breakdown power-full-bad ir-sources check-routed check-routed-bad
+.PHONY: $(addprefix eco2-,$(ECO2_TARGETS))
+
+# The start netlist and database, and release 1.2's sources, come from release 1.2's own targets
+eco2-sources eco2-bench eco2-function eco2-views-readback eco2-views-readback-bad eco2-views-commit eco2-ir-sources:
+	$(ECO2) $(patsubst eco2-%,eco-%,$@)
+
+eco2-early: eco-synth
+	$(ECO2) eco-early
+
+eco2-gds eco2-views eco2-netlist-checks eco2-power-ratio eco2-power-breakdown eco2-power-full-bad eco2-check-routed eco2-check-routed-bad: eco-gds
+	$(ECO2) $(patsubst eco2-%,eco-%,$@)
 
 -include flow/flow.mk
 include flow/checks.mk

@@ -1,19 +1,23 @@
-# Adwa-ACQ release 1.2 functional ECO on release 1.1's routed database
+# Adwa-ACQ functional ECO on a routed database
+# Release 1.2 edits release 1.1's database, and release 1.3 edits release 1.2's, with the
+# start, patches and folders set by the Makefile.
 
-ECO_BUILD := build/eco/flow
+ECO_BUILD := $(ECO_ROOT)/flow
 ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_SYNTH_BUILD := build/eco/synth
+ECO_SYNTH_BUILD := $(ECO_ROOT)/synth
 ECO_START := $(FLOW_BUILD)/final.odb
 ECO_START_SYNTH := $(FLOW_BUILD)/1_synth.v
 ECO_DESIGN := eco/adwa_acq_eco.json
-ECO_RTL := build/eco/src/rtl
+ECO_BASE_RTL := rtl
+ECO_PREFIX := eco
+ECO_RTL := $(ECO_SOURCES)/rtl
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json,os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_CHANGED_MODULES = $(shell for file in rtl/*.sv; do cmp -s $$file $(ECO_RTL)/$$(basename $$file) || basename $$file .sv; done)
+ECO_CHANGED_MODULES = $(shell for file in $(ECO_BASE_RTL)/*.sv; do cmp -s $$file $(ECO_RTL)/$$(basename $$file) || basename $$file .sv; done)
 
 # Timing and electrical repair rounds after the functional stage, each on the extraction of the one before
 ECO_REPAIR_ROUNDS ?= 2
 ECO_LAST_ROUND = 10_eco_repair$(ECO_REPAIR_ROUNDS)
-ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) $(OPENROAD_RUN)
+ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) ADWA_ECO_PREFIX=$(ECO_PREFIX) $(OPENROAD_RUN)
 
 # Inputs of each ECO stage, which reruns only when the content of one of them changes
 ECO_FUNCTION_INPUTS = $(ECO_START) $(ECO_BUILD)/1_synth.v flow/eco_function.tcl scripts/eco_cones.py \
@@ -44,7 +48,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 eco-synth-patched: eco-sources
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_SYNTH_BUILD) ADWA_RTL_FILES="$(ECO_RTL_FILES)" synth
 
-# Keep release 1.1's synthesis of every module whose RTL the patch leaves alone
+# Keep the start's synthesis of every module whose RTL the patch leaves alone
 # Yosys numbers internal names across the whole design, so a change in one module
 # reorders ABC's input in the others: the abort patch changed the mapping of seven
 # unchanged modules, and equiv could not decide twelve of the sample loader's

@@ -1,26 +1,29 @@
-# Adwa-ACQ release 1.2 views and project checks, on the ECO's database
+# Adwa-ACQ views and project checks on an ECO's database
 
-ECO_FLOW ?= build/eco/flow
-ECO_VIEWS := build/eco/views
-ECO_CHECKS := build/eco/checks
-ECO_POWER := build/eco/power
+ECO_FLOW = $(ECO_BUILD)
+ECO_VIEWS := $(ECO_ROOT)/views
+ECO_CHECKS := $(ECO_ROOT)/checks
+ECO_POWER := $(ECO_ROOT)/power
 ECO_VIEWS_RUN ?= release_1_2
+ECO_VIEWS_COMMIT := views/release_1_2
 ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/adwa_acq_$(corner).lib)
 ECO_VIEW_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/adwa_acq_$(corner)_min.lib)
 ECO_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/adwa_acq_$(mode).sdc)
 ECO_VIEW_READBACK = ADWA_VIEWS=$(ECO_VIEWS) ADWA_CORNER=$$corner $(OPENROAD_RUN) -log $(ECO_VIEWS)/readback/$$corner$$case.log flow/views_readback.tcl
 
-# Release 1.2's bars on power, against release 1.1's full load (run release_1_1)
-ECO_POWER_BARS := --idle-max 10 --partial-max 43 --full-load-mw 34.49 --full-load-pct 2
+# Bars on power against the release before: release 1.1's full load (run release_1_1) for
+# release 1.2, and release 1.2's (run release_1_2_signoff) for release 1.3
+ECO_FULL_LOAD_MW := 34.49
+ECO_POWER_BARS = --idle-max 10 --partial-max 43 --full-load-mw $(ECO_FULL_LOAD_MW) --full-load-pct 2
 ECO_POWER_MAKE = $(MAKE) --no-print-directory POWER_NETLIST=$(ECO_FLOW)/final/adwa_acq.v POWER_ODB=$(ECO_FLOW)/final.odb \
-  POWER_SPEF=$(ECO_FLOW)/final/adwa_acq.spef POWER_BUILD=$(ECO_POWER) POWER_DESIGN=eco/adwa_acq_eco.json
+  POWER_SPEF=$(ECO_FLOW)/final/adwa_acq.spef POWER_BUILD=$(ECO_POWER) POWER_DESIGN=$(ECO_DESIGN)
 
 ECO_SIGNOFF_CHECKS = eco-netlist-checks eco-power-ratio eco-power-breakdown eco-power-full-bad eco-ir-sources \
   eco-check-routed eco-check-routed-bad eco-views-readback eco-views-readback-bad
 
 .PHONY: eco-views eco-views-readback eco-views-readback-bad eco-views-commit $(ECO_SIGNOFF_CHECKS)
 
-# Hand-off views of release 1.2, one session per corner as for release 1.1
+# Hand-off views, one session per corner as for release 1.1
 eco-views: $(ECO_FLOW)/final.gds $(ECO_VIEW_LIBS) $(ECO_VIEW_MIN_LIBS) $(ECO_VIEW_SDCS)
 	cp $(ECO_FLOW)/final.gds $(ECO_VIEWS)/adwa_acq.gds
 	@ls -l $(ECO_VIEWS)
@@ -52,18 +55,18 @@ eco-views-readback-bad: $(ECO_VIEW_LIBS) $(ECO_VIEW_MIN_LIBS) $(ECO_VIEW_SDCS)
 	grep -q "port replay_ready  *hold .*MISS" $(ECO_VIEWS)/readback/typ_late_for_hold.log
 	@echo "eco-views-readback-bad: the read-back failed on a dropped arc and on the late model read for hold, as it must"
 
-# Copy release 1.2's abstract and timing models into views/release_1_2, for its [[rebuilt]] comparison
+# Copy the abstract and timing models into the release's views folder, for its [[rebuilt]] comparison
 eco-views-commit: eco-views-readback
-	mkdir -p views/release_1_2
-	cp $(ECO_VIEWS)/adwa_acq.lef $(ECO_VIEW_LIBS) $(ECO_VIEW_MIN_LIBS) views/release_1_2/
-	@echo "eco-views-commit: views/release_1_2 now holds the views of run $(ECO_VIEWS_RUN); commit them"
+	mkdir -p $(ECO_VIEWS_COMMIT)
+	cp $(ECO_VIEWS)/adwa_acq.lef $(ECO_VIEW_LIBS) $(ECO_VIEW_MIN_LIBS) $(ECO_VIEWS_COMMIT)/
+	@echo "eco-views-commit: $(ECO_VIEWS_COMMIT) now holds the views of $(ECO_VIEWS_RUN); commit them"
 
 # Scan shift, clock-gate share and cell count on the patched netlists
 eco-netlist-checks: $(ECO_FLOW)/reports/1_synth_stat.txt
 	$(MAKE) --no-print-directory netlist-checks SYNTH_NETLIST=$(ECO_FLOW)/1_synth.v \
 	  SYNTH_STAT=$(ECO_FLOW)/reports/1_synth_stat.txt FINAL_NETLIST=$(ECO_FLOW)/final/adwa_acq.v CHECKS_BUILD=$(ECO_CHECKS)
 
-# Power shares and full load against release 1.1, and the full-load bar seen to miss on a low reference
+# Power shares and full load against the release before, and the full-load bar seen to miss on a low reference
 eco-power-ratio:
 	$(ECO_POWER_MAKE) POWER_RATIO_ARGS="$(ECO_POWER_BARS)" power-ratio
 

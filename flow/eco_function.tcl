@@ -1,4 +1,4 @@
-# Adwa-ACQ functional ECO on release 1.1's routed database
+# Adwa-ACQ functional ECO on a routed database
 
 source flow/load.tcl
 
@@ -20,6 +20,7 @@ if {[info exists ::env(ADWA_ECO_RELEASE)]} {
 
 set start_database $::env(ADWA_ECO_START)
 set patched_netlist $::env(ADWA_ECO_NETLIST)
+set prefix $::env(ADWA_ECO_PREFIX)
 foreach path [list $start_database $patched_netlist] {
   if {![file exists $path]} {
     error "ECO input $path is missing"
@@ -63,7 +64,7 @@ exec python3 scripts/eco_cones.py match --start $connectivity --patched $patched
   --liberty $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --ignore-port {scan_out*} \
   --scan-flop sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-flop sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-  --prefix eco --out $patch --report $build/reports/10_eco_cones.txt >@ stdout 2>@ stderr
+  --prefix $prefix --out $patch --report $build/reports/10_eco_cones.txt >@ stdout 2>@ stderr
 
 # Remove the fill and start the incremental route, which follows every edit below
 remove_fillers
@@ -317,8 +318,8 @@ foreach item $margin_drivers {
     set far $all
   }
   incr margin_buffers
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "eco_margin_buffer_$margin_buffers"]
-  set branch [odb::dbNet_create $block "eco_margin_net_$margin_buffers"]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "${prefix}_margin_buffer_$margin_buffers"]
+  set branch [odb::dbNet_create $block "${prefix}_margin_net_$margin_buffers"]
   foreach iterm $far {
     move_pin $iterm $branch
   }
@@ -438,8 +439,8 @@ dict for {net_name loads} $tapped {
   set by_distance [lsort -integer -index 1 [lsort -integer -index 0 $by_distance]]
   for {set first 0} {$first < [llength $by_distance]} {incr first $tap_group} {
     incr tap_buffers
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_tap_buffer_$tap_buffers"]
-    set branch [odb::dbNet_create $block "eco_tap_net_$tap_buffers"]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${prefix}_tap_buffer_$tap_buffers"]
+    set branch [odb::dbNet_create $block "${prefix}_tap_net_$tap_buffers"]
     foreach item [lrange $by_distance $first [expr {$first + $tap_group - 1}]] {
       set iterm [lindex $item 2]
       $iterm disconnect
@@ -480,8 +481,8 @@ foreach net [$block getNets] {
   }
   set excess [expr {[load_count $net] - $max_fanout + 1}]
   incr split_nets
-  set copy [odb::dbInst_create $block [$driver getMaster] "eco_split_buffer_$split_nets"]
-  set branch [odb::dbNet_create $block "eco_split_net_$split_nets"]
+  set copy [odb::dbInst_create $block [$driver getMaster] "${prefix}_split_buffer_$split_nets"]
+  set branch [odb::dbNet_create $block "${prefix}_split_net_$split_nets"]
   foreach item [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {$excess - 1}]] {
     move_pin [lindex $item 1] $branch
   }
