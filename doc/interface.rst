@@ -631,23 +631,25 @@ Release 1.2 section.
 Release 1.3
 -----------
 
-Release 1.3 changes the pick. A ready slot whose satellite has a bin waiting
-for its peak scan, or being scanned, is not taken until that satellite's last
-waiting bin has been decided. A detection that aborts a bin in flight then
-always hands the engine to the next slot within 6 cycles, whatever the replay
-source, the drains and the register writes do. You see the following at the
-ports and registers:
+Release 1.3 makes requirement 8 hold for every detection. While the sample
+loader drains aborted replay requests behind a stalled capture memory, the
+pick leaves out every ready slot whose satellite has a bin waiting for its
+peak scan, or being scanned. Without drains the pick is release 1.2's, and
+the highest-priority ready slot is taken. You see the following at the ports
+and registers:
 
-- A slot of satellite S stays ready while a bin of S waits for its scan, for
-  example under result backpressure. It is taken from the cycle after the
-  decision of the last such bin, and another ready slot is taken meanwhile.
-- A detection that aborts the bin in flight is followed by the next slot's
-  first ``replay_request_valid`` within 6 cycles, 3 in the usual case, also
-  while aborted replay requests drain behind a stalled capture memory.
+- A detection that frees the engine (it aborts the bin in flight, or it is
+  registered in the cycle in which the slot's last bin completes) is followed
+  by the next slot's first ``replay_request_valid`` within 6 cycles, 3 in the
+  usual case, also while aborted replay requests drain.
+- While aborted replay requests drain, a slot of satellite S stays ready
+  while a bin of S waits for its scan, and another ready slot is taken.
 - A write of SLOT_CONTROL that clears enable, or a write of SLOT_SATELLITE,
   leaves its slot out of the pick from the cycle in which the register file
   presents it, so a clear of the slot on which the pick had settled no
   longer delays the hand-off past 6 cycles.
+- HANDOFF_LAST and HANDOFF_MAX also count a detection in the cycle in which
+  the slot's last bin completes.
 - The abort on a cleared enable is release 1.2's, with its first request in
   T0 + 5 (T0 + 6 in the cases of the table below) while at most two aborted
   replay requests drain.
@@ -659,21 +661,27 @@ ports and registers:
 
    * - Case
      - ``replay_request_valid`` first high in
-   * - A detection, in D, aborts the bin in flight, with no write to the
-       slot on which the pick had settled presented in D − 3 to D + 1
+   * - A detection, in D, frees the engine, with no write to the slot on
+       which the pick had settled presented in D − 3 to D + 1
      - D + 3
    * - The same, with such a write presented in D − 3 to D + 1
      - D + 6 at the latest
    * - A cleared enable (T0) with no detection in A + 2 to T0 + 4 and at most
        two aborted replay requests draining
-     - T0 + 5, or T0 + 6 when a bin of the aborted slot entered the scan
-       queue in A + 2 and the pick had settled on a slot of its satellite
+     - T0 + 5, or T0 + 6 when requests drain, a bin of the aborted slot
+       entered the scan queue in A + 2, and the pick had settled on a slot of
+       its satellite
    * - A cleared enable with a detection of the slot's own satellite in
        A + 2
      - T0 + 2, 3 cycles after the detection
-   * - A cleared enable with any other detection in A + 2 to T0 + 4
-     - T0 + 5, or T0 + 6 for a detection in T0 + 4, within 6 cycles of the
-       detection
+   * - A cleared enable with a detection of the slot's own satellite in T0
+       (one abort)
+     - T0 + 5, or T0 + 6 when the pick had settled on a slot of that
+       satellite
+   * - A cleared enable with any other detection in A + 2 to T0 + 4, which
+       aborts nothing
+     - T0 + 5 or T0 + 6, or 6 cycles after the detection when it retires the
+       slot on which the pick had settled
    * - A cleared enable with three aborted replay requests draining (three
        clears within one stall of the capture memory)
      - the cycle after the oldest drained request's last beat, plus one,

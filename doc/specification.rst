@@ -377,9 +377,9 @@ Setting the enable bit of a slot that is not ready or active makes it ready
 from its first bin. Clearing it makes a ready slot idle. In release 1.1 it
 lets an active slot finish its bin in flight and then go idle. In release 1.2
 it aborts the bin in flight (see `Release 1.2: abort on a cleared enable`_).
-In release 1.3 a ready slot whose satellite has a bin waiting for its scan is
-left out of the pick (see `Release 1.3: no slot of a satellite with a bin
-waiting`_).
+In release 1.3, while aborted replay requests drain, a ready slot whose
+satellite has a bin waiting for its scan is left out of the pick (see
+`Release 1.3: requirement 8 for every detection`_).
 
 The pick runs continuously in a registered tree of three stages. Among ready
 slots it takes the highest priority, then the smallest aiding uncertainty,
@@ -425,10 +425,10 @@ drained request would hold up the hand-off for as long as it stalls. Three
 aborted requests drain only after three aborts within one stall of the
 capture memory. In release 1.2 a detection can make the third, and the next
 slot's first request then waits for a drain, which misses requirement 8 (see
-`Three aborts within one stall`_). Release 1.3 leaves out of the pick every
-satellite with a bin waiting for its scan, so a detection finds no earlier
-drain and requirement 8 holds for every detection (see `Release 1.3: no slot
-of a satellite with a bin waiting`_).
+`Three aborts within one stall`_). While requests drain, release 1.3 leaves
+out of the pick every satellite with a bin waiting for its scan, so a
+detection finds at most two drains and requirement 8 holds for every
+detection (see `Release 1.3: requirement 8 for every detection`_).
 
 Clocks, resets and modes
 ------------------------
@@ -1344,9 +1344,10 @@ Requirement 8 (at most 6 cycles from a detection to the next slot's first
 replay request) is then missed for that detection, because the request
 follows the oldest drain's last beat, however long the source stalls. A
 cleared enable in place of the detection in step 3 has no bound either. This
-is a limit of release 1.2, which release 1.3 removes for detections: s3 can
-be taken only when no bin of its satellite waits for its scan, so the bin
-that detects is s3's own, loaded after the first two drains ended. Widening the loader's counts would add
+is a limit of release 1.2, which release 1.3 removes for detections: while
+requests drain, s3 can be taken only when no bin of its satellite waits for
+its scan, so the bin that detects is s3's own, loaded after the first two
+drains ended. Widening the loader's counts would add
 registers, which the ECO does not, and the capture memory would have to
 accept a fourth request. When the first request of s2 or s3 had not been
 accepted at the next abort, it is withdrawn, at most two remain, and the
@@ -1483,8 +1484,8 @@ slew at most 150 ps at typical, each SRAM clock within 90 ps of its capture
 registers, port skew, scan through all eight chains, a clock-gate share of at
 least 90%, IR drop, DRC and LVS.
 
-Release 1.3: no slot of a satellite with a bin waiting
-------------------------------------------------------
+Release 1.3: requirement 8 for every detection
+---------------------------------------------
 
 In release 1.2 the pick leaves out only the active slot's satellite. A slot of
 satellite S can therefore be taken while an earlier bin of S waits for its
@@ -1495,34 +1496,49 @@ stall`_). Two such detections can fall within one stall, one for each
 scan-queue entry, so no count of cleared enables bounds the drains at a
 detection.
 
-In release 1.3 the pick also leaves out every slot whose satellite has a bin
-waiting for its peak scan or being scanned. A slot of S is therefore taken
-only when no bin of S is in the engine or the scan queue, and every later bin
-of S that reaches the scan is the new slot's own. A detection that aborts a
-bin in flight judges one of the active slot's own bins, and the replay beats
-of that bin arrived after the last beat of every request drained before it,
-because the capture memory answers in order. At the detection the sample
-loader then has at most one replay request outstanding, the active slot's
-own, which was issued one load ahead. The loader issues the next slot's first
-request beside at most two draining ones, so the first request is issued at
-the take and requirement 8 holds for every detection, whatever the replay
-source, the drains or the register writes do.
+In release 1.3, while the sample loader drains aborted replay requests, the
+pick also leaves out every slot whose satellite has a bin waiting for its
+peak scan or being scanned. Without drains the pick is release 1.2's, so the
+highest-priority ready slot is taken, as requirement 1 asks, also when an
+earlier bin of its satellite still waits. This is the case after every slot
+end, because a slot's last bin waits for its scan for at least 2,052 cycles,
+and a rule that always left such slots out would run a lower-priority slot's
+whole search first (R59).
 
-The rule costs waiting time only when the best ready slot shares its
-satellite with a bin in the scan queue. Such a slot is taken when the last
-waiting bin of its satellite has been decided, at most one scan (2,052
-cycles) plus the result queue's backpressure later. The engine takes another
-ready slot meanwhile when there is one. The workload, idle and partial runs
-have no ready slot of a satellite whose bin is in the queue, so their figures
-do not move (see `Targets of release 1.3`_).
+Requirement 8 then holds for every detection. The loader issues the next
+slot's first request beside at most two draining ones, so a detection meets
+the requirement when at most two aborted requests drain at it. Take a
+detection of S that aborts the active slot a. Two cases arise:
 
-Release 1.3 also changes when a register write leaves the candidates. A write
-of SLOT_CONTROL that clears enable, and a write of SLOT_SATELLITE, leave their
-slot out of the candidates from the cycle in which the register file presents
-the write to the scheduler (``slot_write``, A + 1), and the slot table holds
-the write from A + 3. In release 1.2 a clear of the slot on which the pick had
-settled, reaching the scheduler in D + 1 or D + 2 after a detection registered
-in D, put the next slot's first request in D + 7 or D + 8.
+- No bin of S waited when a's pick was formed. Then every bin of S that
+  reaches the scan after a's take is a's own, the detected bin included. Its
+  replay beats arrived after the last beat of every request drained before
+  it, because the capture memory answers in order, so only a's own
+  outstanding request drains at the detection.
+- A bin of S waited when a's pick was formed. Then no aborted request drained
+  at that cycle. Between the pick and the take only the abort that freed the
+  engine for a can add a drain, so at most one request older than a's take
+  drains at the detection, beside a's own.
+
+At most two requests drain in either case, and the first request is issued
+at the take. Three drains remain possible only through three cleared enables
+within one stall, which is the cleared-enable target's stated condition.
+
+Release 1.3 also changes three details of the hand-off:
+
+- A write of SLOT_CONTROL that clears enable, and a write of SLOT_SATELLITE,
+  leave their slot out of the candidates from the cycle in which the
+  register file presents the write to the scheduler (``slot_write``, A + 1),
+  and the slot table holds the write from A + 3. In release 1.2 a clear of the
+  slot on which the pick had settled, reaching the scheduler in D + 1 or
+  D + 2 after a detection registered in D, put the next slot's first request
+  in D + 7 or D + 8 (R57).
+- A slot end that reaches the scheduler after the engaged state has already
+  ended (``slot_end_valid`` with ``engaged`` low) no longer holds the take for
+  four cycles. In release 1.2 a detection registered in the cycle in which the
+  active slot's last bin completes ends the slot without an abort, and the
+  slot end's ``settle`` put the next slot's first request in D + 7 (R60).
+- HANDOFF_LAST and HANDOFF_MAX also count that case, from the detection.
 
 The ID register reads 0xADA0_0103 in release 1.3. Everything else is release
 1.2's: the ports, the other registers, the abort on a cleared enable, the
@@ -1541,7 +1557,7 @@ change into release 1.2's routed database (``build/eco/flow/final.odb``) in
 as the other two levels and a ``[frozen]`` table against release 1.2's final
 database.
 
-The patch changes these registers and adds one:
+The patch changes these registers and adds two groups:
 
 .. list-table::
    :header-rows: 1
@@ -1551,18 +1567,26 @@ The patch changes these registers and adds one:
      - Release 1.3 change
    * - ``u_scheduler.bin_waiting[i]`` (new, one per slot)
      - set while slot i's satellite has a bin in the scan queue (see
-       `Waiting bins`_)
+       `Waiting bins`_), cleared by a compute reset
+   * - ``u_scheduler.drain_pipe``, ``u_scheduler.take_drain`` (new)
+     - the sample loader's ``draining`` flag carried beside the pick's
+       stages and the take register, cleared by a compute reset
    * - ``u_scheduler.stage1``
-     - its candidates leave out slots with ``bin_waiting`` set and slots
-       that a register write is clearing or renaming
+     - its candidates leave out slots that a register write is clearing or
+       renaming, and while ``draining`` is high, slots with ``bin_waiting``
+       set
+   * - ``u_scheduler.settle``
+     - loaded by a slot end only while ``engaged`` is high
    * - ``u_scheduler.activity``
      - reloaded by every decision of the scan, not only by detections, since
        ``bin_waiting`` follows each decision
+   * - ``u_engine.sequencer.handoff_*``
+     - also started by a detection in the cycle in which the slot ends
    * - ``u_register_port.u_file.global_rdata_q``
      - the ID value
 
-``bin_waiting`` is clocked from the scheduler's own gate, whose enable gains
-``decision_valid``, and joins the scheduler's scan chain.
+The new registers are clocked from the scheduler's own gate, whose enable
+gains ``decision_valid``, and join the scheduler's scan chain.
 
 Waiting bins
 ~~~~~~~~~~~~
@@ -1594,23 +1618,29 @@ scheduler's clock runs:
      - unchanged
 
 A decided bin leaves the queue in the cycle in which its decision is
-registered, and ``bin_waiting`` follows a cycle later, so a slot joins the
-candidates one cycle after the last bin of its satellite has left. The
-scheduler's clock runs in every cycle with a register access, a take, a slot
-end or a decision, and for five cycles after one. A bin that enters the queue
-while a slot of E is engaged is therefore seen at the latest in the cycle in
-which the slot end reaches the scheduler (``slot_end_valid``), and
-``bin_waiting`` is set in the cycle in which the engaged state ends. Until
-then the engaged exclusion leaves out the slots of E.
+registered, and ``bin_waiting`` follows a cycle later. The scheduler's clock
+runs in every cycle with a register access, a take, a slot end or a decision,
+and for five cycles after one. A bin that enters the queue while a slot of E
+is engaged is therefore seen at the latest in the cycle in which the slot end
+reaches the scheduler (``slot_end_valid``), and ``bin_waiting`` is set in the
+cycle in which the engaged state ends. Until then the engaged exclusion
+leaves out the slots of E.
 
 A cleared enable ends the engaged state in T0 before the bin in flight has
 stopped. A bin of the slot that enters the queue in A + 2 is seen in T0, and
 ``bin_waiting`` is set in T0 + 1. A bin whose inverse transform issues its last
 write in T0 − 1 ends the slot in T0 (see `Outcomes`_) and is seen when its slot
-end reaches the scheduler in T0 + 1, so ``bin_waiting`` is set in T0 + 2. The
-pick formed before that can still name a slot of X. The take therefore also
-checks ``bin_waiting`` of the slot that it has loaded, and a take held by it
-waits for the pick formed from the cycle in which ``bin_waiting`` is set.
+end reaches the scheduler in T0 + 1, so ``bin_waiting`` is set in T0 + 2. A pick
+formed before that can name a slot of X while requests drain. The take
+therefore checks the slot that it has loaded once more: it waits when
+``bin_waiting`` of that slot is set and the pick was formed while
+``draining`` was high (``take_drain``), and the take then follows the pick
+formed from the cycle in which ``bin_waiting`` is set.
+
+A drain starts in the cycle after the abort (``abort_q``) and is seen by the
+candidates one cycle later. An abort that frees the engine comes at least
+four cycles after the abort before it, so every drain older than the
+freeing abort is seen by the pick that the take uses.
 
 A write of SLOT_SATELLITE changes the slot's satellite in A + 3, and
 ``bin_waiting`` follows the written value in the same cycle. A write of
@@ -1619,11 +1649,20 @@ A + 2 the scheduler leaves such a slot out of the candidates, decoded from the
 register file's write fields, so no pick formed before the slot table changes
 names it. Other writes leave the candidates alone.
 
+The pick settles on a slot of a waiting satellite only from candidates formed
+while nothing drains. While the scheduler's clock is stopped the pick does not
+follow ``draining``, so after a drain ends without a scheduler event, a slot
+left out for it joins the candidates at the next event (a register access, a
+decision or a slot end).
+
 Detection hand-off
 ~~~~~~~~~~~~~~~~~~
 
-Take D as the cycle in which the scan registers a detection of satellite X
-that aborts the bin in flight. In the usual case the hand-off takes 3 cycles:
+A detection hands the engine off when it frees the engine: it aborts the bin
+in flight, alone or together with a cleared enable, or it is registered in
+the cycle in which the active slot's last bin completes. Take D as the cycle
+in which the scan registers it, and X as its satellite. In the usual case the
+hand-off takes 3 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -1638,21 +1677,25 @@ that aborts the bin in flight. In the usual case the hand-off takes 3 cycles:
      - ``abort_match`` high
    * - D + 1
      - ``engaged`` low, and ``take_valid`` high for the settled pick, which
-       leaves out X and every satellite with a waiting bin
-     - ``abort_q`` high, the loaders withdraw or drain at most one request
+       leaves out X
+     - ``abort_q`` high, and the loaders withdraw or drain at most one
+       request of the slot
    * - D + 2
      - take
      - ``active`` low, ``take_fire``, the loader issues
-       ``replay_issue_valid``
+       ``replay_issue_valid`` beside at most two draining requests
    * - D + 3
      -
      - ``replay_request_valid`` high
 
+When the detection meets the slot's last bin, the engine is idle from D + 1,
+``slot_end_valid`` holds the take in D + 1, and the take is in D + 2, as above.
 The pick settled before D stays valid through the hand-off. A detection
-retires only slots of X, and no candidate is of X. ``bin_waiting`` of the
-settled slot can rise only by a write of its SLOT_SATELLITE, which the
-candidates leave out from A + 1. Register writes move the take as follows,
-for a write presented by the register file in cycle A + 1 (``slot_write``):
+retires only slots of X, and no candidate is of X. The take-side check does
+not hold the take either, because ``bin_waiting`` of the settled slot can rise
+only by a write of its SLOT_SATELLITE, which the candidates leave out from
+A + 1. Register writes move the take as follows, for a write presented by the
+register file in cycle A + 1 (``slot_write``):
 
 .. list-table:: First replay request after a detection in D
    :header-rows: 1
@@ -1692,13 +1735,15 @@ Cleared enable against detections, slot ends and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cleared-enable abort keeps release 1.2's timing (`Hand-off`_): the pick
-formed in T0 is taken in T0 + 4, and the first request is high in T0 + 5. In
-release 1.3 that pick also leaves out the satellite of every waiting bin, X
-included when a bin of the aborted slot waits. A
-detection registered in T0 to T0 + 4 is of a satellite whose bin was in the
-queue, so its ready slots were already left out and the detection never
-retires the slot that the pick settled on. X below is the aborted slot's
-satellite and U another one.
+formed in T0 is taken in T0 + 4, and the first request is high in T0 + 5.
+While requests drain, that pick also leaves out the satellites of the waiting
+bins. A detection registered in T0 to T0 + 4 decides a bin that was in the
+queue in A + 2, so its ready slots were left out of that pick whenever
+requests drained. Without drains the pick can name one of them, and the
+detection then retires it, as in release 1.2. X below is the aborted slot's
+satellite and U another one. A detection of U, and a detection of X after
+T0, abort nothing and hand nothing off, and the cleared-enable target does
+not apply with them. The table gives their cycles for completeness.
 
 .. list-table:: First replay request with a cleared enable applied in A + 2
    :header-rows: 1
@@ -1710,46 +1755,41 @@ satellite and U another one.
      - Detection hand-off (from D)
    * - No detection in A + 2 to T0 + 4, no slot end reaching the scheduler
        in A + 2 to T0 + 1, at most two aborted replay requests draining at T0
-     - T0 + 5, or T0 + 6 when a bin of the slot entered the queue in A + 2
-       and T0's pick named a slot of X
+     - T0 + 5, or T0 + 6 when requests drained at T0, a bin of the slot
+       entered the queue in A + 2, and T0's pick named a slot of X
      - 5 or 6
      - none
    * - Detection of X in A + 2 (aborts the bin itself, ``settle`` not loaded)
      - T0 + 2
      - none, counted from D
      - 3
-   * - Detection of U in A + 2
-     - T0 + 5
-     - 5
-     - 6
    * - Detection of X in T0 (one abort in T0 + 1 for both causes)
-     - T0 + 5
+     - T0 + 5, or T0 + 6 when T0's pick named a slot of X
      - none, counted from D
-     - 5
-   * - Detection of U in T0
+     - 5 or 6
+   * - Detection of U in A + 2 (its ready slots retired in T0)
      - T0 + 5
      - 5
-     - 5
-   * - Detection of X or U in T0 + 1 to T0 + 3
-     - T0 + 5
-     - 5
-     - 4 to 2
-   * - Detection of X or U in T0 + 4 (no take offered in a detection cycle)
-     - T0 + 6
-     - 6
-     - 2
+     - none
+   * - Detection of U in T0, or of X or U in T0 + 1 to T0 + 4
+     - T0 + 5 (T0 + 6 for a detection in T0 + 4, since no take is offered
+       in a detection cycle), or D + 6 when T0's pick named a slot of the
+       detected satellite, which the detection retires
+     - 5 to 10
+     - none
    * - Slot end reaching the scheduler in A + 2 (write applied first, slot
        idle, no abort)
      - T0 + 5
      - none
      - none
    * - Slot end reaching the scheduler in T0 (no abort)
-     - T0 + 5, or T0 + 6 when T0's pick named a slot of X
+     - T0 + 5, or T0 + 6 when requests drained at T0 and T0's pick named a
+       slot of X
      - none
      - none
    * - Slot end reaching the scheduler in T0 + 1 (no abort)
-     - T0 + 5, or up to T0 + 7 when the pick formed in T0 or T0 + 1 named
-       a slot of X
+     - T0 + 5, or up to T0 + 7 when requests drained and the pick formed in
+       T0 or T0 + 1 named a slot of X
      - none
      - none
    * - Three aborted replay requests draining at T0 (two earlier cleared
@@ -1759,25 +1799,17 @@ satellite and U another one.
      - none
 
 A detection of X in A + 2 or T0 and the cleared enable make one abort, and
-its hand-off is a detection hand-off, counted from D. A detection of U aborts
-nothing, and the row gives the cycles from it to the next slot's first request
-for completeness. With a slot end in T0 or T0 + 1 the slot's last bin
-completes and waits for its scan, so the pick formed in T0 (and in T0 + 1 for
-the later one) can name a slot of X. The take then waits for the pick formed
-from the cycle after ``bin_waiting`` is set.
-
-Three drains remain possible only through cleared enables: two clears within
-one stall leave two requests draining, the next slot's first request is
-accepted beside them, and a third clear makes three. A detection can't add
-the third, because the active slot's detected bin was loaded after the
-earlier drains ended. The cleared-enable target holds with at most two
-aborted replay requests draining at T0, as in release 1.2.
+its hand-off is a detection hand-off, counted from D. With a detection of X
+in T0, a pick formed in T0 without drains can name a slot of X, which the
+detection retires in T0 + 1. The take then follows the pick formed in T0 + 1,
+6 cycles after the detection.
 
 Hand-off counters and figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-HANDOFF_LAST and HANDOFF_MAX count both kinds of hand-off as in release 1.2.
-The testbench prints the two figures apart:
+HANDOFF_LAST and HANDOFF_MAX count both kinds of hand-off as in release 1.2,
+and also a detection in the cycle in which the active slot's last bin
+completes, from the detection. The testbench prints the two figures apart:
 
 .. list-table::
    :header-rows: 1
@@ -1788,11 +1820,9 @@ The testbench prints the two figures apart:
      - Limit
    * - ``FIGURE handoff_cycles N``
      - the longest detection hand-off, from the cycle in which the scan
-       registers a detection that aborts a bin in flight (alone or with a
-       cleared enable) to the next slot's first ``replay_request_valid``,
-       over every such detection of every run, with nothing left out. A
-       detection of another satellite registered in A + 2 to T0 + 4 of a
-       cleared-enable abort is measured in the same way and included.
+       registers a detection that frees the engine (see `Detection
+       hand-off`_) to the next slot's first ``replay_request_valid``, over
+       every such detection of every run, with nothing left out
      - 6
    * - ``FIGURE abort_handoff_cycles N``
      - the longest cleared-enable hand-off, from T0 to the next slot's

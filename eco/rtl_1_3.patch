@@ -1,16 +1,25 @@
 diff --git a/rtl/acq_engine.sv b/rtl/acq_engine.sv
 --- a/rtl/acq_engine.sv
 +++ b/rtl/acq_engine.sv
-@@ -49,6 +49,8 @@
+@@ -49,6 +49,9 @@
    output logic        decision_detect,
    output logic [4:0]  decision_slot,
    output logic [7:0]  decision_satellite,
 +  output logic [1:0]  queue_valid,
 +  output logic [15:0] queue_satellites,
++  output logic        replay_draining,
    output logic [9:0]  decision_doppler_index,
    output logic [15:0] decision_epoch,
    output logic [10:0] peak1_phase,
-@@ -472,7 +474,9 @@
+@@ -291,6 +294,7 @@
+     .load_continue          (load_continue),
+     .load_done              (load_done),
+     .busy                   (sample_busy),
++    .draining               (replay_draining),
+     .replay_request_valid   (replay_request_valid),
+     .replay_request_ready   (replay_request_ready),
+     .replay_request_channel (replay_request_channel),
+@@ -472,7 +476,9 @@
      .peak3_sum              (peak3_sum),
      .peak4_sum              (peak4_sum),
      .store_busy             (store_busy),
@@ -24,17 +33,18 @@ diff --git a/rtl/acq_engine.sv b/rtl/acq_engine.sv
 diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 --- a/rtl/acq_scheduler.sv
 +++ b/rtl/acq_scheduler.sv
-@@ -42,6 +42,9 @@
+@@ -42,6 +42,10 @@
    input  logic [4:0]  decision_slot,
    input  logic [7:0]  decision_satellite,
  
 +  input  logic [1:0]  queue_valid,
 +  input  logic [15:0] queue_satellites,
++  input  logic        replay_draining,
 +
    output logic        any_ready,
    output logic        engaged,
    output logic        slot_left
-@@ -105,6 +108,14 @@
+@@ -105,6 +109,14 @@
      logic [15:0] epoch;
    } take_t;
  
@@ -49,7 +59,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    function automatic logic [ENTRY_BITS-1:0] better(
      input logic [ENTRY_BITS-1:0] lower,
      input logic [ENTRY_BITS-1:0] upper
-@@ -165,6 +176,15 @@
+@@ -165,6 +177,17 @@
    logic [31:0]           read_word;
    logic                  wdata_satellite_match;
    logic [SLOTS-1:0]      satellite_match;
@@ -62,10 +72,12 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  logic                  written_waiting;
 +  logic                  leave_presented;
 +  logic                  leave_applied;
++  logic [2:0]            drain_pipe;
++  logic                  take_drain;
  
    take_t                 take_settings;
    logic [4:0]            take_loaded_slot;
-@@ -182,7 +202,7 @@
+@@ -182,7 +205,7 @@
    // Events that change the table, the tree or the take register
    assign take = take_valid && take_ready;
    assign detection = decision_valid && decision_detect;
@@ -74,7 +86,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
  
    // Gate the unit clock when nothing changes
    clock_gate u_clock_gate (
-@@ -196,7 +216,7 @@
+@@ -196,7 +219,7 @@
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
        activity <= 3'd5;
@@ -83,7 +95,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
        activity <= 3'd5;
      end else begin
        activity <= activity - 3'd1;
-@@ -385,13 +405,62 @@
+@@ -385,18 +408,77 @@
  
    assign stop_request = stop_pending;
  
@@ -137,60 +149,132 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +    end
 +  end
 +
-+  // Form the tree entries, leaving out the active satellite and waiting bins
++  // Form the tree entries, leaving out the active satellite, written slots,
++  // and while aborted replay requests drain, satellites with a waiting bin
    always_comb begin
      for (int i = 0; i < PAIRS1 * 2; i++) begin
        candidate[i] = '0;
      end
      for (int i = 0; i < SLOTS; i++) begin
 -      if (ready_vector[i] && !(engaged && (slot_settings[i].satellite == engaged_satellite))) begin
-+      if (ready_vector[i] && !(engaged && engaged_match[i]) && !bin_waiting[i] && !write_leaving[i]) begin
++      if (ready_vector[i] && !(engaged && engaged_match[i]) && !(bin_waiting[i] && replay_draining) && !write_leaving[i]) begin
          candidate[i] = {1'b1, slot_settings[i].priority_level, ~slot_settings[i].uncertainty, i[4:0]};
        end
      end
-@@ -610,10 +679,11 @@
+   end
+ 
++  // Carry the drain state of each candidate set along the tree
++  always_ff @(posedge gated_clock or negedge reset_n) begin
++    if (!reset_n) begin
++      drain_pipe <= '0;
++    end else begin
++      drain_pipe <= {drain_pipe[1:0], replay_draining};
++    end
++  end
++
+   // Pick, stage 1
+   always_ff @(posedge gated_clock or negedge reset_n) begin
+     if (!reset_n) begin
+@@ -586,34 +668,37 @@
+       take_loaded_slot <= '0;
+       take_loaded_valid <= 1'b0;
+       take_fresh <= 1'b0;
++      take_drain <= 1'b0;
+     end else if (!access_read) begin
+       take_loaded_slot <= pick[4:0];
+       take_loaded_valid <= pick[ENTRY_BITS-1];
+       take_fresh <= !pick_written;
++      take_drain <= drain_pipe[2];
+     end else if (take_written) begin
+       take_fresh <= 1'b0;
+     end
+   end
+ 
+   // Hold takes after a slot end or a stop until the tree has settled without
+-  // the exclusion. A stop restarts the tree itself, so the slot end that can
+-  // follow it while stop_pending is set does not restart it again. A stop
+-  // in the cycle of a detection of its satellite keeps the exclusion, since
+-  // every ready slot of that satellite retires.
++  // the exclusion. A stop, a detection of the slot's satellite or a cleared
++  // enable has already ended the engaged state, and a slot end that follows
++  // one of them keeps the tree as it is: after a stop the tree restarts
++  // itself, and after a detection every ready slot of that satellite retires.
+   always_ff @(posedge gated_clock or negedge reset_n) begin
+     if (!reset_n) begin
+       settle <= 3'd0;
+-    end else if ((slot_end_valid && !stop_pending) || (stop_write && !abort)) begin
++    end else if ((slot_end_valid && engaged) || (stop_write && !abort)) begin
+       settle <= 3'd4;
+     end else if ((settle != 3'd0) && !((settle == 3'd1) && access_read)) begin
+       settle <= settle - 3'd1;
      end
    end
  
 -  // Offer the loaded slot while its live state is still ready. No take is
--  // offered in a detection cycle, which keeps the satellite compare off the
--  // take; the retired slots are no longer ready in the next cycle.
++  // Offer the loaded slot while its live state is still ready, and unless a bin
++  // of its satellite waits and its pick was formed during a drain. No take is
+   // offered in a detection cycle, which keeps the satellite compare off the
+   // take; the retired slots are no longer ready in the next cycle.
 -  assign take_slot_ready = |(ready_vector & take_onehot);
-+  // Offer the loaded slot while its live state is still ready and no bin of
-+  // its satellite waits. No take is offered in a detection cycle, which keeps
-+  // the satellite compare off the take; the retired slots are no longer ready
-+  // in the next cycle.
-+  assign take_slot_ready = |(ready_vector & ~bin_waiting & take_onehot);
++  assign take_slot_ready = |(ready_vector & ~(bin_waiting & {SLOTS{take_drain}}) & take_onehot);
  
    assign take_valid = engine_enable
                     && take_loaded_valid
+diff --git a/rtl/acq_sequencer.sv b/rtl/acq_sequencer.sv
+--- a/rtl/acq_sequencer.sv
++++ b/rtl/acq_sequencer.sv
+@@ -534,7 +534,9 @@
+ 
+   // Measure the hand-off from the aborting detection or stop to the next
+   // slot's first replay request. The abort acts a cycle after the detection,
+-  // or after the stopped slot turns idle, which the count starts from.
++  // or after the stopped slot turns idle, which the count starts from. A
++  // detection in the cycle in which the slot ends frees the engine without an
++  // abort, and is counted from its own cycle.
+   // Without a take within 16 cycles there is no slot to hand to, and the
+   // measurement is dropped.
+   always_ff @(posedge gated_clock or negedge reset_n) begin
+@@ -557,6 +559,10 @@
+         handoff_run <= 1'b1;
+         handoff_taken <= 1'b0;
+         handoff_count <= 32'd2;
++      end else if (abort_match && slot_end_now) begin
++        handoff_run <= 1'b1;
++        handoff_taken <= 1'b0;
++        handoff_count <= 32'd1;
+       end
+       if (counter_clear) begin
+         handoff_last <= '0;
 diff --git a/rtl/adwa_acq.sv b/rtl/adwa_acq.sv
 --- a/rtl/adwa_acq.sv
 +++ b/rtl/adwa_acq.sv
-@@ -86,6 +86,8 @@
+@@ -86,6 +86,9 @@
    logic        decision_detect;
    logic [4:0]  decision_slot;
    logic [7:0]  decision_satellite;
 +  logic [1:0]  queue_valid;
 +  logic [15:0] queue_satellites;
++  logic        replay_draining;
    logic [9:0]  decision_doppler_index;
    logic [15:0] decision_epoch;
    logic [10:0] peak1_phase;
-@@ -206,6 +208,8 @@
+@@ -206,6 +209,9 @@
      .decision_detect           (decision_detect),
      .decision_slot             (decision_slot),
      .decision_satellite        (decision_satellite),
 +    .queue_valid               (queue_valid),
 +    .queue_satellites          (queue_satellites),
++    .replay_draining           (replay_draining),
      .decision_doppler_index    (decision_doppler_index),
      .decision_epoch            (decision_epoch),
      .peak1_phase               (peak1_phase),
-@@ -279,6 +283,8 @@
+@@ -279,6 +285,9 @@
      .decision_detect        (decision_detect),
      .decision_slot          (decision_slot),
      .decision_satellite     (decision_satellite),
 +    .queue_valid            (queue_valid),
 +    .queue_satellites       (queue_satellites),
++    .replay_draining        (replay_draining),
      .any_ready              (any_ready),
      .engaged                (engaged),
      .slot_left              (slot_left)
@@ -229,3 +313,22 @@ diff --git a/rtl/register_file.sv b/rtl/register_file.sv
  
    localparam logic [15:0] ADDRESS_ID = 16'h0000;
    localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
+diff --git a/rtl/sample_loader.sv b/rtl/sample_loader.sv
+--- a/rtl/sample_loader.sv
++++ b/rtl/sample_loader.sv
+@@ -16,6 +16,7 @@
+   input  logic        load_continue,
+   output logic        load_done,
+   output logic        busy,
++  output logic        draining,
+ 
+   output logic        replay_request_valid,
+   input  logic        replay_request_ready,
+@@ -43,7 +44,6 @@
+   logic [1:0]         outstanding_next;
+   logic [1:0]         discard;
+   logic [7:0]         beat_count;
+-  logic               draining;
+ 
+   logic               loading;
+   logic [8:0]         load_beats;
