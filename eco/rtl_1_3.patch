@@ -1,17 +1,15 @@
 diff --git a/rtl/acq_engine.sv b/rtl/acq_engine.sv
 --- a/rtl/acq_engine.sv
 +++ b/rtl/acq_engine.sv
-@@ -49,6 +49,9 @@
+@@ -49,6 +49,7 @@
    output logic        decision_detect,
    output logic [4:0]  decision_slot,
    output logic [7:0]  decision_satellite,
-+  output logic [1:0]  queue_valid,
-+  output logic [15:0] queue_satellites,
 +  output logic        replay_draining,
    output logic [9:0]  decision_doppler_index,
    output logic [15:0] decision_epoch,
    output logic [10:0] peak1_phase,
-@@ -291,6 +294,7 @@
+@@ -291,6 +292,7 @@
      .load_continue          (load_continue),
      .load_done              (load_done),
      .busy                   (sample_busy),
@@ -19,65 +17,49 @@ diff --git a/rtl/acq_engine.sv b/rtl/acq_engine.sv
      .replay_request_valid   (replay_request_valid),
      .replay_request_ready   (replay_request_ready),
      .replay_request_channel (replay_request_channel),
-@@ -472,7 +476,9 @@
-     .peak3_sum              (peak3_sum),
-     .peak4_sum              (peak4_sum),
-     .store_busy             (store_busy),
--    .pending                (scan_pending)
-+    .pending                (scan_pending),
-+    .queue_valid            (queue_valid),
-+    .queue_satellites       (queue_satellites)
-   );
- 
-   // Sources of one store never overlap in time, so each macro input is an
 diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 --- a/rtl/acq_scheduler.sv
 +++ b/rtl/acq_scheduler.sv
-@@ -42,6 +42,10 @@
+@@ -42,6 +42,9 @@
    input  logic [4:0]  decision_slot,
    input  logic [7:0]  decision_satellite,
  
-+  input  logic [1:0]  queue_valid,
-+  input  logic [15:0] queue_satellites,
++  input  logic        scan_pending,
 +  input  logic        replay_draining,
 +
    output logic        any_ready,
    output logic        engaged,
    output logic        slot_left
-@@ -105,6 +109,14 @@
-     logic [15:0] epoch;
-   } take_t;
- 
-+  function automatic logic queued(
-+    input logic [7:0]  satellite,
-+    input logic [1:0]  valid,
-+    input logic [15:0] satellites
-+  );
-+    return (valid[0] && (satellites[7:0] == satellite)) || (valid[1] && (satellites[15:8] == satellite));
-+  endfunction
-+
-   function automatic logic [ENTRY_BITS-1:0] better(
-     input logic [ENTRY_BITS-1:0] lower,
-     input logic [ENTRY_BITS-1:0] upper
-@@ -165,6 +177,17 @@
+@@ -165,12 +168,27 @@
    logic [31:0]           read_word;
    logic                  wdata_satellite_match;
    logic [SLOTS-1:0]      satellite_match;
 +  logic [SLOTS-1:0]      engaged_match;
 +  logic [SLOTS-1:0]      bin_waiting;
-+  logic [SLOTS-1:0]      waiting_next;
 +  logic [SLOTS-1:0]      write_leaving;
-+  logic                  engaged_waiting;
-+  logic                  decided_waiting;
-+  logic                  written_waiting;
++  logic                  waiting_kept;
 +  logic                  leave_presented;
 +  logic                  leave_applied;
 +  logic [2:0]            drain_pipe;
++
++  // Eligibility and the take's slot check before and after the release 1.3
++  // terms, kept as nets: the ECO finds the routed database's nets by the first
++  // of each pair, replaces them by the second, and keeps the logic behind them.
++  (* keep *) logic [SLOTS-1:0] pick_ready;
++  (* keep *) logic [SLOTS-1:0] pick_eligible;
++  (* keep *) logic             take_slot_live;
 +  logic                  take_drain;
  
    take_t                 take_settings;
    logic [4:0]            take_loaded_slot;
-@@ -182,7 +205,7 @@
+   logic                  take_loaded_valid;
+   logic                  take_fresh;
+-  logic                  take_slot_ready;
++  (* keep *) logic       take_slot_ready;
+   logic                  access_write;
+   logic                  access_read;
+   logic [4:0]            access_index;
+@@ -182,7 +200,7 @@
    // Events that change the table, the tree or the take register
    assign take = take_valid && take_ready;
    assign detection = decision_valid && decision_detect;
@@ -86,7 +68,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
  
    // Gate the unit clock when nothing changes
    clock_gate u_clock_gate (
-@@ -196,7 +219,7 @@
+@@ -196,7 +214,7 @@
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
        activity <= 3'd5;
@@ -95,45 +77,25 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
        activity <= 3'd5;
      end else begin
        activity <= activity - 3'd1;
-@@ -385,18 +408,77 @@
+@@ -385,18 +403,65 @@
  
    assign stop_request = stop_pending;
  
 -  // Form the tree entries, leaving out the active satellite
-+  // Track satellites with a bin in the scan queue
-+  // A bin enters the queue only from the engaged slot, whose satellite the
-+  // pick leaves out anyway, so the engaged satellite is matched against the
-+  // queue in every clocked cycle and the slot end always finds its last bin.
-+  always_comb begin
-+    for (int i = 0; i < SLOTS; i++) begin
-+      engaged_match[i] = (slot_settings[i].satellite == engaged_satellite);
-+    end
-+  end
-+
-+  assign engaged_waiting = queued(engaged_satellite, queue_valid, queue_satellites) && !(detection && (engaged_satellite == decision_satellite));
-+  assign decided_waiting = queued(decision_satellite, queue_valid, queue_satellites);
-+  assign written_waiting = queued(slot_wdata[7:0], queue_valid, queue_satellites) && !(detection && wdata_satellite_match);
-+
-+  always_comb begin
-+    for (int i = 0; i < SLOTS; i++) begin
-+      waiting_next[i] = bin_waiting[i];
-+      if (decision_valid && satellite_match[i] && (decision_detect || !decided_waiting)) begin
-+        waiting_next[i] = 1'b0;
-+      end
-+      if (engaged_match[i] && engaged_waiting) begin
-+        waiting_next[i] = 1'b1;
-+      end
-+      if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
-+        waiting_next[i] = written_waiting;
-+      end
-+    end
-+  end
++  // Mark slots whose satellite may have a bin waiting for its scan
++  // The marks cover every waiting bin and more: a slot of the engaged
++  // satellite or a renamed slot is marked while any bin waits, and a stop
++  // marks the stopped satellite, whose last bin can still enter the queue
++  // two cycles later. Every mark clears once the queue is empty.
++  assign waiting_kept = scan_pending || stop_pending || stop_write;
 +
 +  always_ff @(posedge gated_clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      bin_waiting <= '0;
 +    end else begin
-+      bin_waiting <= waiting_next;
++      for (int i = 0; i < SLOTS; i++) begin
++        bin_waiting[i] <= waiting_kept && (bin_waiting[i] || (engaged && engaged_match[i]) || (write_hit[i] && access_field[OFFSET_SATELLITE]));
++      end
 +    end
 +  end
 +
@@ -150,14 +112,22 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  end
 +
 +  // Form the tree entries, leaving out the active satellite, written slots,
-+  // and while aborted replay requests drain, satellites with a waiting bin
++  // and while aborted replay requests drain, marked slots
++  always_comb begin
++    for (int i = 0; i < SLOTS; i++) begin
++      engaged_match[i] = (slot_settings[i].satellite == engaged_satellite);
++      pick_ready[i] = ready_vector[i] && !(engaged && engaged_match[i]);
++      pick_eligible[i] = pick_ready[i] && !(bin_waiting[i] && replay_draining) && !write_leaving[i];
++    end
++  end
++
    always_comb begin
      for (int i = 0; i < PAIRS1 * 2; i++) begin
        candidate[i] = '0;
      end
      for (int i = 0; i < SLOTS; i++) begin
 -      if (ready_vector[i] && !(engaged && (slot_settings[i].satellite == engaged_satellite))) begin
-+      if (ready_vector[i] && !(engaged && engaged_match[i]) && !(bin_waiting[i] && replay_draining) && !write_leaving[i]) begin
++      if (pick_eligible[i]) begin
          candidate[i] = {1'b1, slot_settings[i].priority_level, ~slot_settings[i].uncertainty, i[4:0]};
        end
      end
@@ -175,7 +145,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // Pick, stage 1
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
-@@ -586,34 +668,37 @@
+@@ -586,34 +651,38 @@
        take_loaded_slot <= '0;
        take_loaded_valid <= 1'b0;
        take_fresh <= 1'b0;
@@ -216,7 +186,8 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // offered in a detection cycle, which keeps the satellite compare off the
    // take; the retired slots are no longer ready in the next cycle.
 -  assign take_slot_ready = |(ready_vector & take_onehot);
-+  assign take_slot_ready = |(ready_vector & ~(bin_waiting & {SLOTS{take_drain}}) & take_onehot);
++  assign take_slot_live = |(ready_vector & take_onehot);
++  assign take_slot_ready = take_slot_live && !(|(bin_waiting & take_onehot) && take_drain);
  
    assign take_valid = engine_enable
                     && take_loaded_valid
@@ -248,59 +219,31 @@ diff --git a/rtl/acq_sequencer.sv b/rtl/acq_sequencer.sv
 diff --git a/rtl/adwa_acq.sv b/rtl/adwa_acq.sv
 --- a/rtl/adwa_acq.sv
 +++ b/rtl/adwa_acq.sv
-@@ -86,6 +86,9 @@
+@@ -86,6 +86,7 @@
    logic        decision_detect;
    logic [4:0]  decision_slot;
    logic [7:0]  decision_satellite;
-+  logic [1:0]  queue_valid;
-+  logic [15:0] queue_satellites;
 +  logic        replay_draining;
    logic [9:0]  decision_doppler_index;
    logic [15:0] decision_epoch;
    logic [10:0] peak1_phase;
-@@ -206,6 +209,9 @@
+@@ -206,6 +207,7 @@
      .decision_detect           (decision_detect),
      .decision_slot             (decision_slot),
      .decision_satellite        (decision_satellite),
-+    .queue_valid               (queue_valid),
-+    .queue_satellites          (queue_satellites),
 +    .replay_draining           (replay_draining),
      .decision_doppler_index    (decision_doppler_index),
      .decision_epoch            (decision_epoch),
      .peak1_phase               (peak1_phase),
-@@ -279,6 +285,9 @@
+@@ -279,6 +281,8 @@
      .decision_detect        (decision_detect),
      .decision_slot          (decision_slot),
      .decision_satellite     (decision_satellite),
-+    .queue_valid            (queue_valid),
-+    .queue_satellites       (queue_satellites),
++    .scan_pending           (scan_pending),
 +    .replay_draining        (replay_draining),
      .any_ready              (any_ready),
      .engaged                (engaged),
      .slot_left              (slot_left)
-diff --git a/rtl/peak_scan.sv b/rtl/peak_scan.sv
---- a/rtl/peak_scan.sv
-+++ b/rtl/peak_scan.sv
-@@ -44,7 +44,9 @@
-   output logic [15:0] peak4_sum,
- 
-   output logic [1:0]  store_busy,
--  output logic        pending
-+  output logic        pending,
-+  output logic [1:0]  queue_valid,
-+  output logic [15:0] queue_satellites
- );
- 
-   logic        gated_clock;
-@@ -304,4 +306,8 @@
-   assign store_busy[1] = (entry_valid[0] & entry_store[0]) | (entry_valid[1] & entry_store[1]);
-   assign pending = entry_valid[0] | entry_valid[1];
- 
-+  // report the waiting satellites
-+  assign queue_valid = {entry_valid[1], entry_valid[0]};
-+  assign queue_satellites = {entry_satellite[1], entry_satellite[0]};
-+
- endmodule
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv

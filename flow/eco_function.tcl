@@ -21,6 +21,10 @@ if {[info exists ::env(ADWA_ECO_RELEASE)]} {
 set start_database $::env(ADWA_ECO_START)
 set patched_netlist $::env(ADWA_ECO_NETLIST)
 set prefix $::env(ADWA_ECO_PREFIX)
+set substitutions {}
+foreach pair $::env(ADWA_ECO_SUBSTITUTE) {
+  lappend substitutions --substitute $pair
+}
 foreach path [list $start_database $patched_netlist] {
   if {![file exists $path]} {
     error "ECO input $path is missing"
@@ -64,7 +68,7 @@ exec python3 scripts/eco_cones.py match --start $connectivity --patched $patched
   --liberty $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --ignore-port {scan_out*} \
   --scan-flop sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-flop sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-  --prefix $prefix --out $patch --report $build/reports/10_eco_cones.txt >@ stdout 2>@ stderr
+  --prefix $prefix {*}$substitutions --out $patch --report $build/reports/10_eco_cones.txt >@ stdout 2>@ stderr
 
 # Remove the fill and start the incremental route, which follows every edit below
 remove_fillers

@@ -223,6 +223,7 @@ def read_patched(path, top):
         design.add_cell(name, cell["type"], pins)
     design.driver["const0"] = ("const", "0", None)
     design.driver["const1"] = ("const", "1", None)
+    design.netnames = netlist.netnames
     return design
 
 
@@ -269,8 +270,8 @@ class Matcher:
         cell_type = self.types.get(design.cells[cell][0])
         return cell_type.kind if cell_type else "macro"
 
-    def analyse(self, design):
-        design.key = {}
+    def analyse(self, design, seeds=None):
+        design.key = dict(seeds or {})
         for net in list(design.driver) + list(design.loads):
             if net not in design.key:
                 self.evaluate(design, net)
@@ -694,7 +695,7 @@ class Builder:
         seen.add(patched_net)
         found, _ = self.match(self.patched.key[patched_net])
         if found is not None:
-            return 0 if found[0] == "net" or found in self.inverters else 1
+            return 0 if found[0] == "net" or ("invert", ("net", found[1])) in self.inverters else 1
         source = self.patched.driver.get(patched_net, ("const", "0", None))
         if source[0] != "cell":
             return 1 if source[0] == "const" else 0
@@ -723,16 +724,17 @@ class Builder:
         self.realized[patched_net] = reference
         return reference
 
-    def inverter(self, start_net):
-        if ("invert", start_net) not in self.inverters:
+    def inverter(self, source):
+        reference = source if isinstance(source, tuple) else ("net", source)
+        if ("invert", reference) not in self.inverters:
             name = self.new_name("cell")
             net = self.new_name("net")
             self.cells.append((name, INVERTER))
             self.nets.append(net)
-            self.connections.append((name, "A", ("net", start_net)))
+            self.connections.append((name, "A", reference))
             self.connections.append((name, "Y", ("new", net)))
-            self.inverters[("invert", start_net)] = ("new", net)
-        return self.inverters[("invert", start_net)]
+            self.inverters[("invert", reference)] = ("new", net)
+        return self.inverters[("invert", reference)]
 
     def new_name(self, kind):
         self.counter += 1
@@ -921,9 +923,69 @@ class Builder:
         self.resubstituted += 1
         return self.realize_plan(plan)
 
+    # Database nets that the patched design computes anew at a named point. Each pair names a
+    # kept net of the patched netlist with the start's function and the net that replaces it.
+    # Every database net with the old function, or its complement, is proved equal to it and
+    # keyed as the new one, so the logic behind it matches the patched design unchanged.
+    def bits_of(self, name):
+        if name in self.patched.netnames:
+            return self.patched.netnames[name]
+        bits = []
+        while f"{name}[{len(bits)}]" in self.patched.netnames:
+            bits += self.patched.netnames[f"{name}[{len(bits)}]"]
+        return bits or None
+
+    def find_substitutions(self):
+        found = []
+        for pair in self.args.substitute:
+            old_name, new_name = pair.split("=")
+            old_bits = self.bits_of(old_name)
+            new_bits = self.bits_of(new_name)
+            if old_bits is None or new_bits is None or len(old_bits) != len(new_bits):
+                raise EcoError(f"substitution {pair}: no kept nets of equal width in the patched netlist")
+            for old_bit, new_bit in zip(old_bits, new_bits):
+                old_key = self.patched.key[old_bit]
+                signature = self.matcher.signature(old_key)
+                candidates = []
+                for polarity, wanted in (("net", signature), ("invert", ~signature & self.matcher.mask)):
+                    for start_key in self.by_signature.get(wanted, []):
+                        for net in self.by_key[start_key]:
+                            candidates.append((polarity, net, start_key))
+                pairs = [(old_key if polarity == "net" else self.matcher.complement(old_key), start_key)
+                         for polarity, _, start_key in candidates]
+                proven = prove(self.matcher, pairs, self.folder) if pairs else set()
+                kept = [candidates[index] for index in sorted(proven)]
+                if not kept:
+                    raise EcoError(f"substitution {pair}: no database net has the function of bit {old_bit}")
+                for polarity, net, _ in kept:
+                    found.append((net, polarity, new_bit))
+        return found
+
+    def apply_substitutions(self, found):
+        seeds = {}
+        for net, polarity, new_bit in found:
+            new_key = self.patched.key[new_bit]
+            seeds[net] = new_key if polarity == "net" else self.matcher.complement(new_key)
+        old_keys = {net: self.start.key[net] for net in seeds}
+        self.matcher.analyse(self.start, seeds)
+        self.matcher.simulate()
+        self.by_key = defaultdict(list)
+        for net in self.start.key:
+            if net in self.start.driver and net not in self.start.clock_nets and net not in seeds:
+                self.by_key[self.start.key[net]].append(net)
+        for net, key in old_keys.items():
+            self.by_key[key].append(net)
+        self.index_signatures()
+        self.substitutions = found
+        self.log(f"{len(found)} database nets keyed as their patched replacements, "
+                 f"{sum(len(self.start.loads.get(net, [])) for net, _, _ in found)} loads to move")
+
     def run(self):
         self.matcher.simulate()
         self.index_signatures()
+        self.substitutions = []
+        if self.args.substitute:
+            self.apply_substitutions(self.find_substitutions())
         patched_sinks = self.sinks(self.patched)
         start_sinks = self.sinks(self.start)
         self.map_gates()
@@ -986,6 +1048,12 @@ class Builder:
             self.reused = 0
             self.resubstituted = 0
             moves = []
+            for net, polarity, new_bit in self.substitutions:
+                reference = self.realize(new_bit)
+                if polarity == "invert":
+                    reference = self.inverter(reference)
+                for cell, pin in self.start.loads.get(net, []):
+                    moves.append((("substitute", net), cell, pin, reference))
             for key in changed:
                 patched_net = patched_sinks[key][2]
                 start_cell, start_pin, start_net = start_sinks[key]
@@ -1046,7 +1114,7 @@ class Builder:
                  f"{len(clock_moves)} clock moves, {len(removed)} registers removed; patch in {self.args.out}")
 
 
-# Keep release 1.1's synthesis of every module whose RTL is unchanged
+# Keep the start's synthesis of every module whose RTL is unchanged
 
 def netlist_chunks(path):
     """Each module of a Yosys netlist with the attribute lines above it, by module name."""
@@ -1079,7 +1147,7 @@ def splice(args):
     flattened = sorted(changed - kept_modules)
     if flattened:
         raise EcoError(f"changed RTL modules {' '.join(flattened)} are flattened into others, so no module "
-                       "can keep release 1.1's synthesis")
+                       "can keep the start's synthesis")
     kept = []
     with open(args.out, "w") as handle:
         for name, chunk in patched:
@@ -1089,7 +1157,7 @@ def splice(args):
             else:
                 handle.write(chunk)
     Netlist(args.out, args.top)
-    print(f"eco_cones: {len(kept)} of {len(patched)} modules keep release 1.1's synthesis; "
+    print(f"eco_cones: {len(kept)} of {len(patched)} modules keep the start's synthesis; "
           f"{len(patched) - len(kept)} come from the patched synthesis ({' '.join(sorted(changed))} changed)")
 
 
@@ -1127,12 +1195,15 @@ def main():
     matching.add_argument("--ignore-port", action="append", default=[], help="output ports left out (glob)")
     matching.add_argument("--scan-flop", action="append", default=[], help="PLAIN=SCAN flop master pair")
     matching.add_argument("--prefix", default="eco")
+    matching.add_argument("--substitute", action="append", default=[],
+                          help="OLD=NEW kept nets of the patched netlist: database nets with OLD's function "
+                               "take NEW's, and their loads move to it")
     matching.add_argument("--out", required=True)
     matching.add_argument("--report", required=True)
     matching.set_defaults(run=match)
 
-    splicing = commands.add_parser("splice", help="keep release 1.1's synthesis of unchanged modules")
-    splicing.add_argument("--release", required=True, help="release 1.1's synthesized netlist")
+    splicing = commands.add_parser("splice", help="keep the start's synthesis of unchanged modules")
+    splicing.add_argument("--release", required=True, help="the start's synthesized netlist")
     splicing.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     splicing.add_argument("--changed", nargs="*", default=[], help="RTL modules that the patch changes")
     splicing.add_argument("--top", default="adwa_acq")

@@ -60,6 +60,7 @@ class Netlist:
 
         self.ports = {name: port for name, port in module["ports"].items()}
         self.cells = module["cells"]
+        self.netnames = {name: net["bits"] for name, net in module.get("netnames", {}).items()}
         self.drivers = {}
         self.loads = {}
 
