@@ -96,27 +96,32 @@ include flow/checks.mk
 -include flow/eco.mk
 include flow/eco_checks.mk
 
-# Continuous integration: function of both releases, then the flow through placement, and release 1.2's
-# constraints on its synthesized netlist, since CI places only release 1.1
-ci: model cases function eco-function xcheck xcheck-bad ir-sources ir-sources-bad eco-ir-sources ci-flow eco-early
+# Continuous integration: function of the three releases, then the flow through placement, and the
+# ECOs' constraints on their synthesized netlists, since CI places only release 1.1
+ci: model cases function eco-function eco2-function xcheck xcheck-bad ir-sources ir-sources-bad eco-ir-sources \
+  eco2-ir-sources ci-flow eco-early eco2-early
 	@echo "ci: all steps passed"
 
 ci-flow: detail_place flow-early check-floorplan check-floorplan-bad
 
-# Full build to GDS and hand-off views of release 1.1 and of release 1.2's ECO, then sign-off of both
-# levels and the project's own checks. Every check runs even when an earlier one fails, and the target
-# fails if any did. The project's checks run one after another beside the two sign-off runs.
+# Full build to GDS and hand-off views of release 1.1 and of the ECOs of releases 1.2 and 1.3, then
+# sign-off of the three levels and the project's own checks. Every check runs even when an earlier one
+# fails, and the target fails if any did. The project's checks run one after another beside the three
+# sign-off runs, which run one after another.
 SIGNOFF_CHECKS = check-floorplan check-floorplan-bad netlist-checks power-ratio power-breakdown power-ratio-bad power-busy-bad ir-sources ir-sources-bad check-routed check-routed-bad views-readback views-readback-bad
+ECO2_SIGNOFF_CHECKS = $(patsubst eco-%,eco2-%,$(ECO_SIGNOFF_CHECKS))
 SIGNOFF_ARGS ?=
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views eco2-views
 	@failed=""; \
 	( signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status; \
-	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1; echo $$? > build/signoff_eco.status ) & signoff_pid=$$!; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1; echo $$? > build/signoff_eco.status; \
+	  signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) > build/signoff_eco2.log 2>&1; echo $$? > build/signoff_eco2.status ) & signoff_pid=$$!; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	wait $$signoff_pid; \
-	cat build/signoff.log build/signoff_eco.log; \
+	cat build/signoff.log build/signoff_eco.log build/signoff_eco2.log; \
 	test "$$(cat build/signoff.status)" = 0 || failed="$$failed signoff-adwa_acq"; \
 	test "$$(cat build/signoff_eco.status)" = 0 || failed="$$failed signoff-adwa_acq_eco"; \
+	test "$$(cat build/signoff_eco2.status)" = 0 || failed="$$failed signoff-adwa_acq_eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all checks passed"
 

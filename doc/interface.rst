@@ -643,11 +643,7 @@ and registers:
   by the next slot's first ``replay_request_valid`` within 6 cycles, 3 in the
   usual case, also while aborted replay requests drain.
 - While aborted replay requests drain, a slot of satellite S stays ready
-  while a bin of S waits for its scan, and another ready slot is taken. The
-  scheduler marks such slots without comparing satellites against the scan
-  queue, so during a drain it can also pass over a slot of a satellite that
-  was engaged, stopped or written while other bins waited, until the queue
-  empties.
+  while a bin of S waits for its scan, and another ready slot is taken.
 - A write of SLOT_CONTROL that clears enable, or a write of SLOT_SATELLITE,
   leaves its slot out of the pick from the cycle in which the register file
   presents it, so a clear of the slot on which the pick had settled no

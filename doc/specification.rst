@@ -1498,8 +1498,7 @@ detection.
 
 In release 1.3, while the sample loader drains aborted replay requests, the
 pick also leaves out every slot whose satellite has a bin waiting for its
-peak scan or being scanned (and some more, see `Waiting bins`_). Without
-drains the pick is release 1.2's, so the
+peak scan or being scanned. Without drains the pick is release 1.2's, so the
 highest-priority ready slot is taken, as requirement 1 asks, also when an
 earlier bin of its satellite still waits. This is the case after every slot
 end, because a slot's last bin waits for its scan for at least 2,052 cycles,
@@ -1567,8 +1566,8 @@ The patch changes these registers and adds two groups:
    * - Register
      - Release 1.3 change
    * - ``u_scheduler.bin_waiting[i]`` (new, one per slot)
-     - marks slot i while its satellite may have a bin in the scan queue
-       (see `Waiting bins`_), cleared by a compute reset
+     - set while slot i's satellite has a bin in the scan queue (see
+       `Waiting bins`_), cleared by a compute reset
    * - ``u_scheduler.drain_pipe``, ``u_scheduler.take_drain`` (new)
      - the sample loader's ``draining`` flag carried beside the pick's
        stages and the take register, cleared by a compute reset
@@ -1580,7 +1579,7 @@ The patch changes these registers and adds two groups:
      - loaded by a slot end only while ``engaged`` is high
    * - ``u_scheduler.activity``
      - reloaded by every decision of the scan, not only by detections, since
-       the marks clear after the decision that empties the queue
+       ``bin_waiting`` follows each decision
    * - ``u_engine.sequencer.handoff_*``
      - also started by a detection in the cycle in which the slot ends
    * - ``u_register_port.u_file.global_rdata_q``
@@ -1601,12 +1600,14 @@ the tree behind them (``ECO_SUBSTITUTE`` in the Makefile).
 Waiting bins
 ~~~~~~~~~~~~
 
-The scan queue holds up to two finished bins, and every bin enters it from
-the active slot. The scheduler marks each slot whose satellite may have a
-bin in the queue (``bin_waiting``). The marks cover every waiting bin and can
-cover more, because the scheduler keeps them without comparing satellites
-against the queue. Each register cycle c in which the scheduler's clock runs
-sets them as follows:
+The scan queue holds up to two finished bins, each with its satellite, and
+every bin enters it from the active slot. The peak scan matches three
+satellites against its valid entries: E, the satellite of the last take
+(``engaged_satellite``, which holds after the slot ends), the satellite of a
+register write (``slot_wdata[7:0]``), and that of its own decision. The
+scheduler keeps ``bin_waiting[i]`` from these three matches and from the
+decisions. The table gives the next value in each cycle c in which the
+scheduler's clock runs:
 
 .. list-table::
    :header-rows: 1
@@ -1614,59 +1615,66 @@ sets them as follows:
 
    * - Case in cycle c
      - ``bin_waiting[i]`` in c + 1
-   * - The queue is empty (``scan_pending`` low), and no stop is pending or
-       written (``stop_pending`` and ``stop_write`` low)
-     - cleared
-   * - Otherwise, slot i is of the engaged satellite while a slot is engaged
-       (``engaged`` and a satellite match, the pick's own exclusion term), or
-       slot i's SLOT_SATELLITE is written (``access_write``)
+   * - Slot i's SLOT_SATELLITE written with satellite W (``access_write``)
+     - set when the queue holds a bin of W in c that a detection in c does
+       not drop, cleared otherwise
+   * - Slot i of satellite E, and the queue holds a bin of E in c that a
+       detection in c does not drop
      - set
+   * - Slot i of satellite X, and a decision of X (``decision_valid``) that
+       is a detection, or after which the queue holds no bin of X in c
+     - cleared
    * - Otherwise
      - unchanged
 
-E below is the engaged satellite. The scheduler's clock runs in every cycle
-with a register access, a take, a slot end or a decision, and for five cycles
-after one. A bin of E that enters the queue while a slot of E is engaged is
-seen at the latest in the cycle in which its slot end reaches the scheduler
-(``slot_end_valid``). The slots of E are marked from the cycle in which the
-engaged state ends, and the engaged exclusion leaves them out until then.
-After a stop (``stop_write``), the slots of the stopped satellite are marked
-from T0 and stay marked while the stop is pending, which covers a last bin
-that completes in T0 − 1 and enters the queue in T0. A satellite write marks
-the renamed slot while any bin waits. Every mark clears once the queue is
-empty and no stop is pending, which the decision that empties the queue
-brings about, one cycle after it.
+A decided bin leaves the queue in the cycle in which its decision is
+registered, and ``bin_waiting`` follows a cycle later. The scheduler's clock
+runs in every cycle with a register access, a take, a slot end or a decision,
+and for five cycles after one. A bin that enters the queue while a slot of E
+is engaged is therefore seen at the latest in the cycle in which the slot end
+reaches the scheduler (``slot_end_valid``), and ``bin_waiting`` is set in the
+cycle in which the engaged state ends. Until then the engaged exclusion
+leaves out the slots of E.
 
-The marks can be wider than the queue. A slot of a satellite that was engaged
-while another satellite's bins waited stays marked until the queue empties,
-and so does a renamed slot or a slot of a stopped satellite. While requests
-drain, the pick leaves such a slot out too, which costs priority order only
-during drains and never the hand-off bound. Marking from exact satellite
-compares against the queue would add about 390 cells to the ECO's 595-cell
-budget (613 new cells in run ``release_1_3_match_compares`` against 222 in
-``release_1_3_match_marks``).
+A cleared enable ends the engaged state in T0 before the bin in flight has
+stopped. A bin of the slot that enters the queue in A + 2 is seen in T0, and
+``bin_waiting`` is set in T0 + 1. A bin whose inverse transform issues its last
+write in T0 − 1 ends the slot in T0 (see `Outcomes`_) and is seen when its slot
+end reaches the scheduler in T0 + 1, so ``bin_waiting`` is set in T0 + 2. A pick
+formed before that can name a slot of X while requests drain. The take
+therefore checks the slot that it has loaded once more: it waits when
+``bin_waiting`` of that slot is set and the pick was formed while
+``draining`` was high (``take_drain``), and the take then follows the pick
+formed from the cycle in which ``bin_waiting`` is set.
 
-A drain starts in the cycle after the abort (``abort_q``) and is seen by the
-candidates one cycle later. An abort that frees the engine comes at least
-four cycles after the abort before it, so every drain older than the freeing
-abort is seen by the pick that the take uses. The take checks the slot that
-it has loaded once more: it waits when that slot is marked and its pick was
-formed while ``draining`` was high (``take_drain``). A mark that rises after
-the pick was formed comes only from a stop, from a satellite write or from the
-engaged satellite. The first two leave the take of a detection's hand-off
-alone (see `Detection hand-off`_), and the engaged satellite is never the
-pick's.
+A drain is seen by the candidates from the cycle after the abort
+(``abort_q``), when the loader's ``draining`` rises. An abort that frees the
+engine comes at least four cycles after the abort before it, so every drain
+older than the freeing abort is seen by the pick that the take uses.
 
-A write of SLOT_CONTROL with enable clear makes the slot idle in A + 3, and a
-write of SLOT_SATELLITE changes its satellite in A + 3. In A + 1 and A + 2 the
-scheduler leaves such a slot out of the candidates, decoded from the register
-file's write fields, so no pick formed before the slot table changes names
-it. Other writes leave the candidates alone.
+A write of SLOT_SATELLITE changes the slot's satellite in A + 3, and
+``bin_waiting`` follows the written value in the same cycle. A write of
+SLOT_CONTROL with enable clear makes the slot idle in A + 3. In A + 1 and
+A + 2 the scheduler leaves such a slot out of the candidates, decoded from the
+register file's write fields, so no pick formed before the slot table changes
+names it. Other writes leave the candidates alone.
 
-While the scheduler's clock is stopped the pick does not follow
-``draining``, so after a drain ends without a scheduler event, a slot left out
-for it joins the candidates at the next event (a register access, a decision
-or a slot end).
+The pick settles on a slot of a waiting satellite only from candidates formed
+while nothing drains. While the scheduler's clock is stopped the pick does not
+follow ``draining``, so after a drain ends without a scheduler event, a slot
+left out for it joins the candidates at the next event (a register access, a
+decision or a slot end).
+
+Exact marks cost cells. Each slot's mark compares its satellite with E and
+with the decision's satellite, and the database has no net for either compare
+alone, so the ECO adds 32 satellite compares. A scheduler that marked slots
+without compares (every slot of E while any bin waits, cleared once the queue
+empties) needed 222 new cells against 613 (runs ``release_1_3_match_marks``
+and ``release_1_3_match_compares``), but it left ready slots out after the
+bins of their satellite had been decided. The testbench's ``detect`` run
+then missed the cleared-enable hand-off with two requests draining, and in
+``registers`` a stop with no slot to take kept every mark set, so that a slot
+enabled later was never taken. The exact marks were kept.
 
 Detection hand-off
 ~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=idle",

@@ -1,15 +1,20 @@
 diff --git a/rtl/acq_engine.sv b/rtl/acq_engine.sv
 --- a/rtl/acq_engine.sv
 +++ b/rtl/acq_engine.sv
-@@ -49,6 +49,7 @@
+@@ -49,6 +49,12 @@
    output logic        decision_detect,
    output logic [4:0]  decision_slot,
    output logic [7:0]  decision_satellite,
++  input  logic [7:0]  engaged_satellite,
++  input  logic [7:0]  written_satellite,
++  output logic        engaged_queued,
++  output logic        written_queued,
++  output logic        decided_queued,
 +  output logic        replay_draining,
    output logic [9:0]  decision_doppler_index,
    output logic [15:0] decision_epoch,
    output logic [10:0] peak1_phase,
-@@ -291,6 +292,7 @@
+@@ -291,6 +297,7 @@
      .load_continue          (load_continue),
      .load_done              (load_done),
      .busy                   (sample_busy),
@@ -17,27 +22,55 @@ diff --git a/rtl/acq_engine.sv b/rtl/acq_engine.sv
      .replay_request_valid   (replay_request_valid),
      .replay_request_ready   (replay_request_ready),
      .replay_request_channel (replay_request_channel),
+@@ -472,7 +479,12 @@
+     .peak3_sum              (peak3_sum),
+     .peak4_sum              (peak4_sum),
+     .store_busy             (store_busy),
+-    .pending                (scan_pending)
++    .pending                (scan_pending),
++    .engaged_satellite      (engaged_satellite),
++    .written_satellite      (written_satellite),
++    .engaged_queued         (engaged_queued),
++    .written_queued         (written_queued),
++    .decided_queued         (decided_queued)
+   );
+ 
+   // Sources of one store never overlap in time, so each macro input is an
 diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 --- a/rtl/acq_scheduler.sv
 +++ b/rtl/acq_scheduler.sv
-@@ -42,6 +42,9 @@
+@@ -42,6 +42,12 @@
    input  logic [4:0]  decision_slot,
    input  logic [7:0]  decision_satellite,
  
-+  input  logic        scan_pending,
++  input  logic        engaged_queued,
++  input  logic        written_queued,
++  input  logic        decided_queued,
 +  input  logic        replay_draining,
++  output logic [7:0]  engaged_satellite,
 +
    output logic        any_ready,
    output logic        engaged,
    output logic        slot_left
-@@ -165,12 +168,27 @@
+@@ -138,7 +144,6 @@
+   logic [SLOTS-1:0]      take_onehot;
+ 
+   logic [4:0]            engaged_slot;
+-  logic [7:0]            engaged_satellite;
+   logic [7:0]            running_satellite;
+   logic                  stop_pending;
+   logic                  take;
+@@ -165,12 +170,30 @@
    logic [31:0]           read_word;
    logic                  wdata_satellite_match;
    logic [SLOTS-1:0]      satellite_match;
 +  logic [SLOTS-1:0]      engaged_match;
 +  logic [SLOTS-1:0]      bin_waiting;
++  logic [SLOTS-1:0]      waiting_next;
 +  logic [SLOTS-1:0]      write_leaving;
-+  logic                  waiting_kept;
++  logic                  engaged_waiting;
++  logic                  decided_waiting;
++  logic                  written_waiting;
 +  logic                  leave_presented;
 +  logic                  leave_applied;
 +  logic [2:0]            drain_pipe;
@@ -59,7 +92,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic                  access_write;
    logic                  access_read;
    logic [4:0]            access_index;
-@@ -182,7 +200,7 @@
+@@ -182,7 +205,7 @@
    // Events that change the table, the tree or the take register
    assign take = take_valid && take_ready;
    assign detection = decision_valid && decision_detect;
@@ -68,7 +101,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
  
    // Gate the unit clock when nothing changes
    clock_gate u_clock_gate (
-@@ -196,7 +214,7 @@
+@@ -196,7 +219,7 @@
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
        activity <= 3'd5;
@@ -77,25 +110,46 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
        activity <= 3'd5;
      end else begin
        activity <= activity - 3'd1;
-@@ -385,18 +403,65 @@
+@@ -385,18 +408,85 @@
  
    assign stop_request = stop_pending;
  
 -  // Form the tree entries, leaving out the active satellite
-+  // Mark slots whose satellite may have a bin waiting for its scan
-+  // The marks cover every waiting bin and more: a slot of the engaged
-+  // satellite or a renamed slot is marked while any bin waits, and a stop
-+  // marks the stopped satellite, whose last bin can still enter the queue
-+  // two cycles later. Every mark clears once the queue is empty.
-+  assign waiting_kept = scan_pending || stop_pending || stop_write;
++  // Track satellites with a bin in the scan queue
++  // A bin enters the queue only from the engaged slot, whose satellite the
++  // pick leaves out anyway, so the peak scan matches the engaged satellite
++  // against its queue in every clocked cycle and the slot end always finds
++  // its last bin.
++  always_comb begin
++    for (int i = 0; i < SLOTS; i++) begin
++      engaged_match[i] = (slot_settings[i].satellite == engaged_satellite);
++    end
++  end
++
++  assign engaged_waiting = engaged_queued && !(detection && (engaged_satellite == decision_satellite));
++  assign decided_waiting = decided_queued;
++  assign written_waiting = written_queued && !(detection && wdata_satellite_match);
++
++  always_comb begin
++    for (int i = 0; i < SLOTS; i++) begin
++      waiting_next[i] = bin_waiting[i];
++      if (decision_valid && satellite_match[i] && (decision_detect || !decided_waiting)) begin
++        waiting_next[i] = 1'b0;
++      end
++      if (engaged_match[i] && engaged_waiting) begin
++        waiting_next[i] = 1'b1;
++      end
++      if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
++        waiting_next[i] = written_waiting;
++      end
++    end
++  end
 +
 +  always_ff @(posedge gated_clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      bin_waiting <= '0;
 +    end else begin
-+      for (int i = 0; i < SLOTS; i++) begin
-+        bin_waiting[i] <= waiting_kept && (bin_waiting[i] || (engaged && engaged_match[i]) || (write_hit[i] && access_field[OFFSET_SATELLITE]));
-+      end
++      bin_waiting <= waiting_next;
 +    end
 +  end
 +
@@ -112,10 +166,9 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  end
 +
 +  // Form the tree entries, leaving out the active satellite, written slots,
-+  // and while aborted replay requests drain, marked slots
++  // and while aborted replay requests drain, satellites with a waiting bin
 +  always_comb begin
 +    for (int i = 0; i < SLOTS; i++) begin
-+      engaged_match[i] = (slot_settings[i].satellite == engaged_satellite);
 +      pick_ready[i] = ready_vector[i] && !(engaged && engaged_match[i]);
 +      pick_eligible[i] = pick_ready[i] && !(bin_waiting[i] && replay_draining) && !write_leaving[i];
 +    end
@@ -145,7 +198,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // Pick, stage 1
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
-@@ -586,34 +651,38 @@
+@@ -586,34 +676,38 @@
        take_loaded_slot <= '0;
        take_loaded_valid <= 1'b0;
        take_fresh <= 1'b0;
@@ -219,31 +272,71 @@ diff --git a/rtl/acq_sequencer.sv b/rtl/acq_sequencer.sv
 diff --git a/rtl/adwa_acq.sv b/rtl/adwa_acq.sv
 --- a/rtl/adwa_acq.sv
 +++ b/rtl/adwa_acq.sv
-@@ -86,6 +86,7 @@
+@@ -86,6 +86,11 @@
    logic        decision_detect;
    logic [4:0]  decision_slot;
    logic [7:0]  decision_satellite;
++  logic [7:0]  engaged_satellite;
++  logic        engaged_queued;
++  logic        written_queued;
++  logic        decided_queued;
 +  logic        replay_draining;
    logic [9:0]  decision_doppler_index;
    logic [15:0] decision_epoch;
    logic [10:0] peak1_phase;
-@@ -206,6 +207,7 @@
+@@ -206,6 +211,12 @@
      .decision_detect           (decision_detect),
      .decision_slot             (decision_slot),
      .decision_satellite        (decision_satellite),
++    .engaged_satellite         (engaged_satellite),
++    .written_satellite         (slot_wdata[7:0]),
++    .engaged_queued            (engaged_queued),
++    .written_queued            (written_queued),
++    .decided_queued            (decided_queued),
 +    .replay_draining           (replay_draining),
      .decision_doppler_index    (decision_doppler_index),
      .decision_epoch            (decision_epoch),
      .peak1_phase               (peak1_phase),
-@@ -279,6 +281,8 @@
+@@ -279,6 +290,11 @@
      .decision_detect        (decision_detect),
      .decision_slot          (decision_slot),
      .decision_satellite     (decision_satellite),
-+    .scan_pending           (scan_pending),
++    .engaged_queued         (engaged_queued),
++    .written_queued         (written_queued),
++    .decided_queued         (decided_queued),
 +    .replay_draining        (replay_draining),
++    .engaged_satellite      (engaged_satellite),
      .any_ready              (any_ready),
      .engaged                (engaged),
      .slot_left              (slot_left)
+diff --git a/rtl/peak_scan.sv b/rtl/peak_scan.sv
+--- a/rtl/peak_scan.sv
++++ b/rtl/peak_scan.sv
+@@ -44,7 +44,13 @@
+   output logic [15:0] peak4_sum,
+ 
+   output logic [1:0]  store_busy,
+-  output logic        pending
++  output logic        pending,
++
++  input  logic [7:0]  engaged_satellite,
++  input  logic [7:0]  written_satellite,
++  output logic        engaged_queued,
++  output logic        written_queued,
++  output logic        decided_queued
+ );
+ 
+   logic        gated_clock;
+@@ -304,4 +310,9 @@
+   assign store_busy[1] = (entry_valid[0] & entry_store[0]) | (entry_valid[1] & entry_store[1]);
+   assign pending = entry_valid[0] | entry_valid[1];
+ 
++  // match satellites against the waiting bins
++  assign engaged_queued = (entry_valid[0] & (entry_satellite[0] == engaged_satellite)) | (entry_valid[1] & (entry_satellite[1] == engaged_satellite));
++  assign written_queued = (entry_valid[0] & (entry_satellite[0] == written_satellite)) | (entry_valid[1] & (entry_satellite[1] == written_satellite));
++  assign decided_queued = (entry_valid[0] & (entry_satellite[0] == decision_satellite)) | (entry_valid[1] & (entry_satellite[1] == decision_satellite));
++
+ endmodule
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
