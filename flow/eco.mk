@@ -11,6 +11,8 @@ ECO_DESIGN := eco/adwa_acq_eco.json
 ECO_BASE_RTL := rtl
 ECO_PREFIX := eco
 ECO_SUBSTITUTE :=
+ECO_DESIGN_FIRST := 0
+ECO_RELAX := 0
 ECO_RTL := $(ECO_SOURCES)/rtl
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json,os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_CHANGED_MODULES = $(shell for file in $(ECO_BASE_RTL)/*.sv; do cmp -s $$file $(ECO_RTL)/$$(basename $$file) || basename $$file .sv; done)
@@ -18,12 +20,13 @@ ECO_CHANGED_MODULES = $(shell for file in $(ECO_BASE_RTL)/*.sv; do cmp -s $$file
 # Timing and electrical repair rounds after the functional stage, each on the extraction of the one before
 ECO_REPAIR_ROUNDS ?= 2
 ECO_LAST_ROUND = 10_eco_repair$(ECO_REPAIR_ROUNDS)
-ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) ADWA_ECO_PREFIX=$(ECO_PREFIX) ADWA_ECO_SUBSTITUTE="$(ECO_SUBSTITUTE)" $(OPENROAD_RUN)
+ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) ADWA_ECO_PREFIX=$(ECO_PREFIX) ADWA_ECO_SUBSTITUTE="$(ECO_SUBSTITUTE)" \
+  ADWA_ECO_DESIGN_FIRST=$(ECO_DESIGN_FIRST) ADWA_ECO_RELAX=$(ECO_RELAX) $(OPENROAD_RUN)
 
 # Inputs of each ECO stage, which reruns only when the content of one of them changes
 ECO_FUNCTION_INPUTS = $(ECO_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/function_options.txt flow/eco_function.tcl \
   scripts/eco_cones.py scripts/netlist.py scripts/check_routed.py $(FLOW_COMMON)
-ECO_REPAIR_INPUTS = flow/eco.tcl flow/extract.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl \
+ECO_REPAIR_INPUTS = $(ECO_BUILD)/repair_options.txt flow/eco.tcl flow/extract.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl \
   flow/gate_skew.tcl flow/weak_drivers.tcl scripts/check_routed.py $(FLOW_COMMON)
 ECO_FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 
@@ -35,12 +38,17 @@ $(ECO_STAMPS)/$(1).sha256: $(3) FORCE
 endef
 $(eval $(call eco_digest,function,ECO_FUNCTION_INPUTS,$(ECO_START) eco-synth $(ECO_BUILD)/function_options.txt))
 
-# The matcher's options, as a file whose content the function stage's digest covers
+# The rounds' options, and the matcher's, as files whose content the stages' digests cover
+$(ECO_BUILD)/repair_options.txt: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@echo "prefix $(ECO_PREFIX) design first $(ECO_DESIGN_FIRST)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(ECO_BUILD)/function_options.txt: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@echo "prefix $(ECO_PREFIX) substitute $(ECO_SUBSTITUTE)" > $@.new
+	@echo "prefix $(ECO_PREFIX) substitute $(ECO_SUBSTITUTE) relax $(ECO_RELAX)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call eco_digest,repair,ECO_REPAIR_INPUTS,))
+$(eval $(call eco_digest,repair,ECO_REPAIR_INPUTS,$(ECO_BUILD)/repair_options.txt))
 $(eval $(call eco_digest,final,ECO_FINAL_INPUTS,))
 
 .PHONY: eco-synth eco-synth-patched eco-apply eco-repair eco-final eco-gds

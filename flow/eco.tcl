@@ -13,8 +13,12 @@
 source flow/load.tcl
 set eco_in [expr {[info exists ::env(ADWA_ECO_IN)] ? $::env(ADWA_ECO_IN) : "10_detail_route"}]
 set eco_out [expr {[info exists ::env(ADWA_ECO_OUT)] ? $::env(ADWA_ECO_OUT) : "10_eco"}]
-# Names of the cells and nets each round adds begin with its tag (eco, eco2)
+# Names of the cells and nets each round adds begin with its tag, which a functional
+# ECO's prefix replaces so that release 1.3's rounds don't reuse release 1.2's names
 set eco_tag [string map {10_ ""} $eco_out]
+if {[info exists ::env(ADWA_ECO_PREFIX)] && [string match eco_* $eco_tag]} {
+  set eco_tag $::env(ADWA_ECO_PREFIX)[string range $eco_tag 3 end]
+}
 load_stage $eco_in.odb
 set ::clock_tree_built 1
 read_sdc constraints/adwa_acq_func.sdc
@@ -35,6 +39,17 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+
+# Buffer a functional ECO's new long nets before anything else reads their slews
+# Release 1.3's new nets joined the scheduler and the peak scan unbuffered, and their
+# slews put 140 gate enables and 246 weak drivers out of reach, after which
+# repair_design stopped in the timer (run release_1_3_a, first try of round 1).
+if {[info exists ::env(ADWA_ECO_DESIGN_FIRST)] && $::env(ADWA_ECO_DESIGN_FIRST)} {
+  estimate_parasitics -placement
+  repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
+  read_corner_spef $build/$eco_in.spef
+  report_worst_slack -max
+}
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
 source flow/weak_drivers.tcl

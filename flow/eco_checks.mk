@@ -21,7 +21,15 @@ ECO_POWER_MAKE = $(MAKE) --no-print-directory POWER_NETLIST=$(ECO_FLOW)/final/ad
 ECO_SIGNOFF_CHECKS = eco-netlist-checks eco-power-ratio eco-power-breakdown eco-power-full-bad eco-ir-sources \
   eco-check-routed eco-check-routed-bad eco-views-readback eco-views-readback-bad
 
-.PHONY: eco-views eco-views-readback eco-views-readback-bad eco-views-commit $(ECO_SIGNOFF_CHECKS)
+.PHONY: eco-views eco-views-readback eco-views-readback-bad eco-views-commit eco-image $(ECO_SIGNOFF_CHECKS)
+
+# Layout picture with the cells that the ECO added marked, fill and diodes left out as [frozen] counts them
+ECO_START_DEF = $(patsubst %.odb,%/adwa_acq.def,$(ECO_START))
+eco-image: $(ECO_FLOW)/final.odb
+	mkdir -p $(ECO_ROOT)/images
+	$(PYTHON) scripts/eco_added.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/final/adwa_acq.def \
+	  --out $(ECO_ROOT)/images/added.txt
+	$(PYTHON_EXE) flow/image.py $(ECO_FLOW)/final/adwa_acq.def $(ECO_ROOT)/images/final.png $(ECO_ROOT)/images/added.txt
 
 # Hand-off views, one session per corner as for release 1.1
 eco-views: $(ECO_FLOW)/final.gds $(ECO_VIEW_LIBS) $(ECO_VIEW_MIN_LIBS) $(ECO_VIEW_SDCS)

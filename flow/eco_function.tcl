@@ -371,6 +371,7 @@ foreach inst $new_cells {
     lappend unplaced $inst
   }
 }
+set patch_cells $unplaced
 for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
   set waiting {}
   foreach inst $unplaced {
@@ -387,6 +388,24 @@ for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
 }
 if {[llength $unplaced]} {
   error "[llength $unplaced] new cells have no placed neighbour: [lmap inst $unplaced {$inst getName}]"
+}
+
+# Move the new cells again towards the mean of all their neighbours, new ones included
+# The first placement sees only the cells placed before each one, so a chain of new
+# logic between two distant units zigzags: release 1.3's first build placed the
+# chain from the peak scan to the scheduler's marks over 600 um with 1x cells, and
+# read -12.7 ns. Release 1.2 sets no passes and keeps its placement.
+set relax_passes [expr {[info exists ::env(ADWA_ECO_RELAX)] ? $::env(ADWA_ECO_RELAX) : 0}]
+for {set pass 0} {$pass < $relax_passes} {incr pass} {
+  foreach inst $patch_cells {
+    set mean [neighbours_mean $inst $placed]
+    if {[llength $mean]} {
+      $inst setLocation {*}$mean
+    }
+  }
+}
+if {$relax_passes} {
+  puts "flow: [llength $patch_cells] new cells moved towards their neighbours in $relax_passes passes"
 }
 
 # Give the new loads of each start net buffers beside its driver, unless they lie close to it

@@ -347,3 +347,205 @@ Release 1.1's own targets, as the README listed them until release 1.2.
      - +0.052685 ns (fast corner)
      - +0.054901 ns
      - met
+
+Figures as signed off
+---------------------
+
+The specification's targets on release 1.1. Every figure below comes from
+release 1.1's run ``release_1_1``, signed off at ``6391c80``, unless the row
+names another run; release 1.1's targets against release 1.0 are in
+``runs/release_1_1.rst``. Release 1.2 carries these over (table above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+     - State
+   * - Transform
+     - at most 11,600 cycles
+     - 11,404
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Bin at 1 ms, after a slot's first
+     - at most 26,000 cycles
+     - 23,330
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Hand-off after a detection
+     - at most 6 cycles
+     - 3, also with two requests draining behind a stalled source (R13)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Slot setup
+     - at most 12,400 cycles
+     - 11,913
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 90% (27 of 30), control 80% (16 of 20)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - RTL coverage over all runs
+     - 90% of lines and of branches
+     - 99.04% of lines, 97.12% of branches
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Four-state outputs after reset
+     - no unknown output
+     - none
+     - ``make xcheck`` and ``make xcheck-bad`` in the CI run (``make ci``) of
+       a clean clone of ``6391c80``
+     - met
+   * - Gate-level simulation
+     - every bench run passes on the final netlist
+     - 24 of 24 items
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Equivalence with the RTL
+     - every register paired and proved
+     - 10,552 of 10,565 next states proved, the rest equal in 64 random runs
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Size, first estimate
+     - about 31,000 cells
+     - 59,475
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - exceeded; plan corrected below
+   * - Size, corrected plan (specification, Size)
+     - about 60,000 cells (ceiling 93,000 logic cells)
+     - 59,475 (55,732 logic, 3,701 buffers, 42 ties)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Die
+     - 2,444.64 × 1,648.08 µm, at most 4,029,000 µm²
+     - 2,444.64 × 1,648.08 µm (4,028,962 µm²)
+     - ``make check-floorplan`` in ``make signoff``, ``release_1_1``,
+       ``6391c80``
+     - met
+   * - Starting utilization, aspect
+     - 54%, 1.5 to 1
+     - 54.1%, 1.50
+     - ``make check-floorplan`` in ``make signoff``, ``release_1_1``,
+       ``6391c80``
+     - met
+   * - Setup, slow corner, both clocks
+     - slack ≥ 0
+     - +0.134641 ns (release 1.0: +0.128267 ns)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Hold, every corner
+     - slack ≥ 0
+     - +0.052685 ns (fast corner)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Flow's final slack against sign-off's
+     - within 2% of the period
+     - +0.135 against +0.134641 ns
+     - ``release_1_1``, flow of ``137eacf``, sign-off at ``6391c80``; earlier
+       runs in ``runs/correlation.rst``
+     - met
+   * - Slew and capacitance limits
+     - none over
+     - none over (worst capacitance 299.3 of 300 fF at
+       ``u_engine/cg1/enable_q``, slow corner)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Clock slew at typical
+     - at most 150 ps
+     - 101.2 ps
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Port skew
+     - at most 0.5 ns
+     - compute 0.395 ns, fabric 0.277 ns (slow corner)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Clock fanout
+     - at most 8
+     - 0 pins over
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - SRAM clock against its capture registers
+     - within 90 ps
+     - within 81 ps at the slow corner on the routed database (flow's final
+       clock report, extracted)
+     - ``release_1_1``, flow of ``137eacf``
+       (``build/flow/reports/11_final_clock_arrivals.txt``)
+     - met
+   * - Global route
+     - no overflow
+     - no overflow (the router wrote no congestion report, before or after
+       repair)
+     - ``release_1_1``, flow of ``3ca43e5``
+     - met
+   * - Detailed route and ECO
+     - no violation, no open
+     - 0 violations, 0 opens, 0 antenna nets
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - DRC
+     - no violation
+     - 3 of 3 items passed, main rules (590); the kit's extra decks left out
+       by the release run, density not checked, SRAMs as the kit's black
+       boxes
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - DRC with the kit's extra decks
+     - no violation
+     - 3 of 3 items passed, 862 rules (main and all six extra decks), 0
+       markers, density not checked, SRAMs as black boxes, 7,192 s
+     - ``signoff run --only drc``, ``release_1_1_drc``, ``6391c80``
+     - met
+   * - Release run from an empty folder
+     - SIGNOFF PASS at the release commit
+     - SIGNOFF PASS, 31 checks passed, every project check passes, 8,123 s;
+       stage databases equal to ``release_1_1``'s
+     - ``make signoff SIGNOFF_ARGS="--release"``, ``release_1_1_clean``,
+       clean clone of ``6391c80``
+     - met
+   * - LVS
+     - match
+     - match (the SRAMs as black boxes)
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Static IR drop at the chip's strap crossings
+     - at most 3% per rail
+     - 0.142% on VDD, 0.118% on VSS at 52.7 mW, fed at 200 µm TopMetal2
+       straps
+     - ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 8.1% (2.79 of 34.49 mW, typical corner, extracted parasitics)
+     - ``make power-ratio`` in ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Partial-load power
+     - at most 45% of full load
+     - 41.7% (14.39 of 34.49 mW) with the transform busy 33.33% of the window
+     - ``make power-ratio`` in ``make signoff``, ``release_1_1``, ``6391c80``
+     - met
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.6% of flops in the synthesized and the routed netlist (capture path
+       left out)
+     - ``make netlist-checks`` in ``make signoff``, ``release_1_1``,
+       ``6391c80``
+     - met
+   * - Scan shift through every chain
+     - every chain shifts through its length
+     - 8 of 8 chains on the routed netlist
+     - ``make netlist-checks`` in ``make signoff``, ``release_1_1``,
+       ``6391c80``
+     - met
+   * - Hand-off views read back
+     - each port group's and each port's setup and hold within 40 ps of the
+       block
+     - 72 of 72 group figures and 1,176 of 1,176 port figures a corner agree,
+       largest difference 19 ps (``replay_request_valid`` setup, slow corner)
+     - ``make views-readback`` in ``make signoff``, ``release_1_1``,
+       ``6391c80``
+     - met

@@ -446,3 +446,155 @@ of the build folder reran release 1.1's timing-ECO rounds: the rule of
 ``10_detail_route.spef`` goes by file dates, the clone's ``flow/extract.tcl``
 was newer than the copied parasitics, and the new extraction differs from the
 old one, so the ECO rounds' content digest changed. That try was stopped.
+
+Targets as signed off
+---------------------
+
+Release 1.2's own targets, and those carried over from release 1.1, on the
+ECO's routed database, rebuilt byte-equal from an empty folder in
+``release_1_2_clean`` (``8599dca``). Sign-off figures and the project's checks
+are from ``release_1_2_signoff`` (``make signoff`` at ``96164e8``); the
+reports that the flow writes are from ``release_1_2_clean``, whose build it
+used. The release 1.1 figures beside them are from ``release_1_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.2 target
+     - Target
+     - Release 1.2
+     - Run, commit
+     - Release 1.1 (``release_1_1``, ``6391c80``)
+     - State
+   * - Abort hand-off, from the slot table's clear to the next slot's first
+       replay request
+     - at most 6 cycles, with at most two aborted requests draining
+     - 5 (sign-off ``bench`` and ``goals``)
+     - ``release_1_2_signoff``, ``96164e8``
+     - n/a
+     - met
+   * - Cells added, removed and resized
+     - under 1% of 59,475
+     - 258 + 27 + 0 = 285 (0.48%)
+     - ``release_1_2_signoff``, ``96164e8``, sign-off ``frozen``
+     - n/a
+     - met
+   * - Start cells moved
+     - none
+     - 0
+     - ``release_1_2_signoff``, ``96164e8``, sign-off ``frozen``
+     - n/a
+     - met
+   * - Setup and hold slack, every corner and mode
+     - at least 0
+     - setup +0.166703 ns, hold +0.052671 ns; no setup given up
+     - ``release_1_2_signoff``, ``96164e8``, sign-off ``slack``
+     - +0.134641, +0.052685 ns
+     - met
+   * - Capacitance and slew, worst pin (R32)
+     - at least 5% under the limit
+     - 284 of 300 fF (5.3%), 2.357 of 2.507 ns (6.0%), slow corner
+     - ``release_1_2_signoff``, ``96164e8``, sign-off ``electrical``
+     - 299.3 of 300 fF
+     - met
+   * - Full-load standard-cell power
+     - within 2% of 34.49 mW
+     - 34.497 mW (+0.02%)
+     - ``make eco-power-ratio`` in ``release_1_2_signoff``, ``96164e8``
+     - 34.49 mW
+     - met
+   * - Idle and partial-load shares
+     - at most 10% and 43%
+     - 8.1% and 41.7%
+     - ``make eco-power-ratio`` in ``release_1_2_signoff``, ``96164e8``
+     - 8.1%, 41.7%
+     - met
+   * - ``compute_clk`` insertion, mean and latest register, slow corner
+     - at most 3.0 and 3.6 ns
+     - 2.705 and 3.170 ns
+     - views' block report (``build/eco/views/block/``),
+       ``release_1_2_clean``, ``8599dca``
+     - 2.714, 3.196 ns
+     - met
+   * - Ungated ``compute_clk`` tree power, idle
+     - at most 1.50 mW
+     - 1.192 mW
+     - ``make eco-power-breakdown`` in ``release_1_2_signoff``, ``96164e8``
+     - 1.195 mW
+     - met
+   * - Clock slew at typical
+     - at most 150 ps
+     - 101.2 ps
+     - sign-off ``clocks``, ``release_1_2_signoff``, ``96164e8``
+     - 101.2 ps
+     - met
+   * - SRAM clock against its capture registers
+     - within 90 ps
+     - within 81 ps at the slow corner
+     - ECO's final clock report
+       (``build/eco/flow/reports/11_final_clock_arrivals.txt``),
+       ``release_1_2_clean``, ``8599dca``
+     - 81 ps
+     - met
+   * - Port skew
+     - at most 0.5 ns
+     - compute 0.386 ns, fabric 0.277 ns
+     - sign-off ``clocks``, ``release_1_2_signoff``, ``96164e8``
+     - 0.395, 0.277 ns
+     - met
+   * - Scan, clock-gate share, cell count
+     - 8 chains shift; at least 90%; about 60,000
+     - 8 of 8 chains; 99.6%; 59,499 cells
+     - ``make eco-netlist-checks`` in ``release_1_2_signoff``, ``96164e8``
+     - 8 of 8, 99.6%, 59,475
+     - met
+   * - Static IR drop at the strap crossings
+     - at most 3% per rail
+     - 0.142% VDD, 0.118% VSS
+     - sign-off ``ir``, ``release_1_2_signoff``, ``96164e8``
+     - the same
+     - met
+   * - DRC and LVS
+     - no violation, match
+     - main rules passed, LVS match (SRAMs as black boxes)
+     - sign-off ``drc``, ``lvs``, ``release_1_2_signoff``, ``96164e8``
+     - the same
+     - met
+   * - DRC with the kit's extra decks
+     - no violation
+     - 3 of 3 items, 862 rules, 0 markers, 6,235 s; density not checked,
+       SRAMs as black boxes
+     - ``signoff run --only drc``, ``release_1_2_drc``, content of
+       ``8599dca``, on ``release_1_2_a``'s GDS (equal to
+       ``release_1_2_clean``'s)
+     - 862 rules, 0 markers (``release_1_1_drc``)
+     - met
+   * - Views read back
+     - each port figure within 40 ps
+     - 0 misses of 1,176 a corner, largest 19 ps
+     - ``make eco-views-readback`` in ``release_1_2_signoff``, ``96164e8``
+     - 0 misses, 19 ps
+     - met
+   * - Detection hand-off (requirement 8) with three aborted requests
+       draining
+     - at most 6 cycles
+     - waits for the oldest drain (212 cycles in the review's scratch model)
+     - the review's scratch model of the patch, not a project run (R39); the
+       bench's three-enable case in ``make eco-bench`` at ``7a90627``
+     - the same limit
+     - missed, listed
+   * - SIGNOFF PASS from an empty folder, both levels
+     - pass
+     - rebuilt in 10,877 s (``release_1_2_clean``, ``8599dca``: ``adwa_acq``
+       passed, ``adwa_acq_eco`` failed ``rebuilt`` on the committed LEF's
+       header line); SIGNOFF PASS for both once the views were committed, no
+       stage redone
+     - ``release_1_2_signoff``, ``96164e8``
+     - pass (``release_1_1_clean``)
+     - met
+   * - CI time with both configurations
+     - within 20 minutes
+     - 879 s (14 min 39 s) at ``8599dca``, 924 s (15 min 24 s) at ``3ecabca``
+     - ``.ci/run`` in a clean clone of each commit
+     - n/a
+     - met
