@@ -11,9 +11,13 @@ from an independent review of release 1.1's clocking plan (specification,
 Release 1.1) against the requirements, made apart from its design, which
 worked cases through trial ``clock_a``'s tree-stage database at the slow,
 fast and typical corners. R31 to R38 were raised against release 1.1 and the
-release 1.2 plan, and R39 onwards come from an independent review of release
+release 1.2 plan, and R39 to R49 come from an independent review of release
 1.2's specification, made apart from its design, which worked cases cycle by
-cycle through the release 1.1 RTL and a model of the patch.
+cycle through the release 1.1 RTL and a model of the patch. R50 to R54 were
+raised against release 1.2, and R55 to R58 against the first plan of release
+1.3. R59 to R62 come from an independent review of release 1.3's
+specification, made apart from its design, which worked cases cycle by cycle
+through release 1.2's RTL and the release 1.3 patch.
 Each row gives the failing case, its severity, the fix (or the reason for
 none) and the testbench run or flow run that covers it. The runs are those of
 ``tb/adwa_acq_tb.sv`` and the flow stages in ``flow/``.
@@ -590,3 +594,127 @@ none) and the testbench run or flow run that covers it. The runs are those of
      - Reworded, and the three-drain case is described as three aborts
        within one stall.
      - specification
+   * - R50
+     - Requirement 8 missed after three aborts within one stall, listed as a
+       limit in release 1.2 (R39).
+     - serious
+     - Release 1.3: while aborted replay requests drain, the pick leaves out
+       every slot whose satellite has a bin waiting for its scan, so at most
+       two requests drain at a detection and the next slot's first request
+       goes out at the take.
+     - ``detect`` and ``backpressure`` (R39's and R55's cases), detection
+       figure ``handoff_cycles`` (run ``release_1_3_function``)
+   * - R51
+     - Abort cases left out of release 1.2's bench: detections in T0 to
+       T0 + 4, a slot end in A + 2 to T0 + 1, the abort of a second
+       millisecond's sum, and R39's own case.
+     - moderate
+     - Cases added to existing runs.
+     - ``backpressure`` (ten detections in T0 to T0 + 4, own and other
+       satellite), ``extremes`` (slot ends in A + 2, T0, T0 + 1, a bin
+       entering the queue in A + 2, and a slot end in T0 + 1 with a request
+       draining), ``coherent2`` (second millisecond),
+       ``detect`` (R39) in run ``release_1_3_function``
+   * - R52
+     - The README grew to 20,600 characters, with two full target tables.
+     - minor
+     - The README keeps the design, the picture, the releases, the status,
+       one target table of the current release and the open items, under
+       10,000 characters. Older releases' figures are in their run records.
+     - ``README.md``
+   * - R53
+     - The empty-folder build and its sign-off took two commits, because the
+       views named their run in a header line.
+     - moderate
+     - Release 1.3's views name the release (``ECO_VIEWS_RUN`` is
+       ``release_1_3`` in every run that builds them), so their content does
+       not depend on the run, and one empty-folder run is made at the release
+       commit.
+     - views in ``views/release_1_3``; the empty-folder run is listed in the
+       README's open items until it is made
+   * - R54
+     - The ECO picture was not made by the build, and its legend counted 265
+       cells against 258 added (seven antenna diodes, which ``[frozen]``
+       leaves out).
+     - minor
+     - ``make eco-image`` and ``make eco2-image`` draw the final layout with
+       the cells that ``scripts/eco_added.py`` finds added, fill and diodes
+       left out as ``[frozen]`` counts them. On release 1.2 it gives 258
+       added, 27 removed and 0 resized, the record run's figures.
+     - ``runs/images/release_1_3.png``
+   * - R55
+     - Detections chain aborts within one stall: with ``result_ready`` low,
+       bins X (S) and Y (T) of two ended slots wait, two cleared enables leave
+       two requests draining, and a slot of S is taken beside them. X's
+       detection aborts it (three drain), a slot of T raises its request, and
+       Y's detection aborts that slot: four drain.
+     - serious
+     - Slots of S and T are left out while the requests drain.
+     - ``backpressure`` (R55's case: no slot of S or T taken during the
+       drains, the later detection hands off in 3), run
+       ``release_1_3_function``
+   * - R56
+     - A detection in T0 shares one abort with a cleared enable: ``engaged``
+       is already low, so ``abort_q`` rises in T0 + 1 from both causes and
+       the loader sees a cleared enable's abort.
+     - moderate
+     - The specification counts the shared abort as a detection hand-off
+       from D, in T0 + 5 (T0 + 6 when T0's pick is retired by it).
+     - ``backpressure`` (detections in T0 to T0 + 4 with HANDOFF_LAST), run
+       ``release_1_3_function``
+   * - R57
+     - A clear of the settled pick's enable reaching the scheduler in D + 1 or
+       D + 2 after a detection in D put the next slot's first request in
+       D + 7 or D + 8.
+     - serious
+     - A clearing SLOT_CONTROL write, or a SLOT_SATELLITE write, leaves its
+       slot out of the candidates from the cycle in which the register file
+       presents it (A + 1).
+     - ``detect`` (clear presented in D + 1: 6 cycles; in D + 2: 3 cycles,
+       then a cleared-enable abort; SLOT_SATELLITE writes in D and D + 1: 4
+       and 5 cycles), run ``release_1_3_function``
+   * - R58
+     - ``handoff_cycles`` took the larger of the port measurement and
+       HANDOFF_MAX over both kinds of hand-off, and left out the three-drain
+       wait.
+     - moderate
+     - ``handoff_cycles`` covers detection hand-offs only, with nothing left
+       out, and ``abort_handoff_cycles`` the cleared-enable ones.
+     - figures of run ``release_1_3_function``
+   * - R59
+     - A pick that always leaves out slots of a satellite with a waiting bin
+       inverts priority after every ordinary slot end: the slot's last bin
+       waits for its scan, so the next slot of the same satellite is skipped
+       and a lower-priority slot runs its whole search first (``detect``:
+       slot 4 at priority 6 before slot 3 at priority 8).
+     - serious
+     - The slots are left out only while aborted replay requests drain.
+       Without drains the pick is release 1.2's, as requirement 1 asks.
+     - ``detect``, ``coherent2``, ``extremes`` with release 1.2's orders of
+       takes, run ``release_1_3_function``
+   * - R60
+     - A detection registered in the cycle in which the active slot's last
+       bin completes ends the slot without an abort, and the slot end's
+       ``settle`` put the next slot's first request in D + 7. No hand-off
+       counter started.
+     - moderate
+     - ``settle`` is loaded by a slot end only while ``engaged`` is high, and
+       the hand-off counters start on that detection too, from D.
+     - ``detect`` (a detection placed in the cycle in which the active slot's
+       last bin completes: first request in D + 3, HANDOFF_LAST 3, the slot
+       retired), run ``release_1_3_function``
+   * - R61
+     - A detection of another satellite during a cleared-enable abort could
+       give D + 7 with a bin of the aborted slot entering the queue in A + 2,
+       while the plan counted such detections in ``handoff_cycles``.
+     - moderate
+     - A detection that aborts nothing hands nothing off. The tables give
+       its cycles, T0 + 5 to T0 + 10, and ``handoff_cycles`` leaves it out.
+     - ``backpressure`` (detections of another satellite in T0 to T0 + 4,
+       checked against their cycles), run ``release_1_3_function``
+   * - R62
+     - The reset value of ``bin_waiting`` was not stated.
+     - minor
+     - Cleared by a compute reset, in the register table.
+     - ``reset_compute``, run ``release_1_3_function``
+

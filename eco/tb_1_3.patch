@@ -313,7 +313,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // Interrupt status and pin at the end of a search
-@@ -1867,8 +1976,161 @@
+@@ -1867,8 +1976,225 @@
      abort_pick();
      finish_search(1'b0, 1'b0, 1'b0);
      abort_drains();
@@ -322,6 +322,8 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
 +    finish_search(1'b0, 1'b0, 1'b0);
      abort_figure();
 +    detect_settled_writes();
++    finish_search(1'b0, 1'b0, 1'b0);
++    detect_at_slot_end();
      finish_search(1'b0, 1'b0, 1'b0);
 +    handoff_figure();
 +  endtask
@@ -472,10 +474,72 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
 +      reg_expect(slot_address(0, SLOT_STATUS), DETECTED);
 +      reg_expect(slot_address(2, SLOT_STATUS), IDLE);
 +    end
++  endtask
++
++  // A detection registered in the cycle in which the active slot's last bin completes (R60). The detecting bin
++  // of slot 3 waits for room behind held results while slot 2 of the same satellite runs its one bin, and one
++  // result word is taken so that the decision lands in the cycle of that bin's end. The engine is free from
++  // the slot end, with no abort, and slot 4 of another satellite follows 3 cycles after the detection.
++  task automatic detect_at_slot_end();
++    int takes;
++    int record;
++    longint offset;
++    longint release_cycle;
++    longint decision;
++    logic [31:0] value;
++
++    replay_valid_percent = 100;
++    reg_read(HANDOFF_LAST, value);
++    if (value == 32'd3)
++      fail("HANDOFF_LAST reads 3 before the slot-end detection case, which needs another value to show a new count");
++    time_header(2, offset);
++    $display("%0t slot end: detection of slot 3 registered in the cycle in which slot 2 of its satellite ends, slot 4 ready behind it",
++             $realtime);
++    fill_queue(2);
++    takes = record_total;
++    program_slot(3);
++    wait_take(3, takes, record);
++
++    // Hold the samples of the next slot once slot 3 has loaded its own
++    while (record_requests[record] < bins_of(3) * milliseconds_of(3) || replay_outstanding != 0)
++      @(posedge compute_clk);
++    replay_hold_beats = 1'b1;
++    takes = record_total;
++    program_slot(2, 15);
++    program_slot(4, 3);
++    wait_take(2, takes, record);
++    release_cycle = record_take[record] + SAMPLE_RELEASE;
++    decision = release_cycle + offset - HEADER_LATENCY;
++    wait_until_cycle(release_cycle);
++    replay_hold_beats = 1'b0;
++
++    // Free one place so that the decision is registered in the bin end, then follow the hand-off from it
++    $display("%0t slot end: decision due in cycle %0d, samples released in cycle %0d", $realtime, decision, release_cycle);
++    take_one_word(decision - ROOM_LATENCY);
++    wait_until_cycle(decision);
++    handoffs_expected++;
++    handoff_decision = decision;
++    handoff_slot = 4;
++    handoff_expect = 3;
++    handoff_request_held = 1'b0;
++    handoff_armed = 1'b1;
++    wait (!handoff_armed);
++    if (record_slot[record_total - 1] != 4)
++      fail($sformatf("slot %0d was taken after the detection at the slot end, expected slot 4", record_slot[record_total - 1]));
++    reg_expect(HANDOFF_LAST, 32'(handoff_port_last));
++
++    // The detection retires slot 2, which was still active in its cycle, and drops its bin
++    state[2] = RETIRED;
++    reg_expect(slot_address(2, SLOT_STATUS), RETIRED);
++    result_hold = 1'b0;
++    wait_search(2000000, 8000);
++    if (record_next_bin[record] != 0)
++      fail($sformatf("slot 2 reported %0d bins; its bin ended in the cycle of the detection and is dropped", record_next_bin[record]));
++    reg_expect(slot_address(3, SLOT_STATUS), DETECTED);
    endtask
  
    // The abort cases of the detect run use its slots by their roles
-@@ -2288,8 +2550,165 @@
+@@ -2288,8 +2614,165 @@
      abort_with_own_detection();
      finish_search(1'b0, 1'b0, 1'b0);
      abort_with_other_detection();
@@ -641,7 +705,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // Let the sink take exactly one result word, in the given cycle
-@@ -2387,6 +2806,7 @@
+@@ -2387,6 +2870,7 @@
        end
      join
      finish_abort();
@@ -649,7 +713,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      result_hold = 1'b0;
      wait_search(2000000, 8000);
      if (record_next_bin[record] != 2)
-@@ -2765,6 +3185,29 @@
+@@ -2765,6 +3249,29 @@
      wait_search(3000000);
      if (record_next_bin[record] != 1)
        fail("slot 1 was not reported after it was searched again");
@@ -679,7 +743,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // Butterflies at 0, 45, 90 and 135 degrees and a saturating 45 degree butterfly (R5, R10)
-@@ -2779,10 +3222,135 @@
+@@ -2779,10 +3286,135 @@
      wait_search(3000000);
      finish_search(1'b0, 1'b0, 1'b0);
      extremes_abort();
@@ -815,7 +879,61 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    // Abort in the inverse transform of a second interval over saturated sums, then with the last inverse write
    // of a bin in T0, T0 - 1 and T0 - 2
    task automatic extremes_abort();
-@@ -3468,10 +4036,10 @@
+@@ -2835,7 +3467,11 @@
+ 
+     // The last inverse write of bin 0 in T0 aborts the bin. In T0 - 1 the bin is reported and the slot ends
+     // without an abort. In T0 - 2 the bin is reported and bin 1, just started, is aborted.
+-    for (int early = 0; early <= 2; early++) begin
++    for (int pass = 0; pass <= 3; pass++) begin
++      int early;
++      bit drain;
++      early = pass == 3 ? 1 : pass;
++      drain = pass == 3;
+       reg_write(CONTROL, 32'h0);
+       replay_hold_beats = 1'b1;
+       takes = record_total;
+@@ -2847,15 +3483,39 @@
+       t0 = predicted_t0(fabric_edge);
+       last_write = t0 - early;
+       release_cycle = last_write + 1 + HEADER_LATENCY - offset;
+-      $display("%0t abort: slot 0 cleared with the last inverse write of bin 0 in cycle T0 - %0d", $realtime, early);
++      if (drain)
++        $display("%0t abort: slot 0 cleared with the last inverse write of bin 0 in cycle T0 - 1 and the request of bin 1 stalled",
++                 $realtime);
++      else
++        $display("%0t abort: slot 0 cleared with the last inverse write of bin 0 in cycle T0 - %0d", $realtime, early);
++
++      // Stall the request of bin 1, so that the slot end drains it from T0 + 1
++      if (drain) begin
++        wait (record_requests[record] >= 1);
++        replay_stall_request = replay_accepted;
++        replay_stall_beat = 100;
++      end
+       wait_until_cycle(release_cycle);
+       replay_hold_beats = 1'b0;
+       if (early == 1) begin
+         abort_pending_counted = 1'b0;
+         abort_pending_counter = -1;
+       end
++
++      // The pick of T0 names slot 1 of the same satellite and was formed before the drain, so the take-side check
++      // lets it go at T0 + 4 although a bin of that satellite then waits: first request in T0 + 5
++      if (drain) begin
++        abort_pending_next = 1;
++        abort_pending_expect = ABORT_HANDOFF;
++      end
+       clear_active(0, early == 0 ? 0 : 1, fabric_edge);
+       finish_abort();
++      if (drain) begin
++        if (replay_outstanding != 2)
++          fail($sformatf("%0d replay requests outstanding after the slot end, expected bin 1's drained request and slot 1's first",
++                         replay_outstanding));
++        replay_stall_request = -1;
++      end
+ 
+       // Clear slot 1 in its setup, with no slot to follow
+       clear_active(1, 0);
+@@ -3468,10 +4128,10 @@
            "idle": limit_us = 200.0;
            "registers": limit_us = 2000.0;
            "reset_compute", "reset_fabric", "reset_both", "reset_start": limit_us = 3000.0;
@@ -830,7 +948,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
            default: limit_us = 5000.0;
          endcase
          #(limit_us * 1000.0);
-@@ -3485,6 +4053,22 @@
+@@ -3485,6 +4145,22 @@
      run_chosen = 1'b1;
    end
  
