@@ -630,8 +630,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
        ``release_1_3`` in every run that builds them), so their content does
        not depend on the run, and one empty-folder run is made at the release
        commit.
-     - views in ``views/release_1_3``; the empty-folder run is listed in the
-       README's open items until it is made
+     - open: release 1.3's database does not close yet, so no views and no
+       empty-folder run exist (README, open items)
    * - R54
      - The ECO picture was not made by the build, and its legend counted 265
        cells against 258 added (seven antenna diodes, which ``[frozen]``
@@ -641,7 +641,8 @@ none) and the testbench run or flow run that covers it. The runs are those of
        the cells that ``scripts/eco_added.py`` finds added, fill and diodes
        left out as ``[frozen]`` counts them. On release 1.2 it gives 258
        added, 27 removed and 0 resized, the record run's figures.
-     - ``runs/images/release_1_3.png``
+     - ``scripts/eco_added.py`` on release 1.2 (258, 27, 0); release 1.3's
+       picture waits for its closed database
    * - R55
      - Detections chain aborts within one stall: with ``result_ready`` low,
        bins X (S) and Y (T) of two ended slots wait, two cleared enables leave
