@@ -72,7 +72,7 @@ eco-early: eco-synth
 ECO2_CONFIG := signoff/adwa_acq_eco2.toml
 ECO2_VARS = ECO_ROOT=build/eco2 ECO_CONFIG=$(ECO2_CONFIG) ECO_DESIGN=eco/adwa_acq_eco2.json \
   ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/rtl_1_3.patch eco/tb_1_3.patch" ECO_BASE_RTL=build/eco/src/rtl \
-  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco2 ECO_DESIGN_FIRST=1 ECO_RELAX=30 \
+  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco2 ECO_DESIGN_FIRST=1 ECO_RELAX=30 ECO_PLACE=global \
   ECO_SUBSTITUTE="u_scheduler/pick_ready=u_scheduler/pick_eligible u_scheduler/take_slot_live=u_scheduler/take_slot_ready" \
   ECO_VIEWS_RUN=release_1_3 ECO_VIEWS_COMMIT=views/release_1_3 ECO_FULL_LOAD_MW=34.497
 ECO2 = $(MAKE) --no-print-directory $(ECO2_VARS)
@@ -98,8 +98,14 @@ include flow/eco_checks.mk
 
 # Continuous integration: function of the three releases, then the flow through placement, and the
 # ECOs' constraints on their synthesized netlists, since CI places only release 1.1
-ci: model cases function eco-function eco2-function xcheck xcheck-bad ir-sources ir-sources-bad eco-ir-sources \
-  eco2-ir-sources ci-flow eco-early eco2-early
+# The three benches run side by side, each in its own source copy and sign-off folder. The flow and
+# release 1.3's early check share release 1.1's synthesis in one make, and release 1.2's early check
+# follows, since it writes the sign-off folder of release 1.2's bench.
+ci:
+	$(MAKE) --no-print-directory model cases xcheck xcheck-bad ir-sources ir-sources-bad eco-ir-sources eco2-ir-sources
+	$(MAKE) --no-print-directory -j 3 function eco-function eco2-function
+	$(MAKE) --no-print-directory -j 2 ci-flow eco2-early
+	$(MAKE) --no-print-directory eco-early
 	@echo "ci: all steps passed"
 
 ci-flow: detail_place flow-early check-floorplan check-floorplan-bad

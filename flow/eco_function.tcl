@@ -591,6 +591,23 @@ foreach inst [$block getInsts] {
     incr locked
   }
 }
+
+# Place a large ECO's new cells by the global placer, the start cells fixed, and give its new
+# logic cells twice the drive: the repair rounds hold sizing to the same area, and release
+# 1.3's 1x cells drove nets of up to 0.36 pF with 4.7 ns slews between distant units
+set place_mode [expr {[info exists ::env(ADWA_ECO_PLACE)] ? $::env(ADWA_ECO_PLACE) : "mean"}]
+if {$place_mode eq "global"} {
+  set upsized 0
+  foreach inst $patch_cells {
+    set master_name [[$inst getMaster] getName]
+    if {[regsub {_1$} $master_name {_2} stronger] && [$db findMaster $stronger] ne "NULL" && [string match "${prefix}_cell_*" [$inst getName]]} {
+      $inst swapMaster [$db findMaster $stronger]
+      incr upsized
+    }
+  }
+  global_placement -incremental -density 0.9 -pad_left 1 -pad_right 1 -skip_io
+  puts "flow: $upsized new cells given twice the drive, new cells placed by the global placer"
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
