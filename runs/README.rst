@@ -477,3 +477,48 @@ area that OpenROAD reports.
      - none
      - n/a
      - n/a
+   * - ``release_1_3_function`` (:doc:`release_1_3`)
+     - ``e7f90ad``
+     - bench, mutants and coverage of release 1.3 (16 of 16 bench items, 27 of 30 mutants, 98.83% of lines)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_3_match_plain``, ``release_1_3_match_compares``, ``release_1_3_match_marks`` (:doc:`release_1_3`)
+     - RTL patches of ``b19c011``, ``e7f90ad`` and ``867d962``, matcher of ``867d962``
+     - cone matching only, outside the flow: 1,515 (stopped after the first build), 613 and 222 new cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_3_a`` (:doc:`release_1_3`)
+     - ``e7f90ad`` (round 1 tried again with ``repair_design`` first)
+     - functional ECO; repair round 1 stopped (signal 6 in the timer), then stopped at −11.60 ns
+     - −12.72 (functional stage, extracted)
+     - −2,008
+     - −0.24
+     - none
+     - 0 violations
+     - n/a
+   * - ``release_1_3_b`` (:doc:`release_1_3`)
+     - ``d88964e``
+     - functional ECO; stopped before the rounds
+     - −8.20
+     - −1,871
+     - −0.10
+     - none
+     - 0 violations
+     - n/a
+   * - ``release_1_3_c`` (:doc:`release_1_3`)
+     - ``84b7f44``
+     - functional ECO, repair round 1 started at −7.01 ns; stopped
+     - −7.54
+     - −1,552
+     - −0.10
+     - none
+     - 0 violations
+     - n/a

@@ -23,8 +23,9 @@ R62 in `doc/design_review.rst`), and its RTL and testbench patches
 (`eco/rtl_1_3.patch`, `eco/tb_1_3.patch`) pass the bench, mutants and
 coverage (run `release_1_3_function`). Its ECO on release 1.2's database
 (`make eco2-gds`) does not close yet: the new logic between the peak scan
-and the scheduler reads −8.2 ns after the functional stage, and it adds more
-than 1% of cells (`runs/release_1_3.rst`). Release 1.3 is not signed off.
+and the scheduler reads −7.54 ns after the functional stage of the third
+build, and it adds more than 1% of cells (`runs/release_1_3.rst`). Release
+1.3 is not signed off.
 
 ## Releases
 
@@ -33,7 +34,7 @@ than 1% of cells (`runs/release_1_3.rst`). Release 1.3 is not signed off.
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.3 | not released | `release_1_3_function` (bench), `release_1_3_a` (ECO) | not signed off |
+| 1.3 | not released | `release_1_3_function` (bench), `release_1_3_a` to `_c` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_3.rst`.
@@ -51,8 +52,8 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
 | Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function`, `73d5b5a` | met |
 | Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function`, `e7f90ad` | met |
 | RTL coverage | 90% of lines and of branches | 98.83%, 97.03% | `release_1_3_function`, `e7f90ad` | met |
-| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 634 added by the functional stage, 414 tap buffers, 115 removed, before repair | `release_1_3_a`, `d88964e` | missed, listed |
-| Setup and hold, every corner and mode | at least 0 | −8.2 ns setup after the functional stage | `release_1_3_a`, `d88964e` | open |
+| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 634 added by the functional stage, 414 tap buffers, 115 removed, before repair | `release_1_3_c`, `84b7f44` | missed, listed |
+| Setup and hold, every corner and mode | at least 0 | −7.54 ns setup, −0.10 ns hold after the functional stage | `release_1_3_c`, `84b7f44` | open |
 | Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | not measured | none | open |
 
 ## Open items
@@ -62,9 +63,11 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
   functional stage places the new cells at the mean of their neighbours,
   with 1x drive, and the repair rounds hold sizing to the same area, so the
   first build read −12.7 ns and −11.6 ns after repair, the second (new cells
-  moved 30 passes towards all their neighbours) −8.2 ns. A third build places
-  the new cells by the global placer with twice the drive
-  (`runs/release_1_3.rst`).
+  moved 30 passes towards all their neighbours) −8.2 ns, and the third (the
+  global placer, new cells at twice the drive) −7.54 ns. The next attempt
+  registers the peak scan's matches a cycle ahead, as the specification
+  allows, and lets the rounds size the ECO's own cells
+  (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
 - **Release 1.3's cell count** is above 1% of 59,499. Three attempts are
   recorded: a plain rebuild of the pick tree (1,515 new cells), the tree kept
   by net substitution with exact marks (634), and marks without compares
