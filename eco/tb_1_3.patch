@@ -29,7 +29,18 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    // Timed slot writes: the compute cycle in which the slot table takes the write
    bit          timed_next = 1'b0;
    longint      timed_edge = -1;
-@@ -515,12 +527,13 @@
+@@ -397,6 +409,10 @@
+   // Backpressure case bookkeeping
+   int          rewrite_record = -1;
+ 
++  // Twins of the registers run
++  int          twin_source = -1;
++  logic [31:0] twin_saved [0:MAX_SLOTS*8-1];
++
+   // Port history
+   logic        last_replay_request_valid = 1'b0;
+   logic        last_replay_request_accepted = 1'b0;
+@@ -515,12 +531,13 @@
      endcase
    endfunction
  
@@ -46,7 +57,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
          continue;
        if (best < 0 || priority_of(s) > priority_of(best)
            || priority_of(s) == priority_of(best) && uncertainty_of(s) < uncertainty_of(best))
-@@ -541,6 +554,26 @@
+@@ -541,6 +558,26 @@
      return record_requests[r] / milliseconds_of(record_slot[r]);
    endfunction
  
@@ -73,7 +84,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    function automatic bit record_finished(int r);
      return record_closed[r] || record_next_bin[r] >= bins_of(record_slot[r])
             || record_stopped[r] && record_next_bin[r] >= record_stop_bins[r];
-@@ -619,6 +652,8 @@
+@@ -619,6 +656,8 @@
      handoff_port_max = 0;
      handoff_port_last = -1;
      handoff_wait_max = 0;
@@ -82,7 +93,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      bin_intervals = 0;
      model_events++;
    endtask
-@@ -632,6 +667,8 @@
+@@ -632,6 +671,8 @@
      bit full;
      bit needs_cause;
      int first;
@@ -91,7 +102,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
  
      previous = record_total - 1;
      full = 1'b0;
-@@ -651,6 +688,9 @@
+@@ -651,6 +692,9 @@
        end else begin
          needs_cause = 1'b1;
          handoffs_expected++;
@@ -101,7 +112,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
        end
      end
  
-@@ -670,6 +710,22 @@
+@@ -670,6 +714,22 @@
        list_record.push_back(r);
      end
  
@@ -124,7 +135,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      candidates = '0;
      states = state;
      for (int i = 0; i <= list_record.size(); i++) begin
-@@ -683,9 +739,16 @@
+@@ -683,9 +743,16 @@
            caused = 1'b1;
        if (!caused)
          continue;
@@ -144,7 +155,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      end
  
      if (needs_cause && list_record.size() == 0)
-@@ -746,12 +809,18 @@
+@@ -746,12 +813,18 @@
            abort_slots[t] = 1'b1;
        if (next >= 0)
          abort_slots[next] = 1'b1;
@@ -163,7 +174,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
            handoff_request_held = replay_request_valid && !last_replay_request_accepted && last_replay_request_valid;
          end
        end
-@@ -782,9 +851,13 @@
+@@ -782,9 +855,13 @@
      record_stopped[r] = 1'b1;
      record_aborted[r] = 1'b1;
      record_stop_bins[r] = abort_pending_bins;
@@ -177,7 +188,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      model_events++;
  
      // Follow the hand-off from T0
-@@ -1079,14 +1152,16 @@
+@@ -1079,14 +1156,16 @@
            handoff_port_max = measured > handoff_port_max ? measured : handoff_port_max;
            handoffs_measured++;
            $display("%0t hand-off: %0d cycles to slot %0d", $realtime, measured, handoff_slot);
@@ -196,7 +207,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
            end else begin
              fail($sformatf("no replay request for slot %0d within %0d cycles of the detection", handoff_slot, HANDOFF_LIMIT));
            end
-@@ -1096,7 +1171,8 @@
+@@ -1096,7 +1175,8 @@
        // Abort hand-off: the next slot's first request from T0, or after the oldest drain with three aborted requests
        if (abort_tracking) begin
          if (cycle == abort_start)
@@ -206,7 +217,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
          if (cycle == abort_start + 2 && replay_outstanding > drain_requests)
            drain_requests = replay_outstanding;
  
-@@ -1156,6 +1232,8 @@
+@@ -1156,6 +1236,8 @@
        // Outstanding requests: a third only while the requests of an aborted slot drain
        if (replay_outstanding > (drain_requests > 0 ? 3 : 2))
          fail($sformatf("%0d replay requests are outstanding, %0d of them drained", replay_outstanding, drain_requests));
@@ -215,7 +226,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
        if (replay_valid && replay_ready && replay_beat == 255 && drain_requests > 0)
          drain_requests--;
        if (replica_outstanding > 1)
-@@ -1209,9 +1287,15 @@
+@@ -1209,9 +1291,15 @@
      if (timed_stage == 2 && $realtime > timed_crossing_at) begin
        timed_cycle = cycle + 6;
        timed_stage = 0;
@@ -232,7 +243,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      cycle <= cycle + 1;
    end
  
-@@ -1310,6 +1394,14 @@
+@@ -1310,6 +1398,14 @@
        programmed[(address - SLOT_BASE) >> 4][address[3:0]] = data & slot_mask(int'(address[3:0]));
      if (address == CONTROL)
        engine_enabled = data[0];
@@ -247,7 +258,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      if (address == IRQ_ENABLE) begin
        irq_enable_model = data[3:0];
        irq_known = 1'b0;
-@@ -1327,6 +1419,7 @@
+@@ -1327,6 +1423,7 @@
    task automatic timed_write(logic [15:0] address, logic [31:0] data, longint fabric_edge = -1);
  
      // Start from a quiet bridge, so that the write is taken at the first edge that sees it
@@ -255,7 +266,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      while (master_busy)
        @(posedge fabric_clk);
      if (fabric_edge >= 0 && fabric_cycle >= fabric_edge)
-@@ -1338,6 +1431,7 @@
+@@ -1338,6 +1435,7 @@
      if (fabric_edge >= 0 && timed_cycle != predicted_t0(fabric_edge))
        fail($sformatf("write from fabric edge %0d reached the slot table in cycle %0d, predicted %0d", fabric_edge, timed_cycle, predicted_t0(fabric_edge)));
      timed_edge = -1;
@@ -263,7 +274,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // T0 of a write whose request rises at a fabric edge: the bridge raises its crossing request two
-@@ -1626,7 +1720,6 @@
+@@ -1626,7 +1724,6 @@
      logic [31:0] setup_last;
      logic [31:0] setup_max;
      logic [31:0] bin_count;
@@ -271,7 +282,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
  
      reg_read(TRANSFORM_LAST, transform_last);
      reg_read(TRANSFORM_MAX, transform_max);
-@@ -1684,16 +1777,32 @@
+@@ -1684,16 +1781,32 @@
        fail("HANDOFF_MAX reads 0 after a hand-off");
      if (handoffs_expected == 0 && handoff_max != 0)
        fail($sformatf("HANDOFF_MAX reads %0d with no hand-off", handoff_max));
@@ -313,7 +324,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // Interrupt status and pin at the end of a search
-@@ -1867,8 +1976,225 @@
+@@ -1867,8 +1980,225 @@
      abort_pick();
      finish_search(1'b0, 1'b0, 1'b0);
      abort_drains();
@@ -539,7 +550,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // The abort cases of the detect run use its slots by their roles
-@@ -2288,8 +2614,165 @@
+@@ -2288,8 +2618,165 @@
      abort_with_own_detection();
      finish_search(1'b0, 1'b0, 1'b0);
      abort_with_other_detection();
@@ -705,7 +716,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // Let the sink take exactly one result word, in the given cycle
-@@ -2387,6 +2870,7 @@
+@@ -2387,6 +2874,7 @@
        end
      join
      finish_abort();
@@ -713,7 +724,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
      result_hold = 1'b0;
      wait_search(2000000, 8000);
      if (record_next_bin[record] != 2)
-@@ -2765,6 +3249,29 @@
+@@ -2765,6 +3253,29 @@
      wait_search(3000000);
      if (record_next_bin[record] != 1)
        fail("slot 1 was not reported after it was searched again");
@@ -743,7 +754,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    endtask
  
    // Butterflies at 0, 45, 90 and 135 degrees and a saturating 45 degree butterfly (R5, R10)
-@@ -2779,10 +3286,135 @@
+@@ -2779,10 +3290,135 @@
      wait_search(3000000);
      finish_search(1'b0, 1'b0, 1'b0);
      extremes_abort();
@@ -879,7 +890,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
    // Abort in the inverse transform of a second interval over saturated sums, then with the last inverse write
    // of a bin in T0, T0 - 1 and T0 - 2
    task automatic extremes_abort();
-@@ -2835,7 +3467,11 @@
+@@ -2835,7 +3471,11 @@
  
      // The last inverse write of bin 0 in T0 aborts the bin. In T0 - 1 the bin is reported and the slot ends
      // without an abort. In T0 - 2 the bin is reported and bin 1, just started, is aborted.
@@ -892,7 +903,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
        reg_write(CONTROL, 32'h0);
        replay_hold_beats = 1'b1;
        takes = record_total;
-@@ -2847,15 +3483,39 @@
+@@ -2847,15 +3487,39 @@
        t0 = predicted_t0(fabric_edge);
        last_write = t0 - early;
        release_cycle = last_write + 1 + HEADER_LATENCY - offset;
@@ -933,7 +944,62 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
  
        // Clear slot 1 in its setup, with no slot to follow
        clear_active(1, 0);
-@@ -3468,10 +4128,10 @@
+@@ -2867,6 +3531,38 @@
+     end
+   endtask
+ 
++  // Make every other slot a ready twin of the one enabled slot at a lower priority. The detection in that slot's
++  // only bin must retire each of them, whatever its index.
++  task automatic program_twins();
++    int from;
++    from = -1;
++    for (int s = 0; s < slot_count; s++)
++      if (slot_file[s * 8][0])
++        from = s;
++    twin_source = from;
++    twin_saved = slot_file;
++    for (int p = 0; p < slot_count; p++)
++      if (p != from) begin
++        make_twin(p, from);
++        program_slot(p, p % priority_of(from));
++      end
++    $display("%0t registers: %0d ready twins of slot %0d, satellite %h", $realtime, slot_count - 1, from, satellite_of(from));
++  endtask
++
++  // Check that the detection retired every twin, then give the slots their own settings back
++  task automatic check_twins();
++    for (int p = 0; p < slot_count; p++) begin
++      logic [31:0] value;
++      if (p == twin_source)
++        continue;
++      reg_read(slot_address(p, SLOT_STATUS), value);
++      if (value != RETIRED)
++        fail($sformatf("slot %0d of satellite %h is %s after the detection of %h in slot %0d; expected retired",
++                       p, satellite_of(p), state_name(int'(value)), satellite_of(twin_source), twin_source));
++    end
++    slot_file = twin_saved;
++  endtask
++
+   // Clear the enable of every slot while the engine holds it in its setup, so that each slot's state takes the abort
+   task automatic abort_every_slot();
+     int takes;
+@@ -3031,6 +3727,7 @@
+     // Search, with writes to the active slot and a stop
+     $display("%0t registers: search with writes to the active slot", $realtime);
+     program_slots();
++    program_twins();
+     start_search();
+     wait (record_total > 0 && record_requests[0] > 0);
+     first = record_slot[0];
+@@ -3046,6 +3743,7 @@
+ 
+     wait_search(3000000);
+     finish_search(1'b0, 1'b0, 1'b0);
++    check_twins();
+     abort_every_slot();
+     finish_search(1'b0, 1'b0, 1'b0);
+ 
+@@ -3468,10 +4166,10 @@
            "idle": limit_us = 200.0;
            "registers": limit_us = 2000.0;
            "reset_compute", "reset_fabric", "reset_both", "reset_start": limit_us = 3000.0;
@@ -948,7 +1014,7 @@ diff -ruN a/tb/adwa_acq_tb.sv b/tb/adwa_acq_tb.sv
            default: limit_us = 5000.0;
          endcase
          #(limit_us * 1000.0);
-@@ -3485,6 +4145,22 @@
+@@ -3485,6 +4183,22 @@
      run_chosen = 1'b1;
    end
  
