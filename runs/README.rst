@@ -478,8 +478,8 @@ area that OpenROAD reports.
      - n/a
      - n/a
    * - ``release_1_3_function`` (:doc:`release_1_3`)
-     - ``e7f90ad``
-     - bench, mutants and coverage of release 1.3 (16 of 16 bench items, 27 of 30 mutants, 98.83% of lines)
+     - ``07550b6``
+     - bench, mutants and coverage of release 1.3 (16 of 16 bench items, 27 of 30 mutants, 99.06% of lines)
      - n/a
      - n/a
      - n/a

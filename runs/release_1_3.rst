@@ -68,7 +68,8 @@ Bench
 -----
 
 Run ``release_1_3_function`` is ``signoff run signoff/adwa_acq_eco2.toml
---only lock,design,bench,mutants,coverage -j 4`` on the patched sources. The
+--only lock,design,bench,mutants,coverage -j 4`` on the patched sources of
+``07550b6``, in a clean clone (754 s of mutants, 12 min 34 s in all). The
 testbench patch checks, besides release 1.2's cases, R55's and R39's cases,
 detections in T0 to T0 + 4 of a cleared enable, writes to the settled slot
 in D to D + 2, slot ends in A + 2 to T0 + 1, a detection in the cycle in
@@ -96,15 +97,26 @@ while requests drain.
      - 27 of 30 (90%), control 17 of 20 (85%)
      - 85%, 70%
    * - Coverage
-     - 98.83% of lines, 97.03% of branches
+     - 99.06% of lines, 97.15% of branches
      - 90%
 
 None of the default draw's six survivors lies in release 1.3's new logic,
 and none of its mutants was drawn there either, so the draw says nothing
 about that logic; coverage reaches all of it. Draws with ``--seed 2`` and
-``--seed 3`` of the bench at ``73d5b5a`` caught 23 and 26 of 30; their
-survivors include the per-slot compare with the decision's satellite, which
-clears the marks, and the peak scan's drop of a detected satellite's bin.
+``--seed 3`` of an earlier bench (``73d5b5a``) caught 23 and 26 of 30, and
+their survivors included the per-slot compare with the decision's satellite,
+which clears the marks. The ``registers`` run now makes fifteen ready copies
+of one satellite and checks that its detection retires each of them, which
+kills those mutants: the same draws on the bench of ``07550b6`` caught 24
+(under the 85% bar) and 27. Two survivors of ``--seed 2`` are left: the
+scheduler's ``stop_pending`` never reset (every use of ``stop_request`` in the
+sequencer needs ``active``, and the first take after a reset clears it) and
+the peak scan's drop term on the queue's second entry (which holds no bin in
+a decision cycle while both stores are busy). Both arguments come from
+reading the RTL, not from a proof.
+
+CI (``.ci/run`` in a clean clone of ``c47d3bc`` with an empty home folder)
+passed in 906 s, the three benches side by side.
 
 The ECO builds
 --------------

@@ -21,7 +21,7 @@ bin. The block is closed as one flat level, `adwa_acq`, on IHP SG13G2 at
 Release 1.3; ID 0xADA0_0103). Its plan was reviewed independently (R55 to
 R62 in `doc/design_review.rst`), and its RTL and testbench patches
 (`eco/rtl_1_3.patch`, `eco/tb_1_3.patch`) pass the bench, mutants and
-coverage (run `release_1_3_function`). Its ECO on release 1.2's database
+coverage (run `release_1_3_function`, `07550b6`; CI 906 s at `c47d3bc`). Its ECO on release 1.2's database
 (`make eco2-gds`) does not close yet: the new logic between the peak scan
 and the scheduler reads −7.54 ns after the functional stage of the third
 build, and it adds more than 1% of cells (`runs/release_1_3.rst`). Release
@@ -47,11 +47,11 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
 
 | Target | Limit | Release 1.3 | Run, commit | State |
 |---|---|---|---|---|
-| Detection hand-off (requirement 8), every case | at most 6 cycles | 6 (a clear of the settled slot presented in D + 1); 3 in the usual case | `release_1_3_function`, `73d5b5a` | met |
-| Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_3_function`, `73d5b5a` | met |
-| Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function`, `73d5b5a` | met |
-| Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function`, `e7f90ad` | met |
-| RTL coverage | 90% of lines and of branches | 98.83%, 97.03% | `release_1_3_function`, `e7f90ad` | met |
+| Detection hand-off (requirement 8), every case | at most 6 cycles | 6 (a clear of the settled slot presented in D + 1); 3 in the usual case | `release_1_3_function`, `07550b6` | met |
+| Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_3_function`, `07550b6` | met |
+| Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function`, `07550b6` | met |
+| Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function`, `07550b6` | met |
+| RTL coverage | 90% of lines and of branches | 99.06%, 97.15% | `release_1_3_function`, `07550b6` | met |
 | Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 634 added by the functional stage, 414 tap buffers, 115 removed, before repair | `release_1_3_c`, `84b7f44` | missed, listed |
 | Setup and hold, every corner and mode | at least 0 | −7.54 ns setup, −0.10 ns hold after the functional stage | `release_1_3_c`, `84b7f44` | open |
 | Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | not measured | none | open |
@@ -75,9 +75,11 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
   counterpart in the database.
 - **No empty-folder build of release 1.3**, and no record run for
   `adwa_acq_eco2`; both wait for a closed database.
-- **Mutants, other draws.** `--seed 2` of release 1.3's bench catches 23 of 30
-  (under 85%); none of the draws' survivors sits in the new logic, and
-  survivors in the decision compare that clears the marks are being tested.
+- **Mutants, other draws.** `--seed 2` of release 1.3's bench (content of
+  `07550b6`) catches 24 of 30, under 85%; `--seed 3` catches 27. The
+  decision compare that clears the marks is now tested; `stop_pending` never
+  reset and the drop term of the scan queue's second entry survive, and are
+  argued unobservable at the ports from the RTL, without a proof.
 - **Requirement 8 with three drains (R39)** stays a limit of release 1.2,
   which the chip takes; release 1.3's bench shows it removed.
 - **Density rules** are not run: the block carries no metal fill.
