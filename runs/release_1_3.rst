@@ -116,7 +116,7 @@ a decision cycle while both stores are busy). Both arguments come from
 reading the RTL, not from a proof.
 
 CI (``.ci/run`` in a clean clone of ``c47d3bc`` with an empty home folder)
-passed in 906 s, the three benches side by side.
+passed in 906 s, the three benches side by side, and in 855 s at ``7dfd5f0``.
 
 The ECO builds
 --------------

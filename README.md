@@ -21,7 +21,7 @@ bin. The block is closed as one flat level, `adwa_acq`, on IHP SG13G2 at
 Release 1.3; ID 0xADA0_0103). Its plan was reviewed independently (R55 to
 R62 in `doc/design_review.rst`), and its RTL and testbench patches
 (`eco/rtl_1_3.patch`, `eco/tb_1_3.patch`) pass the bench, mutants and
-coverage (run `release_1_3_function`, `07550b6`; CI 906 s at `c47d3bc`). Its ECO on release 1.2's database
+coverage (run `release_1_3_function`, `07550b6`; `.ci/run` 855 s in a clean clone of `7dfd5f0`). Its ECO on release 1.2's database
 (`make eco2-gds`) does not close yet: the new logic between the peak scan
 and the scheduler reads −7.54 ns after the functional stage of the third
 build, and it adds more than 1% of cells (`runs/release_1_3.rst`). Release
