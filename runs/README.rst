@@ -495,6 +495,15 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_3_marks_bench`` (:doc:`release_1_3`)
+     - RTL patch of ``867d962``, testbench before ``73d5b5a``
+     - bench: 13 of 16 items, ``detect``, ``backpressure`` and ``registers`` failed (marks without compares rejected)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ``release_1_3_a`` (:doc:`release_1_3`)
      - ``e7f90ad`` (round 1 tried again with ``repair_design`` first)
      - functional ECO; repair round 1 stopped (signal 6 in the timer), then stopped at −11.60 ns

@@ -61,7 +61,19 @@ and 21 registers (``release_1_3_match_compares``), most of them the 32
 satellite compares of the marks, which have no counterpart in the database.
 Marks kept without compares gave 222 (``release_1_3_match_marks``), but the
 bench showed them wrong in function (specification, Waiting bins), so the
-exact marks were kept. These matcher runs read release 1.2's database
+exact marks were kept.
+
+Run ``release_1_3_marks_bench`` was ``signoff run --only
+lock,design,bench`` of the testbench then written, on the RTL patch of
+``867d962`` (marks without compares), in a separate clone: 13 of 16 items
+passed, and ``detect``, ``backpressure`` and ``registers`` failed. In
+``registers`` a slot cleared in its setup with no slot to take left
+``stop_pending`` set, so every mark stayed set and a slot enabled later was
+never taken (watchdog). In ``detect`` the only ready slot stayed out of the
+pick while two requests drained, so the cleared-enable hand-off missed T0 + 5,
+and ``backpressure`` hit its watchdog at 40 ms. The same bench passed 16 of
+16 on the exact marks (``e7f90ad``'s patch), which ``release_1_3_function``
+repeats. These matcher runs read release 1.2's database
 connectivity and the patched synthesis only, outside the flow.
 
 Bench

@@ -24,8 +24,10 @@ R62 in `doc/design_review.rst`), and its RTL and testbench patches
 coverage (run `release_1_3_function`, `07550b6`; `.ci/run` 855 s in a clean clone of `7dfd5f0`). Its ECO on release 1.2's database
 (`make eco2-gds`) does not close yet: the new logic between the peak scan
 and the scheduler reads −7.54 ns after the functional stage of the third
-build, and it adds more than 1% of cells (`runs/release_1_3.rst`). Release
-1.3 is not signed off.
+build (`release_1_3_c`, `84b7f44`), and it adds 634 cells and 414 tap
+buffers before repair, above 1% of 59,499 (same run). Release 1.3 is not
+signed off, and none of its layout checks, views or empty-folder build has
+run (`runs/release_1_3.rst`).
 
 ## Releases
 
@@ -62,16 +64,19 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
   scan's decision and queue registers to the scheduler's slots. The
   functional stage places the new cells at the mean of their neighbours,
   with 1x drive, and the repair rounds hold sizing to the same area, so the
-  first build read −12.7 ns and −11.6 ns after repair, the second (new cells
-  moved 30 passes towards all their neighbours) −8.2 ns, and the third (the
-  global placer, new cells at twice the drive) −7.54 ns. The next attempt
+  first build read −12.72 ns and −11.60 ns after repair (`release_1_3_a`,
+  `e7f90ad`), the second, new cells moved 30 passes towards all their
+  neighbours, −8.20 ns (`release_1_3_b`, `d88964e`), and the third, the
+  global placer with new cells at twice the drive, −7.54 ns (`release_1_3_c`,
+  `84b7f44`). The next attempt
   registers the peak scan's matches a cycle ahead, as the specification
   allows, and lets the rounds size the ECO's own cells
   (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
 - **Release 1.3's cell count** is above 1% of 59,499. Three attempts are
-  recorded: a plain rebuild of the pick tree (1,515 new cells), the tree kept
-  by net substitution with exact marks (634), and marks without compares
-  (242, wrong in function). The exact marks' 32 satellite compares have no
+  recorded: a plain rebuild of the pick tree (1,515 new cells,
+  `release_1_3_match_plain`), the tree kept by net substitution with exact
+  marks (634, `release_1_3_c`), and marks without compares (242,
+  `release_1_3_match_marks`, wrong in function in `release_1_3_marks_bench`). The exact marks' 32 satellite compares have no
   counterpart in the database.
 - **No empty-folder build of release 1.3**, and no record run for
   `adwa_acq_eco2`; both wait for a closed database.
