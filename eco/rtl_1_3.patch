@@ -60,7 +60,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic [7:0]            running_satellite;
    logic                  stop_pending;
    logic                  take;
-@@ -165,12 +170,30 @@
+@@ -165,12 +170,31 @@
    logic [31:0]           read_word;
    logic                  wdata_satellite_match;
    logic [SLOTS-1:0]      satellite_match;
@@ -82,6 +82,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  (* keep *) logic [SLOTS-1:0] pick_eligible;
 +  (* keep *) logic             take_slot_live;
 +  logic                  take_drain;
++  logic                  take_waiting;
  
    take_t                 take_settings;
    logic [4:0]            take_loaded_slot;
@@ -92,7 +93,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic                  access_write;
    logic                  access_read;
    logic [4:0]            access_index;
-@@ -182,7 +205,7 @@
+@@ -182,7 +206,7 @@
    // Events that change the table, the tree or the take register
    assign take = take_valid && take_ready;
    assign detection = decision_valid && decision_detect;
@@ -101,7 +102,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
  
    // Gate the unit clock when nothing changes
    clock_gate u_clock_gate (
-@@ -196,7 +219,7 @@
+@@ -196,7 +220,7 @@
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
        activity <= 3'd5;
@@ -110,7 +111,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
        activity <= 3'd5;
      end else begin
        activity <= activity - 3'd1;
-@@ -385,18 +408,85 @@
+@@ -385,18 +409,85 @@
  
    assign stop_request = stop_pending;
  
@@ -198,7 +199,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // Pick, stage 1
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
-@@ -586,34 +676,38 @@
+@@ -586,34 +677,53 @@
        take_loaded_slot <= '0;
        take_loaded_valid <= 1'b0;
        take_fresh <= 1'b0;
@@ -213,6 +214,21 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
      end
    end
  
++  // Keep the take-side check in a register: whether a bin of the loaded slot's
++  // satellite waits while its pick was formed during a drain. It is loaded from
++  // the next values of the marks, the loaded slot and its drain state, so it
++  // equals the check on the current ones in every cycle. When access_read is
++  // low, the take register loads the pick, whose decode select_onehot holds.
++  always_ff @(posedge gated_clock or negedge reset_n) begin
++    if (!reset_n) begin
++      take_waiting <= 1'b0;
++    end else if (!access_read) begin
++      take_waiting <= |(waiting_next & select_onehot) && drain_pipe[2];
++    end else begin
++      take_waiting <= |(waiting_next & take_onehot) && take_drain;
++    end
++  end
++
    // Hold takes after a slot end or a stop until the tree has settled without
 -  // the exclusion. A stop restarts the tree itself, so the slot end that can
 -  // follow it while stop_pending is set does not restart it again. A stop
@@ -240,7 +256,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // take; the retired slots are no longer ready in the next cycle.
 -  assign take_slot_ready = |(ready_vector & take_onehot);
 +  assign take_slot_live = |(ready_vector & take_onehot);
-+  assign take_slot_ready = take_slot_live && !(|(bin_waiting & take_onehot) && take_drain);
++  assign take_slot_ready = take_slot_live && !take_waiting;
  
    assign take_valid = engine_enable
                     && take_loaded_valid
