@@ -627,6 +627,62 @@ if {$moved} {
   error "legalization moved $moved start cells"
 }
 
+# Size and buffer the new logic on placement parasitics before it is routed, start cells kept
+# Release 1.3's third build (run release_1_3_c) routed the new cells as placed and read
+# -7.54 ns: 1x and 2x cells drove 0.13 to 0.23 pF between the peak scan, the marks and
+# the take register with slews of 1.7 to 2.9 ns, and the repair rounds, which hold
+# sizing to the same area, could not upsize them. Here repair may size and buffer
+# freely; every start cell that it resized gets its own master back, so that only new
+# cells and buffers remain, and the legalizer moves only those. Release 1.2 skips it.
+set size_new [expr {[info exists ::env(ADWA_ECO_SIZE_NEW)] && $::env(ADWA_ECO_SIZE_NEW)}]
+if {$size_new} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    set start_master [lindex [dict get $start_cells $name] 0]
+    if {[[$inst getMaster] getName] ne $start_master} {
+      $inst swapMaster [$db findMaster $start_master]
+      incr restored
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+    if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  if {$moved} {
+    error "legalization after the new cells' repair moved $moved start cells"
+  }
+  estimate_parasitics -placement
+  puts "flow: new cells sized and buffered on placement parasitics, $restored start cells given their master back"
+  report_worst_slack -max
+  report_tns
+}
+
 # Take the wires off every net whose pins changed, and route them again
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
