@@ -60,7 +60,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic [7:0]            running_satellite;
    logic                  stop_pending;
    logic                  take;
-@@ -165,12 +170,31 @@
+@@ -165,12 +170,37 @@
    logic [31:0]           read_word;
    logic                  wdata_satellite_match;
    logic [SLOTS-1:0]      satellite_match;
@@ -72,7 +72,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  logic                  decided_waiting;
 +  logic                  written_waiting;
 +  logic                  leave_presented;
-+  logic                  leave_applied;
++  logic [SLOTS-1:0]      leave_applied;
 +  logic [2:0]            drain_pipe;
 +
 +  // Eligibility and the take's slot check before and after the release 1.3
@@ -83,6 +83,12 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  (* keep *) logic             take_slot_live;
 +  logic                  take_drain;
 +  logic                  take_waiting;
++  logic [SLOTS-1:0]      load_select;
++  logic                  load_waiting;
++  logic                  load_decided;
++  logic                  load_engaged;
++  logic                  load_written;
++  logic                  load_next;
  
    take_t                 take_settings;
    logic [4:0]            take_loaded_slot;
@@ -93,7 +99,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic                  access_write;
    logic                  access_read;
    logic [4:0]            access_index;
-@@ -182,7 +206,7 @@
+@@ -182,7 +212,7 @@
    // Events that change the table, the tree or the take register
    assign take = take_valid && take_ready;
    assign detection = decision_valid && decision_detect;
@@ -102,7 +108,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
  
    // Gate the unit clock when nothing changes
    clock_gate u_clock_gate (
-@@ -196,7 +220,7 @@
+@@ -196,7 +226,7 @@
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
        activity <= 3'd5;
@@ -111,7 +117,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
        activity <= 3'd5;
      end else begin
        activity <= activity - 3'd1;
-@@ -385,18 +409,85 @@
+@@ -385,18 +415,97 @@
  
    assign stop_request = stop_pending;
  
@@ -156,13 +162,25 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +
 +  // Hold out slots that a write is clearing or renaming
 +  // The slot table changes two cycles after the register file presents the
-+  // write, so the write fields are decoded directly for those two cycles.
++  // write, so the write fields are decoded directly in the cycle in which it
++  // is presented, and kept a cycle in leave_applied. The register file
++  // presents one access at a time, many cycles apart, so this equals the
++  // decode of the applied write's registered fields.
 +  assign leave_presented = slot_write && (((slot_offset == OFFSET_CONTROL) && !slot_wdata[0]) || (slot_offset == OFFSET_SATELLITE));
-+  assign leave_applied = (control_write && !slot_wdata[0]) || (access_write && access_field[OFFSET_SATELLITE]);
++
++  always_ff @(posedge gated_clock or negedge reset_n) begin
++    if (!reset_n) begin
++      leave_applied <= '0;
++    end else begin
++      for (int i = 0; i < SLOTS; i++) begin
++        leave_applied[i] <= leave_presented && (slot_index == i[4:0]);
++      end
++    end
++  end
 +
 +  always_comb begin
 +    for (int i = 0; i < SLOTS; i++) begin
-+      write_leaving[i] = (leave_presented && (slot_index == i[4:0])) || (leave_applied && access_onehot[i]);
++      write_leaving[i] = (leave_presented && (slot_index == i[4:0])) || leave_applied[i];
 +    end
 +  end
 +
@@ -199,7 +217,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // Pick, stage 1
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
-@@ -586,34 +677,53 @@
+@@ -586,34 +695,72 @@
        take_loaded_slot <= '0;
        take_loaded_valid <= 1'b0;
        take_fresh <= 1'b0;
@@ -219,13 +237,32 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  // the next values of the marks, the loaded slot and its drain state, so it
 +  // equals the check on the current ones in every cycle. When access_read is
 +  // low, the take register loads the pick, whose decode select_onehot holds.
++  // The slot's own terms are selected first and the late scan matches join
++  // after the selection; the select is one-hot or zero, so this equals the
++  // selected bit of waiting_next.
++  always_comb begin
++    load_select = access_read ? take_onehot : select_onehot;
++    load_waiting = |(bin_waiting & load_select);
++    load_decided = |(satellite_match & load_select);
++    load_engaged = |(engaged_match & load_select);
++    load_written = access_write && access_field[OFFSET_SATELLITE] && |(access_onehot & load_select);
++    load_next = load_waiting;
++    if (decision_valid && load_decided && (decision_detect || !decided_waiting)) begin
++      load_next = 1'b0;
++    end
++    if (load_engaged && engaged_waiting) begin
++      load_next = 1'b1;
++    end
++    if (load_written) begin
++      load_next = written_waiting;
++    end
++  end
++
 +  always_ff @(posedge gated_clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      take_waiting <= 1'b0;
-+    end else if (!access_read) begin
-+      take_waiting <= |(waiting_next & select_onehot) && drain_pipe[2];
 +    end else begin
-+      take_waiting <= |(waiting_next & take_onehot) && take_drain;
++      take_waiting <= load_next && (access_read ? take_drain : drain_pipe[2]);
 +    end
 +  end
 +
