@@ -408,6 +408,12 @@ if {$relax_passes} {
   puts "flow: [llength $patch_cells] new cells moved towards their neighbours in $relax_passes passes"
 }
 
+# The steps below read where the new cells lie: the buffers beside the start drivers, the
+# split nets, the clock leaves and the scan order. With the global placer (release 1.3) they
+# follow its placement, since placed before it the third build left far new loads of start
+# nets unbuffered (0.19 to 0.42 pF on start nand2_1 and buf_2 drivers in run release_1_3_d).
+set place_mode [expr {[info exists ::env(ADWA_ECO_PLACE)] ? $::env(ADWA_ECO_PLACE) : "mean"}]
+set placed_steps {
 # Give the new loads of each start net buffers beside its driver, unless they lie close to it
 # A new load far from the driver lengthens a net that may lie on a critical path: the
 # first trial added 0.39 ns to the sample loader's gate enable through one such pin.
@@ -583,6 +589,11 @@ foreach flop $new_flops {
   puts "flow: [$flop getName] stitched after [$neighbour getName]"
 }
 
+}
+if {$place_mode ne "global"} {
+  eval $placed_steps
+}
+
 # Legalize the new cells into free sites around the locked start cells
 set locked 0
 foreach inst [$block getInsts] {
@@ -595,7 +606,6 @@ foreach inst [$block getInsts] {
 # Place a large ECO's new cells by the global placer, the start cells fixed, and give its new
 # logic cells twice the drive: the repair rounds hold sizing to the same area, and release
 # 1.3's 1x cells drove nets of up to 0.36 pF with 4.7 ns slews between distant units
-set place_mode [expr {[info exists ::env(ADWA_ECO_PLACE)] ? $::env(ADWA_ECO_PLACE) : "mean"}]
 if {$place_mode eq "global"} {
   set upsized 0
   foreach inst $patch_cells {
@@ -607,6 +617,7 @@ if {$place_mode eq "global"} {
   }
   global_placement -incremental -density 0.9 -pad_left 1 -pad_right 1 -skip_io
   puts "flow: $upsized new cells given twice the drive, new cells placed by the global placer"
+  eval $placed_steps
 }
 detailed_placement
 foreach inst [$block getInsts] {
