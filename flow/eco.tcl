@@ -53,32 +53,11 @@ if {[info exists ::env(ADWA_ECO_DESIGN_FIRST)] && $::env(ADWA_ECO_DESIGN_FIRST)}
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
 source flow/weak_drivers.tcl
-# With ADWA_ECO_SIZE_NEW, repair may size any cell, and each locked start cell that it
-# resized gets its own master back before legalization, so that the ECO's own cells can
-# grow (release 1.3) while the start cells keep their masters and places.
-set size_new [expr {[info exists ::env(ADWA_ECO_SIZE_NEW)] && $::env(ADWA_ECO_SIZE_NEW)}]
-if {$size_new} {
-  reset_opt_config -limit_sizing_area
-}
 repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 source flow/port_hold.tcl
 source flow/long_nets.tcl
-if {$size_new} {
-  set restored 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $before $name]} continue
-    set round_master [lindex [dict get $before $name] 0]
-    if {[[$inst getMaster] getName] ne $round_master} {
-      $inst swapMaster [[ord::get_db] findMaster $round_master]
-      incr restored
-    }
-  }
-  set_opt_config -limit_sizing_area 1.0
-  puts "flow: $restored locked start cells given their master back"
-}
 detailed_placement
 check_placement -verbose
 
