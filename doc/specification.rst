@@ -1571,6 +1571,12 @@ The patch changes these registers and adds two groups:
    * - ``u_scheduler.drain_pipe``, ``u_scheduler.take_drain`` (new)
      - the sample loader's ``draining`` flag carried beside the pick's
        stages and the take register, cleared by a compute reset
+   * - ``u_scheduler.take_waiting`` (new)
+     - the take-side check of `Waiting bins`_ in a register, cleared by a
+       compute reset
+   * - ``u_scheduler.leave_applied[i]`` (new, one per slot)
+     - set in A + 2 by a write presented in A + 1 that clears slot i's
+       enable or renames it, cleared by a compute reset
    * - ``u_scheduler.stage1``
      - its candidates leave out slots that a register write is clearing or
        renaming, and while ``draining`` is high, slots with ``bin_waiting``
@@ -1647,6 +1653,21 @@ therefore checks the slot that it has loaded once more: it waits when
 ``draining`` was high (``take_drain``), and the take then follows the pick
 formed from the cycle in which ``bin_waiting`` is set.
 
+The check is held in a register, ``take_waiting``, so that the take path
+gains one gate input and not the multiplexer over the sixteen marks. In each
+cycle it is loaded with the check on the next values. The slot that the take
+register holds next is selected by ``select_onehot`` (the pick's decode) when
+``access_read`` is low, and by the loaded slot's decode when it is high. That
+slot's own terms (mark, satellite matches, write) are selected first and the
+scan's matches join after the selection, which gives the selected bit of
+``waiting_next``, since the select is one-hot or empty; the drain state that
+the take register loads completes the check. Every one of these registers is
+clocked from the scheduler's gate and cleared by the same reset, so
+``take_waiting`` equals the combinational check that it replaces in every
+cycle, and the cycle counts above do not change. This rests on reading the
+RTL, not on a formal proof; the bench's figures equal those of run
+``release_1_3_function``.
+
 A drain is seen by the candidates from the cycle after the abort
 (``abort_q``), when the loader's ``draining`` rises. An abort that frees the
 engine comes at least four cycles after the abort before it, so every drain
@@ -1657,7 +1678,10 @@ A write of SLOT_SATELLITE changes the slot's satellite in A + 3, and
 SLOT_CONTROL with enable clear makes the slot idle in A + 3. In A + 1 and
 A + 2 the scheduler leaves such a slot out of the candidates, decoded from the
 register file's write fields, so no pick formed before the slot table changes
-names it. Other writes leave the candidates alone.
+names it. Other writes leave the candidates alone. The decode is used directly
+in A + 1 and from ``leave_applied``, its register, in A + 2; the register file
+presents one access at a time, many cycles apart, so the register holds the
+decode of the write being applied.
 
 The pick settles on a slot of a waiting satellite only from candidates formed
 while nothing drains. While the scheduler's clock is stopped the pick does not
