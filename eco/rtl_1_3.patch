@@ -60,7 +60,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic [7:0]            running_satellite;
    logic                  stop_pending;
    logic                  take;
-@@ -165,12 +170,37 @@
+@@ -165,12 +170,39 @@
    logic [31:0]           read_word;
    logic                  wdata_satellite_match;
    logic [SLOTS-1:0]      satellite_match;
@@ -72,7 +72,9 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  logic                  decided_waiting;
 +  logic                  written_waiting;
 +  logic                  leave_presented;
-+  logic [SLOTS-1:0]      leave_applied;
++  logic [SLOTS-1:0]      clear_applied;
++  logic [SLOTS-1:0]      rename_applied;
++  logic [SLOTS-1:0]      decided_match;
 +  logic [2:0]            drain_pipe;
 +
 +  // Eligibility and the take's slot check before and after the release 1.3
@@ -99,7 +101,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    logic                  access_write;
    logic                  access_read;
    logic [4:0]            access_index;
-@@ -182,7 +212,7 @@
+@@ -182,7 +214,7 @@
    // Events that change the table, the tree or the take register
    assign take = take_valid && take_ready;
    assign detection = decision_valid && decision_detect;
@@ -108,7 +110,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
  
    // Gate the unit clock when nothing changes
    clock_gate u_clock_gate (
-@@ -196,7 +226,7 @@
+@@ -196,7 +228,7 @@
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
        activity <= 3'd5;
@@ -117,7 +119,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
        activity <= 3'd5;
      end else begin
        activity <= activity - 3'd1;
-@@ -385,18 +415,97 @@
+@@ -385,18 +417,104 @@
  
    assign stop_request = stop_pending;
  
@@ -137,16 +139,19 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  assign decided_waiting = decided_queued;
 +  assign written_waiting = written_queued && !(detection && wdata_satellite_match);
 +
++  // The clear compares the slot's stored satellite: in a cycle in which the
++  // slot is renamed, the written value decides instead, as in satellite_match.
 +  always_comb begin
 +    for (int i = 0; i < SLOTS; i++) begin
++      decided_match[i] = (slot_settings[i].satellite == decision_satellite);
 +      waiting_next[i] = bin_waiting[i];
-+      if (decision_valid && satellite_match[i] && (decision_detect || !decided_waiting)) begin
++      if (decision_valid && decided_match[i] && (decision_detect || !decided_waiting)) begin
 +        waiting_next[i] = 1'b0;
 +      end
 +      if (engaged_match[i] && engaged_waiting) begin
 +        waiting_next[i] = 1'b1;
 +      end
-+      if (write_hit[i] && access_field[OFFSET_SATELLITE]) begin
++      if (rename_applied[i]) begin
 +        waiting_next[i] = written_waiting;
 +      end
 +    end
@@ -163,24 +168,28 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  // Hold out slots that a write is clearing or renaming
 +  // The slot table changes two cycles after the register file presents the
 +  // write, so the write fields are decoded directly in the cycle in which it
-+  // is presented, and kept a cycle in leave_applied. The register file
-+  // presents one access at a time, many cycles apart, so this equals the
-+  // decode of the applied write's registered fields.
++  // is presented, and kept a cycle in clear_applied and rename_applied.
++  // rename_applied equals write_hit && access_field[OFFSET_SATELLITE]. The
++  // register file presents one access at a time, many cycles apart, and its
++  // data holds until the next one, so clear_applied equals the decode of the
++  // applied write's registered fields.
 +  assign leave_presented = slot_write && (((slot_offset == OFFSET_CONTROL) && !slot_wdata[0]) || (slot_offset == OFFSET_SATELLITE));
 +
 +  always_ff @(posedge gated_clock or negedge reset_n) begin
 +    if (!reset_n) begin
-+      leave_applied <= '0;
++      clear_applied <= '0;
++      rename_applied <= '0;
 +    end else begin
 +      for (int i = 0; i < SLOTS; i++) begin
-+        leave_applied[i] <= leave_presented && (slot_index == i[4:0]);
++        clear_applied[i] <= slot_write && (slot_offset == OFFSET_CONTROL) && !slot_wdata[0] && (slot_index == i[4:0]);
++        rename_applied[i] <= slot_write && (slot_offset == OFFSET_SATELLITE) && (slot_index == i[4:0]);
 +      end
 +    end
 +  end
 +
 +  always_comb begin
 +    for (int i = 0; i < SLOTS; i++) begin
-+      write_leaving[i] = (leave_presented && (slot_index == i[4:0])) || leave_applied[i];
++      write_leaving[i] = (leave_presented && (slot_index == i[4:0])) || clear_applied[i] || rename_applied[i];
 +    end
 +  end
 +
@@ -217,7 +226,7 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
    // Pick, stage 1
    always_ff @(posedge gated_clock or negedge reset_n) begin
      if (!reset_n) begin
-@@ -586,34 +695,72 @@
+@@ -586,34 +704,72 @@
        take_loaded_slot <= '0;
        take_loaded_valid <= 1'b0;
        take_fresh <= 1'b0;
@@ -243,9 +252,9 @@ diff --git a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 +  always_comb begin
 +    load_select = access_read ? take_onehot : select_onehot;
 +    load_waiting = |(bin_waiting & load_select);
-+    load_decided = |(satellite_match & load_select);
++    load_decided = |(decided_match & load_select);
 +    load_engaged = |(engaged_match & load_select);
-+    load_written = access_write && access_field[OFFSET_SATELLITE] && |(access_onehot & load_select);
++    load_written = |(rename_applied & load_select);
 +    load_next = load_waiting;
 +    if (decision_valid && load_decided && (decision_detect || !decided_waiting)) begin
 +      load_next = 1'b0;
