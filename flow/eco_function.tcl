@@ -654,8 +654,38 @@ if {$size_new} {
   }
   estimate_parasitics -placement
   report_worst_slack -max
-  repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
+  # Placement parasitics read the new nets light: run release_1_3_e's weakest new cells
+  # drove 0.16 to 0.23 pF with 2 to 3 ns slews once routed, and its setup fell from
+  # -2.51 ns here to -3.33 ns after routing. Repair here keeps wider margins.
+  repair_design -max_wire_length $max_wire_length -cap_margin 20 -slew_margin 20
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 100
+  # Take out the chains of single-load repair buffers that repair_timing strung here
+  # (about fifty buf_2 in a row ahead of the slot read data in run release_1_3_e);
+  # start cells stay
+  set chained [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] || ![string match "*rebuffer*" $name]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {![dict exists $start_cells [$next getName]] && [string match "*rebuffer*" [$next getName]]} {
+      dict set chained $name 1
+      dict set chained [$next getName] 1
+    }
+  }
+  if {[dict size $chained]} {
+    remove_buffers {*}[dict keys $chained]
+  }
+  puts "flow: [dict size $chained] chained repair buffers among the new cells removed"
+  repair_design -max_wire_length $max_wire_length -cap_margin 20 -slew_margin 20
   set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
