@@ -58,6 +58,21 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 source flow/port_hold.tcl
 source flow/long_nets.tcl
+# A locked start cell that repair made wider overlaps its neighbour, and legalization
+# stops (DPL-0033: round 1 of run release_1_3_e made a buf_4 a buf_8), so each one
+# gets its master back first
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $before $name]} continue
+  set master [$inst getMaster]
+  set round_master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+  if {[$master getWidth] > [$round_master getWidth]} {
+    $inst swapMaster $round_master
+    incr restored
+  }
+}
+puts "flow: $restored locked start cells made wider by repair given their master back"
 detailed_placement
 check_placement -verbose
 
