@@ -761,7 +761,14 @@ set drc_file [open $build/reports/10_eco_function_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 write_db $build/10_eco_function_check.odb
-set opens [catch {exec openroad -exit -no_init -python scripts/check_routed.py $build/10_eco_function_check.odb >@ stdout 2>@ stderr}]
+source flow/reroute_opens.tcl
+set opens [reroute_open_nets $build/10_eco_function_check.odb $build/reports/10_eco_function_drc.rpt]
+if {$opens == 0} {
+  set drc_file [open $build/reports/10_eco_function_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  set antenna_nets [check_antennas -report_file $build/reports/10_eco_function_antennas.txt]
+}
 puts "flow: functional ECO leaves $violations route violations, $antenna_nets antenna nets, open pins [expr {$opens ? "found" : "none"}]"
 if {$violations || $antenna_nets || $opens} {
   error "functional ECO left route violations, antennas or opens"
