@@ -50,6 +50,11 @@ if {[info exists ::env(ADWA_ECO_DESIGN_FIRST)] && $::env(ADWA_ECO_DESIGN_FIRST)}
   read_corner_spef $build/$eco_in.spef
   report_worst_slack -max
 }
+set size_new [expr {[info exists ::env(ADWA_ECO_SIZE_NEW)] && $::env(ADWA_ECO_SIZE_NEW)}]
+set clock_leaf_nets [dict create]
+if {$size_new} {
+  source flow/clock_leaves.tcl
+}
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
 source flow/weak_drivers.tcl
@@ -58,21 +63,41 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 source flow/port_hold.tcl
 source flow/long_nets.tcl
-# A locked start cell that repair made wider overlaps its neighbour, and legalization
-# stops (DPL-0033: round 1 of run release_1_3_e made a buf_4 a buf_8), so each one
-# gets its master back first
-set restored 0
+# A locked start cell that repair made wider can overlap its neighbour, and legalization
+# then stops (DPL-0033: round 1 of run release_1_3_e made a buf_4 a buf_8), so each
+# such cell that overlaps another gets its master back first
+set widened {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $before $name]} continue
-  set master [$inst getMaster]
   set round_master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
-  if {[$master getWidth] > [$round_master getWidth]} {
-    $inst swapMaster $round_master
+  if {[[$inst getMaster] getWidth] > [$round_master getWidth]} {
+    lappend widened [list $inst $round_master]
+  }
+}
+set restored 0
+if {[llength $widened]} {
+  set boxes {}
+  foreach item $widened {
+    set box [[lindex $item 0] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set overlapping [dict create]
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    foreach item $widened corners $boxes {
+      lassign $corners x0 y0 x1 y1
+      if {$other ne [lindex $item 0] && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        dict set overlapping [[lindex $item 0] getName] $item
+      }
+    }
+  }
+  dict for {name item} $overlapping {
+    [lindex $item 0] swapMaster [lindex $item 1]
     incr restored
   }
 }
-puts "flow: $restored locked start cells made wider by repair given their master back"
+puts "flow: [llength $widened] locked start cells made wider by repair, $restored overlapping others given their master back"
 detailed_placement
 check_placement -verbose
 
@@ -87,6 +112,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $clock_leaf_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
