@@ -59,7 +59,15 @@ source flow/clock_slew.tcl
 source flow/gate_skew.tcl
 source flow/weak_drivers.tcl
 repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
+# Release 1.3's rounds keep every buffer. Rounds of runs release_1_3_d and _e stopped
+# in the global router at repair_timing's first move (GRT-0703, no route segment at a
+# pin position), and buffer removal, which merges two routed nets, is the first move
+# of its sequence; that it caused them is a reading of the log, not a proof.
+if {$size_new} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 source flow/port_hold.tcl
 source flow/long_nets.tcl
