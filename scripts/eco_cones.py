@@ -961,6 +961,26 @@ class Builder:
                     found.append((net, polarity, new_bit))
         return found
 
+    def fed_by_substitution(self, net, seeds):
+        seen = {net}
+        pending = [net]
+        while pending:
+            driver = self.start.driver.get(pending.pop())
+            if not driver or driver[0] != "cell":
+                continue
+            master, pins = self.start.cells[driver[1]]
+            cell_type = self.matcher.types.get(master)
+            if cell_type is None or cell_type.kind != "comb":
+                continue
+            for direction, source in pins.values():
+                if direction == "output" or source in seen:
+                    continue
+                if source in seeds:
+                    return True
+                seen.add(source)
+                pending.append(source)
+        return False
+
     def apply_substitutions(self, found):
         seeds = {}
         for net, polarity, new_bit in found:
@@ -973,8 +993,17 @@ class Builder:
         for net in self.start.key:
             if net in self.start.driver and net not in self.start.clock_nets and net not in seeds:
                 self.by_key[self.start.key[net]].append(net)
+        # A substituted net keeps its old function for new logic to read only while no other
+        # substituted net feeds its driver: the complement of the eligibility, driven by an
+        # inverter on the eligibility net, follows the new function once that inverter's input
+        # moves, and reading it as the old complement closed combinational loops (the final
+        # netlist of run release_1_3_f, 77 loops that equiv found)
+        kept_old = 0
         for net, key in old_keys.items():
-            self.by_key[key].append(net)
+            if not self.fed_by_substitution(net, seeds):
+                self.by_key[key].append(net)
+                kept_old += 1
+        self.log(f"{kept_old} of {len(old_keys)} substituted nets keep their old function for the new logic")
         self.index_signatures()
         self.substitutions = found
         self.log(f"{len(found)} database nets keyed as their patched replacements, "
@@ -1073,6 +1102,12 @@ class Builder:
 
         removed = sorted(name for key, name in self.start_registers.items() if key not in self.patched_registers)
         self.write(changed, moves, clock_moves, removed)
+        found = patch_loops(self.types, self.start, self.args.out)
+        for loop in found:
+            self.log("loop " + " -> ".join(plain(net) for net in loop))
+        if found:
+            raise EcoError(f"the patch closes combinational loops, {len(found)} shown")
+        self.log("the patch closes no combinational loop")
 
     def write(self, changed, moves, clock_moves, removed):
         with open(self.args.out, "w") as handle:
@@ -1112,6 +1147,75 @@ class Builder:
                 handle.write(f"  {plain(name)}\n")
         self.log(f"{len(changed)} changed sinks, {len(self.cells)} new cells, {len(self.flops)} new registers, "
                  f"{len(clock_moves)} clock moves, {len(removed)} registers removed; patch in {self.args.out}")
+
+
+# Combinational loops that a patch closes in the database
+# The patch's new cells, connections and moved sinks are applied to the database's
+# connectivity, and every path through combinational cells is followed from net to net.
+
+def patch_loops(types, start, patch_path, limit=5):
+    pins = {name: dict(cell_pins) for name, (_, cell_pins) in start.cells.items()}
+    masters = {name: master for name, (master, _) in start.cells.items()}
+    with open(patch_path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            action = fields[0]
+            if action in ("cell", "flop"):
+                masters[fields[1]] = fields[2]
+                pins[fields[1]] = {}
+            elif action in ("connect", "sink"):
+                name, pin, _, net = fields[1:5]
+                cell_type = types.get(masters[name])
+                direction = pins[name][pin][0] if pin in pins[name] else \
+                    ("output" if cell_type is not None and pin in cell_type.outputs else "input")
+                pins[name][pin] = (direction, net)
+            elif action == "remove":
+                pins.pop(fields[1], None)
+    fanout = defaultdict(list)
+    for name, cell_pins in pins.items():
+        cell_type = types.get(masters[name])
+        if cell_type is None or cell_type.kind != "comb":
+            continue
+        outputs = [net for direction, net in cell_pins.values() if direction == "output"]
+        for direction, net in cell_pins.values():
+            if direction == "input":
+                fanout[net].extend((name, out) for out in outputs)
+    loops = []
+    state = {}
+    for root in list(fanout):
+        if root in state:
+            continue
+        state[root] = 1
+        stack = [(root, iter(fanout[root]))]
+        path = [root]
+        while stack:
+            net, edges = stack[-1]
+            for cell, out in edges:
+                if state.get(out) == 1:
+                    loops.append(path[path.index(out):] + [out])
+                    if len(loops) >= limit:
+                        return loops
+                elif out not in state:
+                    state[out] = 1
+                    stack.append((out, iter(fanout.get(out, []))))
+                    path.append(out)
+                    break
+            else:
+                state[net] = 2
+                stack.pop()
+                path.pop()
+    return loops
+
+
+def loops(args):
+    types = read_liberty(args.liberty)
+    start = read_database(args.start)
+    found = patch_loops(types, start, args.patch)
+    for loop in found:
+        print("eco_cones: loop " + " -> ".join(plain(net) for net in loop))
+    if found:
+        raise EcoError(f"the patch closes combinational loops, {len(found)} shown")
+    print("eco_cones: the patch closes no combinational loop")
 
 
 # Keep the start's synthesis of every module whose RTL is unchanged
@@ -1201,6 +1305,12 @@ def main():
     matching.add_argument("--out", required=True)
     matching.add_argument("--report", required=True)
     matching.set_defaults(run=match)
+
+    looping = commands.add_parser("loops", help="find combinational loops that a patch closes in the database")
+    looping.add_argument("--start", required=True, help="connectivity of the database (TSV)")
+    looping.add_argument("--patch", required=True, help="the patch that match wrote")
+    looping.add_argument("--liberty", nargs="+", required=True)
+    looping.set_defaults(run=loops)
 
     splicing = commands.add_parser("splice", help="keep the start's synthesis of unchanged modules")
     splicing.add_argument("--release", required=True, help="the start's synthesized netlist")
