@@ -30,7 +30,12 @@ The patch
        state to the take, which waits for a marked slot picked during a
        drain; ``settle`` loaded by a slot end only while ``engaged``; the
        gate enable and ``activity`` take every decision; the eligibility and
-       the take's slot check before and after the new terms kept as nets
+       the take's slot check before and after the new terms kept as nets;
+       from ``83d8ebf`` the take-side check is a register (``take_waiting``)
+       loaded from the next values, and from ``e4257ca`` the applied write's
+       clear and rename decodes are registers (``clear_applied``,
+       ``rename_applied``) that the marks read instead of the slot table's
+       write-decode nets
    * - ``peak_scan``
      - matches the engaged satellite, a written satellite and its own
        decision's satellite against the valid queue entries
@@ -127,6 +132,50 @@ the peak scan's drop term on the queue's second entry (which holds no bin in
 a decision cycle while both stores are busy). Both arguments come from
 reading the RTL, not from a proof.
 
+The RTL patch changed three times for timing after that run (the builds
+below), each change meant to leave every cycle unchanged: ``83d8ebf`` holds
+the take-side check in a register loaded from the next values, ``62ddd30``
+selects the loaded slot's terms before the scan's matches join and registers
+the applied write's leave decode, and ``e4257ca`` gives the marks registered
+clear and rename decodes and the plain satellite compare. Each was run with
+the same command in a clone whose ``eco/rtl_1_3.patch`` held that commit's
+patch, on the testbench of ``07550b6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL patch
+     - Bench
+     - Figures
+     - Mutants (all, control)
+     - Coverage (lines, branches)
+   * - ``release_1_3_function_d``
+     - ``83d8ebf``
+     - 16 of 16
+     - equal to ``release_1_3_function``
+     - 27 of 30, 17 of 20
+     - 99.07%, 97.16%
+   * - ``release_1_3_function_e``
+     - ``62ddd30``
+     - 16 of 16
+     - equal
+     - 27 of 30, 17 of 20
+     - 99.08%, 97.19%
+   * - ``release_1_3_function_f``
+     - ``e4257ca``
+     - 16 of 16
+     - equal
+     - 27 of 30, 17 of 20
+     - 99.08%, 97.19%
+
+The equality of each change with the logic it replaces is argued in the
+specification from the RTL, not proven by a tool; the bench's figures match
+to the cycle. In the last three draws one survivor lies in release 1.3's
+logic: ``engaged_satellite`` never reset. After a reset no bin is queued and
+no slot is engaged until the first take, which loads it, so the mutant is
+argued unobservable; that too is a reading, not a proof.
+
 CI (``.ci/run`` in a clean clone of ``c47d3bc`` with an empty home folder)
 passed in 906 s, the three benches side by side, and in 855 s at ``7dfd5f0``.
 
@@ -169,6 +218,38 @@ by ``make -o``, at eight threads.
        −1,552 ns, hold −0.10 ns
      - round 1: ``repair_design`` first left −7.54 ns, ``repair_timing``
        started at −7.01 ns (345 endpoints); stopped
+   * - ``release_1_3_d``
+     - ``e2b160f``, RTL ``83d8ebf``
+     - as ``_c``, then repaired and buffered on placement parasitics with
+       the start cells' masters given back (``ECO_SIZE_NEW``): −6.23 to
+       −2.22 ns there, −3.59 ns after 179 start cells got their masters back
+     - 1,459 cells added, 119 removed; setup −5.17 ns, TNS −246 ns, hold
+       −0.07 ns
+     - round 1, sizing free: stopped in the global router (GRT-0703) at
+       ``repair_timing``'s first move, −5.86 ns
+   * - ``release_1_3_e``
+     - ``b92a5a7``, RTL ``62ddd30``; rounds ``60d90ce`` and ``2065c96``
+     - as ``_d``, the buffers beside start drivers placed after the global
+       placer: −3.75 ns before repair, −1.06 ns after it, −2.51 ns after
+       118 masters given back
+     - 1,542 added, 130 removed; setup −3.33 ns, TNS −176 ns, hold
+       −0.36 ns
+     - round 1 stopped in legalization (DPL-0033, a locked buf_4 made a
+       buf_8); again with the widened cells given back: −1.41 ns, hold
+       −0.24 ns; round 2 stopped in the global router (GRT-0703)
+   * - ``release_1_3_f``
+     - ``97042b6``, RTL ``e4257ca``; stage end ``9340b9c``, rounds
+       ``b60335d``
+     - as ``_e``, repaired with 20% slew and capacitance margins and 0.5 ns
+       of setup margin, 212 chained repair buffers among the new cells
+       taken out: −2.70 ns before repair, −0.54 ns after it, −0.96 ns after
+       279 masters given back
+     - 1,717 added, 212 removed; setup −2.15 ns, TNS −146 ns, hold
+       −0.85 ns; one new net left open by the route (its end run again
+       from the stage's check database, see below)
+     - round 1: 51 new registers moved off one overloaded clock leaf,
+       −0.27 ns setup (TNS −0.40 ns, two endpoints), −0.01 ns hold;
+       round 2 running at the end of the session
 
 The worst path of ``release_1_3_b`` runs from the peak scan's
 ``decision_satellite[7]`` through its compare with a queue entry, the
@@ -199,26 +280,101 @@ The global placer reported every cell as placed and skipped its incremental
 mode (GPL-0156), so the third build moved the new cells little beyond the
 second; its gain came mostly from the stronger cells.
 
+What the builds ``_d`` to ``_f`` showed
+---------------------------------------
+
+Each build read the worst paths of the one before (``report_checks`` on its
+functional stage with the stage's own extraction) and changed what they
+named:
+
+- ``_c``'s take-side endpoints read −7.5 ns through the 16-way multiplexer of
+  the marks on the take path. The check became a register (``83d8ebf``).
+- ``_d``'s new cells sat on 1x and 2x drives over 0.13 to 0.23 pF. Repair on
+  placement parasitics before routing (``ECO_SIZE_NEW``) took the stage from
+  −6.23 to −2.22 ns there; giving the start cells their masters back cost
+  1.4 ns, routing another 1.6 ns. Its worst paths then started at the slot
+  table's write decode (``access_write`` through start ``nand2_1`` and
+  ``buf_2`` drivers of 0.19 to 0.42 pF, 5 ns into the cycle), which the new
+  logic read, and the buffers beside start drivers had been placed before
+  the global placer moved the new loads away. ``62ddd30`` and ``b92a5a7``
+  answered both.
+- ``_e``'s routed stage still read the write decode through the matcher's
+  reuse of the start's ``write_hit`` nets (−3.33 ns), and pre-route
+  ``repair_timing`` had strung about fifty single-load buffers ahead of the
+  slot read data. ``e4257ca`` registers the rename and clear decodes, and
+  ``97042b6`` takes out the chains.
+- ``_f``'s stage read −2.15 ns with every one of the 53 new registers on
+  one buf_4 clock leaf (59 sinks over 1.3 mm, 1.39 ns of clock slew at the
+  launching ``clear_applied`` registers): the leaf choice measured the
+  distance to a leaf's nearest sink, and a register moved there earlier
+  counted. The rounds now move new registers to leaves of their gate with
+  room (``ad51b39``); round 1 then read −0.27 ns.
+
+Three steps stopped on tool faults, each answered in the flow: the global
+router at ``repair_timing``'s first move in rounds of ``_d`` and ``_e``
+(GRT-0703; the rounds now skip buffer removal, ``b60335d``), legalization on a
+locked start cell made wider (DPL-0033; such cells get their masters back
+where they overlap, ``2065c96`` and ``ad51b39``), and one new net of
+``_f`` left without a global-route guide and so unrouted, all five pins
+within 25 um (``4adffec``, ``9340b9c``: open nets are marked again and, if
+still unguided, given guides over their pins). ``_f``'s stage end was run
+again from its saved check database with a scratch copy of the stage's last
+part, and round 1 of ``_f`` was copied to a second folder for the final
+stage while round 2 went on (run ``release_1_3_f1``). A change to
+``flow/eco.tcl`` while round 1 of ``_f`` ran made that round end with a Tcl
+error after it had written its database.
+
+Sign-off of ``release_1_3_f1``
+------------------------------
+
+``signoff run signoff/adwa_acq_eco2.toml --only frozen,equiv,timing -j 6``
+on the final stage of ``_f``'s round 1 (run ``release_1_3_f1_signoff``,
+flow ``b60335d``, ``[frozen]`` except list still empty):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 7 items passed, 102 s
+           fail registers: 112 of 10548 registers' next states differ from the synthesised netlist: u_scheduler.stage1[0], ...
+           fail loops: only in the final netlist: the loop through eco2_net_1039, ... and 72 more
+   PASS  parasitics   3 of 3 items passed, 105 s
+   PASS  electrical   19 of 19 items passed, 106 s
+   FAIL  slack        36 of 39 items passed, 109 s
+           fail setup/func/slow_1p08V_125C: -0.27079 ns (at least 0), u_scheduler/slot_state[34]$_DFFE_PN0P_/Q to u_engine/samples/gate.latch_gate/GATE; 2 of 22260 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.006541 ns (at least 0), u_engine/sequencer/frequency_next[10]$_DFF_P_/Q to u_engine/sequencer/load_frequency[10]$_DFFE_PN0P_/D; 1 of 22205 endpoints miss
+           fail hold/scan/fast_1p32V_m40C: -0.006558 ns (at least 0), the same path
+   PASS  corners      12 of 12 items passed, 110 s
+   FAIL  frozen       4 of 6 items passed, 111 s
+           fail placement: 212 changes: eco_cell_25 (removed), ...
+           fail clock_tree: 90 changes: clktier3_1750 (was sg13g2_buf_4 ..., is sg13g2_buf_8 ...), eco2_repair1_gate_skew_1 (added), ...
+
+``equiv`` shows the ECO's netlist wrong: the substitution keyed the
+eligibility nets and their complements as the new eligibility, and the
+matcher also let new logic read the complement nets as the old eligibility's
+complement. Each complement is driven by an inverter on the eligibility net,
+whose input moves to the new eligibility, so the new logic read its own
+output: combinational loops at every slot's eligibility and wrong next
+states at the pick's first stage. Every build since ``release_1_3_a`` used
+the substitution, and none was judged by ``equiv`` before; ``check_setup
+-loops`` on the functional stages of ``_e`` and ``_f`` counts 5 and 11 loops.
+``eco_cones.py`` now keeps a substituted net's old function for new logic
+only when no other substituted net feeds its driver, and checks every patch
+that it writes for combinational loops (``eco_cones.py loops`` checks a
+written one: on ``_f``'s patch it fails, showing five loops). The slack
+above comes from a netlist with loops, which timing cuts, so it is no
+measure of the corrected ECO. ``frozen`` wants the removed cells and the
+clock tree's changes (new leaf sinks, gate-skew stages, resized clock
+drivers) listed under ``except``; that list waits for a corrected build.
+
 What is open
 ------------
 
-Release 1.3 is not signed off, and these were not run: the repair rounds to
-their end, the final stage, GDS, views, ``signoff run`` of
-``adwa_acq_eco2``, its record run, the project's checks on its database and
-the empty-folder build. The specification allows the new compares to be
-registered a cycle ahead, and the builds point to three changes for the next
-attempt:
+Release 1.3 is not signed off. Open, in order:
 
-- Register the peak scan's three matches in the peak scan, so that the long
-  wire to the scheduler starts at a register. The marks then follow the
-  queue a cycle later, which the Waiting bins section and the take-side check
-  must allow for.
-- Keep the new take-side logic beside the take register, whose endpoints
-  (``slot_state``, the sequencer's request registers and gate enables) read
-  about −8 ns through it.
-- Let the repair rounds size the ECO's own cells while the start cells stay
-  as they are.
-
-The cell count stays above 1% of 59,499 with exact marks: 634 new cells and
-about 400 tap buffers before repair, against a budget of 595. The
-``signoff/pending`` row ``adwa_acq_eco2_cells`` records it.
+- Rebuild the ECO with the corrected matcher, then run ``frozen,equiv,timing``
+  and fill ``[frozen]`` except; the last run left two setup endpoints
+  (−0.27 ns) and one hold endpoint (−0.007 ns) before the correction.
+- The cell count stays far above 1% of 59,499 (1,717 added and 212 removed
+  after ``_f``'s functional stage, before the rounds and their clock-leaf,
+  gate-skew and hold cells).
+- The whole sign-off, the record run, views, the picture, the integration
+  figures and the empty-folder build of every release.
