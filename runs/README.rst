@@ -531,3 +531,48 @@ area that OpenROAD reports.
      - none
      - 0 violations
      - n/a
+   * - ``release_1_3_function_d``, ``_e``, ``_f`` (:doc:`release_1_3`)
+     - RTL patches of ``83d8ebf``, ``62ddd30``, ``e4257ca``, testbench of ``07550b6``
+     - bench, mutants and coverage: 16 of 16 items, 27 of 30 and 17 of 20 mutants, 99.07 to 99.08% of lines, each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_3_d`` (:doc:`release_1_3`)
+     - ``e2b160f``, RTL ``83d8ebf``
+     - functional ECO with new logic repaired before routing; round 1 stopped (GRT-0703)
+     - −5.17
+     - −246
+     - −0.07
+     - none
+     - 0 violations
+     - n/a
+   * - ``release_1_3_e`` (:doc:`release_1_3`)
+     - ``b92a5a7``, RTL ``62ddd30``, rounds ``2065c96``
+     - functional ECO −3.33 ns; round 1 −1.41 ns; round 2 stopped (GRT-0703)
+     - −1.41 (round 1)
+     - n/a
+     - −0.24
+     - none
+     - 0 violations
+     - n/a
+   * - ``release_1_3_f``, ``release_1_3_f1`` (:doc:`release_1_3`)
+     - ``97042b6``, RTL ``e4257ca``, stage end ``9340b9c``, rounds ``b60335d``
+     - functional ECO −2.15 ns; round 1, final stage on it in a copy (``_f1``); round 2 stopped when the session's results were written
+     - −0.27 (round 1, extracted)
+     - −0.40
+     - −0.01
+     - none
+     - 0 violations
+     - n/a
+   * - ``release_1_3_f1_signoff`` (:doc:`release_1_3`)
+     - ``b60335d``
+     - ``signoff run --only frozen,equiv,timing`` on ``_f1``: equiv, slack and frozen failed
+     - −0.27079
+     - −0.4034
+     - −0.006541
+     - n/a
+     - n/a
+     - n/a

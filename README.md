@@ -21,13 +21,15 @@ bin. The block is closed as one flat level, `adwa_acq`, on IHP SG13G2 at
 Release 1.3; ID 0xADA0_0103). Its plan was reviewed independently (R55 to
 R62 in `doc/design_review.rst`), and its RTL and testbench patches
 (`eco/rtl_1_3.patch`, `eco/tb_1_3.patch`) pass the bench, mutants and
-coverage (run `release_1_3_function`, `07550b6`; `.ci/run` 855 s in a clean clone of `7dfd5f0`). Its ECO on release 1.2's database
-(`make eco2-gds`) does not close yet: the new logic between the peak scan
-and the scheduler reads −7.54 ns after the functional stage of the third
-build (`release_1_3_c`, `84b7f44`), and it adds 634 cells and 414 tap
-buffers before repair, above 1% of 59,499 (same run). Release 1.3 is not
-signed off, and none of its layout checks, views or empty-folder build has
-run (`runs/release_1_3.rst`).
+coverage (runs `release_1_3_function`, `07550b6`, and
+`release_1_3_function_f`, `e4257ca`). Its ECO on release 1.2's database
+(`make eco2-gds`) is not closed: the sixth build's first repair round read
+−0.27 ns setup and −0.007 ns hold at sign-off (`release_1_3_f1_signoff`,
+`b60335d`), but `equiv` found that build's netlist wrong (77 combinational
+loops at the pick's eligibility), from a fault in the cone matcher's net
+substitution. The matcher is corrected and checks every patch for loops
+(`6792592`); the ECO has not been rebuilt with it. Release 1.3 is not signed
+off (`runs/release_1_3.rst`).
 
 ## Releases
 
@@ -36,7 +38,7 @@ run (`runs/release_1_3.rst`).
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.3 | not released | `release_1_3_function` (bench), `release_1_3_a` to `_c` (ECO) | not signed off |
+| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_f` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_3.rst`.
@@ -54,30 +56,29 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
 | Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function`, `07550b6` | met |
 | Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function`, `07550b6` | met |
 | RTL coverage | 90% of lines and of branches | 99.06%, 97.15% | `release_1_3_function`, `07550b6` | met |
-| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 634 added by the functional stage, 414 tap buffers, 115 removed, before repair | `release_1_3_c`, `84b7f44` | missed, listed |
-| Setup and hold, every corner and mode | at least 0 | −7.54 ns setup, −0.10 ns hold after the functional stage | `release_1_3_c`, `84b7f44` | open |
-| Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | not measured | none | open |
+| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 1,717 added and 212 removed by the functional stage, before the rounds | `release_1_3_f`, `97042b6` | missed, listed |
+| ECO netlist equal to the patched synthesis (`equiv`) | no difference, no loop | 77 loops, 112 pick registers differ; matcher corrected in `6792592`, not rebuilt | `release_1_3_f1_signoff`, `b60335d` | failed, listed |
+| Setup and hold, every corner and mode | at least 0 | −0.27079 ns setup (2 endpoints), −0.006541 ns hold, on the netlist with loops | `release_1_3_f1_signoff`, `b60335d` | open |
+| Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | sign-off's `electrical` passed (the 5% margin not measured); the rest not run | `release_1_3_f1_signoff`, `b60335d` | open |
 
 ## Open items
 
-- **Release 1.3's ECO does not close.** The marks' logic joins the peak
-  scan's decision and queue registers to the scheduler's slots. The
-  functional stage places the new cells at the mean of their neighbours,
-  with 1x drive, and the repair rounds hold sizing to the same area, so the
-  first build read −12.72 ns and −11.60 ns after repair (`release_1_3_a`,
-  `e7f90ad`), the second, new cells moved 30 passes towards all their
-  neighbours, −8.20 ns (`release_1_3_b`, `d88964e`), and the third, the
-  global placer with new cells at twice the drive, −7.54 ns (`release_1_3_c`,
-  `84b7f44`). The next attempt
-  registers the peak scan's matches a cycle ahead, as the specification
-  allows, and lets the rounds size the ECO's own cells
+- **Release 1.3's ECO is not closed.** Six builds (`release_1_3_a` to `_f`)
+  took its functional stage from −12.72 to −2.15 ns and a repair round to
+  −0.27 ns, each change read from the worst paths of the build before:
+  the take-side check and the write decodes in registers, new logic sized
+  before routing, buffers beside start drivers placed after the global
+  placer, new registers spread over clock leaves with room. `equiv` then
+  showed the netlist wrong (loops from the matcher's substitution); the
+  matcher is corrected, and the ECO must be built and judged again
   (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
-- **Release 1.3's cell count** is above 1% of 59,499. Three attempts are
-  recorded: a plain rebuild of the pick tree (1,515 new cells,
-  `release_1_3_match_plain`), the tree kept by net substitution with exact
-  marks (634, `release_1_3_c`), and marks without compares (242,
-  `release_1_3_match_marks`, wrong in function in `release_1_3_marks_bench`). The exact marks' 32 satellite compares have no
-  counterpart in the database.
+- **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
+  the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
+  cells, `release_1_3_match_plain`), the tree kept by net substitution with
+  exact marks (634, `release_1_3_c`), and marks without compares (242,
+  `release_1_3_match_marks`, wrong in function in `release_1_3_marks_bench`).
+  The timing fixes then added registers and buffers (1,717 added,
+  `release_1_3_f`).
 - **No empty-folder build of release 1.3**, and no record run for
   `adwa_acq_eco2`; both wait for a closed database.
 - **Mutants, other draws.** `--seed 2` of release 1.3's bench (content of
