@@ -567,6 +567,15 @@ area that OpenROAD reports.
      - none
      - 0 violations
      - n/a
+   * - ``release_1_3_g``, ``release_1_3_g_probe`` (:doc:`release_1_3`)
+     - ``8425125``
+     - functional ECO with the corrected matcher; ``signoff run --only equiv,timing`` on it: no loop, 12 registers undecided; rounds not ended
+     - −2.3301
+     - −154
+     - −0.91506 (removal), −0.79856 (hold)
+     - none
+     - 0 violations
+     - n/a
    * - ``release_1_3_f1_signoff`` (:doc:`release_1_3`)
      - ``b60335d``
      - ``signoff run --only frozen,equiv,timing`` on ``_f1``: equiv, slack and frozen failed

@@ -365,14 +365,57 @@ measure of the corrected ECO. ``frozen`` wants the removed cells and the
 clock tree's changes (new leaf sinks, gate-skew stages, resized clock
 drivers) listed under ``except``; that list waits for a corrected build.
 
+Build ``release_1_3_g`` with the corrected matcher
+--------------------------------------------------
+
+``make eco2-gds`` in a clean clone of ``8425125`` (a build folder holding
+release 1.2's final database): the matcher wrote 819 new cells, 54
+registers and no loop, and the functional stage ended with 1,758 cells
+added, 58 removed, no route violation, antenna or open pin; the flow's
+extraction read −2.33 ns setup and −0.92 ns hold. A probe configuration
+(the level's own, with ``files.odb`` at the functional stage's database,
+not committed) was run with ``--only equiv,timing -j 4`` (run
+``release_1_3_g_probe``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 161 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clktier3_1750/X 58 (at most 8)
+   PASS  parasitics   3 of 3 items passed, 162 s
+   FAIL  slack        29 of 39 items passed, 164 s
+           fail setup/func/slow_1p08V_125C: -2.3301 ns (at least 0), u_scheduler/bin_waiting[7]$_DFFE_PN0P_/Q to u_scheduler/stage1[80]$_DFF_PN0_/D; 189 of 22260 endpoints miss
+           fail hold/func/slow_1p08V_125C: -0.79856 ns (at least 0), u_engine/samples/discard[1]$_DFFE_PN0P_/Q to u_scheduler/drain_pipe[0]$_DFF_PN0_/D; 24 of 22205 endpoints miss
+   PASS  corners      12 of 12 items passed, 164 s
+   PASS  constrained  19 of 19 items passed, 285 s
+   FAIL  clocks       14 of 16 items passed, 286 s
+           fail slew/func/typ_1p20V_25C: 933.03 ps (at most 150), u_scheduler/drain_pipe[0]$_DFF_PN0_/CLK; 58 of 10540 pins over
+   PASS  exceptions   3 of 3 items passed, 286 s
+   PASS  sdc          21 of 21 items passed, 286 s
+   ERROR equiv        5 of 6 items passed, 295 s
+           error registers: 12 of 10548 registers' next states are undecided: u_engine.samples.wiped_i[0][33], ... and 7 more
+
+``equiv`` finds no loop and no register that differs. Twelve of the sample
+loader's wipe-off registers stay undecided, which ``equiv`` counts as an
+error: release 1.2 met the same twelve with a full patched synthesis and
+answered it by keeping the start's synthesis of every unchanged module
+(runs/release_1_2.rst), but release 1.3 changes the sample loader (its
+``draining`` flag becomes a port), so that module's synthesis is new. The
+fan-out, clock-slew, hold and removal misses are the functional stage's
+single overloaded clock leaf (58 new registers), which the rounds spread
+(``ad51b39``); the rounds had not ended when these results were written.
+
 What is open
 ------------
 
 Release 1.3 is not signed off. Open, in order:
 
-- Rebuild the ECO with the corrected matcher, then run ``frozen,equiv,timing``
-  and fill ``[frozen]`` except; the last run left two setup endpoints
-  (−0.27 ns) and one hold endpoint (−0.007 ns) before the correction.
+- Finish ``release_1_3_g``'s rounds and final stage, run
+  ``frozen,equiv,timing`` and fill ``[frozen]`` except; before the
+  correction, round 1 of ``_f`` left two setup endpoints (−0.27 ns) and
+  one hold endpoint (−0.007 ns).
+- Bring ``equiv`` to a decision on the sample loader's twelve wipe-off
+  registers: keep the loader's start synthesis and give the flag its port
+  there, or take the flag from a module that release 1.3 changes anyway.
 - The cell count stays far above 1% of 59,499 (1,717 added and 212 removed
   after ``_f``'s functional stage, before the rounds and their clock-leaf,
   gate-skew and hold cells).

@@ -28,8 +28,10 @@ coverage (runs `release_1_3_function`, `07550b6`, and
 `b60335d`), but `equiv` found that build's netlist wrong (77 combinational
 loops at the pick's eligibility), from a fault in the cone matcher's net
 substitution. The matcher is corrected and checks every patch for loops
-(`6792592`); the ECO has not been rebuilt with it. Release 1.3 is not signed
-off (`runs/release_1_3.rst`).
+(`6792592`); rebuilt with it, the functional stage has no loop and no
+differing register, but 12 of the sample loader's registers stay undecided
+(`release_1_3_g_probe`, `8425125`), and its repair rounds had not ended.
+Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
 
@@ -38,7 +40,7 @@ off (`runs/release_1_3.rst`).
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_f` (ECO) | not signed off |
+| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_g` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_3.rst`.
@@ -57,7 +59,7 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
 | Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function`, `07550b6` | met |
 | RTL coverage | 90% of lines and of branches | 99.06%, 97.15% | `release_1_3_function`, `07550b6` | met |
 | Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 1,717 added and 212 removed by the functional stage, before the rounds | `release_1_3_f`, `97042b6` | missed, listed |
-| ECO netlist equal to the patched synthesis (`equiv`) | no difference, no loop | 77 loops, 112 pick registers differ; matcher corrected in `6792592`, not rebuilt | `release_1_3_f1_signoff`, `b60335d` | failed, listed |
+| ECO netlist equal to the patched synthesis (`equiv`) | no difference, no loop | 77 loops, 112 pick registers differ (`release_1_3_f1_signoff`, `b60335d`); corrected matcher: no loop, no difference, 12 loader registers undecided | `release_1_3_g_probe`, `8425125` | failed, listed |
 | Setup and hold, every corner and mode | at least 0 | −0.27079 ns setup (2 endpoints), −0.006541 ns hold, on the netlist with loops | `release_1_3_f1_signoff`, `b60335d` | open |
 | Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | sign-off's `electrical` passed (the 5% margin not measured); the rest not run | `release_1_3_f1_signoff`, `b60335d` | open |
 
@@ -70,7 +72,8 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
   before routing, buffers beside start drivers placed after the global
   placer, new registers spread over clock leaves with room. `equiv` then
   showed the netlist wrong (loops from the matcher's substitution); the
-  matcher is corrected, and the ECO must be built and judged again
+  matcher is corrected, and its build `release_1_3_g` leaves 12 sample
+  loader registers undecided by `equiv` and its rounds to finish
   (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
