@@ -569,7 +569,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_3_g``, ``release_1_3_g_probe`` (:doc:`release_1_3`)
      - ``8425125``
-     - functional ECO with the corrected matcher; ``signoff run --only equiv,timing`` on it: no loop, 12 registers undecided; rounds not ended
+     - functional ECO with the corrected matcher; ``signoff run --only equiv,timing`` on it: no loop, 12 registers undecided; round 1 stopped on 6 route violations
      - −2.3301
      - −154
      - −0.91506 (removal), −0.79856 (hold)

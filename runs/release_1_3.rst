@@ -402,14 +402,20 @@ answered it by keeping the start's synthesis of every unchanged module
 ``draining`` flag becomes a port), so that module's synthesis is new. The
 fan-out, clock-slew, hold and removal misses are the functional stage's
 single overloaded clock leaf (58 new registers), which the rounds spread
-(``ad51b39``); the rounds had not ended when these results were written.
+(``ad51b39``). Round 1 then moved 51 new registers to 52 leaves and gave 3 of
+4 widened start cells their masters back, and stopped on its route check:
+the detailed route left 6 violations after 12 iterations (shorts of
+``eco2_net_1028`` and ``net16711`` with VSS, a short and a spacing between
+two sequencer nets). Its check database is kept in the build folder.
 
 What is open
 ------------
 
 Release 1.3 is not signed off. Open, in order:
 
-- Finish ``release_1_3_g``'s rounds and final stage, run
+- Clear round 1's six route violations (route those nets again, or give the
+  detailed route more iterations), finish ``release_1_3_g``'s rounds and
+  final stage, run
   ``frozen,equiv,timing`` and fill ``[frozen]`` except; before the
   correction, round 1 of ``_f`` left two setup endpoints (−0.27 ns) and
   one hold endpoint (−0.007 ns).

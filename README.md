@@ -30,7 +30,8 @@ loops at the pick's eligibility), from a fault in the cone matcher's net
 substitution. The matcher is corrected and checks every patch for loops
 (`6792592`); rebuilt with it, the functional stage has no loop and no
 differing register, but 12 of the sample loader's registers stay undecided
-(`release_1_3_g_probe`, `8425125`), and its repair rounds had not ended.
+(`release_1_3_g_probe`, `8425125`), and its first repair round stopped on
+six route violations (`release_1_3_g`).
 Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
@@ -73,7 +74,8 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
   placer, new registers spread over clock leaves with room. `equiv` then
   showed the netlist wrong (loops from the matcher's substitution); the
   matcher is corrected, and its build `release_1_3_g` leaves 12 sample
-  loader registers undecided by `equiv` and its rounds to finish
+  loader registers undecided by `equiv`, and its first round stopped on six
+  route violations
   (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
