@@ -576,6 +576,15 @@ area that OpenROAD reports.
      - none
      - 0 violations
      - n/a
+   * - ``ci_b60335d``, ``ci_701febb`` (:doc:`release_1_3`)
+     - ``b60335d``, ``701febb``
+     - ``.ci/run`` in a clean clone with an empty home folder: passed, 927 s and 903 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ``release_1_3_f1_signoff`` (:doc:`release_1_3`)
      - ``b60335d``
      - ``signoff run --only frozen,equiv,timing`` on ``_f1``: equiv, slack and frozen failed

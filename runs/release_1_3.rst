@@ -177,7 +177,9 @@ no slot is engaged until the first take, which loads it, so the mutant is
 argued unobservable; that too is a reading, not a proof.
 
 CI (``.ci/run`` in a clean clone of ``c47d3bc`` with an empty home folder)
-passed in 906 s, the three benches side by side, and in 855 s at ``7dfd5f0``.
+passed in 906 s, the three benches side by side, and in 855 s at ``7dfd5f0``. With the RTL of ``e4257ca`` and the later flow it passed in
+927 s at ``b60335d`` and in 903 s at ``701febb`` (runs ``ci_b60335d`` and
+``ci_701febb``, same command).
 
 The ECO builds
 --------------

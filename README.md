@@ -31,7 +31,7 @@ substitution. The matcher is corrected and checks every patch for loops
 (`6792592`); rebuilt with it, the functional stage has no loop and no
 differing register, but 12 of the sample loader's registers stay undecided
 (`release_1_3_g_probe`, `8425125`), and its first repair round stopped on
-six route violations (`release_1_3_g`).
+six route violations (`release_1_3_g`, `8425125`).
 Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
@@ -54,36 +54,40 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
 
 | Target | Limit | Release 1.3 | Run, commit | State |
 |---|---|---|---|---|
-| Detection hand-off (requirement 8), every case | at most 6 cycles | 6 (a clear of the settled slot presented in D + 1); 3 in the usual case | `release_1_3_function`, `07550b6` | met |
-| Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_3_function`, `07550b6` | met |
-| Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function`, `07550b6` | met |
-| Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function`, `07550b6` | met |
-| RTL coverage | 90% of lines and of branches | 99.06%, 97.15% | `release_1_3_function`, `07550b6` | met |
+| Detection hand-off (requirement 8), every case | at most 6 cycles | 6 (a clear of the settled slot presented in D + 1); 3 in the usual case | `release_1_3_function_f`, `e4257ca` | met |
+| Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_3_function_f`, `e4257ca` | met |
+| Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function_f`, `e4257ca` | met |
+| Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function_f`, `e4257ca` | met |
+| RTL coverage | 90% of lines and of branches | 99.08%, 97.19% | `release_1_3_function_f`, `e4257ca` | met |
 | Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 1,717 added and 212 removed by the functional stage, before the rounds | `release_1_3_f`, `97042b6` | missed, listed |
 | ECO netlist equal to the patched synthesis (`equiv`) | no difference, no loop | 77 loops, 112 pick registers differ (`release_1_3_f1_signoff`, `b60335d`); corrected matcher: no loop, no difference, 12 loader registers undecided | `release_1_3_g_probe`, `8425125` | failed, listed |
-| Setup and hold, every corner and mode | at least 0 | −0.27079 ns setup (2 endpoints), −0.006541 ns hold, on the netlist with loops | `release_1_3_f1_signoff`, `b60335d` | open |
+| Setup and hold, every corner and mode | at least 0 | −0.27079 ns setup (2 endpoints), −0.006541 ns hold, on the netlist with loops (`release_1_3_f1_signoff`, `b60335d`); corrected netlist before its rounds −2.3301 ns setup, −0.79856 ns hold | `release_1_3_g_probe`, `8425125` | missed, listed |
+| `[frozen]`: only listed changes | except list filled | 212 placement and 90 clock-tree changes unlisted | `release_1_3_f1_signoff`, `b60335d` | failed, listed |
+| Route of the repair rounds | no violation | 6 violations after round 1 (shorts to VSS, one spacing) | `release_1_3_g`, `8425125` | failed, listed |
 | Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | sign-off's `electrical` passed (the 5% margin not measured); the rest not run | `release_1_3_f1_signoff`, `b60335d` | open |
 
 ## Open items
 
-- **Release 1.3's ECO is not closed.** Six builds (`release_1_3_a` to `_f`)
-  took its functional stage from −12.72 to −2.15 ns and a repair round to
-  −0.27 ns, each change read from the worst paths of the build before:
+- **Release 1.3's ECO is not closed.** Six builds (`release_1_3_a`, `e7f90ad`, to `_f`,
+  `97042b6`) took its functional stage from −12.72 to −2.15 ns and a repair
+  round to −0.27 ns (`release_1_3_f1_signoff`, `b60335d`), each change read from the worst paths of the build before:
   the take-side check and the write decodes in registers, new logic sized
   before routing, buffers beside start drivers placed after the global
   placer, new registers spread over clock leaves with room. `equiv` then
   showed the netlist wrong (loops from the matcher's substitution); the
-  matcher is corrected, and its build `release_1_3_g` leaves 12 sample
+  matcher is corrected (`6792592`), and its build `release_1_3_g`
+  (`8425125`) leaves 12 sample
   loader registers undecided by `equiv`, and its first round stopped on six
   route violations
   (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
-  cells, `release_1_3_match_plain`), the tree kept by net substitution with
-  exact marks (634, `release_1_3_c`), and marks without compares (242,
-  `release_1_3_match_marks`, wrong in function in `release_1_3_marks_bench`).
+  cells, `release_1_3_match_plain`, `b19c011`), the tree kept by net substitution with
+  exact marks (634, `release_1_3_c`, `84b7f44`), and marks without compares (242,
+  `release_1_3_match_marks`, `867d962`, wrong in function in
+  `release_1_3_marks_bench`).
   The timing fixes then added registers and buffers (1,717 added,
-  `release_1_3_f`).
+  `release_1_3_f`, `97042b6`).
 - **No empty-folder build of release 1.3**, and no record run for
   `adwa_acq_eco2`; both wait for a closed database.
 - **Mutants, other draws.** `--seed 2` of release 1.3's bench (content of
