@@ -15,6 +15,7 @@ ECO_DESIGN_FIRST := 0
 ECO_RELAX := 0
 ECO_PLACE := mean
 ECO_SIZE_NEW := 0
+ECO_GRAFT_OUTPUTS := 0
 ECO_RTL := $(ECO_SOURCES)/rtl
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json,os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_CHANGED_MODULES = $(shell for file in $(ECO_BASE_RTL)/*.sv; do cmp -s $$file $(ECO_RTL)/$$(basename $$file) || basename $$file .sv; done)
@@ -27,9 +28,9 @@ ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) ADWA_ECO_PREFIX=$(ECO_PREFIX) 
   ADWA_ECO_SIZE_NEW=$(ECO_SIZE_NEW) $(OPENROAD_RUN)
 
 # Inputs of each ECO stage, which reruns only when the content of one of them changes
-ECO_FUNCTION_INPUTS = $(ECO_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/function_options.txt flow/eco_function.tcl flow/reroute_opens.tcl \
+ECO_FUNCTION_INPUTS = $(ECO_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/function_options.txt flow/eco_function.tcl flow/reroute_opens.tcl flow/route_violations.tcl \
   scripts/eco_cones.py scripts/netlist.py scripts/check_routed.py $(FLOW_COMMON)
-ECO_REPAIR_INPUTS = $(ECO_BUILD)/repair_options.txt flow/eco.tcl flow/clock_leaves.tcl flow/extract.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl \
+ECO_REPAIR_INPUTS = $(ECO_BUILD)/repair_options.txt flow/eco.tcl flow/clock_leaves.tcl flow/route_violations.tcl flow/extract.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl \
   flow/gate_skew.tcl flow/weak_drivers.tcl scripts/check_routed.py $(FLOW_COMMON)
 ECO_FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 
@@ -72,10 +73,14 @@ eco-synth-patched: eco-sources
 # unchanged modules, and equiv could not decide twelve of the sample loader's
 # wipe-off registers against the routed database.
 # The netlist is written again only when its content changes.
+# With ECO_GRAFT_OUTPUTS = 1 (release 1.3), a changed module whose patch only adds
+# outputs keeps the start's synthesis too, with the new outputs' cones copied in
+# (eco_cones.py, graft_outputs).
 $(ECO_BUILD)/1_synth.v: eco-synth-patched $(ECO_START_SYNTH) scripts/eco_cones.py scripts/netlist.py
 	mkdir -p $(ECO_BUILD)
 	$(PYTHON) scripts/eco_cones.py splice --release $(ECO_START_SYNTH) --patched $(ECO_SYNTH_BUILD)/1_synth.v \
-	  --changed $(ECO_CHANGED_MODULES) --out $@.new
+	  --changed $(ECO_CHANGED_MODULES) $(if $(filter 1,$(ECO_GRAFT_OUTPUTS)),--graft-outputs --liberty $(word 1,$(ECO_STAT_LIBS))) \
+	  --out $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Yosys's cell report of the spliced netlist, which make cell-count compares with its own count

@@ -136,6 +136,19 @@ global_route -end_incremental
 # Route the changed nets
 detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
 
+# Take up the nets around any violation left, and route them again, twice at most
+source flow/route_violations.tcl
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set drc_file [open $build/reports/${eco_out}_drc.rpt]
+  set left [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  if {!$left} break
+  global_route -start_incremental
+  route_violation_nets $build/reports/${eco_out}_drc.rpt 3
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
+}
+
 # Repair the antennas that the detailed route left, and route again
 # The diodes are placed by the repair itself. A detailed placement here moved
 # routed cells and diodes off their wires and left opens.

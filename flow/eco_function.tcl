@@ -744,6 +744,19 @@ puts "flow: $rerouted nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/10_eco_function_drc.rpt -droute_end_iter 12 -verbose 1
 
+# Take up the nets around any violation left, and route them again, twice at most
+source flow/route_violations.tcl
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set drc_file [open $build/reports/10_eco_function_drc.rpt]
+  set left [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  if {!$left} break
+  global_route -start_incremental
+  route_violation_nets $build/reports/10_eco_function_drc.rpt 3
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/10_eco_function_drc.rpt -droute_end_iter 12 -verbose 1
+}
+
 # Repair the antennas that the detailed route left, and route again
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   puts "flow: antenna round $round"

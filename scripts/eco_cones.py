@@ -1240,6 +1240,125 @@ def rtl_module(name):
     return name.lstrip("\\").split("$")[0]
 
 
+# A changed module whose patch only brings an internal signal out to a new output
+# Release 1.3's patch gives the sample loader one new output, draining, a signal that
+# it already had. Synthesised anew, the module's adders were mapped otherwise, and
+# equiv could not decide twelve of its wipe-off registers against the routed
+# database (run release_1_3_g_probe). Such a module keeps the start's synthesis, and
+# the new outputs' cones, which end at registers and input ports, are copied into it
+# from the patched synthesis under new names.
+
+DECLARATION = re.compile(r"^  (input|output|inout)\s+(\[[^\]]*\]\s+)?(\S+)\s*;", re.M)
+CELL = re.compile(r"^  (\S+) (\\\S+ |\S+) \((.*?)\n  \);\n", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+ASSIGN = re.compile(r"^  assign (.+?) = (.+?);\n", re.M)
+
+
+def module_ports(chunk):
+    return {match.group(3): (match.group(1), (match.group(2) or "").strip())
+            for match in DECLARATION.finditer(chunk)}
+
+
+def module_cells(chunk):
+    cells = {}
+    for match in CELL.finditer(chunk):
+        if match.group(1) in ("input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(match.group(3))}
+        cells[match.group(2).strip()] = (match.group(1), pins)
+    return cells
+
+
+def port_bits(name, width):
+    if not width:
+        return [name]
+    high, low = (int(value) for value in width.strip("[]").split(":"))
+    return [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+
+
+def spliced_name(name):
+    return "\\splice_" + name.lstrip("\\") + " " if name.startswith("\\") else "splice_" + name
+
+
+def graft_outputs(name, start_chunk, patched_chunk, types, limit=200):
+    """The start's module with the patched module's added outputs, or None with the reason."""
+    start_ports = module_ports(start_chunk)
+    patched_ports = module_ports(patched_chunk)
+    for port, form in start_ports.items():
+        if patched_ports.get(port) != form:
+            return None, f"port {port} differs"
+    added = {port: form for port, form in patched_ports.items() if port not in start_ports}
+    if not added or any(direction != "output" for direction, _ in added.values()):
+        return None, "the patch adds no output or adds an input"
+    if ASSIGN.search(patched_chunk):
+        return None, "the patched module has assignments"
+    start_cells = module_cells(start_chunk)
+    patched_cells = module_cells(patched_chunk)
+    unknown = sorted({master for master, _ in list(start_cells.values()) + list(patched_cells.values())
+                      if master not in types})
+    if unknown:
+        return None, f"cells without a Liberty view: {' '.join(unknown[:5])}"
+
+    driver = {}
+    for cell, (master, pins) in patched_cells.items():
+        for pin in types[master].outputs:
+            if pins.get(pin):
+                driver[pins[pin]] = cell
+    start_driver = {}
+    for cell, (master, pins) in start_cells.items():
+        for pin in types[master].outputs:
+            if pins.get(pin):
+                start_driver[pins[pin]] = cell
+    inputs = {bit for port, (direction, width) in patched_ports.items() if direction == "input"
+              for bit in port_bits(port, width)}
+    cone = []
+    boundary = set()
+    seen = set()
+    stack = [bit for port, (_, width) in added.items() for bit in port_bits(port, width)]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in inputs or re.fullmatch(r"\d+'[hbd][0-9a-fA-Fxz]+", net):
+            boundary.add(net)
+            continue
+        cell = driver.get(net)
+        if cell is None:
+            return None, f"net {net} has no driver"
+        master, pins = patched_cells[cell]
+        if types[master].kind != "comb":
+            if start_driver.get(net) != cell:
+                return None, f"register output {net} is not the same register's in the start"
+            boundary.add(net)
+            continue
+        cone.append(cell)
+        if len(cone) > limit:
+            return None, f"the new outputs' cones hold over {limit} cells"
+        stack.extend(pins[pin] for pin in types[master].inputs if pin in pins)
+    outputs = {bit for port, (_, width) in added.items() for bit in port_bits(port, width)}
+
+    def rename(net):
+        net = net if net in boundary or net in outputs else spliced_name(net)
+        return net + " " if net.startswith("\\") and not net.endswith(" ") else net
+    header = re.search(r"^module .*?\);\n", patched_chunk, re.S | re.M)
+    start_header = re.search(r"^module .*?\);\n", start_chunk, re.S | re.M)
+    lines = []
+    for port, (direction, width) in added.items():
+        lines.append(f"  {direction} {width + ' ' if width else ''}{port};\n  wire {width + ' ' if width else ''}{port};\n")
+    internal = sorted({rename(net) for cell in cone for net in patched_cells[cell][1].values()
+                       if net not in boundary and net not in outputs})
+    lines.extend(f"  wire {net};\n" for net in internal)
+    for cell in sorted(cone):
+        master, pins = patched_cells[cell]
+        connections = ",\n".join(f"    .{pin}({rename(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} {spliced_name(cell)} (\n{connections}\n  );\n")
+    body = start_chunk[start_header.end():]
+    end = body.rindex("endmodule")
+    text = start_chunk[:start_header.start()] + header.group(0) + body[:end] + "".join(lines) + body[end:]
+    return text, f"{len(cone)} cells of the new outputs {' '.join(added)} copied in"
+
+
 def splice(args):
     for path in (args.release, args.patched):
         if not os.path.isfile(path):
@@ -1252,17 +1371,30 @@ def splice(args):
     if flattened:
         raise EcoError(f"changed RTL modules {' '.join(flattened)} are flattened into others, so no module "
                        "can keep the start's synthesis")
+    types = read_liberty(args.liberty) if args.graft_outputs else None
     kept = []
+    grafted = []
     with open(args.out, "w") as handle:
         for name, chunk in patched:
             if rtl_module(name) not in changed and name in release:
                 handle.write(release[name])
                 kept.append(name)
+            elif types is not None and name in release:
+                text, reason = graft_outputs(name, release[name], chunk, types)
+                print(f"eco_cones: {plain(name)}: " + ("start's synthesis kept, " if text else "patched synthesis, ")
+                      + reason)
+                if text:
+                    handle.write(text)
+                    grafted.append(name)
+                else:
+                    handle.write(chunk)
             else:
                 handle.write(chunk)
     Netlist(args.out, args.top)
-    print(f"eco_cones: {len(kept)} of {len(patched)} modules keep the start's synthesis; "
-          f"{len(patched) - len(kept)} come from the patched synthesis ({' '.join(sorted(changed))} changed)")
+    print(f"eco_cones: {len(kept)} of {len(patched)} modules keep the start's synthesis, "
+          f"{len(grafted)} more with new outputs copied in; "
+          f"{len(patched) - len(kept) - len(grafted)} come from the patched synthesis "
+          f"({' '.join(sorted(changed))} changed)")
 
 
 def match(args):
@@ -1317,6 +1449,9 @@ def main():
     splicing.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     splicing.add_argument("--changed", nargs="*", default=[], help="RTL modules that the patch changes")
     splicing.add_argument("--top", default="adwa_acq")
+    splicing.add_argument("--graft-outputs", action="store_true",
+                          help="a changed module that only adds outputs keeps the start's synthesis")
+    splicing.add_argument("--liberty", nargs="*", default=[])
     splicing.add_argument("--out", required=True)
     splicing.set_defaults(run=splice)
 
