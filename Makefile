@@ -76,12 +76,12 @@ ECO2_VARS = ECO_ROOT=build/eco2 ECO_CONFIG=$(ECO2_CONFIG) ECO_DESIGN=eco/adwa_ac
   ECO_SUBSTITUTE="u_scheduler/pick_ready=u_scheduler/pick_eligible u_scheduler/take_slot_live=u_scheduler/take_slot_ready" \
   ECO_VIEWS_RUN=release_1_3 ECO_VIEWS_COMMIT=views/release_1_3 ECO_FULL_LOAD_MW=34.497
 ECO2 = $(MAKE) --no-print-directory $(ECO2_VARS)
-ECO2_TARGETS := sources bench function synth early gds views views-readback views-readback-bad views-commit image \
+ECO2_TARGETS := sources bench function synth early gds views views-readback views-readback-bad views-commit image changes \
   netlist-checks power-ratio power-breakdown power-full-bad ir-sources check-routed check-routed-bad
 .PHONY: $(addprefix eco2-,$(ECO2_TARGETS))
 
 # The start netlist and database, and release 1.2's sources, come from release 1.2's own targets
-eco2-sources eco2-bench eco2-function eco2-views-readback eco2-views-readback-bad eco2-views-commit eco2-ir-sources eco2-image:
+eco2-sources eco2-bench eco2-function eco2-views-readback eco2-views-readback-bad eco2-views-commit eco2-ir-sources eco2-image eco2-changes:
 	$(ECO2) $(patsubst eco2-%,eco-%,$@)
 
 eco2-early eco2-synth: eco-synth

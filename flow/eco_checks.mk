@@ -21,7 +21,16 @@ ECO_POWER_MAKE = $(MAKE) --no-print-directory POWER_NETLIST=$(ECO_FLOW)/final/ad
 ECO_SIGNOFF_CHECKS = eco-netlist-checks eco-power-ratio eco-power-breakdown eco-power-full-bad eco-ir-sources \
   eco-check-routed eco-check-routed-bad eco-views-readback eco-views-readback-bad
 
-.PHONY: eco-views eco-views-readback eco-views-readback-bad eco-views-commit eco-image $(ECO_SIGNOFF_CHECKS)
+.PHONY: eco-views eco-views-readback eco-views-readback-bad eco-views-commit eco-image eco-changes $(ECO_SIGNOFF_CHECKS)
+
+# The ECO's change list against its start: start cells removed or moved and the clock tree's
+# changes, which the level's [frozen] except names (scripts/eco_changes.py)
+eco-changes: $(ECO_FLOW)/final.odb
+	mkdir -p $(ECO_FLOW)/reports
+	openroad -exit -no_init -python scripts/eco_changes.py dump $(ECO_START) $(ECO_FLOW)/reports/changes_start.tsv
+	openroad -exit -no_init -python scripts/eco_changes.py dump $< $(ECO_FLOW)/reports/changes_final.tsv
+	$(PYTHON) scripts/eco_changes.py compare $(ECO_FLOW)/reports/changes_start.tsv $(ECO_FLOW)/reports/changes_final.tsv \
+	  $(ECO_FLOW)/reports/changes.tsv
 
 # Layout picture with the cells that the ECO added marked, fill and diodes left out as [frozen] counts them
 ECO_START_DEF = $(patsubst %.odb,%/adwa_acq.def,$(ECO_START))
