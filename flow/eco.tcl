@@ -133,6 +133,59 @@ dict for {name net} $touched {
 puts "flow: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
+# Take out chains of new repair buffers, outside the incremental route
+# Round 1 of run release_1_3_h strung up to 37 rebuffer cells in a row, each new one
+# between the driver and the one before, on a start net into the scheduler's slot read
+# data: its worst path read -0.947 ns with 4.5 ns in the chain. With its 219 chained new
+# buffers taken out and their nets routed again, the same database read -0.37 ns on
+# global routes (a trial outside make). remove_buffers inside the incremental route
+# stopped in the global router (GRT-0703), so the chains go after it, and the nets that
+# they leave are routed in a second incremental pass.
+if {$size_new} {
+  set chained [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" || ![string match "*rebuffer*" [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {[$next getPlacementStatus] ne "LOCKED" && [string match "*rebuffer*" [$next getName]] &&
+        [[$next getMaster] getName] eq [[$inst getMaster] getName]} {
+      foreach cell [list $inst $next] {
+        dict set chained [$cell getName] [list [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]]
+      }
+    }
+  }
+  puts "flow: [dict size $chained] chained new repair buffers removed"
+  if {[dict size $chained]} {
+    remove_buffers {*}[dict keys $chained]
+    global_route -start_incremental
+    set marked 0
+    # Whichever of a buffer's two nets survives its removal is marked
+    foreach name [lsort -unique [concat {*}[dict values $chained]]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr marked
+    }
+    puts "flow: $marked nets left by the chains routed again"
+    global_route -end_incremental
+  }
+}
+
 # Route the changed nets
 detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
 
