@@ -1,12 +1,26 @@
-# Spread the ECO's new registers over the clock leaves of their gate, within the fanout limit
+# Give the ECO's new registers clock leaves within the fanout limit and within reach
 #
 # The functional stage clocks each new register from the leaf of its gate's branch
 # with the nearest sink, and a register already moved there counts as a sink, so
 # release 1.3's 53 new registers of run release_1_3_f all joined one buf_4 leaf:
-# 59 sinks over 1.3 mm and 1.39 ns of clock slew. Each leaf over the fanout limit
-# keeps its own registers; its new ones, farthest from its driver first, move to
-# the leaf of the same gate whose driver lies nearest and which has room. The
-# leaves that change lose their wires and are routed again by the round.
+# 59 sinks over 1.3 mm and 1.39 ns of clock slew. Moved to the leaf of their gate
+# whose driver lay nearest and which had room (rounds of run release_1_3_h), they
+# landed up to 1 mm from their leaf drivers, since every leaf near them was full:
+# 110 clock pins read 352 ps of slew at the typical corner against 150 at sign-off,
+# and the scheduler's drain pipe, which the placer strung from the sample loader to
+# the scheduler, hung 1,040 um from its driver.
+#
+# Each leaf keeps its start registers. Its new ones, farthest first, stay while they
+# lie within the reach of its driver and the leaf is within the fanout limit; each
+# other one goes, in this order of preference, to
+# - the nearest leaf of its gate within reach that has room (leaves made here too);
+# - a new leaf buffer at the register, of the master of the nearest start leaf's
+#   driver, on that driver's input net where it has room: a sibling of that leaf;
+# - a copy of its clock gate (same master and enables) at the register, clocked from
+#   the nearest net with room of the ungated tree above the gate, where no leaf of
+#   the gate's tree lies within twice the reach (the drain pipe's first stages);
+# - a new leaf buffer on the nearest net of its tree with room.
+# The nets that change lose their wires and are routed again by the round.
 
 set clock_fanout_limit 8
 set clock_leaf_nets [dict create]
@@ -30,12 +44,21 @@ proc clock_driver {net} {
   return ""
 }
 
+# A register that the ECO added: placed, not locked like the start cells, and no macro
+# (the SRAMs are fixed in place, and the test of this step took them for new registers)
+proc is_new_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$inst getPlacementStatus] eq "PLACED" && [$master isSequential] && ![$master isBlock] &&
+                ![string match *lgcp* [$master getName]] && ![dict exists $::clock_cells_made [$inst getName]]}]
+}
+
 proc is_clock_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# The leaves below the first driver up the tree that is not a buffer (the gate or the root)
-proc gate_leaves {leaf} {
+# The nets below the first driver up the tree that is not a buffer (the gate or the
+# root), that one's own net included; with leaves_only, those that drive no buffer
+proc gate_nets {leaf {leaves_only 1}} {
   set net $leaf
   set driver [clock_driver $net]
   while {$driver ne "" && [is_clock_buffer $driver]} {
@@ -44,7 +67,7 @@ proc gate_leaves {leaf} {
     set net $up
     set driver [clock_driver $net]
   }
-  set leaves {}
+  set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending end]
@@ -59,57 +82,179 @@ proc gate_leaves {leaf} {
         }
       }
     }
-    if {[llength $below]} {
-      lappend pending {*}$below
-    } else {
-      lappend leaves $net
+    lappend pending {*}$below
+    if {!$leaves_only || ![llength $below]} {
+      lappend found $net
     }
   }
-  return $leaves
+  return $found
 }
 
-set spread 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads [clock_loads $net]
-  if {[llength $loads] <= $clock_fanout_limit} continue
+proc gate_leaves {leaf} {
+  return [gate_nets $leaf 1]
+}
+
+set clock_leaf_reach 150.0
+set units [$block getDbUnitsPerMicron]
+set reach [expr {$clock_leaf_reach * $units}]
+set clock_cells_made [dict create]
+
+# The first driver up the tree from a net that is not a buffer
+proc tree_gate {net} {
   set driver [clock_driver $net]
-  if {$driver eq "" || ![is_clock_buffer $driver]} continue
+  while {$driver ne "" && [is_clock_buffer $driver]} {
+    set up [[$driver findITerm A] getNet]
+    if {$up eq "NULL"} break
+    set net $up
+    set driver [clock_driver $net]
+  }
+  return $driver
+}
+
+proc drives_buffer {net} {
+  foreach load [clock_loads $net] {
+    if {[is_clock_buffer [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Distance from a net's driver to a place, in database units
+proc driver_distance {net x y} {
+  lassign [[clock_driver $net] getLocation] net_x net_y
+  return [expr {abs($net_x - $x) + abs($net_y - $y)}]
+}
+
+proc make_clock_cell {kind master input_pins output_pin x y} {
+  global block eco_tag clock_cells_made
+  set name ${eco_tag}_clock_${kind}_[expr {[dict size $clock_cells_made] + 1}]
+  set inst [odb::dbInst_create $block $master $name]
+  dict for {pin net} $input_pins {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm $output_pin] connect $net
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set clock_cells_made $name $net
+  return $net
+}
+
+set counts [dict create kept 0 moved 0 sibling 0 copy 0 leaf 0]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [clock_driver $net] ne "" && [is_clock_buffer [clock_driver $net]]} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [clock_driver $net]
   lassign [$driver getLocation] x y
   set new_sinks {}
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] ne "LOCKED" && [[$inst getMaster] isSequential]} {
-      lassign [$inst getLocation] sink_x sink_y
+  foreach iterm [clock_loads $net] {
+    if {[is_new_register [$iterm getInst]]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
       lappend new_sinks [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $iterm]
     }
   }
-  set count [llength $loads]
+  if {![llength $new_sinks]} continue
+  set count [llength [clock_loads $net]]
+  set gate [tree_gate $net]
   set leaves [gate_leaves $net]
   foreach item [lsort -integer -decreasing -index 0 $new_sinks] {
-    if {$count <= $clock_fanout_limit} break
-    set iterm [lindex $item 1]
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    lassign $item distance iterm
+    if {$distance <= $reach && $count <= $clock_fanout_limit} {
+      dict incr counts kept
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] sink_x sink_y
     set best ""
-    foreach leaf $leaves {
-      if {$leaf eq $net || [llength [clock_loads $leaf]] >= $clock_fanout_limit} continue
-      lassign [[clock_driver $leaf] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $sink_x) + abs($leaf_y - $sink_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $leaf]
+    set nearest ""
+    foreach leaf [concat $leaves [dict values $clock_cells_made]] {
+      if {$leaf eq $net} continue
+      set made [dict exists $clock_cells_made [[clock_driver $leaf] getName]]
+      if {$made && [tree_gate $leaf] ne $gate && [clock_driver $leaf] ne $gate} {
+        # a copy's leaf counts for its own gate only
+        set copy [clock_driver $leaf]
+        if {[string match *lgcp* [[$copy getMaster] getName]] && [[$copy findITerm GATE] getNet] ne [[$gate findITerm GATE] getNet]} continue
+        if {![string match *lgcp* [[$copy getMaster] getName]]} continue
+      }
+      set leaf_distance [driver_distance $leaf $sink_x $sink_y]
+      if {$leaf_distance <= $reach && [llength [clock_loads $leaf]] < $clock_fanout_limit &&
+          ($best eq "" || $leaf_distance < [lindex $best 0])} {
+        set best [list $leaf_distance $leaf]
+      }
+      if {!$made && ($nearest eq "" || $leaf_distance < [lindex $nearest 0])} {
+        set nearest [list $leaf_distance $leaf]
       }
     }
-    if {$best eq ""} {
-      puts "flow: no leaf of [$net getName]'s gate has room for [[$iterm getInst] getName]"
-      break
+    set leaf ""
+    if {$best ne ""} {
+      set leaf [lindex $best 1]
+      dict incr counts moved
+    } elseif {$nearest ne "" && [lindex $nearest 0] <= 2 * $reach} {
+      set leaf_driver [clock_driver [lindex $nearest 1]]
+      set parent [[$leaf_driver findITerm A] getNet]
+      if {$parent ne "NULL" && [llength [clock_loads $parent]] < $clock_fanout_limit} {
+        set leaf [make_clock_cell leaf [$leaf_driver getMaster] [dict create A $parent] X $sink_x $sink_y]
+        dict set clock_leaf_nets [$parent getName] $parent
+        dict incr counts sibling
+        puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a new leaf on [$parent getName], beside [$leaf_driver getName]"
+      }
     }
-    set leaf [lindex $best 1]
+    if {$leaf eq "" && $gate ne "" && [$gate findITerm GCLK] ne "NULL" && ($nearest eq "" || [lindex $nearest 0] > 2 * $reach)} {
+      set clock_in [[$gate findITerm CLK] getNet]
+      set source ""
+      foreach other [gate_nets $clock_in 0] {
+        if {[llength [clock_loads $other]] >= $clock_fanout_limit || [clock_driver $other] eq "" ||
+            [dict exists $clock_cells_made [[clock_driver $other] getName]]} continue
+        set other_distance [driver_distance $other $sink_x $sink_y]
+        if {$source eq "" || $other_distance < [lindex $source 0]} {
+          set source [list $other_distance $other]
+        }
+      }
+      if {$source ne ""} {
+        set pins [dict create CLK [lindex $source 1]]
+        foreach gate_pin [$gate getITerms] {
+          set pin_name [[$gate_pin getMTerm] getName]
+          if {$pin_name ne "CLK" && [$gate_pin isInputSignal] && [$gate_pin getNet] ne "NULL"} {
+            dict set pins $pin_name [$gate_pin getNet]
+          }
+        }
+        set leaf [make_clock_cell gate [$gate getMaster] $pins GCLK $sink_x $sink_y]
+        dict set clock_leaf_nets [[lindex $source 1] getName] [lindex $source 1]
+        dict incr counts copy
+        puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a copy of [$gate getName] on [[lindex $source 1] getName], [expr {[lindex $source 0] / $units}] um away"
+      }
+    }
+    if {$leaf eq ""} {
+      set source ""
+      foreach other [gate_nets $net 0] {
+        if {[llength [clock_loads $other]] >= $clock_fanout_limit || [clock_driver $other] eq "" ||
+            [dict exists $clock_cells_made [[clock_driver $other] getName]]} continue
+        set other_distance [driver_distance $other $sink_x $sink_y]
+        if {$source eq "" || $other_distance < [lindex $source 0]} {
+          set source [list $other_distance $other]
+        }
+      }
+      if {$source eq ""} {
+        puts "flow: no net of the clock tree of [$inst getName] has room for it"
+        continue
+      }
+      set leaf [make_clock_cell leaf [$driver getMaster] [dict create A [lindex $source 1]] X $sink_x $sink_y]
+      dict set clock_leaf_nets [[lindex $source 1] getName] [lindex $source 1]
+      dict incr counts leaf
+      puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a new leaf on [[lindex $source 1] getName], [expr {[lindex $source 0] / $units}] um away"
+    }
     $iterm disconnect
     $iterm connect $leaf
     dict set clock_leaf_nets [$net getName] $net
     dict set clock_leaf_nets [$leaf getName] $leaf
     incr count -1
-    incr spread
   }
 }
-puts "flow: $spread new registers moved to clock leaves with room, [dict size $clock_leaf_nets] leaves changed"
+puts "flow: new registers kept on their leaf [dict get $counts kept], moved to a leaf with room [dict get $counts moved]; new leaf buffers beside a start leaf [dict get $counts sibling], copies of a clock gate [dict get $counts copy], other new leaf buffers [dict get $counts leaf]; [dict size $clock_leaf_nets] clock nets changed"
