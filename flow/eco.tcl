@@ -189,14 +189,19 @@ if {$size_new} {
 # Route the changed nets
 detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
 
-# Take up the nets around any violation left, and route them again, twice at most
+# Take up the nets around any violation left, and route them again, three times at most;
+# from the second time, the ECO's cells beside the violations are padded and legalized
+# again first (the start cells stay locked through the rounds)
 source flow/route_violations.tcl
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set drc_file [open $build/reports/${eco_out}_drc.rpt]
   set left [regexp -all -line {^\s*violation type} [read $drc_file]]
   close $drc_file
   if {!$left} break
   global_route -start_incremental
+  if {$attempt > 1} {
+    spread_violation_cells $build/reports/${eco_out}_drc.rpt [expr {3 * ($attempt - 1)}] [expr {2 * ($attempt - 1)}]
+  }
   route_violation_nets $build/reports/${eco_out}_drc.rpt 3
   global_route -end_incremental
   detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
