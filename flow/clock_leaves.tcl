@@ -14,12 +14,15 @@
 # lie within the reach of its driver and the leaf is within the fanout limit; each
 # other one goes, in this order of preference, to
 # - the nearest leaf of its gate within reach that has room (leaves made here too);
-# - a new leaf buffer at the register, of the master of the nearest start leaf's
-#   driver, on that driver's input net where it has room: a sibling of that leaf;
 # - a copy of its clock gate (same master and enables) at the register, clocked from
 #   the nearest net with room of the ungated tree above the gate, where no leaf of
 #   the gate's tree lies within twice the reach (the drain pipe's first stages);
-# - a new leaf buffer on the nearest net of its tree with room.
+# - a new leaf buffer at the register, a sibling of a start leaf: on the input net of
+#   a leaf driver of its gate's tree that has room, the one whose driver lies nearest.
+# A new leaf first hung on the nearest net with room, a leaf net among them, put one
+# buffer more in front of its registers: in round 2 of run release_1_3_j a new waiting
+# mark's clock came 0.84 ns after its capture register's, and it launched the worst
+# path (-0.287 ns, flow extraction).
 # The nets that change lose their wires and are routed again by the round.
 
 set clock_fanout_limit 8
@@ -143,7 +146,7 @@ proc make_clock_cell {kind master input_pins output_pin x y} {
   return $net
 }
 
-set counts [dict create kept 0 moved 0 sibling 0 copy 0 leaf 0]
+set counts [dict create kept 0 moved 0 sibling 0 copy 0]
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [clock_driver $net] ne "" && [is_clock_buffer [clock_driver $net]]} {
@@ -193,20 +196,24 @@ foreach net $clock_nets {
       }
     }
     set leaf ""
+    # A sibling of a start leaf: the leaf whose driver's input net has room and whose
+    # input net's driver lies nearest, so that the new buffer sits at a leaf's depth
+    set sibling ""
+    foreach other $leaves {
+      set other_driver [clock_driver $other]
+      if {$other_driver eq "" || ![is_clock_buffer $other_driver]} continue
+      set parent [[$other_driver findITerm A] getNet]
+      if {$parent eq "NULL" || [llength [clock_loads $parent]] >= $clock_fanout_limit ||
+          [dict exists $clock_cells_made [[clock_driver $parent] getName]]} continue
+      set parent_distance [driver_distance $parent $sink_x $sink_y]
+      if {$sibling eq "" || $parent_distance < [lindex $sibling 0]} {
+        set sibling [list $parent_distance $other_driver $parent]
+      }
+    }
     if {$best ne ""} {
       set leaf [lindex $best 1]
       dict incr counts moved
-    } elseif {$nearest ne "" && [lindex $nearest 0] <= 2 * $reach} {
-      set leaf_driver [clock_driver [lindex $nearest 1]]
-      set parent [[$leaf_driver findITerm A] getNet]
-      if {$parent ne "NULL" && [llength [clock_loads $parent]] < $clock_fanout_limit} {
-        set leaf [make_clock_cell leaf [$leaf_driver getMaster] [dict create A $parent] X $sink_x $sink_y]
-        dict set clock_leaf_nets [$parent getName] $parent
-        dict incr counts sibling
-        puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a new leaf on [$parent getName], beside [$leaf_driver getName]"
-      }
-    }
-    if {$leaf eq "" && $gate ne "" && [$gate findITerm GCLK] ne "NULL" && ($nearest eq "" || [lindex $nearest 0] > 2 * $reach)} {
+    } elseif {$gate ne "" && [$gate findITerm GCLK] ne "NULL" && ($nearest eq "" || [lindex $nearest 0] > 2 * $reach)} {
       set clock_in [[$gate findITerm CLK] getNet]
       set source ""
       foreach other [gate_nets $clock_in 0] {
@@ -231,24 +238,16 @@ foreach net $clock_nets {
         puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a copy of [$gate getName] on [[lindex $source 1] getName], [expr {[lindex $source 0] / $units}] um away"
       }
     }
+    if {$leaf eq "" && $sibling ne ""} {
+      lassign $sibling parent_distance leaf_driver parent
+      set leaf [make_clock_cell leaf [$leaf_driver getMaster] [dict create A $parent] X $sink_x $sink_y]
+      dict set clock_leaf_nets [$parent getName] $parent
+      dict incr counts sibling
+      puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a new leaf beside [$leaf_driver getName] on [$parent getName], [expr {$parent_distance / $units}] um away"
+    }
     if {$leaf eq ""} {
-      set source ""
-      foreach other [gate_nets $net 0] {
-        if {[llength [clock_loads $other]] >= $clock_fanout_limit || [clock_driver $other] eq "" ||
-            [dict exists $clock_cells_made [[clock_driver $other] getName]]} continue
-        set other_distance [driver_distance $other $sink_x $sink_y]
-        if {$source eq "" || $other_distance < [lindex $source 0]} {
-          set source [list $other_distance $other]
-        }
-      }
-      if {$source eq ""} {
-        puts "flow: no net of the clock tree of [$inst getName] has room for it"
-        continue
-      }
-      set leaf [make_clock_cell leaf [$driver getMaster] [dict create A [lindex $source 1]] X $sink_x $sink_y]
-      dict set clock_leaf_nets [[lindex $source 1] getName] [lindex $source 1]
-      dict incr counts leaf
-      puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a new leaf on [[lindex $source 1] getName], [expr {[lindex $source 0] / $units}] um away"
+      puts "flow: no leaf, input net of a leaf driver or clock gate copy for [$inst getName]"
+      continue
     }
     $iterm disconnect
     $iterm connect $leaf
@@ -257,4 +256,4 @@ foreach net $clock_nets {
     incr count -1
   }
 }
-puts "flow: new registers kept on their leaf [dict get $counts kept], moved to a leaf with room [dict get $counts moved]; new leaf buffers beside a start leaf [dict get $counts sibling], copies of a clock gate [dict get $counts copy], other new leaf buffers [dict get $counts leaf]; [dict size $clock_leaf_nets] clock nets changed"
+puts "flow: new registers kept on their leaf [dict get $counts kept], moved to a leaf with room [dict get $counts moved]; new leaf buffers beside a start leaf [dict get $counts sibling], copies of a clock gate [dict get $counts copy]; [dict size $clock_leaf_nets] clock nets changed"

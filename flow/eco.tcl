@@ -54,6 +54,11 @@ set size_new [expr {[info exists ::env(ADWA_ECO_SIZE_NEW)] && $::env(ADWA_ECO_SI
 set clock_leaf_nets [dict create]
 if {$size_new} {
   source flow/clock_leaves.tcl
+  # Release 1.3's rounds may size cells up: after round 2 of run release_1_3_j, a new
+  # nor2_2 drove 0.124 pF at 0.82 ns of slew on the worst path, held by the functional
+  # stage's limit to cells of the same area. A locked start cell made wider is given its
+  # master back below where it overlaps another.
+  reset_opt_config -limit_sizing_area
 }
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
