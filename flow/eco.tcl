@@ -198,6 +198,7 @@ detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12
 # from the second time, the ECO's cells beside the violations are padded and legalized
 # again first (the start cells stay locked through the rounds)
 source flow/route_violations.tcl
+source flow/spread_violations.tcl
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set drc_file [open $build/reports/${eco_out}_drc.rpt]
   set left [regexp -all -line {^\s*violation type} [read $drc_file]]

@@ -14,8 +14,70 @@ gds = "build/eco2/flow/final.gds"
 [frozen]
 start = "build/eco/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.3 changes only the pick's candidates and adds a waiting-bin register per slot, placed in free sites of release 1.2's layout and clocked from the scheduler's gate"
+# Written from make eco2-changes (scripts/eco_changes.py) on run release_1_3_j's final database:
+# the start cells that the functional stage removes (the old next-state logic of the changed
+# registers and the buffers in front of it), and the clock tree's changes (the new registers, new
+# leaf buffers and copies of the scheduler's clock gate that give them leaves within reach, the
+# gate-skew buffers of the rounds and the start sinks moved behind them, and clock drivers sized up)
+except = [
+  "eco_cell_25", "eco_cell_27", "eco_cell_35", "eco_cell_39", "eco_cell_41", "eco_tap_buffer_12",
+  "u_engine.sequencer._2942_", "u_scheduler._07230_", "u_scheduler._07361_", "u_scheduler._07393_",
+  "u_scheduler._07593_", "u_scheduler._07598_", "u_scheduler._07747_", "u_scheduler._07753_",
+  "u_scheduler._07934_", "u_scheduler._07936_", "u_scheduler._08058_", "u_scheduler._08065_",
+  "u_scheduler._08206_", "u_scheduler._08208_", "u_scheduler._08366_", "u_scheduler._08373_",
+  "u_scheduler.fanout8446", "u_scheduler.fanout8529", "u_scheduler.fanout8530",
+  "u_scheduler.fanout8531", "u_scheduler.fanout8532", "u_scheduler.fanout8533",
+  "u_scheduler.fanout8534", "u_scheduler.fanout8535", "u_scheduler.fanout8536",
+  "u_scheduler.fanout8537", "u_scheduler.fanout8538", "u_scheduler.fanout8539",
+  "u_scheduler.fanout8540", "u_scheduler.fanout8541", "u_scheduler.fanout8542",
+  "u_scheduler.fanout8543", "u_scheduler.fanout8544", "u_scheduler.fanout8545",
+  "u_scheduler.fanout8546", "u_scheduler.fanout8547", "u_scheduler.fanout8567",
+  "u_scheduler.fanout8568", "u_scheduler.fanout8569", "u_scheduler.fanout8570",
+  "u_scheduler.fanout8571", "u_scheduler.fanout8572",
+  "clktier3_1750", "eco2_repair1_clock_gate_1", "eco2_repair1_clock_gate_2",
+  "eco2_repair1_clock_gate_7", "eco2_repair1_clock_leaf_3", "eco2_repair1_clock_leaf_4",
+  "eco2_repair1_clock_leaf_5", "eco2_repair1_clock_leaf_6", "eco2_repair1_clock_leaf_8",
+  "eco2_repair1_clock_leaf_9", "eco2_repair1_gate_skew_1", "eco2_repair1_gate_skew_10",
+  "eco2_repair1_gate_skew_11", "eco2_repair1_gate_skew_12", "eco2_repair1_gate_skew_13",
+  "eco2_repair1_gate_skew_14", "eco2_repair1_gate_skew_15", "eco2_repair1_gate_skew_16",
+  "eco2_repair1_gate_skew_17", "eco2_repair1_gate_skew_18", "eco2_repair1_gate_skew_19",
+  "eco2_repair1_gate_skew_2", "eco2_repair1_gate_skew_20", "eco2_repair1_gate_skew_21",
+  "eco2_repair1_gate_skew_22", "eco2_repair1_gate_skew_23", "eco2_repair1_gate_skew_24",
+  "eco2_repair1_gate_skew_25", "eco2_repair1_gate_skew_26", "eco2_repair1_gate_skew_27",
+  "eco2_repair1_gate_skew_3", "eco2_repair1_gate_skew_4", "eco2_repair1_gate_skew_5",
+  "eco2_repair1_gate_skew_6", "eco2_repair1_gate_skew_7", "eco2_repair1_gate_skew_8",
+  "eco2_repair1_gate_skew_9", "u_engine.replica.gate.latch_gate", "u_engine.samples._10789_",
+  "u_engine.samples._10789__copy81", "u_engine.sequencer._4056_", "u_engine.sequencer._4059_",
+  "u_engine.sequencer._4059__copy103", "u_engine.sequencer._4059__copy104",
+  "u_engine.sequencer._4060_", "u_scheduler.bin_waiting[0]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[10]$_DFFE_PN0P_", "u_scheduler.bin_waiting[11]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[12]$_DFFE_PN0P_", "u_scheduler.bin_waiting[13]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[14]$_DFFE_PN0P_", "u_scheduler.bin_waiting[15]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[1]$_DFFE_PN0P_", "u_scheduler.bin_waiting[2]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[3]$_DFFE_PN0P_", "u_scheduler.bin_waiting[4]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[5]$_DFFE_PN0P_", "u_scheduler.bin_waiting[6]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[7]$_DFFE_PN0P_", "u_scheduler.bin_waiting[8]$_DFFE_PN0P_",
+  "u_scheduler.bin_waiting[9]$_DFFE_PN0P_", "u_scheduler.clear_applied[0]$_DFF_PN0_",
+  "u_scheduler.clear_applied[10]$_DFF_PN0_", "u_scheduler.clear_applied[11]$_DFF_PN0_",
+  "u_scheduler.clear_applied[12]$_DFF_PN0_", "u_scheduler.clear_applied[13]$_DFF_PN0_",
+  "u_scheduler.clear_applied[14]$_DFF_PN0_", "u_scheduler.clear_applied[15]$_DFF_PN0_",
+  "u_scheduler.clear_applied[1]$_DFF_PN0_", "u_scheduler.clear_applied[2]$_DFF_PN0_",
+  "u_scheduler.clear_applied[3]$_DFF_PN0_", "u_scheduler.clear_applied[4]$_DFF_PN0_",
+  "u_scheduler.clear_applied[5]$_DFF_PN0_", "u_scheduler.clear_applied[6]$_DFF_PN0_",
+  "u_scheduler.clear_applied[7]$_DFF_PN0_", "u_scheduler.clear_applied[8]$_DFF_PN0_",
+  "u_scheduler.clear_applied[9]$_DFF_PN0_", "u_scheduler.drain_pipe[0]$_DFF_PN0_",
+  "u_scheduler.drain_pipe[1]$_DFF_PN0_", "u_scheduler.drain_pipe[2]$_DFF_PN0_",
+  "u_scheduler.rename_applied[0]$_DFF_PN0_", "u_scheduler.rename_applied[10]$_DFF_PN0_",
+  "u_scheduler.rename_applied[11]$_DFF_PN0_", "u_scheduler.rename_applied[12]$_DFF_PN0_",
+  "u_scheduler.rename_applied[13]$_DFF_PN0_", "u_scheduler.rename_applied[14]$_DFF_PN0_",
+  "u_scheduler.rename_applied[15]$_DFF_PN0_", "u_scheduler.rename_applied[1]$_DFF_PN0_",
+  "u_scheduler.rename_applied[2]$_DFF_PN0_", "u_scheduler.rename_applied[3]$_DFF_PN0_",
+  "u_scheduler.rename_applied[4]$_DFF_PN0_", "u_scheduler.rename_applied[5]$_DFF_PN0_",
+  "u_scheduler.rename_applied[6]$_DFF_PN0_", "u_scheduler.rename_applied[7]$_DFF_PN0_",
+  "u_scheduler.rename_applied[8]$_DFF_PN0_", "u_scheduler.rename_applied[9]$_DFF_PN0_",
+  "u_scheduler.take_drain$_DFF_PN0_", "u_scheduler.take_waiting$_DFF_PN0_"
+]
+reason = "release 1.3 changes only the pick's candidates and adds a waiting-bin register per slot, placed in free sites of release 1.2's layout and clocked from the scheduler's gate; the cells excepted are those that the functional stage removes (the old next-state logic of the changed registers), the new registers and the clock cells that give them leaves within reach (new leaf buffers, copies of the scheduler's clock gate), the rounds' gate-skew buffers with the start sinks behind them, and clock drivers sized up for slew"
 
 # The cleared-enable hand-off, from the testbench's FIGURE line; the detection hand-off's goal is in the limits
 [[goal]]
