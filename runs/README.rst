@@ -594,3 +594,57 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_3_g_probe2`` (:doc:`release_1_3`)
+     - ``9a5c2e0``
+     - ``signoff run --only equiv`` of the probe configuration: the new spliced netlist (sample loader kept from release 1.2) against ``_g``'s functional stage: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_3_h``, ``_h_probe``, ``_h_signoff`` (:doc:`release_1_3`)
+     - ``9a5c2e0``
+     - functional ECO and two rounds; ``equiv`` and ``[frozen]`` pass on the functional stage and on the final database (except from the change list); slack, clocks and electrical fail
+     - −0.67589
+     - −15.75
+     - −0.029997
+     - none
+     - 0 violations
+     - n/a
+   * - ``release_1_3_i`` (:doc:`release_1_3`)
+     - ``c576bd8``
+     - round 1 on ``_h``'s functional stage, 219 chained buffers removed; stopped on 14 route violations
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 14 violations
+     - n/a
+   * - ``release_1_3_j``, ``_j_signoff`` (:doc:`release_1_3`)
+     - ``93a5dec``
+     - three rounds on ``_h``'s functional stage; ``signoff run --only frozen,equiv,timing,power``: frozen, equiv, electrical, hold and power pass; setup and clock slew fail; ``_j_signoff2``: placement, macros, grid, routing, antenna, ir, structure, crossings, size pass
+     - −0.37737
+     - −4.22
+     - +0.051772
+     - none
+     - 0 violations
+     - n/a
+   * - ``ci_9a5c2e0`` (:doc:`release_1_3`)
+     - ``9a5c2e0``
+     - ``.ci/run`` in a clean clone with an empty home folder: passed, 895 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``ci_f02da13`` (:doc:`release_1_3`)
+     - ``f02da13``
+     - ``.ci/run`` in a clean clone with an empty home folder: passed, 784 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -410,22 +410,209 @@ the detailed route left 6 violations after 12 iterations (shorts of
 ``eco2_net_1028`` and ``net16711`` with VSS, a short and a spacing between
 two sequencer nets). Its check database is kept in the build folder.
 
+Two corrections after ``release_1_3_g``
+---------------------------------------
+
+Both are in ``9a5c2e0``.
+
+- The sample loader keeps release 1.2's synthesis. ``eco_cones.py splice
+  --graft-outputs`` (``ECO_GRAFT_OUTPUTS = 1``, release 1.3 only) keeps the
+  start's synthesis of a changed module whose patch only adds outputs, and
+  copies the new outputs' cones from the patched synthesis into it under
+  new names; a cone must end at registers that drive the same nets in the
+  start, or at input ports. For the sample loader that is ``draining``:
+  3 cells (buffer, NOR, inverter) from ``discard``. The other six changed
+  modules keep their patched synthesis. Run ``release_1_3_g_probe2`` was
+  ``signoff run --only equiv -j 4`` with the probe configuration's
+  ``files.synth`` at the new spliced netlist and ``files.odb`` at
+  ``release_1_3_g``'s functional stage, whose sample loader is release
+  1.2's: ``PASS equiv 6 of 6 items passed, 27 s``. The module's own
+  equality with its RTL rests on ``equiv`` and ``rtl`` of the whole
+  sign-off; the splice proves nothing by itself.
+- Nets around a route violation are routed again
+  (``flow/route_violations.tcl``, in the functional stage and each round):
+  while the detailed route leaves violations, twice at most, every net that
+  a violation names, and every signal net with a pin on a cell within 3 um
+  of one, loses its wires and is marked for the incremental global route,
+  and both routes run again. Tried on round 1's check database of
+  ``release_1_3_g`` outside make (46 nets taken up): the detailed route went
+  from 394 violations in its first iteration to none in its eighth.
+
+Build ``release_1_3_h``
+-----------------------
+
+``make eco2-gds`` in a clean clone of ``9a5c2e0`` (the build folder of
+``release_1_3_g``, whose release 1.1 and 1.2 databases it keeps). The
+matcher wrote 811 new cells and 53 registers (the sample loader's registers
+now match structurally), with no loop. The functional stage added 1,695
+cells and removed 48; its detailed route needed no second pass, and its
+antenna rounds ended clean. The flow's extraction read −2.03 ns setup and
+−0.95 ns hold after it, and −0.95 ns and −0.00 ns after round 1.
+
+Run ``release_1_3_h_probe`` was ``signoff run --only equiv,frozen -j 4`` of
+the probe configuration on the functional stage: ``equiv`` passed (10,548
+registers), and ``[frozen]`` listed 48 removed cells and 53 clock-tree
+changes (the new registers), the same as ``make eco2-changes`` (below).
+Run ``release_1_3_h_signoff`` was ``signoff run signoff/adwa_acq_eco2.toml
+--only frozen,equiv,timing -j 4`` on the final database, with ``[frozen]``
+except filled from the change list (154 names, not committed at that
+build):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 96 s
+   PASS  frozen       7 of 7 items passed, 102 s
+           note: placement: frozen.except allows 48 changes
+           note: clock_tree: frozen.except allows 106 changes
+   PASS  parasitics   3 of 3 items passed, 156 s
+   FAIL  electrical   17 of 19 items passed, 157 s
+           fail slew/func/slow_1p08V_125C: 5 pins over; worst u_engine/spectral/quantized_first[13]$_DFFE_PP_/D 2.569 ns (at most 2.507)
+   FAIL  slack        36 of 39 items passed, 158 s
+           fail setup/func/slow_1p08V_125C: -0.67589 ns (at least 0), u_register_port.u_bridge/access_address[2]$_DFFE_PP_/Q to u_scheduler/slot_rdata[26]$_DFFE_PN0P_/D; 53 of 22260 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.029997 ns (at least 0), u_scheduler/clear_applied[1]$_DFF_PN0_/Q to u_scheduler/bin_waiting[1]$_DFFE_PN0P_/SCD; 1 of 22205 endpoints miss
+   PASS  corners      12 of 12 items passed, 159 s
+   PASS  exceptions   3 of 3 items passed, 280 s
+   PASS  constrained  19 of 19 items passed, 280 s
+   FAIL  clocks       14 of 16 items passed, 280 s
+           fail slew/func/typ_1p20V_25C: 351.61 ps (at most 150), u_scheduler/drain_pipe[0]$_DFF_PN0_/CLK; 110 of 10540 pins over
+   PASS  sdc          21 of 21 items passed, 281 s
+
+``equiv`` and ``[frozen]`` pass for the first time on a release 1.3
+database. What the three failures showed, read from the database and its
+parasitics:
+
+- Setup: round 1's timing repair strung up to 37 ``rebuffer`` cells in a
+  row on a start net into the scheduler's slot read data, each new one
+  between the driver and the one before (219 chained new buffers in all);
+  the worst path after round 1 (−0.947 ns, flow extraction) spent 4.5 ns in
+  one chain. Taking them out of round 1's database and routing their nets
+  again gave −0.37 ns on global routes (a trial outside make). The rounds'
+  ``remove_buffers`` inside the incremental route had stopped in the global
+  router (GRT-0703), so the chains now go after it (``c576bd8``).
+- Clock slew: the rounds spread the new registers over leaves with room,
+  but every leaf near them was full, so they hung up to 1 mm from their leaf
+  drivers: the drain pipe's first stage, which the placer put beside the
+  sample loader, 1,040 um from its leaf driver.
+- Slew: the start net ``u_engine/spectral/_00185_`` (a ``nand2_1`` driving
+  two registers 450 um away) grew from 0.190 pF in release 1.2 to 0.198,
+  0.214 and 0.240 pF over the functional stage and the two rounds, as the
+  detailed route moved it around new wires; round 2's own route left it
+  over the limit with no round after it to buffer it.
+- Hold: one scan-data path between two new registers, 0.03 ns short at the
+  fast corner; the flow's repair, with 0.05 ns of margin, read it met.
+
+The change list
+---------------
+
+``make eco2-changes`` (``scripts/eco_changes.py``, ``733c910``) writes the
+ECO's changes against release 1.2's final database to
+``build/eco2/flow/reports/changes.tsv``: start cells removed or moved, and
+the clock tree's changes (clocked cells added, start cells whose clock comes
+from another driver, clock drivers of another master). ``[frozen]`` except
+in ``signoff/adwa_acq_eco2.toml`` is written from it. On
+``release_1_3_h``'s functional stage it listed the same 48 removed cells and
+53 clock-tree changes that ``[frozen]`` printed in ``release_1_3_h_probe``;
+on its final database, 48 and 106, which ``release_1_3_h_signoff`` took as
+the except list and passed. It is the flow's own record of what the ECO
+did, not a check: ``[frozen]`` judges it.
+
+Builds ``release_1_3_i`` and ``_j``
+-----------------------------------
+
+``release_1_3_i`` (``c576bd8``, chains taken out after the incremental
+route) ran round 1 on ``release_1_3_h``'s functional stage (a copy of its
+build folder): 219 chained buffers removed and their 30 nets routed again,
+and then the detailed route kept 14 Metal2 shorts and a spacing between two
+start nets at one spot (``bin_count[26]`` and a register-file net) through
+its 12 iterations and two routes of the 31 nets within 3 um, so the round
+stopped. On its check database, padding the 4 ECO cells within 3 um of the
+violations by 2 sites, legalizing them again and routing the 15 nets on
+them with the others left no violation after 5 iterations (a trial outside
+make); the rounds now do that from their second route of violations left
+(``7638748``).
+
+``release_1_3_j`` (``93a5dec``: the chains, the clock leaves within reach,
+a third round) ran its rounds on the same functional stage (a copy of the
+folder, make deciding the rest). Round 1 kept 2 new registers on their
+leaf, moved 43 to leaves with room within 150 um, and made 2 sibling leaf
+buffers, 4 other leaf buffers and 3 copies of the scheduler's clock gate
+(for the drain pipe's first two stages, 1,449 and 1,189 um from their
+leaf drivers, and one waiting-bin mark); 182 chained buffers were removed.
+The flow's extraction read −0.79 ns setup and −0.00 ns hold after round 1,
+−0.29 ns and +0.05 ns after round 2; round 3 repaired to −0.11 ns on its
+estimates. ``make eco2-changes`` on its final database listed 48 removed
+cells and 98 clock-tree changes, which ``[frozen]`` except now names
+(``f02da13``). Run ``release_1_3_j_signoff`` was ``signoff run
+signoff/adwa_acq_eco2.toml --only frozen,equiv,timing,power -j 6`` on it:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 90 s
+           note: placement: frozen.except allows 48 changes
+           note: clock_tree: frozen.except allows 98 changes
+   PASS  equiv        6 of 6 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 95 s
+   PASS  electrical   19 of 19 items passed, 96 s
+   FAIL  slack        38 of 39 items passed, 98 s
+           fail setup/func/slow_1p08V_125C: -0.37737 ns (at least 0), u_scheduler/clear_applied[3]$_DFF_PN0_/Q to u_scheduler/stage1[119]$_DFF_PN0_/D; 16 of 22263 endpoints miss, by 4.22 ns in all
+   PASS  corners      12 of 12 items passed, 98 s
+   PASS  constrained  19 of 19 items passed, 214 s
+   FAIL  clocks       14 of 16 items passed, 214 s
+           fail slew/func/typ_1p20V_25C: 223.6 ps (at most 150), u_scheduler/bin_waiting[0]$_DFFE_PN0P_/CLK; 8 of 10540 pins over
+   PASS  exceptions   3 of 3 items passed, 214 s
+   PASS  sdc          21 of 21 items passed, 214 s
+   PASS  power        4 of 4 items passed, 296 s
+   figures: power_mw=53.104 setup_slack_ns=-0.37737 hold_slack_ns=0.051772 ...
+
+Run ``release_1_3_j_signoff2`` was ``--only
+placement,macros,grid,routing,antenna,ir,structure,crossings,size -j 6`` on
+the same database: all nine passed (``ir`` static, with the configuration's
+384 VSS and 376 VDD source points; ``routing``: the router's checker skips
+some LEF58_ENCLOSURE rules). ``drc``, ``lvs``, ``rtl``, ``gatesim`` and the
+bench-based checks were not run on it.
+
+Its figures: cells added 1,968, removed 48, resized 2, none moved; hold
++0.051772 ns (fast corner); worst slew 2.376 ns against 2.507 at the slow
+corner (5.2% under), worst capacitance 286.6 fF against 300
+(``u_engine/fft/_3810_/X``, 4.5% under, short of the 5% target; release
+1.2 read 284 fF); port skew 0.4187 ns (compute clock, slow); mean compute
+insertion 2.7855 ns at the slow corner. The worst path starts at a new
+clear mark whose clock comes 0.84 ns after its capture register's: round 1
+had hung four of its new leaf buffers on the nearest net with room, a leaf
+net among them, one buffer deeper than the leaves around them (read from
+round 2's database, flow extraction: −0.287 ns on the same path). The
+8 pins over the clock slew limit are that leaf's. ``1072b4c`` makes every
+new leaf buffer a sibling of a start leaf and lets the rounds size cells
+up (a new ``nor2_2`` drove 0.124 pF at 0.82 ns of slew on that path); a
+build with it, ``release_1_3_l`` (``f02da13``, rounds on the same
+functional stage), was started and had not ended when this record was
+written.
+
+CI after these changes
+----------------------
+
+``.ci/run`` in a clean clone with an empty home folder passed in 895 s at
+``9a5c2e0`` (run ``ci_9a5c2e0``) and in 784 s at ``f02da13``
+(``ci_f02da13``); the commits after ``f02da13`` change documents and
+``signoff/pending`` only.
+
 What is open
 ------------
 
-Release 1.3 is not signed off. Open, in order:
+Release 1.3 is not signed off. Its best database is ``release_1_3_j``'s
+(``93a5dec``; ``equiv``, ``[frozen]``, electrical, hold and power pass in
+``release_1_3_j_signoff``). Open, in order:
 
-- Clear round 1's six route violations (route those nets again, or give the
-  detailed route more iterations), finish ``release_1_3_g``'s rounds and
-  final stage, run
-  ``frozen,equiv,timing`` and fill ``[frozen]`` except; before the
-  correction, round 1 of ``_f`` left two setup endpoints (−0.27 ns) and
-  one hold endpoint (−0.007 ns).
-- Bring ``equiv`` to a decision on the sample loader's twelve wipe-off
-  registers: keep the loader's start synthesis and give the flag its port
-  there, or take the flag from a module that release 1.3 changes anyway.
-- The cell count stays far above 1% of 59,499 (1,717 added and 212 removed
-  after ``_f``'s functional stage, before the rounds and their clock-leaf,
-  gate-skew and hold cells).
-- The whole sign-off, the record run, views, the picture, the integration
-  figures and the empty-folder build of every release.
+- Setup: −0.37737 ns on 16 endpoints, launched from new registers clocked
+  one buffer deep too many; and the clock slew of that leaf, 223.6 ps on
+  8 pins against 150. ``1072b4c`` answers both; its build
+  ``release_1_3_l`` is to be finished and signed off.
+- Capacitance: 286.6 fF on a start net of the FFT against the 5% target
+  (285 fF), after the rounds' routes moved it.
+- The cell count stays far above 1% of 59,499 (1,968 added and 48 removed
+  in ``release_1_3_j``).
+- The whole sign-off (``drc``, ``lvs``, ``ir``, ``antenna``, ``routing``
+  and the rest), the project's checks on release 1.3's database (power
+  ratios, views read back, routed pins), the record run, views, the
+  picture, the integration figures and the empty-folder build of every
+  release.

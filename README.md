@@ -23,15 +23,11 @@ R62 in `doc/design_review.rst`), and its RTL and testbench patches
 (`eco/rtl_1_3.patch`, `eco/tb_1_3.patch`) pass the bench, mutants and
 coverage (runs `release_1_3_function`, `07550b6`, and
 `release_1_3_function_f`, `e4257ca`). Its ECO on release 1.2's database
-(`make eco2-gds`) is not closed: the sixth build's first repair round read
-−0.27 ns setup and −0.007 ns hold at sign-off (`release_1_3_f1_signoff`,
-`b60335d`), but `equiv` found that build's netlist wrong (77 combinational
-loops at the pick's eligibility), from a fault in the cone matcher's net
-substitution. The matcher is corrected and checks every patch for loops
-(`6792592`); rebuilt with it, the functional stage has no loop and no
-differing register, but 12 of the sample loader's registers stay undecided
-(`release_1_3_g_probe`, `8425125`), and its first repair round stopped on
-six route violations (`release_1_3_g`, `8425125`).
+(`make eco2-gds`) is not closed. Its best build, `release_1_3_j`
+(`93a5dec`), passes `equiv`, `[frozen]`, electrical, hold and power in
+`release_1_3_j_signoff`, and misses setup by 0.377 ns and the clock slew
+limit on 8 pins, both at new registers whose leaf buffer was hung one
+level too deep; the next build (`1072b4c`) was not finished.
 Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
@@ -41,7 +37,7 @@ Release 1.3 is not signed off (`runs/release_1_3.rst`).
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_g` (ECO) | not signed off |
+| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_j` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_3.rst`.
@@ -49,8 +45,8 @@ Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 ## Targets of release 1.3
 
 Release 1.3's own targets and the requirements' targets that its bench
-measures. Layout figures carry over from release 1.2 until release 1.3's
-database closes; release 1.2's are in `runs/release_1_2.rst`.
+measures. Layout figures are those of release 1.3's best database so far,
+which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
 
 | Target | Limit | Release 1.3 | Run, commit | State |
 |---|---|---|---|---|
@@ -59,35 +55,32 @@ database closes; release 1.2's are in `runs/release_1_2.rst`.
 | Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_3_function_f`, `e4257ca` | met |
 | Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_3_function_f`, `e4257ca` | met |
 | RTL coverage | 90% of lines and of branches | 99.08%, 97.19% | `release_1_3_function_f`, `e4257ca` | met |
-| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 1,717 added and 212 removed by the functional stage, before the rounds | `release_1_3_f`, `97042b6` | missed, listed |
-| ECO netlist equal to the patched synthesis (`equiv`) | no difference, no loop | 77 loops, 112 pick registers differ (`release_1_3_f1_signoff`, `b60335d`); corrected matcher: no loop, no difference, 12 loader registers undecided | `release_1_3_g_probe`, `8425125` | failed, listed |
-| Setup and hold, every corner and mode | at least 0 | −0.27079 ns setup (2 endpoints), −0.006541 ns hold, on the netlist with loops (`release_1_3_f1_signoff`, `b60335d`); corrected netlist before its rounds −2.3301 ns setup, −0.79856 ns hold | `release_1_3_g_probe`, `8425125` | missed, listed |
-| `[frozen]`: only listed changes | except list filled | 212 placement and 90 clock-tree changes unlisted | `release_1_3_f1_signoff`, `b60335d` | failed, listed |
-| Route of the repair rounds | no violation | 6 violations after round 1 (shorts to VSS, one spacing) | `release_1_3_g`, `8425125` | failed, listed |
-| Capacitance, slew, power, insertion, IR, DRC, LVS, views | as release 1.2 | sign-off's `electrical` passed (the 5% margin not measured); the rest not run | `release_1_3_f1_signoff`, `b60335d` | open |
+| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 1,968 added, 48 removed, 2 resized | `release_1_3_j_signoff`, `93a5dec` | missed, listed |
+| Start cells moved | none | none | `release_1_3_j_signoff`, `93a5dec` | met |
+| ECO netlist equal to the patched synthesis (`equiv`) | no difference, no loop | all 10,548 registers, 276 outputs, 2,142 macro inputs proved | `release_1_3_j_signoff`, `93a5dec` | met |
+| `[frozen]`: only listed changes | ports, pins, outline, placement, clock tree | passes, 48 removed cells and 98 clock-tree changes listed | `release_1_3_j_signoff`, `93a5dec` | met |
+| Setup and hold, every corner and mode | at least 0 | −0.37737 ns setup (16 endpoints), +0.051772 ns hold | `release_1_3_j_signoff`, `93a5dec` | setup missed, listed |
+| Capacitance and slew, every net and corner | 5% under the limit | slew 2.376 of 2.507 ns (5.2%); capacitance 286.6 of 300 fF (4.5%) | `release_1_3_j_signoff`, `93a5dec` | capacitance missed, listed |
+| Clock slew, typical corner | at most 150 ps | 223.6 ps on 8 pins | `release_1_3_j_signoff`, `93a5dec` | missed, listed |
+| Power, insertion, IR, routing, antenna, DRC, LVS, views | as release 1.2 | `power`, `ir`, `routing`, `antenna` pass; mean insertion 2.7855 ns (slow); DRC, LVS and views not run | `release_1_3_j_signoff`, `_j_signoff2`, `93a5dec` | open |
 
 ## Open items
 
-- **Release 1.3's ECO is not closed.** Six builds (`release_1_3_a`, `e7f90ad`, to `_f`,
-  `97042b6`) took its functional stage from −12.72 to −2.15 ns and a repair
-  round to −0.27 ns (`release_1_3_f1_signoff`, `b60335d`), each change read from the worst paths of the build before:
-  the take-side check and the write decodes in registers, new logic sized
-  before routing, buffers beside start drivers placed after the global
-  placer, new registers spread over clock leaves with room. `equiv` then
-  showed the netlist wrong (loops from the matcher's substitution); the
-  matcher is corrected (`6792592`), and its build `release_1_3_g`
-  (`8425125`) leaves 12 sample
-  loader registers undecided by `equiv`, and its first round stopped on six
-  route violations
-  (`runs/release_1_3.rst`, pending rows in `signoff/pending`).
+- **Release 1.3's ECO is not closed.** Ten builds (`release_1_3_a` to
+  `_j`) took it from −12.72 ns and a wrong netlist to `release_1_3_j`:
+  netlist proved equal, `[frozen]` passing, −0.377 ns setup and 223.6 ps of
+  clock slew on 8 pins, each change read from the paths, the clock tree and
+  the route of the build before (`runs/release_1_3.rst`, pending rows in
+  `signoff/pending`). The clock-leaf correction of `1072b4c` has not been
+  run to its end.
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
   cells, `release_1_3_match_plain`, `b19c011`), the tree kept by net substitution with
   exact marks (634, `release_1_3_c`, `84b7f44`), and marks without compares (242,
   `release_1_3_match_marks`, `867d962`, wrong in function in
   `release_1_3_marks_bench`).
-  The timing fixes then added registers and buffers (1,717 added,
-  `release_1_3_f`, `97042b6`).
+  The timing and clock fixes then added registers and buffers (1,968
+  added, `release_1_3_j`, `93a5dec`).
 - **No empty-folder build of release 1.3**, and no record run for
   `adwa_acq_eco2`; both wait for a closed database.
 - **Mutants, other draws.** `--seed 2` of release 1.3's bench (content of
