@@ -571,6 +571,14 @@ the same database: all nine passed (``ir`` static, with the configuration's
 some LEF58_ENCLOSURE rules). ``drc``, ``lvs``, ``rtl``, ``gatesim`` and the
 bench-based checks were not run on it.
 
+.. figure:: images/release_1_3_j.png
+   :alt: Release 1.3 build j placed and routed, cells coloured by unit and the 1,968 cells that the ECO added in black, most of them in the scheduler at the south-west
+
+   ``make eco2-image`` on ``release_1_3_j``'s final database (``93a5dec``),
+   not signed off: cells coloured by unit, the ECO's cells black. The
+   legend's 1,968 equals ``[frozen]``'s ``cells_added`` in
+   ``release_1_3_j_signoff`` (R54).
+
 Its figures: cells added 1,968, removed 48, resized 2, none moved; hold
 +0.051772 ns (fast corner); worst slew 2.376 ns against 2.507 at the slow
 corner (5.2% under), worst capacitance 286.6 fF against 300
