@@ -641,8 +641,11 @@ none) and the testbench run or flow run that covers it. The runs are those of
        the cells that ``scripts/eco_added.py`` finds added, fill and diodes
        left out as ``[frozen]`` counts them. On release 1.2 it gives 258
        added, 27 removed and 0 resized, the record run's figures.
-     - ``scripts/eco_added.py`` on release 1.2 (258, 27, 0); release 1.3's
-       picture waits for its closed database
+     - ``scripts/eco_added.py`` on release 1.2 (258, 27, 0); on release
+       1.3's best database so far, ``release_1_3_j`` (``93a5dec``, not signed
+       off), ``make eco2-image`` draws 1,968 cells, equal to ``[frozen]``'s
+       ``cells_added`` in ``release_1_3_j_signoff``; the released picture
+       waits for a signed-off database
    * - R55
      - Detections chain aborts within one stall: with ``result_ready`` low,
        bins X (S) and Y (T) of two ended slots wait, two cleared enables leave
