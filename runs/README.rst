@@ -623,7 +623,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_3_j``, ``_j_signoff`` (:doc:`release_1_3`)
      - ``93a5dec``
-     - three rounds on ``_h``'s functional stage; ``signoff run --only frozen,equiv,timing,power``: frozen, equiv, electrical, hold and power pass; setup and clock slew fail; ``_j_signoff2``: placement, macros, grid, routing, antenna, ir, structure, crossings, size pass
+     - three rounds on ``_h``'s functional stage; ``signoff run --only frozen,equiv,timing,power``: frozen, equiv, electrical, hold and power pass; setup and clock slew fail; ``_j_signoff2``: placement, macros, grid, routing, antenna, ir, structure, crossings, size pass; ``_j_power``: idle 8.1%, partial 41.9%, full load 34.867 mW (+1.07%)
      - −0.37737
      - −4.22
      - +0.051772

@@ -579,6 +579,12 @@ bench-based checks were not run on it.
    legend's 1,968 equals ``[frozen]``'s ``cells_added`` in
    ``release_1_3_j_signoff`` (R54).
 
+Run ``release_1_3_j_power`` was ``scripts/power_ratio.py`` with the
+arguments of ``make eco2-power-ratio`` (bars: idle 10%, partial 43%, full
+load within 2% of 34.497 mW) on the same database, at four threads, called
+directly in the build's clone: idle 2.836 mW (8.1%), partial 14.595 mW
+(41.9%, transform busy 33.33%), full load 34.867 mW (+1.07%): PASS.
+
 Its figures: cells added 1,968, removed 48, resized 2, none moved; hold
 +0.051772 ns (fast corner); worst slew 2.376 ns against 2.507 at the slow
 corner (5.2% under), worst capacitance 286.6 fF against 300

@@ -62,6 +62,7 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
 | Setup and hold, every corner and mode | at least 0 | −0.37737 ns setup (16 endpoints), +0.051772 ns hold | `release_1_3_j_signoff`, `93a5dec` | setup missed, listed |
 | Capacitance and slew, every net and corner | 5% under the limit | slew 2.376 of 2.507 ns (5.2%); capacitance 286.6 of 300 fF (4.5%) | `release_1_3_j_signoff`, `93a5dec` | capacitance missed, listed |
 | Clock slew, typical corner | at most 150 ps | 223.6 ps on 8 pins | `release_1_3_j_signoff`, `93a5dec` | missed, listed |
+| Full-load standard-cell power; idle and partial shares | within 2% of 34.497 mW; 10%, 43% | 34.867 mW (+1.07%); 8.1%, 41.9% | `release_1_3_j_power`, `93a5dec` | met |
 | Power, insertion, IR, routing, antenna, DRC, LVS, views | as release 1.2 | `power`, `ir`, `routing`, `antenna` pass; mean insertion 2.7855 ns (slow); DRC, LVS and views not run | `release_1_3_j_signoff`, `_j_signoff2`, `93a5dec` | open |
 
 ## Open items
