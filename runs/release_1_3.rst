@@ -597,10 +597,21 @@ net among them, one buffer deeper than the leaves around them (read from
 round 2's database, flow extraction: −0.287 ns on the same path). The
 8 pins over the clock slew limit are that leaf's. ``1072b4c`` makes every
 new leaf buffer a sibling of a start leaf and lets the rounds size cells
-up (a new ``nor2_2`` drove 0.124 pF at 0.82 ns of slew on that path); a
-build with it, ``release_1_3_l`` (``f02da13``, rounds on the same
-functional stage), was started and had not ended when this record was
-written.
+up (a new ``nor2_2`` drove 0.124 pF at 0.82 ns of slew on that path).
+
+Its build, ``release_1_3_l`` (``f02da13``, rounds on the same functional
+stage in a copy of the folder), made 6 sibling leaf buffers and 3 gate
+copies in round 1, whose repair reached +0.040 ns on its estimates with 89
+cells sized up, 35 buffers and 70 locked start cells made wider (45 of them
+given their master back where they overlapped). Its detailed route then
+left 31 violations, and 32 after a second route of the 90 nets around them
+and after padding and legalizing 20 ECO cells beside them, all in the
+crowded corner of the sequencer and register file at x 670 to 690 um, y 459
+to 477 um, where ``release_1_3_g`` and ``_i`` stopped too. The round was in
+its third try (6 um, 4 sites) when this record was written; the session's
+end stops it. The extra area of the sized cells there is the likely cause
+(``_j``, without sizing, routed clean in all three rounds), which is a
+reading, not a measurement.
 
 CI after these changes
 ----------------------
@@ -619,8 +630,10 @@ Release 1.3 is not signed off. Its best database is ``release_1_3_j``'s
 
 - Setup: −0.37737 ns on 16 endpoints, launched from new registers clocked
   one buffer deep too many; and the clock slew of that leaf, 223.6 ps on
-  8 pins against 150. ``1072b4c`` answers both; its build
-  ``release_1_3_l`` is to be finished and signed off.
+  8 pins against 150. ``1072b4c`` answers both, but its build
+  ``release_1_3_l`` did not route round 1 in the sequencer's crowded
+  corner: keep the sized cells out of it (or limit sizing there), then
+  finish the rounds and sign off.
 - Capacitance: 286.6 fF on a start net of the FFT against the 5% target
   (285 fF), after the rounds' routes moved it.
 - The cell count stays far above 1% of 59,499 (1,968 added and 48 removed

@@ -27,7 +27,8 @@ coverage (runs `release_1_3_function`, `07550b6`, and
 (`93a5dec`), passes `equiv`, `[frozen]`, electrical, hold and power in
 `release_1_3_j_signoff`, and misses setup by 0.377 ns and the clock slew
 limit on 8 pins, both at new registers whose leaf buffer was hung one
-level too deep; the next build (`1072b4c`) was not finished.
+level too deep; the next build (`1072b4c`, `release_1_3_l`) stopped in
+its first round's route.
 Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
@@ -72,8 +73,9 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
   netlist proved equal, `[frozen]` passing, −0.377 ns setup and 223.6 ps of
   clock slew on 8 pins, each change read from the paths, the clock tree and
   the route of the build before (`runs/release_1_3.rst`, pending rows in
-  `signoff/pending`). The clock-leaf correction of `1072b4c` has not been
-  run to its end.
+  `signoff/pending`). The build with the clock-leaf and sizing changes of
+  `1072b4c` (`release_1_3_l`) left 32 route violations in round 1, in the
+  sequencer's crowded corner, and was not finished.
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
   cells, `release_1_3_match_plain`, `b19c011`), the tree kept by net substitution with
