@@ -608,8 +608,8 @@ left 31 violations, and 32 after a second route of the 90 nets around them
 and after padding and legalizing 20 ECO cells beside them, all in the
 crowded corner of the sequencer and register file at x 670 to 690 um, y 459
 to 477 um, where ``release_1_3_g`` and ``_i`` stopped too. The round was in
-its third try (6 um, 4 sites) when this record was written; the session's
-end stops it. The extra area of the sized cells there is the likely cause
+its third try (6 um, 4 sites) when this record was written, and was
+stopped there. The extra area of the sized cells there is the likely cause
 (``_j``, without sizing, routed clean in all three rounds), which is a
 reading, not a measurement.
 
