@@ -650,7 +650,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_3_l`` (:doc:`release_1_3`)
      - ``f02da13``
-     - round 1 on ``_h``'s functional stage with sibling-only new leaves and sizing: +0.040 ns on estimates; 32 route violations left after two routes of the nets around them and padding 20 cells; stopped in its third try
+     - round 1 on ``_h``'s functional stage with sibling-only new leaves and sizing: +0.040 ns on estimates; 32 route violations left after two routes of the nets around them and padding 20 cells; its third try stopped on a fault of ``flow/spread_violations.tcl`` (STA-0127 on a bracketed name)
      - n/a
      - n/a
      - n/a

@@ -607,9 +607,12 @@ given their master back where they overlapped). Its detailed route then
 left 31 violations, and 32 after a second route of the 90 nets around them
 and after padding and legalizing 20 ECO cells beside them, all in the
 crowded corner of the sequencer and register file at x 670 to 690 um, y 459
-to 477 um, where ``release_1_3_g`` and ``_i`` stopped too. The round was in
-its third try (6 um, 4 sites) when this record was written, and was
-stopped there. The extra area of the sized cells there is the likely cause
+to 477 um, where ``release_1_3_g`` and ``_i`` stopped too. Its third try (6 um,
+4 sites) stopped with an error in ``set_placement_padding`` (STA-0127,
+instance ``u_scheduler/clear_applied\[9\]$_DFF_PN0_`` not found): a fault
+of ``flow/spread_violations.tcl``, which passes the cells' names as a Tcl
+list, so names with escaped brackets reach the lookup with their escapes
+doubled; the second try's 20 cells had no such name. Not yet corrected. The extra area of the sized cells there is the likely cause
 (``_j``, without sizing, routed clean in all three rounds), which is a
 reading, not a measurement.
 

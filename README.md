@@ -75,7 +75,8 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
   the route of the build before (`runs/release_1_3.rst`, pending rows in
   `signoff/pending`). The build with the clock-leaf and sizing changes of
   `1072b4c` (`release_1_3_l`) left 32 route violations in round 1, in the
-  sequencer's crowded corner, and was not finished.
+  sequencer's crowded corner; the third try there stopped on a fault of
+  `flow/spread_violations.tcl` with bracketed cell names, not yet corrected.
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
   cells, `release_1_3_match_plain`, `b19c011`), the tree kept by net substitution with
