@@ -657,3 +657,12 @@ area that OpenROAD reports.
      - none
      - 32 violations
      - n/a
+   * - ``release_1_3_mutants_seed2``, ``_seed3`` (:doc:`release_1_3`)
+     - ``07550b6`` (bench content)
+     - the ``--seed 2`` and ``--seed 3`` draws of mutants on release 1.3's bench: 24 and 27 of 30 caught (85% bar: ``--seed 2`` misses)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

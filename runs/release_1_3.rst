@@ -124,8 +124,9 @@ about that logic; coverage reaches all of it. Draws with ``--seed 2`` and
 their survivors included the per-slot compare with the decision's satellite,
 which clears the marks. The ``registers`` run now makes fifteen ready copies
 of one satellite and checks that its detection retires each of them, which
-kills those mutants: the same draws on the bench of ``07550b6`` caught 24
-(under the 85% bar) and 27. Two survivors of ``--seed 2`` are left: the
+kills those mutants: the same draws on the bench of ``07550b6`` (runs
+``release_1_3_mutants_seed2`` and ``_seed3``) caught 24 (under the 85% bar)
+and 27. Two survivors of ``--seed 2`` are left: the
 scheduler's ``stop_pending`` never reset (every use of ``stop_request`` in the
 sequencer needs ``active``, and the first take after a reset clears it) and
 the peak scan's drop term on the queue's second entry (which holds no bin in

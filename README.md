@@ -69,12 +69,13 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
 ## Open items
 
 - **Release 1.3's ECO is not closed.** Ten builds (`release_1_3_a` to
-  `_j`) took it from −12.72 ns and a wrong netlist to `release_1_3_j`:
-  netlist proved equal, `[frozen]` passing, −0.377 ns setup and 223.6 ps of
-  clock slew on 8 pins, each change read from the paths, the clock tree and
+  `_j`) took it from −12.72 ns (`release_1_3_a`, `e7f90ad`) and a wrong netlist
+  to `release_1_3_j` (`release_1_3_j_signoff`, `93a5dec`): netlist proved
+  equal, `[frozen]` passing, −0.377 ns setup and 223.6 ps of clock slew on
+  8 pins, each change read from the paths, the clock tree and
   the route of the build before (`runs/release_1_3.rst`, pending rows in
   `signoff/pending`). The build with the clock-leaf and sizing changes of
-  `1072b4c` (`release_1_3_l`) left 32 route violations in round 1, in the
+  `1072b4c` (`release_1_3_l`, `f02da13`) left 32 route violations in round 1, in the
   sequencer's crowded corner; the third try there stopped on a fault of
   `flow/spread_violations.tcl` with bracketed cell names, not yet corrected.
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
@@ -84,19 +85,21 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
   `release_1_3_match_marks`, `867d962`, wrong in function in
   `release_1_3_marks_bench`).
   The timing and clock fixes then added registers and buffers (1,968
-  added, `release_1_3_j`, `93a5dec`).
+  added, `release_1_3_j_signoff`, `93a5dec`).
 - **No empty-folder build of release 1.3**, and no record run for
   `adwa_acq_eco2`; both wait for a closed database.
 - **Mutants, other draws.** `--seed 2` of release 1.3's bench (content of
-  `07550b6`) catches 24 of 30, under 85%; `--seed 3` catches 27. The
+  `07550b6`) catches 24 of 30, under 85%; `--seed 3` catches 27 (runs
+  `release_1_3_mutants_seed2`, `_seed3`). The
   decision compare that clears the marks is now tested; `stop_pending` never
   reset and the drop term of the scan queue's second entry survive, and are
   argued unobservable at the ports from the RTL, without a proof.
 - **Requirement 8 with three drains (R39)** stays a limit of release 1.2,
-  which the chip takes; release 1.3's bench shows it removed.
+  which the chip takes; release 1.3's bench shows it removed
+  (`release_1_3_function_f`, `e4257ca`).
 - **Density rules** are not run: the block carries no metal fill.
-- **Release 1.1's capacitance margin** is thin (299.3 of 300 fF); release 1.2
-  has 5.3%.
+- **Release 1.1's capacitance margin** is thin (299.3 of 300 fF, `release_1_1`,
+  `6391c80`); release 1.2 has 5.3% (`release_1_2_signoff`, `96164e8`).
 
 ## Using the repository
 
