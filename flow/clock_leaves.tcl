@@ -16,7 +16,8 @@
 # - the nearest leaf of its gate within reach that has room (leaves made here too);
 # - a copy of its clock gate (same master and enables) at the register, clocked from
 #   the nearest net with room of the ungated tree above the gate, where no leaf of
-#   the gate's tree lies within twice the reach (the drain pipe's first stages);
+#   the gate's tree lies within twice the reach (the drain pipe's first stages), with
+#   a leaf buffer of its own behind it;
 # - a new leaf buffer at the register, a sibling of a start leaf: on the input net of
 #   a leaf driver of its gate's tree that has room, the one whose driver lies nearest.
 # A new leaf first hung on the nearest net with room, a leaf net among them, put one
@@ -26,6 +27,10 @@
 # The nets that change lose their wires and are routed again by the round.
 
 set clock_fanout_limit 8
+# A copy of a clock gate drives its registers through a leaf buffer of its own: in run
+# release_1_3_j a copy (sg13g2_slgcp_1, the only size of the gate) drove 8 registers over
+# 75 um itself, and their clock pins read 223.6 ps of slew at the typical corner
+set copy_leaf_master sg13g2_buf_8
 set clock_leaf_nets [dict create]
 
 proc clock_loads {net} {
@@ -180,11 +185,13 @@ foreach net $clock_nets {
     foreach leaf [concat $leaves [dict values $clock_cells_made]] {
       if {$leaf eq $net} continue
       set made [dict exists $clock_cells_made [[clock_driver $leaf] getName]]
+      # a copy's leaf counts for its own gate only, and a net that drives a buffer (a
+      # copy's own output) is no leaf
+      if {$made && [drives_buffer $leaf]} continue
       if {$made && [tree_gate $leaf] ne $gate && [clock_driver $leaf] ne $gate} {
-        # a copy's leaf counts for its own gate only
-        set copy [clock_driver $leaf]
-        if {[string match *lgcp* [[$copy getMaster] getName]] && [[$copy findITerm GATE] getNet] ne [[$gate findITerm GATE] getNet]} continue
-        if {![string match *lgcp* [[$copy getMaster] getName]]} continue
+        set copy [tree_gate $leaf]
+        if {$copy eq "" || ![string match *lgcp* [[$copy getMaster] getName]]} continue
+        if {[[$copy findITerm GATE] getNet] ne [[$gate findITerm GATE] getNet]} continue
       }
       set leaf_distance [driver_distance $leaf $sink_x $sink_y]
       if {$leaf_distance <= $reach && [llength [clock_loads $leaf]] < $clock_fanout_limit &&
@@ -232,8 +239,10 @@ foreach net $clock_nets {
             dict set pins $pin_name [$gate_pin getNet]
           }
         }
-        set leaf [make_clock_cell gate [$gate getMaster] $pins GCLK $sink_x $sink_y]
+        set copy_net [make_clock_cell gate [$gate getMaster] $pins GCLK $sink_x $sink_y]
+        set leaf [make_clock_cell leaf [[ord::get_db] findMaster $copy_leaf_master] [dict create A $copy_net] X $sink_x $sink_y]
         dict set clock_leaf_nets [[lindex $source 1] getName] [lindex $source 1]
+        dict set clock_leaf_nets [$copy_net getName] $copy_net
         dict incr counts copy
         puts "flow: [$inst getName] [expr {$distance / $units}] um from its leaf driver: a copy of [$gate getName] on [[lindex $source 1] getName], [expr {[lindex $source 0] / $units}] um away"
       }

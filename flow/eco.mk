@@ -15,6 +15,8 @@ ECO_DESIGN_FIRST := 0
 ECO_RELAX := 0
 ECO_PLACE := mean
 ECO_SIZE_NEW := 0
+ECO_SIZE_UP := 0
+ECO_CAP_MARGIN := 5
 ECO_GRAFT_OUTPUTS := 0
 ECO_RTL := $(ECO_SOURCES)/rtl
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json,os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
@@ -25,7 +27,7 @@ ECO_REPAIR_ROUNDS ?= 2
 ECO_LAST_ROUND = 10_eco_repair$(ECO_REPAIR_ROUNDS)
 ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) ADWA_ECO_PREFIX=$(ECO_PREFIX) ADWA_ECO_SUBSTITUTE="$(ECO_SUBSTITUTE)" \
   ADWA_ECO_DESIGN_FIRST=$(ECO_DESIGN_FIRST) ADWA_ECO_RELAX=$(ECO_RELAX) ADWA_ECO_PLACE=$(ECO_PLACE) \
-  ADWA_ECO_SIZE_NEW=$(ECO_SIZE_NEW) $(OPENROAD_RUN)
+  ADWA_ECO_SIZE_NEW=$(ECO_SIZE_NEW) ADWA_ECO_SIZE_UP=$(ECO_SIZE_UP) ADWA_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(OPENROAD_RUN)
 
 # Inputs of each ECO stage, which reruns only when the content of one of them changes
 ECO_FUNCTION_INPUTS = $(ECO_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/function_options.txt flow/eco_function.tcl flow/reroute_opens.tcl flow/route_violations.tcl \
@@ -45,7 +47,7 @@ $(eval $(call eco_digest,function,ECO_FUNCTION_INPUTS,$(ECO_START) eco-synth $(E
 # The rounds' options, and the matcher's, as files whose content the stages' digests cover
 $(ECO_BUILD)/repair_options.txt: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@echo "prefix $(ECO_PREFIX) design first $(ECO_DESIGN_FIRST)$(if $(filter 1,$(ECO_SIZE_NEW)), size new 1)" > $@.new
+	@echo "prefix $(ECO_PREFIX) design first $(ECO_DESIGN_FIRST)$(if $(filter 1,$(ECO_SIZE_NEW)), size new 1)$(if $(filter 1,$(ECO_SIZE_UP)), size up 1)$(if $(filter-out 5,$(ECO_CAP_MARGIN)), cap margin $(ECO_CAP_MARGIN))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/function_options.txt: FORCE

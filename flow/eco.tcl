@@ -44,26 +44,35 @@ global_route -start_incremental
 # Release 1.3's new nets joined the scheduler and the peak scan unbuffered, and their
 # slews put 140 gate enables and 246 weak drivers out of reach, after which
 # repair_design stopped in the timer (run release_1_3_a, first try of round 1).
+# Release 1.3 keeps 7% of capacitance margin: run release_1_3_j read 286.6 fF at sign-off
+# on a start net of the FFT (u_engine/fft/_3810_/X) after rounds with 5%, against 285 for
+# its 5% target.
+set cap_margin [expr {[info exists ::env(ADWA_ECO_CAP_MARGIN)] ? $::env(ADWA_ECO_CAP_MARGIN) : 5}]
 if {[info exists ::env(ADWA_ECO_DESIGN_FIRST)] && $::env(ADWA_ECO_DESIGN_FIRST)} {
   estimate_parasitics -placement
-  repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
+  repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin -slew_margin 5
   read_corner_spef $build/$eco_in.spef
   report_worst_slack -max
 }
 set size_new [expr {[info exists ::env(ADWA_ECO_SIZE_NEW)] && $::env(ADWA_ECO_SIZE_NEW)}]
+set size_up [expr {[info exists ::env(ADWA_ECO_SIZE_UP)] && $::env(ADWA_ECO_SIZE_UP)}]
 set clock_leaf_nets [dict create]
 if {$size_new} {
   source flow/clock_leaves.tcl
-  # Release 1.3's rounds may size cells up: after round 2 of run release_1_3_j, a new
-  # nor2_2 drove 0.124 pF at 0.82 ns of slew on the worst path, held by the functional
-  # stage's limit to cells of the same area. A locked start cell made wider is given its
-  # master back below where it overlaps another.
+}
+# With ECO_SIZE_UP = 1 the rounds may size cells up: after round 2 of run release_1_3_j, a
+# new nor2_2 drove 0.124 pF at 0.82 ns of slew on the worst path, held by the functional
+# stage's limit to cells of the same area. A locked start cell made wider is given its
+# master back below where it overlaps another. Round 1 of run release_1_3_l, so made,
+# sized 89 new cells up and widened 70 start cells, and left 31 route violations in the
+# sequencer's corner, where new and start cells fill 90 to 100% of the rows.
+if {$size_up} {
   reset_opt_config -limit_sizing_area
 }
 source flow/clock_slew.tcl
 source flow/gate_skew.tcl
 source flow/weak_drivers.tcl
-repair_design -max_wire_length $max_wire_length -cap_margin 5 -slew_margin 5
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin -slew_margin 5
 # Release 1.3's rounds keep every buffer. Rounds of runs release_1_3_d and _e stopped
 # in the global router at repair_timing's first move (GRT-0703, no route segment at a
 # pin position), and buffer removal, which merges two routed nets, is the first move

@@ -35,9 +35,16 @@ proc spread_violation_cells {drc_report window sites} {
     puts "flow: no cell of the ECO within $window um of the route violations to move"
     return 0
   }
-  set_placement_padding -instances [lmap inst $cells {$inst getName}] -left $sites -right $sites
+  # The padding is set on the database objects: names with escaped brackets, passed to
+  # set_placement_padding -instances as a Tcl list, reached its lookup with their escapes
+  # doubled and stopped the third try of run release_1_3_l (STA-0127)
+  foreach inst $cells {
+    dpl::set_padding_inst $inst $sites $sites
+  }
   detailed_placement
-  set_placement_padding -instances [lmap inst $cells {$inst getName}] -left 0 -right 0
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 0 0
+  }
   set moved 0
   set nets [dict create]
   foreach inst $cells {
