@@ -204,8 +204,10 @@ if {$size_new} {
 detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12 -verbose 1
 
 # Take up the nets around any violation left, and route them again, three times at most;
-# from the second time, the ECO's cells beside the violations are padded and legalized
-# again first (the start cells stay locked through the rounds)
+# the first time, the ECO's cells beside a violation against a supply net are moved from
+# under the supply stripes, and from the second time, the ECO's cells beside the
+# violations are padded and legalized again first (the start cells stay locked through
+# the rounds)
 source flow/route_violations.tcl
 source flow/spread_violations.tcl
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
@@ -216,6 +218,8 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   global_route -start_incremental
   if {$attempt > 1} {
     spread_violation_cells $build/reports/${eco_out}_drc.rpt [expr {3 * ($attempt - 1)}] [expr {2 * ($attempt - 1)}]
+  } else {
+    spread_violation_cells $build/reports/${eco_out}_drc.rpt 3 0 1
   }
   route_violation_nets $build/reports/${eco_out}_drc.rpt 3
   global_route -end_incremental

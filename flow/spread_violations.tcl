@@ -1,4 +1,4 @@
-# Move the new cells beside the violations that a second route left
+# Move the new cells beside the violations that a route left
 # Round 1 of run release_1_3_i kept 14 shorts and spacings on Metal2 between two start
 # nets at one spot after both the detailed route's iterations and a second route of the
 # nets within 3 um: the pins there, new cells among them, left no legal access. Each
@@ -6,35 +6,93 @@
 # start cells stay locked) gets $sites sites of padding on both sides and is legalized
 # again, and the nets on it and on its neighbours are taken up. Returns the number of
 # cells moved. Call it inside an incremental global route.
-proc spread_violation_cells {drc_report window sites} {
+#
+# A violation against a supply net is met by moving the ECO's cells near it out from
+# under the power stripes first, from the first route of violations left. Round 1 of
+# runs release_1_3_m and _n kept a Metal2 short between VSS and a functional-stage net
+# (eco2_net_1028) through all three routes: its driver, a new nor2b_2, lies under a VSS
+# stripe of TopMetal1 (x 685.96 to 689.96 um), whose via stacks fill Metal2 to Metal5 at
+# every rail, and padding it by 2 and 4 sites left it there. Such a cell goes to the
+# nearer side of the stripe, and legalization places it from there.
+proc spread_violation_cells {drc_report window sites {power_only 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set handle [open $drc_report]
   set text [read $handle]
   close $handle
   set boxes {}
-  foreach {all x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [list [expr {round(($x0 - $window) * $units)}] [expr {round(($y0 - $window) * $units)}] \
+  set power_boxes {}
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set corners [list [expr {round(($x0 - $window) * $units)}] [expr {round(($y0 - $window) * $units)}] \
       [expr {round(($x1 + $window) * $units)}] [expr {round(($y1 + $window) * $units)}]]
+    lappend boxes $corners
+    foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        lappend power_boxes $corners
+        break
+      }
+    }
   }
+  if {$power_only} {
+    set boxes $power_boxes
+  }
+  # The supply stripes on the top routing layer of the grid, as x ranges
+  set bands {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$shape getDY] > [$shape getDX]} {
+          lappend bands [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+  }
+  # Sites of the rows, so that a moved cell lies wholly beside the stripe
+  set row [lindex [$block getRows] 0]
+  set row_x [lindex [$row getOrigin] 0]
+  set site_width [[$row getSite] getWidth]
   set cells {}
   set places [dict create]
+  set shifted 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isFiller]} continue
     set box [$inst getBBox]
+    set chosen 0
     foreach corners $boxes {
       lassign $corners x0 y0 x1 y1
       if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
         lappend cells $inst
         dict set places [$inst getName] [$inst getLocation]
+        set chosen 1
         break
       }
+    }
+    if {!$chosen} continue
+    foreach corners $power_boxes {
+      lassign $corners x0 y0 x1 y1
+      if {!([$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0)} continue
+      foreach band $bands {
+        lassign $band band_x0 band_x1
+        if {[$box xMin] >= $band_x1 || [$box xMax] <= $band_x0} continue
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set left [expr {$row_x + int(floor(double($band_x0 - $width - $row_x) / $site_width)) * $site_width}]
+        set right [expr {$row_x + int(ceil(double($band_x1 - $row_x) / $site_width)) * $site_width}]
+        set x [expr {([$box xMin] - $left < $right - [$box xMin]) ? $left : $right}]
+        $inst setLocation $x [$box yMin]
+        incr shifted
+        break
+      }
+      break
     }
   }
   if {![llength $cells]} {
     puts "flow: no cell of the ECO within $window um of the route violations to move"
     return 0
   }
+  puts "flow: [llength $cells] new cells within $window um of the route violations, $shifted of them moved from under a supply stripe"
   # The padding is set on the database objects: names with escaped brackets, passed to
   # set_placement_padding -instances as a Tcl list, reached its lookup with their escapes
   # doubled and stopped the third try of run release_1_3_l (STA-0127)
