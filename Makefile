@@ -72,7 +72,7 @@ eco-early: eco-synth
 ECO2_CONFIG := signoff/adwa_acq_eco2.toml
 ECO2_VARS = ECO_ROOT=build/eco2 ECO_CONFIG=$(ECO2_CONFIG) ECO_DESIGN=eco/adwa_acq_eco2.json \
   ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/rtl_1_3.patch eco/tb_1_3.patch" ECO_BASE_RTL=build/eco/src/rtl \
-  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco2 ECO_DESIGN_FIRST=1 ECO_RELAX=30 ECO_PLACE=global ECO_SIZE_NEW=1 ECO_SIZE_UP=0 ECO_CAP_MARGIN=7 ECO_GRAFT_OUTPUTS=1 ECO_REPAIR_ROUNDS=3 \
+  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco2 ECO_DESIGN_FIRST=1 ECO_RELAX=30 ECO_PLACE=global ECO_SIZE_NEW=1 ECO_SIZE_UP=1 ECO_CAP_MARGIN=7 ECO_GRAFT_OUTPUTS=1 ECO_REPAIR_ROUNDS=3 \
   ECO_SUBSTITUTE="u_scheduler/pick_ready=u_scheduler/pick_eligible u_scheduler/take_slot_live=u_scheduler/take_slot_ready" \
   ECO_VIEWS_RUN=release_1_3 ECO_VIEWS_COMMIT=views/release_1_3 ECO_FULL_LOAD_MW=34.497
 ECO2 = $(MAKE) --no-print-directory $(ECO2_VARS)

@@ -65,7 +65,10 @@ if {$size_new} {
 # stage's limit to cells of the same area. A locked start cell made wider is given its
 # master back below where it overlaps another. Round 1 of run release_1_3_l, so made,
 # sized 89 new cells up and widened 70 start cells, and left 31 route violations in the
-# sequencer's corner, where new and start cells fill 90 to 100% of the rows.
+# sequencer's corner, where new and start cells fill 90 to 100% of the rows. Without it
+# (ECO_SIZE_UP = 0), round 1 of run release_1_3_m repaired to -0.630 ns on its estimates
+# with 377 buffers, against +0.040 ns with sizing in run release_1_3_n; release 1.3
+# sizes up, and its route violations are met below.
 if {$size_up} {
   reset_opt_config -limit_sizing_area
 }

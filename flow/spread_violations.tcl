@@ -13,7 +13,59 @@
 # (eco2_net_1028) through all three routes: its driver, a new nor2b_2, lies under a VSS
 # stripe of TopMetal1 (x 685.96 to 689.96 um), whose via stacks fill Metal2 to Metal5 at
 # every rail, and padding it by 2 and 4 sites left it there. Such a cell goes to the
-# nearer side of the stripe, and legalization places it from there.
+# nearest free place in its row clear of the stripes.
+# The free place nearest to a cell, in its own row or within two rows of it, on the site
+# grid, clear of every other cell and of the supply stripes, within 60 um: a list of x, y
+# and the row's orientation, empty if there is none. Legalization put cells moved only to
+# a stripe's edge back in the place that they had left.
+proc free_site {block inst bands row_x site_width} {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+  set start [expr {$row_x + int(round(double([$box xMin] - $row_x) / $site_width)) * $site_width}]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - [$box yMin]) > 2 * $height + 10 || [$row_box yMax] - [$row_box yMin] != $height} continue
+    set y0 [$row_box yMin]
+    set y1 [$row_box yMax]
+    set taken $bands
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [[$other getMaster] isFiller]} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] >= $y1 || [$other_box yMax] <= $y0} continue
+      if {[$other_box xMax] < [$box xMin] - $reach - $width || [$other_box xMin] > [$box xMax] + $reach} continue
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+    set dy [expr {abs($y0 - [$box yMin])}]
+    for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      if {$best ne "" && $step * $site_width + $dy >= [lindex $best 0]} break
+      set found ""
+      foreach x [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set free 1
+        foreach range $taken {
+          lassign $range x0 x1
+          if {$x < $x1 && $x + $width > $x0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $x
+          break
+        }
+      }
+      if {$found ne ""} {
+        set best [list [expr {$step * $site_width + $dy}] $found $y0 [$row getOrient]]
+        break
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 proc spread_violation_cells {drc_report window sites {power_only 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -77,12 +129,13 @@ proc spread_violation_cells {drc_report window sites {power_only 0}} {
       foreach band $bands {
         lassign $band band_x0 band_x1
         if {[$box xMin] >= $band_x1 || [$box xMax] <= $band_x0} continue
-        set width [expr {[$box xMax] - [$box xMin]}]
-        set left [expr {$row_x + int(floor(double($band_x0 - $width - $row_x) / $site_width)) * $site_width}]
-        set right [expr {$row_x + int(ceil(double($band_x1 - $row_x) / $site_width)) * $site_width}]
-        set x [expr {([$box xMin] - $left < $right - [$box xMin]) ? $left : $right}]
-        $inst setLocation $x [$box yMin]
-        incr shifted
+        set spot [free_site $block $inst $bands $row_x $site_width]
+        if {$spot ne ""} {
+          lassign $spot x y orient
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          incr shifted
+        }
         break
       }
       break

@@ -7,6 +7,10 @@
 #
 #   openroad -exit -no_init -python scripts/eco_changes.py dump DB TSV
 #   python3 scripts/eco_changes.py compare START.tsv FINAL.tsv OUT.tsv
+#   python3 scripts/eco_changes.py except CHANGES.tsv
+#
+# 'except' prints the change list's names as the TOML array that a [frozen] table's
+# except holds, sorted, a hundred characters a line at most.
 import sys
 
 
@@ -82,11 +86,30 @@ def compare(start_path, final_path, out_path):
           else "eco_changes: no change")
 
 
+def except_array(changes_path):
+    names = sorted({line.split("\t")[0] for line in open(changes_path) if line.strip()})
+    if not names:
+        raise SystemExit(f"eco_changes: {changes_path} names no change")
+    lines, line = [], " "
+    for name in names:
+        item = f' "{name}",'
+        if len(line) + len(item) > 100:
+            lines.append(line.rstrip())
+            line = " "
+        line += item
+    lines.append(line.rstrip().rstrip(","))
+    print("except = [")
+    print("\n".join(lines))
+    print("]")
+
+
 def main(argv):
     if len(argv) == 3 and argv[0] == "dump":
         dump(argv[1], argv[2])
     elif len(argv) == 4 and argv[0] == "compare":
         compare(*argv[1:])
+    elif len(argv) == 2 and argv[0] == "except":
+        except_array(argv[1])
     else:
         raise SystemExit(__doc__ if __doc__ else "usage: dump DB TSV | compare START FINAL OUT")
 
