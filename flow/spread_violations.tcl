@@ -74,15 +74,26 @@ proc spread_violation_cells {drc_report window sites {power_only 0}} {
   close $handle
   set boxes {}
   set power_boxes {}
+  set power_nets [dict create]
   foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     set corners [list [expr {round(($x0 - $window) * $units)}] [expr {round(($y0 - $window) * $units)}] \
       [expr {round(($x1 + $window) * $units)}] [expr {round(($y1 + $window) * $units)}]]
     lappend boxes $corners
+    set signal_nets {}
+    set power 0
     foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
-        lappend power_boxes $corners
-        break
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] in {POWER GROUND}} {
+        set power 1
+      } else {
+        lappend signal_nets $net
+      }
+    }
+    if {$power} {
+      lappend power_boxes $corners
+      foreach net $signal_nets {
+        dict set power_nets [$net getName] 1
       }
     }
   }
@@ -112,20 +123,37 @@ proc spread_violation_cells {drc_report window sites {power_only 0}} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isFiller]} continue
     set box [$inst getBBox]
-    set chosen 0
+    # A cell on the signal net of a violation against a supply net counts wherever it lies:
+    # in the third try of release_1_3_n the short stayed after the net's driver had moved,
+    # at its load, which lay under the same stripe 11 um away
+    set on_power_net 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $power_nets [$net getName]]} {
+        set on_power_net 1
+        break
+      }
+    }
+    set chosen $on_power_net
     foreach corners $boxes {
       lassign $corners x0 y0 x1 y1
       if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        lappend cells $inst
-        dict set places [$inst getName] [$inst getLocation]
         set chosen 1
         break
       }
     }
     if {!$chosen} continue
+    lappend cells $inst
+    dict set places [$inst getName] [$inst getLocation]
+    set near_power $on_power_net
     foreach corners $power_boxes {
       lassign $corners x0 y0 x1 y1
-      if {!([$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0)} continue
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set near_power 1
+        break
+      }
+    }
+    if {$near_power} {
       foreach band $bands {
         lassign $band band_x0 band_x1
         if {[$box xMin] >= $band_x1 || [$box xMax] <= $band_x0} continue
@@ -138,7 +166,6 @@ proc spread_violation_cells {drc_report window sites {power_only 0}} {
         }
         break
       }
-      break
     }
   }
   if {![llength $cells]} {
