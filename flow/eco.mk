@@ -32,7 +32,7 @@ ECO_RUN = ADWA_FLOW_SDC=1 ADWA_BUILD=$(ECO_BUILD) ADWA_ECO_PREFIX=$(ECO_PREFIX) 
 # Inputs of each ECO stage, which reruns only when the content of one of them changes
 ECO_FUNCTION_INPUTS = $(ECO_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/function_options.txt flow/eco_function.tcl flow/reroute_opens.tcl flow/route_violations.tcl \
   scripts/eco_cones.py scripts/netlist.py scripts/check_routed.py $(FLOW_COMMON)
-ECO_REPAIR_INPUTS = $(ECO_BUILD)/repair_options.txt flow/eco.tcl flow/clock_leaves.tcl flow/route_violations.tcl flow/spread_violations.tcl flow/extract.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl \
+ECO_REPAIR_INPUTS = $(ECO_BUILD)/repair_options.txt flow/eco.tcl flow/clock_leaves.tcl flow/route_violations.tcl flow/spread_violations.tcl flow/route_fresh.tcl flow/extract.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl \
   flow/gate_skew.tcl flow/weak_drivers.tcl scripts/check_routed.py $(FLOW_COMMON)
 ECO_FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 

@@ -213,11 +213,21 @@ detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -droute_end_iter 12
 # the rounds)
 source flow/route_violations.tcl
 source flow/spread_violations.tcl
+# A set of violations that an attempt left as it found them ends the attempts: the round's
+# database then goes to a route in a session of its own (below)
+set last_boxes ""
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set drc_file [open $build/reports/${eco_out}_drc.rpt]
-  set left [regexp -all -line {^\s*violation type} [read $drc_file]]
+  set drc_text [read $drc_file]
   close $drc_file
+  set left [regexp -all -line {^\s*violation type} $drc_text]
   if {!$left} break
+  set boxes [lsort [regexp -all -inline -line {bbox = .*$} $drc_text]]
+  if {$boxes eq $last_boxes} {
+    puts "flow: the $left route violations left stand as the attempt before found them"
+    break
+  }
+  set last_boxes $boxes
   global_route -start_incremental
   if {$attempt > 1} {
     spread_violation_cells $build/reports/${eco_out}_drc.rpt [expr {3 * ($attempt - 1)}] [expr {2 * ($attempt - 1)}]
@@ -250,6 +260,13 @@ close $drc_file
 write_db $build/${eco_out}_check.odb
 set opens [catch {exec openroad -exit -no_init -python scripts/check_routed.py $build/${eco_out}_check.odb >@ stdout 2>@ stderr}]
 puts "flow: ECO leaves $violations route violations, $antenna_nets antenna nets, open pins [expr {$opens ? "found" : "none"}]"
+# Route violations left are routed and judged again in a session of its own, which saves
+# the round (flow/route_fresh.tcl); antennas and opens stop the round here
+if {$violations && !$antenna_nets && !$opens} {
+  exec env ADWA_ROUTE_FRESH_IN=${eco_out}_check ADWA_ROUTE_FRESH_OUT=$eco_out \
+    openroad -exit -no_init -threads [ord::thread_count] -log $build/logs/${eco_out}_fresh.log flow/route_fresh.tcl >@ stdout 2>@ stderr
+  exit
+}
 if {$violations || $antenna_nets || $opens} {
   error "ECO left route violations, antennas or opens"
 }

@@ -37,7 +37,7 @@ DETAIL_PLACE_INPUTS = $(FLOW_BUILD)/6_global_place.odb flow/detail_place.tcl $(F
 CLOCK_TREE_INPUTS = $(FLOW_BUILD)/7_detail_place.odb flow/clock_tree.tcl flow/tree_lib.tcl flow/clock_structure.tcl flow/clock_sinks.tcl flow/clock_report.tcl $(FLOW_COMMON)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
 DETAIL_ROUTE_INPUTS = $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef flow/eco.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl flow/gate_skew.tcl flow/weak_drivers.tcl scripts/check_routed.py $(FLOW_COMMON)
+ECO_INPUTS = $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef flow/eco.tcl flow/route_violations.tcl flow/spread_violations.tcl flow/route_fresh.tcl flow/port_hold.tcl flow/long_nets.tcl flow/clock_slew.tcl flow/gate_skew.tcl flow/weak_drivers.tcl scripts/check_routed.py $(FLOW_COMMON)
 PORT_SKEW_INPUTS = $(FLOW_BUILD)/10_eco4.odb flow/eco_port_skew.tcl flow/clock_report.tcl flow/tree_lib.tcl scripts/check_routed.py $(FLOW_COMMON)
 FINAL_INPUTS = $(FLOW_BUILD)/10_eco5.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 
