@@ -560,7 +560,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_3_f``, ``release_1_3_f1`` (:doc:`release_1_3`)
      - ``97042b6``, RTL ``e4257ca``, stage end ``9340b9c``, rounds ``b60335d``
-     - functional ECO −2.15 ns; round 1, final stage on it in a copy (``_f1``); round 2 stopped when the session's results were written
+     - functional ECO −2.15 ns; round 1, final stage on it in a copy (``_f1``); round 2 stopped when these results were written
      - −0.27 (round 1, extracted)
      - −0.40
      - −0.01
@@ -656,6 +656,42 @@ area that OpenROAD reports.
      - n/a
      - none
      - 32 violations
+     - n/a
+   * - ``release_1_3_m`` (:doc:`release_1_3`)
+     - ``c263df7``, ``bc83799``
+     - round 1 on ``_h``'s functional stage without sizing up: −0.630 ns on its estimates after repair; 4 route violations left (a VSS short of ``eco2_net_1028`` under a supply stripe); stopped, not run further
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 4 violations
+     - n/a
+   * - ``release_1_3_n``, tries 1 to 4 (:doc:`release_1_3`)
+     - ``c263df7`` to ``77dbd22``
+     - round 1 on ``_h``'s functional stage with sizing up: +0.040 ns on its estimates after repair; one VSS short of ``eco2_net_1028`` left in every try (stripe padding, moves to the stripe's edge, then of driver and load out of the stripe)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 1 violation
+     - n/a
+   * - ``release_1_3_n_fresh`` (:doc:`release_1_3`)
+     - ``77dbd22``
+     - detailed route (3 iterations at most) of try 4's round-1 check database in a new OpenROAD process: no violation from the first iteration on
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 violations
+     - n/a
+   * - ``ci_db38595`` (:doc:`release_1_3`)
+     - ``db38595``
+     - ``.ci/run`` in a clean clone with an empty home folder, beside a round at 8 threads: passed, 1,068 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
    * - ``release_1_3_mutants_seed2``, ``_seed3`` (:doc:`release_1_3`)
      - ``07550b6`` (bench content)

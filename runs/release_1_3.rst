@@ -252,7 +252,7 @@ by ``make -o``, at eight threads.
        from the stage's check database, see below)
      - round 1: 51 new registers moved off one overloaded clock leaf,
        −0.27 ns setup (TNS −0.40 ns, two endpoints), −0.01 ns hold;
-       round 2 running at the end of the session
+       round 2 running when these results were written
 
 The worst path of ``release_1_3_b`` runs from the peak scan's
 ``decision_satellite[7]`` through its compare with a queue entry, the
@@ -596,7 +596,9 @@ clear mark whose clock comes 0.84 ns after its capture register's: round 1
 had hung four of its new leaf buffers on the nearest net with room, a leaf
 net among them, one buffer deeper than the leaves around them (read from
 round 2's database, flow extraction: −0.287 ns on the same path). The
-8 pins over the clock slew limit are that leaf's. ``1072b4c`` makes every
+8 pins over the clock slew limit are those of a gate copy, not that
+leaf's, as this record first read them (see builds ``_m`` and ``_n``
+below). ``1072b4c`` makes every
 new leaf buffer a sibling of a start leaf and lets the rounds size cells
 up (a new ``nor2_2`` drove 0.124 pF at 0.82 ns of slew on that path).
 
@@ -617,33 +619,106 @@ doubled; the second try's 20 cells had no such name. Not yet corrected. The extr
 (``_j``, without sizing, routed clean in all three rounds), which is a
 reading, not a measurement.
 
+Builds ``release_1_3_m`` and ``_n``
+-----------------------------------
+
+Three readings of ``release_1_3_j``'s final database set the changes that
+these builds carry (STA outside make on the database with
+``release_1_3_j_signoff``'s slow-corner parasitics):
+
+- The worst paths start at new clear marks (``clear_applied[3]`` and
+  ``[11]``) clocked 3.53 ns after the edge against 2.69 ns at their
+  capture registers: the leaf that round 1 had hung on a leaf net.
+  ``1072b4c`` makes every new leaf a sibling of a start leaf.
+- The 8 clock pins over the slew limit are not that leaf's, as the
+  record above first read them, but those of a copy of the scheduler's
+  clock gate (``eco2_repair1_clock_gate_7``, an ``sg13g2_slgcp_1``, the
+  gate's only size), which drove 8 registers over 75 um itself. A copy now
+  drives its registers through a ``sg13g2_buf_8`` leaf of its own
+  (``c263df7``).
+- The worst capacitance, 286.6 fF on ``u_engine/fft/_3810_/X``, is a start
+  net that the rounds routed again. Release 1.3's rounds keep 7% of
+  capacitance margin in design repair instead of 5% (``ECO_CAP_MARGIN``,
+  ``c263df7``); release 1.1's and 1.2's rounds keep 5%.
+
+``c263df7`` also makes sizing up in the rounds an option of its own
+(``ECO_SIZE_UP``) and sets the padding of cells beside route violations on
+the database objects, so that bracketed names no longer stop it.
+``release_1_3_m`` (``ECO_SIZE_UP=0``) and ``release_1_3_n``
+(``ECO_SIZE_UP=1``) ran round 1 side by side at 8 threads each, on
+``release_1_3_h``'s functional stage (copies of its build folder, make
+deciding the rest). Both made 6 sibling leaf buffers and 3 gate copies,
+each with its leaf buffer. Repair reached −0.630 ns on its estimates in
+``_m`` (377 buffers, 225 chained ones taken out after the route) and
++0.040 ns in ``_n`` (89 cells sized up, 35 buffers; 70 locked start cells
+made wider, 45 of them given their master back where they overlapped).
+The detailed route left 4 violations in ``_m`` and 1 in ``_n``, all on
+``eco2_net_1028``, a functional-stage net whose new driver (a
+``nor2b_2``) lies under a VSS stripe of TopMetal1 (x 685.96 to 689.96 um),
+where via stacks fill Metal2 to Metal5 at every rail: a Metal2 short with
+VSS. Padding the cells beside it by 2 and then 4 sites kept it, so the
+first tries were stopped. From the first route of violations left, the
+ECO's cells beside a violation against a supply net now leave the
+stripes. ``bc83799`` set them at the stripe's edge, and legalization put
+the driver back where it had been (second try of ``_n``). ``db38595`` puts
+each in the nearest free place of its row or of the two rows on either
+side, clear of every cell and stripe (on the functional stage, a trial
+outside make, the driver went 38 um west and one row up); in the third
+try of ``_n`` the driver so left the stripe, and the short stayed at the
+same place through two more routes, on the same net, whose load (a new
+``a22oi_1``, 11 um south) lay under the same stripe. ``77dbd22`` moves
+every ECO cell on the signal net of such a violation out from under the
+stripes, wherever it lies (the trial: driver and load both moved, 38 and
+31 um). ``db38595`` also makes sizing up release 1.3's setting, and
+``_m`` was not run further.
+
+In the fourth try of ``_n`` (``77dbd22``) the first route of violations
+left moved both cells of ``eco2_net_1028`` out from under the stripe (38
+and 31 um away), and yet the short stayed at the same coordinates through
+that route, two more with padding and both antenna routes, with no
+iteration spending time on it, so the round stopped on it. Its check
+database, read back, holds no shape of ``eco2_net_1028`` and no guide of it
+within 30 um of the spot (a script outside make, reading every wire there),
+and ``release_1_3_n_fresh``, a detailed route of that database in a new
+OpenROAD process (3 iterations at most, 8 threads), read no violation from
+its first iteration on. The router kept the net's old shapes in its own
+state across the round's routes, after the database had lost them: the
+violation was the router's, not the layout's. ``b29bf73`` therefore ends the
+attempts when one leaves the violations exactly as it found them, and has
+a round that ends with route violations (and no antenna or open) routed
+and judged again in a process of its own (``flow/route_fresh.tcl``), which
+then saves the round.
+
 CI after these changes
 ----------------------
 
 ``.ci/run`` in a clean clone with an empty home folder passed in 895 s at
 ``9a5c2e0`` (run ``ci_9a5c2e0``) and in 784 s at ``f02da13``
 (``ci_f02da13``); the commits after ``f02da13`` change documents and
-``signoff/pending`` only.
+``signoff/pending`` only. At ``db38595`` it passed in 1,068 s
+(``ci_db38595``), run beside a round at 8 threads; the commits after it
+change the rounds' scripts, which CI does not run.
 
 What is open
 ------------
 
-Release 1.3 is not signed off. Its best database is ``release_1_3_j``'s
-(``93a5dec``; ``equiv``, ``[frozen]``, electrical, hold and power pass in
-``release_1_3_j_signoff``). Open, in order:
+Release 1.3 is not signed off. Its best routed database is still
+``release_1_3_j``'s (``93a5dec``; ``equiv``, ``[frozen]``, electrical, hold
+and power pass in ``release_1_3_j_signoff``). Open, in order:
 
-- Setup: −0.37737 ns on 16 endpoints, launched from new registers clocked
-  one buffer deep too many; and the clock slew of that leaf, 223.6 ps on
-  8 pins against 150. ``1072b4c`` answers both, but its build
-  ``release_1_3_l`` did not route round 1 in the sequencer's crowded
-  corner: keep the sized cells out of it (or limit sizing there), then
-  finish the rounds and sign off.
-- Capacitance: 286.6 fF on a start net of the FFT against the 5% target
-  (285 fF), after the rounds' routes moved it.
+- Rounds 1 to 3 of ``release_1_3_n`` with ``b29bf73`` (sibling leaves, gate
+  copies with their own leaf, sizing up, 7% capacitance margin, cells moved
+  out from under the supply stripes, the route in a process of its own),
+  its final database, ``make eco2-changes`` and ``[frozen]`` except written
+  again from it (``scripts/eco_changes.py except``), then ``signoff run
+  --only frozen,equiv,timing,power``: setup, clock slew and capacitance are
+  judged there.
 - The cell count stays far above 1% of 59,499 (1,968 added and 48 removed
   in ``release_1_3_j``).
 - The whole sign-off (``drc``, ``lvs``, ``ir``, ``antenna``, ``routing``
   and the rest), the project's checks on release 1.3's database (power
   ratios, views read back, routed pins), the record run, views, the
   picture, the integration figures and the empty-folder build of every
-  release.
+  release. The empty-folder build now takes release 1.3's functional stage
+  and three rounds on top of releases 1.1 and 1.2 (about 45 minutes for the
+  stage and 45 to 60 for each round at 8 threads here), so it runs with nothing beside it.

@@ -25,10 +25,13 @@ coverage (runs `release_1_3_function`, `07550b6`, and
 `release_1_3_function_f`, `e4257ca`). Its ECO on release 1.2's database
 (`make eco2-gds`) is not closed. Its best build, `release_1_3_j`
 (`93a5dec`), passes `equiv`, `[frozen]`, electrical, hold and power in
-`release_1_3_j_signoff`, and misses setup by 0.377 ns and the clock slew
-limit on 8 pins, both at new registers whose leaf buffer was hung one
-level too deep; the next build (`1072b4c`, `release_1_3_l`) stopped in
-its first round's route.
+`release_1_3_j_signoff`, and misses setup by 0.377 ns (a new leaf one
+level too deep), the clock slew limit on 8 pins (a gate copy driving its
+registers itself) and the 5% capacitance target (286.6 fF). The rounds now
+carry a fix for each (`1072b4c`, `c263df7`, `db38595`); their build
+`release_1_3_n` repairs round 1 to +0.040 ns on its estimates, and was
+held in round 1 by a route violation that only the router's state kept
+(`b29bf73` routes such a round again in a process of its own).
 Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
@@ -38,7 +41,7 @@ Release 1.3 is not signed off (`runs/release_1_3.rst`).
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_j` (ECO) | not signed off |
+| 1.3 | not released | `release_1_3_function`, `_function_f` (bench), `release_1_3_a` to `_n` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_3.rst`.
@@ -68,16 +71,18 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
 
 ## Open items
 
-- **Release 1.3's ECO is not closed.** Ten builds (`release_1_3_a` to
-  `_j`) took it from −12.72 ns (`release_1_3_a`, `e7f90ad`) and a wrong netlist
+- **Release 1.3's ECO is not closed.** Builds `release_1_3_a` to `_j`
+  took it from −12.72 ns (`release_1_3_a`, `e7f90ad`) and a wrong netlist
   to `release_1_3_j` (`release_1_3_j_signoff`, `93a5dec`): netlist proved
-  equal, `[frozen]` passing, −0.377 ns setup and 223.6 ps of clock slew on
-  8 pins, each change read from the paths, the clock tree and
-  the route of the build before (`runs/release_1_3.rst`, pending rows in
-  `signoff/pending`). The build with the clock-leaf and sizing changes of
-  `1072b4c` (`release_1_3_l`, `f02da13`) left 32 route violations in round 1, in the
-  sequencer's crowded corner; the third try there stopped on a fault of
-  `flow/spread_violations.tcl` with bracketed cell names, not yet corrected.
+  equal, `[frozen]` passing, −0.377 ns setup, 223.6 ps of clock slew on
+  8 pins and 286.6 fF of capacitance, each change read from the paths, the
+  clock tree and the route of the build before (`runs/release_1_3.rst`,
+  pending rows in `signoff/pending`). Builds `release_1_3_l` to `_n`
+  stopped in round 1's route: `_l` on 32 violations in the sequencer's
+  corner and a fault of `flow/spread_violations.tcl` (corrected in
+  `c263df7`), `_m` and `_n` on one VSS short under a supply stripe that
+  the router's own state kept after the layout had lost it (run
+  `release_1_3_n_fresh`); rounds 2 and 3 of `_n` and its sign-off are open.
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
   cells, `release_1_3_match_plain`, `b19c011`), the tree kept by net substitution with
