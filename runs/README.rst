@@ -693,6 +693,15 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``ci_b29bf73`` (:doc:`release_1_3`)
+     - ``b29bf73``
+     - ``.ci/run`` in a clean clone with an empty home folder, beside a round at 8 threads: passed, 1,147 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ``release_1_3_mutants_seed2``, ``_seed3`` (:doc:`release_1_3`)
      - ``07550b6`` (bench content)
      - the ``--seed 2`` and ``--seed 3`` draws of mutants on release 1.3's bench: 24 and 27 of 30 caught (85% bar: ``--seed 2`` misses)

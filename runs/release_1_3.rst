@@ -696,8 +696,8 @@ CI after these changes
 ``9a5c2e0`` (run ``ci_9a5c2e0``) and in 784 s at ``f02da13``
 (``ci_f02da13``); the commits after ``f02da13`` change documents and
 ``signoff/pending`` only. At ``db38595`` it passed in 1,068 s
-(``ci_db38595``), run beside a round at 8 threads; the commits after it
-change the rounds' scripts, which CI does not run.
+(``ci_db38595``), and at ``b29bf73`` in 1,147 s (``ci_b29bf73``), each
+run beside a round at 8 threads.
 
 What is open
 ------------
