@@ -675,6 +675,15 @@ area that OpenROAD reports.
      - none
      - 1 violation
      - n/a
+   * - ``release_1_3_n``, try 5 (:doc:`release_1_3`)
+     - ``b29bf73``
+     - round 1 on ``_h``'s functional stage with sizing up; the short that the router's state kept ended the attempts, and the route in a process of its own left 0 violations and saved the round; flow extraction −0.73 ns setup, −0.00 ns hold at round 2's start; round 2 running when these results were written
+     - −0.73 (flow extraction)
+     - n/a
+     - −0.00
+     - none
+     - 0 violations
+     - n/a
    * - ``release_1_3_n_fresh`` (:doc:`release_1_3`)
      - ``77dbd22``
      - detailed route (3 iterations at most) of try 4's round-1 check database in a new OpenROAD process: no violation from the first iteration on

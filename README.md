@@ -30,8 +30,10 @@ level too deep), the clock slew limit on 8 pins (a gate copy driving its
 registers itself) and the 5% capacitance target (286.6 fF). The rounds now
 carry a fix for each (`1072b4c`, `c263df7`, `db38595`); their build
 `release_1_3_n` repairs round 1 to +0.040 ns on its estimates, and was
-held in round 1 by a route violation that only the router's state kept
-(`b29bf73` routes such a round again in a process of its own).
+held in round 1 by a route violation that only the router's state kept;
+with `b29bf73` (such a round routed again in a process of its own) its
+round 1 routed clean and reads −0.73 ns setup on the flow's extraction
+(`release_1_3_n`, try 5); rounds 2 and 3 and its sign-off are open.
 Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
