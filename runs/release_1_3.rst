@@ -715,7 +715,7 @@ Release 1.3 is not signed off. Its best routed database is still
 ``release_1_3_j``'s (``93a5dec``; ``equiv``, ``[frozen]``, electrical, hold
 and power pass in ``release_1_3_j_signoff``). Open, in order:
 
-- Rounds 1 to 3 of ``release_1_3_n`` with ``b29bf73`` (sibling leaves, gate
+- Rounds 2 and 3 of ``release_1_3_n`` with ``b29bf73`` (sibling leaves, gate
   copies with their own leaf, sizing up, 7% capacitance margin, cells moved
   out from under the supply stripes, the route in a process of its own),
   its final database, ``make eco2-changes`` and ``[frozen]`` except written
