@@ -677,7 +677,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_3_n``, try 5 (:doc:`release_1_3`)
      - ``b29bf73``
-     - round 1 on ``_h``'s functional stage with sizing up; the short that the router's state kept ended the attempts, and the route in a process of its own left 0 violations and saved the round; flow extraction −0.73 ns setup, −0.00 ns hold at round 2's start; round 2 running when these results were written
+     - round 1 on ``_h``'s functional stage with sizing up; the short that the router's state kept ended the attempts, and the route in a process of its own left 0 violations and saved the round; flow extraction −0.73 ns setup, −0.00 ns hold at round 2's start; round 2 started and stopped before its end
      - −0.73 (flow extraction)
      - n/a
      - −0.00
@@ -686,7 +686,7 @@ area that OpenROAD reports.
      - n/a
    * - ``release_1_3_n_fresh`` (:doc:`release_1_3`)
      - ``77dbd22``
-     - detailed route (3 iterations at most) of try 4's round-1 check database in a new OpenROAD process: no violation from the first iteration on
+     - detailed route (3 iterations at most) of try 4's round-1 check database in a new OpenROAD process: no violation from the first iteration on; ``flow/route_fresh.tcl`` (``b29bf73``) by hand on the same database: 0 violations, 0 antennas, ``check_routed`` PASS
      - n/a
      - n/a
      - n/a

@@ -688,6 +688,10 @@ attempts when one leaves the violations exactly as it found them, and has
 a round that ends with route violations (and no antenna or open) routed
 and judged again in a process of its own (``flow/route_fresh.tcl``), which
 then saves the round.
+Before the fifth try, ``flow/route_fresh.tcl`` was run by hand on the same
+check database at 4 threads (``release_1_3_n_fresh``, second part, a
+scratch build folder): 0 route violations, 0 antenna nets,
+``check_routed`` PASS, and the database written.
 
 The fifth try of ``_n`` (``b29bf73``) ended the attempts after the first,
 which left the same short where it found it, ran both antenna routes, and
@@ -695,7 +699,7 @@ routed its check database again in a process of its own: 0 violations, 0
 antenna nets, no open pin (``check_routed`` PASS), and round 1's database
 was saved. The flow's extraction of it reads −0.73 ns setup and −0.00 ns
 hold at the start of round 2 (``release_1_3_j``: −0.79 and −0.00 at the
-same point). Round 2 was running when these results were written; rounds
+same point). Round 2 was started and stopped before its end; rounds
 2 and 3, the final database and its sign-off are open.
 
 CI after these changes

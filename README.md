@@ -29,12 +29,15 @@ coverage (runs `release_1_3_function`, `07550b6`, and
 level too deep), the clock slew limit on 8 pins (a gate copy driving its
 registers itself) and the 5% capacitance target (286.6 fF). The rounds now
 carry a fix for each (`1072b4c`, `c263df7`, `db38595`); their build
-`release_1_3_n` repairs round 1 to +0.040 ns on its estimates, and was
-held in round 1 by a route violation that only the router's state kept;
-with `b29bf73` (such a round routed again in a process of its own) its
-round 1 routed clean and reads −0.73 ns setup on the flow's extraction
-(`release_1_3_n`, try 5); rounds 2 and 3 and its sign-off are open.
-Release 1.3 is not signed off (`runs/release_1_3.rst`).
+`release_1_3_n` repairs round 1 to +0.040 ns on its estimates
+(`release_1_3_n` tries 1 to 4, `c263df7`), and was held in round 1 by a
+route violation that only the router's state kept (`release_1_3_n_fresh`,
+`77dbd22`); with `b29bf73` (such a round routed again in a process of its
+own) its round 1 routed clean and reads −0.73 ns setup on the flow's
+extraction (`release_1_3_n` try 5, `b29bf73`), not a sign-off figure.
+Closed for release 1.3: the RTL, bench, `equiv` and `[frozen]`. Open:
+rounds 2 and 3, setup, clock slew, capacitance, the cell count and the
+whole sign-off. Release 1.3 is not signed off (`runs/release_1_3.rst`).
 
 ## Releases
 
@@ -84,7 +87,8 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
   corner and a fault of `flow/spread_violations.tcl` (corrected in
   `c263df7`), `_m` and `_n` on one VSS short under a supply stripe that
   the router's own state kept after the layout had lost it (run
-  `release_1_3_n_fresh`); rounds 2 and 3 of `_n` and its sign-off are open.
+  `release_1_3_n_fresh`, `77dbd22`); round 1 of `_n` routed clean with
+  `b29bf73` (try 5); rounds 2 and 3 of `_n` and its sign-off are open.
 - **Release 1.3's cell count** is far above 1% of 59,499. Three attempts at
   the patch's size are recorded: a plain rebuild of the pick tree (1,515 new
   cells, `release_1_3_match_plain`, `b19c011`), the tree kept by net substitution with
