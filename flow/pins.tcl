@@ -20,7 +20,7 @@ set_io_pin_constraint -region top:$west_column-$east_column \
 set_io_pin_constraint -region bottom:$west_column-$east_column \
   -pin_names [get_ports {result_* reg_* irq fabric_clk fabric_rst_n scan_enable test_mode scan_in* scan_out*}]
 
-# Line up each capture bit across the corridor
+# Keep each capture group in bit order within the corridor, on both edges
 set capture_bits {valid}
 for {set bit 15} {$bit >= 0} {incr bit -1} {
   lappend capture_bits "byte_enable\[$bit\]"
