@@ -206,6 +206,7 @@ the north and south edges and on Metal3 on the west and east edges.
 
 The capture pins are in the same order on both edges, from
 ``capture_*_valid`` at the bottom up to ``capture_*_data[0]`` at the top.
+Each east pin lies 17.64 µm below its west partner.
 
 Keep-out
 ~~~~~~~~

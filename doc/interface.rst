@@ -227,7 +227,10 @@ accepted replica request with exactly 64 beats, in order, in the same way.
 Both sources sample the request fields only at the edge at which valid and
 ready are both high. Before that, the engine may drop valid or change the
 fields, which it does when an abort (a detection, or in release 1.2 a
-cleared enable) stops the bin that raised the request.
+cleared enable) stops the bin that raised the request. A request can still
+rise in the cycle in which the abort acts (D + 1, or T0 + 1 after a cleared
+enable). The abort withdraws it, or drains it when the source accepts it in
+that cycle. No request of the aborted slot rises later.
 The engine drains the beats of an aborted request that was accepted by
 counting them, holding ready high and discarding the data. Both sources must
 be reset with ``compute_rst_n``.
@@ -310,8 +313,8 @@ exactly one cycle for each request, and ``reg_rdata`` is valid in that cycle
 acknowledge and keeps it low for at least one cycle before the next request.
 An access takes about ten fabric cycles, because every access crosses to the
 compute domain and back. ``reg_req`` must be low while ``fabric_rst_n`` is
-low. A request that is high when the fabric reset ends is taken as a new
-request two fabric cycles later.
+low. A request that is high when the fabric reset ends is captured at the
+third fabric edge after the release, as a new request.
 
 Addresses are word addresses. Reads of unmapped addresses return 0, and writes
 to them are acknowledged and ignored. Slot offsets 9 to 15, and slots at or
@@ -337,7 +340,11 @@ above the number of slots, are unmapped. Bits not listed read as 0.
    * - 0x0002
      - STATUS
      - R
-     - bit 0: engine busy; bit 1: scan pending; bit 2: a slot is active; bits 12:8: active slot
+     - bit 0: engine busy (a slot active, a load, transform or drain running,
+       or a bin in the scan queue); bit 1: scan pending (a finished bin waits
+       for its scan, is scanned, or waits for room in the result queue); bit 2:
+       a slot is active; bits 12:8: the active slot, or the last slot taken
+       while none is active (0 after reset)
    * - 0x0003
      - IRQ_STATUS
      - RW1C
@@ -377,7 +384,8 @@ above the number of slots, are unmapped. Bits not listed read as 0.
    * - 0x0016
      - BIN_COUNT
      - R
-     - bins reported since reset
+     - bins whose decision the scan has registered since reset or
+       COUNTER_CLEAR (a dropped bin is not counted)
    * - 0x0017
      - COUNTER_CLEAR
      - W
@@ -394,9 +402,12 @@ A compute reset clears both registers as it is asserted, and ``irq`` is low
 from the third ``fabric_clk`` edge after ``compute_rst_n`` falls (two
 synchronizer stages and the output register).
 An event that sets a status bit wins over a write that clears it in the same
-cycle.
+cycle. A write to IRQ_STATUS acts in the cycle in which the register file
+accepts it (A), and a detection in the cycle in which the scan registers it
+(D), so they meet when A = D.
 The detection bit is set by every detection, the slot-ended bit whenever a
-slot leaves the ready or active state, the engine-idle bit when the engine
+slot goes from ready or active to idle, done, detected or retired (a take does
+not set it), the engine-idle bit when the engine
 becomes not busy with no slot active and either CONTROL.enable clear or no
 slot ready (not on leaving reset), and the access-error bit by a
 refused twiddle access.
@@ -452,6 +463,8 @@ the slot idle (see `Release 1.2`_). A counter saturates at 2^32 − 1.
      - SLOT_STATUS
      - R
      - bits 2:0: state (0 idle, 1 ready, 2 active, 3 done, 4 detected, 5 retired)
+
+Writes to R registers are ignored, and COUNTER_CLEAR reads 0.
 
 The enable bit reads 1 while the slot is ready or active. The frequency word
 of a Doppler f in hertz is round(f / 2.048 MHz × 2^32) modulo 2^32.
@@ -544,10 +557,11 @@ follows.
      - The take waits, and the write is applied first. A write that clears
        enable leaves the slot untaken, and any other write is taken with the
        new settings.
-   * - A detection and a firmware write to a slot of the same satellite in
-       one cycle
+   * - A detection registered in A + 2, the cycle in which the scheduler
+       applies a write to a slot of the same satellite
      - The write is applied first and the detection then retires the slot if
-       it is ready or active.
+       it is ready or active. A slot that a write enables in D + 1 or later is
+       not retired.
    * - Twiddle write or read while CONTROL.enable is 1 or the engine is busy
      - Refused: acknowledged, a write is dropped and a read returns 0, and
        IRQ_STATUS.access_error is set. The table can be changed only while the

@@ -102,7 +102,9 @@ Every transform is counted: the replica's, and each forward and inverse
 transform of a bin. The butterfly loop takes 13 cycles from a read request to
 its write request, so a pass takes 1,036 cycles. The product lanes add 8
 cycles to the last forward pass, so a forward transform, the longest, takes
-11,404 cycles. An aborted transform or setup is not recorded.
+11,404 cycles. The inverse transform takes 11,403 cycles, because the power
+unit lengthens its last pass, and the replica's takes 11,397. An aborted
+transform or setup is not recorded.
 
 Slot setup
 ~~~~~~~~~~
@@ -386,7 +388,8 @@ slots it takes the highest priority, then the smallest aiding uncertainty,
 then the lowest index. While a slot is active, the pick leaves out every slot
 whose satellite is the active slot's. When the engine is free and the settled
 pick names a slot that is still ready, the engine takes it and copies its
-settings. Settings written to a slot while it is active take effect only when
+settings. No take is offered in the cycle in which the scan registers a
+detection. Settings written to a slot while it is active take effect only when
 it is next enabled.
 
 Every bin carries its slot, its satellite, its Doppler index, its start epoch,
@@ -1301,7 +1304,9 @@ that the aborted bin left.
      - When the slot end reaches the scheduler in A + 2 or T0, the write is
        applied first and the slot becomes idle, not done. There is no abort,
        and the pick is restarted as in the main case. A later write finds the
-       slot done and changes nothing.
+       slot done and changes nothing. The slot end reaches the scheduler in
+       L + 2, where L is the cycle of the last write of the bin's last inverse
+       transform.
 
 Pick after an abort
 ~~~~~~~~~~~~~~~~~~~
@@ -1362,7 +1367,7 @@ that follow an abort of the bin in flight: from the detection for a
 detection, as in release 1.1, and from T0 for a cleared enable. Each count
 ends at the next slot's first ``replay_request_valid``, including any wait
 for a drain, and is dropped when no slot is taken by the 15th cycle after its
-start. HANDOFF_MAX therefore gives requirement 8's figure only in a run
+start. An abort while a count runs restarts it from that abort. HANDOFF_MAX therefore gives requirement 8's figure only in a run
 without cleared-enable aborts and without three draining requests.
 
 .. list-table:: Expected HANDOFF_LAST after a cleared enable
@@ -1404,8 +1409,9 @@ from T0 to the next slot's first ``replay_request_valid`` over the aborts by
 a cleared enable of the table's first row. Its limit is 6. The testbench
 reaches into no signal of the design, so it derives T0 from the register
 port: the bridge takes ``reg_req`` at the first fabric edge that sees it and
-raises its crossing request at the next fabric edge, and T0 is the sixth
-compute cycle after the first compute edge that follows that crossing. A
+raises its crossing request at the next fabric edge. Take c as the cycle
+that begins at the first compute edge after that crossing; A is c + 2 and T0
+is c + 5. A
 write that the testbench places for a chosen cycle fails the run when the
 cycle that it reaches differs from this prediction. Detections,
 slot ends and the draining requests are known to the testbench from the
