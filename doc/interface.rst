@@ -637,6 +637,13 @@ registers:
        of the capture memory)
      - the cycle after the oldest drained request's last beat, plus one,
        with no bound
+   * - A detection registered in D, and a write that clears the enable of
+       the slot on which the pick had settled, presented by the register file
+       in D or D + 1 (applied in D + 1 or D + 2)
+     - D + 7 or D + 8, over requirement 8's 6 cycles
+   * - A detection registered in D, the cycle in which the active slot's
+       last bin completes (the slot ends without an abort)
+     - D + 7, over requirement 8's 6 cycles, and no hand-off counter starts
 
 The cycle-by-cycle derivation, the outcome of every case that can meet the
 abort, the pick after an abort and the targets are in the specification's

@@ -407,7 +407,20 @@ A detection of satellite S acts in the cycle after the scan registers it:
    which the scan registered the detection. The engine takes the abort from
    a register, one cycle after the detection, so a bin that finishes its
    inverse transform in the detection cycle is still aborted. The hand-off
-   takes 3 cycles.
+   takes 3 cycles in the usual case.
+
+Releases 1.2 and 1.2.1 miss the 6-cycle bound in three cases, which release
+1.3 removes:
+
+- With three aborted replay requests draining, the first request waits for
+  the oldest drain's last beat, with no bound (R39, see `Three aborts within
+  one stall`_).
+- With a write that clears the enable of the slot on which the pick had
+  settled, presented by the register file in D or D + 1 after a detection
+  registered in D, the first request is in D + 7 or D + 8 (R57).
+- With a detection registered in the cycle in which the active slot's last
+  bin completes, the slot ends without an abort and the first request is in
+  D + 7 (R60).
 
 Otherwise the bin in flight goes on. When a slot ends without a detection
 there is no latency limit, and the pick resettles without the exclusion, so a
@@ -929,8 +942,10 @@ The testbench prints these figures:
        larger of the port measurement and the HANDOFF_MAX counter. Release
        1.2: the larger of the port measurement and HANDOFF_MAX over every
        hand-off that follows an abort, detections and cleared enables alike
-       (see `Hand-off counters`_), leaving out only a wait for the oldest of
+       (see `Hand-off counters`_), leaving out a wait for the oldest of
        three aborted replay requests, which the testbench checks on its own.
+       Release 1.2's testbench has no case of R57 or R60, so its figure leaves
+       out their D + 7 and D + 8.
        Release 1.3: detection hand-offs only, every one of them (see `Hand-off
        counters and figures`_).
      - 6

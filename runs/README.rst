@@ -720,3 +720,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_2_requirement_8_probe`` (:doc:`release_1_2`)
+     - ``53e64d4``
+     - release 1.3's bench on release 1.2's RTL: ``detect`` fails at R57's clear presented in D + 1 (no request within 6 cycles); no cycle count
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

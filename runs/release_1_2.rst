@@ -598,3 +598,32 @@ used. The release 1.1 figures beside them are from ``release_1_1``.
      - ``.ci/run`` in a clean clone of each commit
      - n/a
      - met
+
+Requirement 8 cases outside the bench: ``release_1_2_requirement_8_probe``
+--------------------------------------------------------------------------
+
+Release 1.2's testbench has no case of R57 (a clear of the settled pick's
+enable presented in D or D + 1 after a detection in D) or of R60 (a detection
+in the cycle in which the active slot's last bin completes), so its
+``handoff_cycles`` figure, which passes ``bench_max_handoff_cycles``, leaves
+them out. Release 1.3's testbench was run on release 1.2's RTL, in a clone of
+``53e64d4``:
+
+.. code-block:: text
+
+   make ECO_ROOT=build/eco2 ECO_CONFIG=signoff/adwa_acq_eco2.toml ECO_DESIGN=eco/adwa_acq_eco2.json \
+     ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/tb_1_3.patch" eco-bench
+
+``detect`` stops at the first R57 case, the clear presented in D + 1:
+
+.. code-block:: text
+
+   7993872.9 ns settled: clear of slot 2 presented in D + 1, slot 4 ready behind it
+   ERROR 8522646.6 ns detect: no replay request for slot 4 within 6 cycles of the detection
+
+The run stops there, so it gives no cycle count and does not reach the R60
+case. The other failures of the run are release 1.3's ID (0xADA0_0103
+expected, 0xADA0_0102 read). The figures D + 7, D + 8 (R57) and D + 7 (R60)
+come from the design review's working of release 1.2's RTL, not from a
+project run. Both cases stand in ``signoff/pending`` as misses of releases
+1.2 and 1.2.1.

@@ -105,8 +105,13 @@ which is not signed off; release 1.2's are in `runs/release_1_2.rst`.
   decision compare that clears the marks is now tested; `stop_pending` never
   reset and the drop term of the scan queue's second entry survive, and are
   argued unobservable at the ports from the RTL, without a proof.
-- **Requirement 8 with three drains (R39)** stays a limit of release 1.2,
-  which the chip takes; release 1.3's bench shows it removed
+- **Requirement 8 is missed by release 1.2 in three cases**, listed in
+  `signoff/pending`: three aborted replay requests draining (R39, no bound),
+  a clear of the settled pick's enable presented in D or D + 1 after a
+  detection in D (R57, D + 7 or D + 8), and a detection in the cycle in which
+  the active slot's last bin completes (R60, D + 7). Release 1.2's bench has
+  no case of R57 or R60, so its `handoff_cycles` of 6 or less leaves them
+  out. Release 1.3's bench shows all three removed
   (`release_1_3_function_f`, `e4257ca`).
 - **Density rules** are not run: the block carries no metal fill.
 - **Release 1.1's capacitance margin** is thin (299.3 of 300 fF, `release_1_1`,
