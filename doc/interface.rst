@@ -16,6 +16,8 @@ for a request that an abort withdraws (see `Replay and replica requests`_).
 Fields that a valid qualifies (``replay_request_channel``,
 ``replay_request_epoch``, ``replica_request_satellite`` and ``result_data``)
 are 0 after a reset and hold their last value while their valid is low.
+Release 1.2 breaks this rule when an abort meets a request's issue (see
+`Release 1.2.1`_).
 ``reg_rdata`` is 0 in every cycle in which ``reg_ack`` is low.
 
 .. list-table::
@@ -225,8 +227,7 @@ an aborted slot. The code generator answers an
 accepted replica request with exactly 64 beats, in order, in the same way.
 
 Both sources sample the request fields only at the edge at which valid and
-ready are both high. Before that, the engine may drop valid or change the
-fields, which it does when an abort (a detection, or in release 1.2 a
+ready are both high. Before that, the engine may drop valid, which it does when an abort (a detection, or in release 1.2 a
 cleared enable) stops the bin that raised the request. A request can still
 rise in the cycle in which the abort acts (D + 1, or T0 + 1 after a cleared
 enable). The abort withdraws it, or drains it when the source accepts it in
@@ -648,6 +649,24 @@ registers:
 The cycle-by-cycle derivation, the outcome of every case that can meet the
 abort, the pick after an abort and the targets are in the specification's
 Release 1.2 section.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps every rule of release 1.2 and holds the request fields
+while their valid is low in every case. In release 1.2, an issue in the cycle
+in which an abort acts (D + 1, or T0 + 1 after a cleared enable) loads the next
+request's fields while the abort keeps its valid low, for example:
+
+- ``replica_request_satellite`` changes from the drained slot's satellite to
+  the aborted slot's while ``replica_request_valid`` is low, and no request
+  of the aborted slot follows.
+- ``replay_request_epoch`` changes to the epoch of the withdrawn request
+  while ``replay_request_valid`` is low.
+
+In release 1.2.1 these fields keep their values until the next request is
+raised. The cycles of every request and hand-off are release 1.2's, and ID
+reads 0xADA0_0102, as in release 1.2.
 
 Release 1.3
 -----------

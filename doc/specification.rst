@@ -1505,6 +1505,50 @@ slew at most 150 ps at typical, each SRAM clock within 90 ps of its capture
 registers, port skew, scan through all eight chains, a clock-gate share of at
 least 90%, IR drop, DRC and LVS.
 
+Release 1.2.1: request fields held behind a low valid
+-----------------------------------------------------
+
+The fields that a valid qualifies must hold their last value while their
+valid is low (see :doc:`interface`, Ports). In release 1.2 the sample loader
+and the replica loader take an issue in the cycle in which their abort is
+high, load the new request's fields, and clear only the valid. An abort that
+meets an issue (a detection or a cleared enable) then leaves the
+next slot's fields behind a low valid. Release 1.2.1 holds the issue back in
+that cycle, so the fields change only with a rising valid. The sequencer
+already drops the issue in an abort cycle, so the withdraw, the drains and
+the next slot's first request keep release 1.2's cycles.
+
+Everything else is release 1.2's: the ports, the registers, ID 0xADA0_0102,
+the hand-off cycles and their misses of requirement 8 (see `Scheduler`_), the
+layout and the clocking.
+
+Build
+~~~~~
+
+Release 1.2.1 is a patch pair after release 1.2's, ``eco/rtl_1_2_1.patch``
+and ``eco/tb_1_2_1.patch``, which ``make eco3-sources`` applies to a copy in
+``build/eco3/src``. Release 1.2's ECO stages and settings bring the changed
+cones into release 1.2's final database (``make eco3-gds``), with cell names
+that begin with ``eco3``. Its sign-off level ``adwa_acq_eco3`` has release
+1.2's limits, a ``[frozen]`` table against release 1.2's final database, and
+release 1.2's targets, taken against release 1.2.
+
+The patch changes the enable of two groups of registers and adds none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2.1 change
+   * - ``u_engine.samples.replay_request_channel``,
+       ``u_engine.samples.replay_request_epoch``
+     - loaded on an issue only while the loader's abort is low
+   * - ``u_engine.replica.replica_request_satellite``
+     - loaded on an issue only while the loader's abort is low
+
+The testbench checks the rule at every compute edge of every run, and places
+an abort in the cycle of a replay issue and of a replica issue.
+
 Release 1.3: requirement 8 for every detection
 ----------------------------------------------
 

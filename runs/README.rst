@@ -729,3 +729,30 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_2_1_unmended`` (:doc:`release_1_2_1`)
+     - ``543447e`` (content)
+     - release 1.2's RTL with release 1.2.1's bench: ``detect`` and ``extremes`` fail on the field monitor (replica satellite in T0 + 2, replay epoch in R), the check seen to fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_2_1_function`` (:doc:`release_1_2_1`)
+     - ``543447e`` (content)
+     - ``make eco3-function``: bench 16 of 16, mutants 27 of 30 and 17 of 20, coverage 99.044% and 97.115%, hand-off 5 and 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``ci_543447e`` (:doc:`release_1_2_1`)
+     - ``543447e``
+     - ``.ci/run`` in a clean clone with an empty home folder, beside release 1.1's ECO rounds at 8 threads: passed, 1,092 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
