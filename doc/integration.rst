@@ -6,8 +6,11 @@ has two clocks, two resets, three interfaces on its north and south edges and
 the memory fabric's capture path, which crosses it from west to east. This
 page gives what you need to place it, feed it and time it at the chip top.
 
-Release 1.3 (requirement 8 for every detection, ID 0xADA0_0103) is in work
-and not signed off; its ECO does not close yet (``runs/release_1_3.rst``).
+Release 1.2.1 (release 1.2 with the request fields held while their valid
+is low, ID 0xADA0_0102) is in work and not signed off
+(``runs/release_1_2_1.rst``). Release 1.3 (requirement 8 for every
+detection, ID 0xADA0_0103) is stopped without a closed ECO
+(``runs/release_1_3.rst``).
 Two releases are signed off. Release 1.2 (the abort of the active slot,
 ID 0xADA0_0102, :doc:`interface`) is the one that the chip takes: its
 hand-off views are those in ``views/release_1_2/``, written from the final
