@@ -7,8 +7,15 @@ the memory fabric's capture path, which crosses it from west to east. This
 page gives what you need to place it, feed it and time it at the chip top.
 
 Release 1.2.1 (release 1.2 with the request fields held while their valid
-is low, ID 0xADA0_0102) is in work and not signed off
-(``runs/release_1_2_1.rst``). Release 1.3 (requirement 8 for every
+is low, ID 0xADA0_0102) is built and not signed off: its level
+``adwa_acq_eco3`` fails ``equiv`` on five undecided registers in run
+``release_1_2_1_signoff`` (``runs/release_1_2_1.rst``). Its views are in
+``views/release_1_2_1/``. Against release 1.2, its replica loader's
+registers, ``replica_request_valid`` and ``replica_request_satellite`` among
+them, are clocked about 0.53 ns later at the slow corner, and the views'
+reference register for the compute clock's port budgets is another one
+(late arrival 3.124 ns at the slow corner, against 2.814 ns), so take its
+port timing from its own Liberty models. Release 1.3 (requirement 8 for every
 detection, ID 0xADA0_0103) is stopped without a closed ECO
 (``runs/release_1_3.rst``).
 Two releases are signed off. Release 1.2 (the abort of the active slot,

@@ -756,3 +756,30 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_2_1_a`` (:doc:`release_1_2_1`)
+     - ``6f363bf``
+     - release 1.1 and 1.2 rebuilt in an empty folder (views byte-equal to the committed ones), then release 1.2.1's ECO to GDS and views: 37 cells added, 2 removed
+     - +0.15 (flow)
+     - 0
+     - +0.05 (flow)
+     - n/a
+     - 0 route violations
+     - n/a
+   * - ``release_1_2_1_signoff`` (:doc:`release_1_2_1`)
+     - ``f42f2ff``
+     - ``make signoff --release``: ``adwa_acq`` PASS 31, ``adwa_acq_eco`` PASS 32, ``adwa_acq_eco3`` FAIL (``equiv`` 5 undecided, ``record``), 30 passed
+     - +0.150556
+     - 0
+     - +0.053373
+     - n/a
+     - 0 (drc pass)
+     - 1,332,200 (cells)
+   * - ``release_1_2_1_record`` (:doc:`release_1_2_1`)
+     - ``f42f2ff``
+     - ``signoff run --only ... --record`` of ``adwa_acq_eco3``, its row in ``runs/signoff.csv``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -91,3 +91,139 @@ CI
 (``ci_543447e``), beside release 1.1's ECO rounds at 8 threads, passed in
 1,092 s. It runs the benches of releases 1.1, 1.2 and 1.2.1 and the early
 checks of their three levels; release 1.3's targets are no longer part of it.
+
+Build: ``release_1_2_1_a``
+--------------------------
+
+The machine's build folder was empty, so release 1.1 and release 1.2 were
+rebuilt first from their committed RTL and scripts (``make views eco-views``
+in a clone of ``804b17e``, a new build folder under ``/var/cache``). Both
+reproduce: every committed LEF and Liberty view of release 1.1 (``views/``)
+and of release 1.2 (``views/release_1_2``) equals the one built, byte for
+byte. Release 1.2.1's ECO then ran in the same folder (``make eco3-gds
+eco3-views`` at ``6f363bf``), and its views, picture and change list were
+made by ``make eco3-views-commit eco3-image`` and ``make eco3-changes``'s
+commands.
+
+The splice keeps release 1.2's synthesis of every module but the two loaders.
+The functional stage found three changed sinks, all clock-gate enables: the
+field registers are clock-gated, so the mend reaches only the enables of
+``u_engine/replica/_347_`` and ``u_engine/samples/_10789_`` (with its copy).
+
+.. code-block:: text
+
+   changed sinks: 3
+     gate u_engine/replica/_347_
+     gate u_engine/samples/_10789_
+     gate u_engine/samples/_10789__copy81
+   new cells: 2
+     sg13g2_nor2_1 2
+   flow: 2 cells swept (u_engine/replica/_230_, u_engine/samples/_10315_)
+   flow: 7 start nets near a capacitance or slew limit buffered beside their driver
+   flow: functional ECO cells added 22, removed 2, resized 0, nets rerouted 23
+
+The replica loader's issue now waits for its abort, which includes the slot
+end, so the enable of ``_347_`` missed by 0.497 ns at the slow corner after
+the functional stage. The first round gave the gate's clock seven
+``sg13g2_buf_2`` in front of it (``flow/gate_skew.tcl``; the registers behind
+the gate had 3.298 ns of room), and the rounds added five ``buf_8`` beside
+weak drivers and one hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (flow's own extraction)
+     - Setup, ns
+     - Hold, ns
+     - Route
+   * - after the functional stage
+     - −0.50
+     - +0.05
+     - 0 violations, 0 antennas
+   * - after round 1
+     - +0.16
+     - +0.01
+     - 0 violations, 0 antennas
+   * - final report
+     - +0.15
+     - +0.05
+     - n/a
+
+The gate skew moves the replica loader's registers, ``replica_request_valid``
+and ``replica_request_satellite`` among them, about 0.53 ns later at the slow
+corner: the compute output registers now span 2.449 to 3.221 ns against 2.446
+to 2.692 ns in release 1.2 (``11_final_clock_arrivals.txt``). Every other
+clock arrival is within 8 ps of release 1.2's.
+
+Sign-off: ``release_1_2_1_signoff``
+-----------------------------------
+
+In the same checkout, brought to ``f42f2ff`` (the release 1.2.1 views, picture
+and ``[frozen]`` list committed), ``make signoff SIGNOFF_ARGS="--release -j
+12"`` redid no flow stage and ran the three levels with the project's checks
+beside them. The checkout's parent held a link to the locked limits, so
+``lock`` ran too.
+
+.. code-block:: text
+
+   SIGNOFF PASS adwa_acq: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS adwa_acq_eco: 32 passed; not applicable: levels, faults
+   ERROR equiv        5 of 6 items passed, 375 s
+           error registers: 5 of 10495 registers' next states are undecided: u_engine.samples.wiped_i[0][34], u_engine.samples.wiped_i[0][35], u_engine.samples.wiped_i[0][36], u_engine.samples.wiped_i[0][37], u_engine.samples.wiped_i[0][38]
+   PASS  rtl          7 of 7 items passed, 960 s
+           note: not a full proof: 13 of 34033 compare points rest on 20000 random cycles (u_engine.power.added[0][33], u_engine.power.added[0][67], u_engine.scan.entry_slot[0][4] and 10 more)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for adwa_acq_eco3: run once with --record, and commit it
+   SIGNOFF FAIL adwa_acq_eco3 (not signed off): 30 passed; failed: equiv, record; not applicable: levels, faults
+
+``equiv`` compares the final netlist with ``files.synth``, the spliced
+netlist in which both loaders are synthesized anew from the patched RTL. The
+functional stage changed only three clock-gate enables, so the routed
+database keeps release 1.2's cells for the wipe-off products, which ABC maps
+differently in a new synthesis of the module. The remaining miter of the five
+registers is small (12 kB of AIG), but ABC's SAT stopped at its conflict
+limit (50,000). ``rtl``, which compares the same final netlist with the
+patched RTL, passes. The fix is in the splice: keep release 1.2's synthesis
+of a changed module and graft in only its changed cones, as the functional
+stage does in the database. That changes the functional stage's input, so
+the ECO and the sign-off must run again; it was not done in this run. The
+item stands in ``signoff/pending`` as ``adwa_acq_eco3:equiv:registers``.
+``record`` was then run with ``--record`` in a folder of its own
+(``release_1_2_1_record``), and its row is in ``runs/signoff.csv``.
+
+.. list-table:: Release 1.2.1 against release 1.2 (sign-off, same run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1
+     - Release 1.2
+   * - Setup slack, slow corner
+     - +0.150556 ns
+     - +0.1667 ns
+   * - Hold slack, fast corner
+     - +0.053373 ns
+     - +0.052671 ns
+   * - Cells added, removed, resized, moved (against release 1.2)
+     - 37, 2, 0, 0
+     - n/a
+   * - Nets rerouted
+     - 133
+     - n/a
+   * - Port skew
+     - 0.461 ns (limit 0.5)
+     - 0.386 ns
+   * - Clock slew at typical
+     - 101.2 ps
+     - 101.2 ps
+   * - Worst capacitance, slow corner
+     - 284 of 300 fF
+     - 284 of 300 fF
+   * - Power, IR drop
+     - 52.73 mW, 0.142%
+     - 52.72 mW, 0.142%
+   * - Synthesized cells
+     - 59,494
+     - 59,499
+
+The port skew is the replica loader's registers moved 0.53 ns later by the
+gate skew, 39 ps inside the limit at the slow corner.
