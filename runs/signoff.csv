@@ -38,3 +38,23 @@ adwa_acq_eco,setup_slack_ns,0.166703
 adwa_acq_eco,synth_cells,59499
 adwa_acq_eco,timed_endpoints,53964
 adwa_acq_eco,wire_length_um,5.76666e+06
+adwa_acq_eco3,bench_abort_handoff_cycles,5
+adwa_acq_eco3,bench_bin_cycles,23330
+adwa_acq_eco3,bench_handoff_cycles,5
+adwa_acq_eco3,bench_power_end_ns,1.85167e+06
+adwa_acq_eco3,bench_power_start_ns,30592
+adwa_acq_eco3,bench_slot_setup_cycles,11913
+adwa_acq_eco3,bench_transform_cycles,11404
+adwa_acq_eco3,cell_area_um2,1.33219e+06
+adwa_acq_eco3,core_area_um2,3.85345e+06
+adwa_acq_eco3,die_area_um2,4.02896e+06
+adwa_acq_eco3,excepted_endpoints,10052
+adwa_acq_eco3,exceptions,7
+adwa_acq_eco3,hold_slack_ns,0.053373
+adwa_acq_eco3,max_delays_ns,48.138
+adwa_acq_eco3,period_ns,8.138
+adwa_acq_eco3,power_mw,52.7281
+adwa_acq_eco3,setup_slack_ns,0.150556
+adwa_acq_eco3,synth_cells,59494
+adwa_acq_eco3,timed_endpoints,53964
+adwa_acq_eco3,wire_length_um,5.76905e+06
