@@ -176,6 +176,13 @@ beside them. The checkout's parent held a link to the locked limits, so
            error run: runs/signoff.csv has no row for adwa_acq_eco3: run once with --record, and commit it
    SIGNOFF FAIL adwa_acq_eco3 (not signed off): 30 passed; failed: equiv, record; not applicable: levels, faults
 
+Wall time 4,191 s. Every project check of the three releases passed (floorplan,
+netlist checks with scan shift through the eight chains, power ratios and
+breakdowns, feed points, routed pins and the views' read-back, each with its
+bad case), and the target ended with ``signoff: failed:
+signoff-adwa_acq_eco3``. Release 1.2.1's power ratios: idle 8.1%, partial
+41.7%, full load 34.505 mW against release 1.2's 34.497 mW (+0.02%).
+
 ``equiv`` compares the final netlist with ``files.synth``, the spliced
 netlist in which both loaders are synthesized anew from the patched RTL. The
 functional stage changed only three clock-gate enables, so the routed

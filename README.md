@@ -72,6 +72,7 @@ its bench measures. Layout figures are from `release_1_2_1_signoff` at
 | Setup and hold, every corner and mode | at least 0 | +0.150556 ns, +0.053373 ns | `release_1_2_1_signoff` | met |
 | Capacitance and slew, every net and corner | 5% under the limit | 284 of 300 fF (5.3%); slew 2.357 of 2.507 ns (6.0%) | `release_1_2_1_signoff` | met |
 | Clock slew at typical; port skew | 150 ps; 500 ps | 101.2 ps; 0.461 ns | `release_1_2_1_signoff` | met |
+| Full-load standard-cell power; idle and partial shares | within 2% of 34.497 mW; 10%, 43% | 34.505 mW (+0.02%); 8.1%, 41.7% | `release_1_2_1_signoff` (`make eco3-power-ratio`) | met |
 | Power, IR, DRC, LVS, antenna, routing | as release 1.2 | 52.73 mW, IR 0.142%; all pass | `release_1_2_1_signoff` | met |
 
 ## Open items
