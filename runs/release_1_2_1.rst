@@ -103,7 +103,10 @@ and of release 1.2 (``views/release_1_2``) equals the one built, byte for
 byte. Release 1.2.1's ECO then ran in the same folder (``make eco3-gds
 eco3-views`` at ``6f363bf``), and its views, picture and change list were
 made by ``make eco3-views-commit eco3-image`` and ``make eco3-changes``'s
-commands.
+commands. Beside the build, ``signoff run --release -j 6`` of ``adwa_acq``
+and of ``adwa_acq_eco`` on the rebuilt databases passed with 30 and 31 checks
+(``lock`` not applicable there) and the signed-off figures (+0.13464 and
++0.1667 ns setup); ``release_1_2_1_signoff`` below repeats both.
 
 The splice keeps release 1.2's synthesis of every module but the two loaders.
 The functional stage found three changed sinks, all clock-gate enables: the
