@@ -783,3 +783,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``ci_587c34c`` (:doc:`release_1_2_1`)
+     - ``587c34c``
+     - ``.ci/run`` in a clean clone with an empty home folder, nothing beside it: passed, 747 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

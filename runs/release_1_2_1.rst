@@ -91,6 +91,7 @@ CI
 (``ci_543447e``), beside release 1.1's ECO rounds at 8 threads, passed in
 1,092 s. It runs the benches of releases 1.1, 1.2 and 1.2.1 and the early
 checks of their three levels; release 1.3's targets are no longer part of it.
+At ``587c34c`` it passed again in 747 s on an idle machine (``ci_587c34c``).
 
 Build: ``release_1_2_1_a``
 --------------------------
