@@ -792,3 +792,21 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_2_1_bench_first`` (:doc:`release_1_2_1`)
+     - ``15601a8``
+     - the mend under release 1.2's bench: 16 of 16, figures as release 1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_2_1_recheck`` (:doc:`release_1_2_1`)
+     - ``804b17e``, ``6f363bf``
+     - ``signoff run --release`` of the rebuilt ``adwa_acq`` (30 passed) and ``adwa_acq_eco`` (31 passed), lock not applicable; +0.13464 and +0.1667 ns setup
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

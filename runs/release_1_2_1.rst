@@ -26,6 +26,11 @@ already, so no cycle of the hand-off changes.
 Bench
 -----
 
+Before the new cases were written, the mend ran under release 1.2's own
+testbench (``release_1_2_1_bench_first``, ``make eco3-bench`` at
+``15601a8``, no ``eco/tb_1_2_1.patch`` yet): bench 16 of 16, hand-off 5 and
+5, transform 11,404, bin 23,330 and setup 11,913 cycles, as release 1.2.
+
 The testbench patch adds a monitor that runs at every compute edge of every
 run: each of the four qualified fields is 0 from a compute reset until its
 valid first rises, and holds its value while its valid is low. It replaces the
@@ -106,7 +111,7 @@ eco3-views`` at ``6f363bf``), and its views, picture and change list were
 made by ``make eco3-views-commit eco3-image`` and ``make eco3-changes``'s
 commands. Beside the build, ``signoff run --release -j 6`` of ``adwa_acq``
 and of ``adwa_acq_eco`` on the rebuilt databases passed with 30 and 31 checks
-(``lock`` not applicable there) and the signed-off figures (+0.13464 and
+(``lock`` not applicable there; run ``release_1_2_1_recheck`` at ``804b17e`` and ``6f363bf``) and the signed-off figures (+0.13464 and
 +0.1667 ns setup); ``release_1_2_1_signoff`` below repeats both.
 
 The splice keeps release 1.2's synthesis of every module but the two loaders.
