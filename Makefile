@@ -95,7 +95,7 @@ eco2-gds eco2-views eco2-netlist-checks eco2-power-ratio eco2-power-breakdown ec
 ECO3_CONFIG := signoff/adwa_acq_eco3.toml
 ECO3_VARS = ECO_ROOT=build/eco3 ECO_CONFIG=$(ECO3_CONFIG) ECO_DESIGN=eco/adwa_acq_eco3.json \
   ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/rtl_1_2_1.patch eco/tb_1_2_1.patch" ECO_BASE_RTL=build/eco/src/rtl \
-  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco3 \
+  ECO_START=build/eco/flow/final.odb ECO_START_SYNTH=build/eco/flow/1_synth.v ECO_PREFIX=eco3 ECO_GRAFT_CHANGED=1 \
   ECO_VIEWS_RUN=release_1_2_1 ECO_VIEWS_COMMIT=views/release_1_2_1 ECO_FULL_LOAD_MW=34.497
 ECO3 = $(MAKE) --no-print-directory $(ECO3_VARS)
 .PHONY: $(addprefix eco3-,$(ECO2_TARGETS))

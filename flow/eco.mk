@@ -18,6 +18,7 @@ ECO_SIZE_NEW := 0
 ECO_SIZE_UP := 0
 ECO_CAP_MARGIN := 5
 ECO_GRAFT_OUTPUTS := 0
+ECO_GRAFT_CHANGED := 0
 ECO_RTL := $(ECO_SOURCES)/rtl
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json,os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_CHANGED_MODULES = $(shell for file in $(ECO_BASE_RTL)/*.sv; do cmp -s $$file $(ECO_RTL)/$$(basename $$file) || basename $$file .sv; done)
@@ -78,11 +79,18 @@ eco-synth-patched: eco-sources
 # With ECO_GRAFT_OUTPUTS = 1 (release 1.3), a changed module whose patch only adds
 # outputs keeps the start's synthesis too, with the new outputs' cones copied in
 # (eco_cones.py, graft_outputs).
-$(ECO_BUILD)/1_synth.v: eco-synth-patched $(ECO_START_SYNTH) scripts/eco_cones.py scripts/netlist.py
+# With ECO_GRAFT_CHANGED = 1 (release 1.2.1), every changed module keeps the start's synthesis,
+# with only the cones of its changed sinks copied in from the patched synthesis (eco_graft.py).
+$(ECO_BUILD)/1_synth.v: eco-synth-patched $(ECO_START_SYNTH) scripts/eco_cones.py scripts/eco_graft.py scripts/netlist.py
 	mkdir -p $(ECO_BUILD)
+ifeq ($(ECO_GRAFT_CHANGED),1)
+	$(PYTHON) scripts/eco_graft.py --release $(ECO_START_SYNTH) --patched $(ECO_SYNTH_BUILD)/1_synth.v \
+	  --changed $(ECO_CHANGED_MODULES) --liberty $(word 1,$(ECO_STAT_LIBS)) --out $@.new
+else
 	$(PYTHON) scripts/eco_cones.py splice --release $(ECO_START_SYNTH) --patched $(ECO_SYNTH_BUILD)/1_synth.v \
 	  --changed $(ECO_CHANGED_MODULES) $(if $(filter 1,$(ECO_GRAFT_OUTPUTS)),--graft-outputs --liberty $(word 1,$(ECO_STAT_LIBS))) \
 	  --out $@.new
+endif
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Yosys's cell report of the spliced netlist, which make cell-count compares with its own count
