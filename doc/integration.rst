@@ -6,27 +6,38 @@ has two clocks, two resets, three interfaces on its north and south edges and
 the memory fabric's capture path, which crosses it from west to east. This
 page gives what you need to place it, feed it and time it at the chip top.
 
-Release 1.2.1 (release 1.2 with the request fields held while their valid
-is low, ID 0xADA0_0102) is built and not signed off: its level
-``adwa_acq_eco3`` fails ``equiv`` on five undecided registers in run
-``release_1_2_1_signoff`` (``runs/release_1_2_1.rst``). Its views are in
-``views/release_1_2_1/``. Against release 1.2, its replica loader's
-registers, ``replica_request_valid`` and ``replica_request_satellite`` among
-them, are clocked about 0.53 ns later at the slow corner, and the views'
-reference register for the compute clock's port budgets is another one
-(late arrival 3.124 ns at the slow corner, against 2.814 ns), so take its
-port timing from its own Liberty models. Release 1.3 (requirement 8 for every
-detection, ID 0xADA0_0103) is stopped without a closed ECO
-(``runs/release_1_3.rst``).
-Two releases are signed off. Release 1.2 (the abort of the active slot,
-ID 0xADA0_0102, :doc:`interface`) is the one that the chip takes: its
-hand-off views are those in ``views/release_1_2/``, written from the final
+Three releases are signed off. Release 1.2.1 (release 1.2 with the request
+fields held while their valid is low, ID 0xADA0_0102, :doc:`interface`,
+Release 1.2.1) is the one that the chip takes: its hand-off views are those
+in ``views/release_1_2_1/``, written from the final database of its ECO by
+``make eco3-views`` (runs ``release_1_2_1_a`` and ``release_1_2_1_b``, whose
+views are byte-equal) and signed off at the level ``adwa_acq_eco3`` in run
+``release_1_2_1_signoff_b`` (``runs/release_1_2_1.rst``). It is an ECO on
+release 1.2's layout that changes the enables of two clock gates, and keeps
+release 1.2's ports, pins, supplies, resets and scan. Against release 1.2,
+its replica loader's registers, ``replica_request_valid`` and
+``replica_request_satellite`` among them, are clocked about 0.53 ns later at
+the slow corner, and the views' reference register for the compute clock's
+port budgets is another one (late arrival 3.124 ns at the slow corner,
+against 2.814 ns), so take its port timing from its own Liberty models, which
+agree with its routed timing within 19 ps at every port (``make
+eco3-views-readback``, run ``release_1_2_1_signoff_b``). Its power is
+release 1.2's within 0.02% (52.73 mW against 52.72 mW at sign-off). Release
+1.3 (requirement 8 for every detection, ID 0xADA0_0103) is stopped without a
+closed ECO (``runs/release_1_3.rst``).
+
+Release 1.2 (the abort of the active slot, ID 0xADA0_0102) has its
+hand-off views in ``views/release_1_2/``, written from the final
 database of its ECO by ``make eco-views`` in run ``release_1_2_clean`` (an
 empty-folder rebuild whose database is byte-equal to that of the first
 build, ``release_1_2_a``) and signed off at the level ``adwa_acq_eco`` in
-run ``release_1_2_signoff``. The views in ``views/`` are release
-1.1's (ID 0xADA0_0100), which ``make views`` writes and the level
-``adwa_acq`` signs off; take them only for a chip that keeps release 1.1.
+run ``release_1_2_signoff``; it leaves the next request's fields behind a
+low valid when an abort meets an issue (:doc:`interface`, Release 1.2.1),
+so take it only for a chip that keeps release 1.2. The views in ``views/``
+are release 1.1's (ID 0xADA0_0100), which ``make views`` writes and the
+level ``adwa_acq`` signs off; take them only for a chip that keeps release
+1.1. Unless a figure names release 1.2.1, the figures below are release
+1.2's and release 1.1's, as stated.
 
 Release 1.2 is an ECO on release 1.1's layout. It keeps the ports, pins, pin
 order, outline, placement and clock tree of release 1.1, which sign-off's
@@ -119,9 +130,10 @@ into ``build/views/``, and ``make eco-views`` writes release 1.2's from the
 ECO's final database into ``build/eco/views/``, with the same script and the
 same files. Each timing model and its parasitics are written in an OpenROAD
 session with that corner alone loaded. The committed copies are in
-``views/`` (release 1.1) and ``views/release_1_2/`` (release 1.2, the ones
-that the chip takes); the examples below name ``views/``, so read
-``views/release_1_2/`` in their place for release 1.2.
+``views/`` (release 1.1), ``views/release_1_2/`` (release 1.2) and
+``views/release_1_2_1/`` (release 1.2.1, the ones that the chip takes, from
+``make eco3-views``); the examples below name ``views/``, so read
+``views/release_1_2_1/`` in their place for release 1.2.1.
 
 .. list-table::
    :header-rows: 1

@@ -1529,7 +1529,11 @@ Release 1.2.1 is a patch pair after release 1.2's, ``eco/rtl_1_2_1.patch``
 and ``eco/tb_1_2_1.patch``, which ``make eco3-sources`` applies to a copy in
 ``build/eco3/src``. Release 1.2's ECO stages and settings bring the changed
 cones into release 1.2's final database (``make eco3-gds``), with cell names
-that begin with ``eco3``. Its sign-off level ``adwa_acq_eco3`` has release
+that begin with ``eco3``. The netlist that sign-off's ``equiv`` compares with
+the final database keeps release 1.2's synthesis of every module; in the two
+loaders only the cones of the changed sinks, the enables of the two
+request-field clock gates, come from the synthesis of the patched RTL
+(``scripts/eco_graft.py``, ``ECO_GRAFT_CHANGED = 1``). Its sign-off level ``adwa_acq_eco3`` has release
 1.2's limits, a ``[frozen]`` table against release 1.2's final database, and
 release 1.2's targets, taken against release 1.2.
 

@@ -810,3 +810,39 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_2_1_equiv_probe`` (:doc:`release_1_2_1`)
+     - ``474ebb1`` (graft script)
+     - ``signoff run --only equiv`` of ``adwa_acq_eco3`` on ``release_1_2_1_a``'s database with the grafted netlist: 6 of 7, the failure being the stale pending row, 28 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_2_1_b`` (:doc:`release_1_2_1`)
+     - ``474ebb1``
+     - release 1.2.1's ECO again from the grafted netlist in ``release_1_2_1_a``'s folder: same patch, views and picture byte-equal, 37 cells added, 2 removed
+     - +0.15 (flow)
+     - 0
+     - +0.05 (flow)
+     - n/a
+     - 0 route violations
+     - n/a
+   * - ``release_1_2_1_signoff_b`` (:doc:`release_1_2_1`)
+     - ``474ebb1``
+     - ``signoff run --release -j 6`` of ``adwa_acq_eco3`` with release 1.2.1's project checks: SIGNOFF PASS, 32 passed, 1,407 s
+     - +0.150556
+     - 0
+     - +0.053373
+     - n/a
+     - 0 (drc pass)
+     - 1,332,191 (cells)
+   * - ``release_1_2_1_record_b`` (:doc:`release_1_2_1`)
+     - ``474ebb1``
+     - ``signoff run --only ... --record`` of ``adwa_acq_eco3``: 10 groups passed, ``synth_cells`` 59,511 in its row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -114,7 +114,9 @@ and of ``adwa_acq_eco`` on the rebuilt databases passed with 30 and 31 checks
 (``lock`` not applicable there; run ``release_1_2_1_recheck`` at ``804b17e`` and ``6f363bf``) and the signed-off figures (+0.13464 and
 +0.1667 ns setup); ``release_1_2_1_signoff`` below repeats both.
 
-The splice keeps release 1.2's synthesis of every module but the two loaders.
+In this run the splice kept release 1.2's synthesis of every module but the
+two loaders, which came whole from the patched synthesis (see
+``release_1_2_1_b`` for the splice that replaced it).
 The functional stage found three changed sinks, all clock-gate enables: the
 field registers are clock-gated, so the mend reaches only the enables of
 ``u_engine/replica/_347_`` and ``u_engine/samples/_10789_`` (with its copy).
@@ -203,7 +205,8 @@ patched RTL, passes. The fix is in the splice: keep release 1.2's synthesis
 of a changed module and graft in only its changed cones, as the functional
 stage does in the database. That changes the functional stage's input, so
 the ECO and the sign-off must run again; it was not done in this run. The
-item stands in ``signoff/pending`` as ``adwa_acq_eco3:equiv:registers``.
+item stood in ``signoff/pending`` as ``adwa_acq_eco3:equiv:registers`` until
+``release_1_2_1_signoff_b`` below.
 ``record`` was then run with ``--record`` in a folder of its own
 (``release_1_2_1_record``), and its row is in ``runs/signoff.csv``.
 
@@ -243,3 +246,97 @@ item stands in ``signoff/pending`` as ``adwa_acq_eco3:equiv:registers``.
 
 The port skew is the replica loader's registers moved 0.53 ns later by the
 gate skew, 39 ps inside the limit at the slow corner.
+
+Grafted splice: ``release_1_2_1_b``
+-----------------------------------
+
+``scripts/eco_graft.py`` (``ECO_GRAFT_CHANGED = 1``, set for release 1.2.1
+only) writes ``build/eco3/flow/1_synth.v`` from release 1.2's spliced
+netlist. Every module keeps release 1.2's synthesis. In a changed module, both
+syntheses are simulated with 4,096 random patterns, with the same values on
+the input ports and on the outputs of registers and clock gates that match
+(registers by name, an unnamed clock gate by the registers that it clocks).
+Each sink (a register's or clock gate's input, or an output port) whose value
+differs takes the patched synthesis's cone, copied in under new names down
+to registers and input ports; release 1.2's cells that then drive nothing are
+swept, and the result must simulate as the patched module at every sink. An
+output port that changes, or registers that differ, leave the module as the
+patched synthesis with the reason printed. The simulation only decides what
+is copied; ``equiv`` and ``rtl`` judge the result.
+
+.. code-block:: text
+
+   eco_graft: replica_loader$adwa_acq.u_engine.replica: start's synthesis kept, 1 changed sinks (GATE of the clock gate of replica_request_satellite[0] and 7 more), 3 cells of their patched cones copied in, 1 start cells swept
+   eco_graft: sample_loader$adwa_acq.u_engine.samples: start's synthesis kept, 1 changed sinks (GATE of the clock gate of replay_request_channel[0] and 19 more), 11 cells of their patched cones copied in, 1 start cells swept
+   eco_graft: 22 of 24 modules keep the start's synthesis, 2 more with their changed cones grafted in; 0 come from the patched synthesis (replica_loader sample_loader changed)
+
+First, ``signoff run signoff/adwa_acq_eco3.toml --only equiv`` ran in a
+scratch checkout on run ``release_1_2_1_a``'s final database, with the
+grafted netlist as ``files.synth`` (``release_1_2_1_equiv_probe``, the graft
+script as committed in ``474ebb1``): 6 of 7 items passed in 28 s, and the one
+failure was the pending row itself ("nothing fails under the pending row
+adwa_acq_eco3:equiv:registers: remove the row"). The row was removed.
+
+The new netlist changes the functional stage's input, so ``make eco3-gds
+eco3-views`` ran again at ``474ebb1`` in the same folder
+(``release_1_2_1_b``; release 1.1's and 1.2's stages were not redone, and
+release 1.2's splice wrote the same netlist). The functional stage found the
+same three changed sinks and built the same patch (2 new cells, 22 cells
+added and 2 removed by the stage, 23 nets rerouted, 0 route violations);
+round 1 again put seven gate-skew buffers before ``u_engine/replica/_347_``
+(enable −0.497 ns, branch room 3.298 ns). Stage times at eight threads:
+functional 630 s, round 1 717 s. Every view in ``views/release_1_2_1``
+equals the one built, byte for byte, ``make eco3-image`` draws the committed
+picture again (same bytes), and ``make eco3-changes`` gives the same
+``[frozen]`` list (8 clock-tree changes, 2 removed cells). The spliced
+netlist has 59,511 cells, against 59,494 in ``release_1_2_1_a``.
+
+Sign-off: ``release_1_2_1_signoff_b``
+-------------------------------------
+
+In the same folder at ``474ebb1``, ``signoff run signoff/adwa_acq_eco3.toml
+--release -j 6`` ran beside release 1.2.1's project checks (the
+``ECO3_SIGNOFF_CHECKS`` of ``make signoff``, one after another), with the
+locked limits linked beside the checkout, so ``lock`` ran. Levels
+``adwa_acq`` and ``adwa_acq_eco`` were not run again here; their databases
+are those of ``release_1_2_1_signoff``.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  frozen       7 of 7 items passed, 233 s
+   PASS  rtl          7 of 7 items passed, 1394 s
+           note: not a full proof: 13 of 34033 compare points rest on 20000 random cycles (u_engine.power.added[0][33], u_engine.power.added[0][67], u_engine.scan.entry_slot[0][4] and 10 more)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS adwa_acq_eco3: 32 passed; not applicable: levels, faults
+
+Wall time 1,407 s. The project checks all passed, each with its bad case:
+cell count (and the 60,001-cell bad count), power ratio, breakdown and the
+full-load bar on a 30.0 mW reference, feed points, routed pins, and the
+views' read-back at every corner (it fails on a dropped arc and on the late
+model read for hold). The figures are those of ``release_1_2_1_signoff``:
+setup +0.150556 ns, hold +0.053373 ns, 37 cells added, 2 removed, 0 resized,
+0 moved, 133 nets rerouted, port skew 0.461 ns, clock slew 101.243 ps,
+52.728 mW, IR drop 0.142%, mutants 90% and 85%, coverage 99.044% and
+97.115%. ``record`` ran again with ``--record`` in a folder of its own
+(``release_1_2_1_record_b``, 10 groups passed): of its figures only
+``synth_cells`` changed (59,511), and the row in ``runs/signoff.csv`` holds
+it.
+
+Notes of the run that say what was left out: ``equiv`` and ``rtl`` compare
+with ``scan_enable`` at 0 and leave ``scan_out`` out; ``drc`` does not run
+the kit's extra rules (a release of over 10,000 cells) and no density rules;
+the two SRAMs are black boxes to LVS and DRC; IR drop is static; power's activity comes from a run
+without cell delays, so glitch power is left out.
+
+Empty folder: ``release_1_2_1_empty``
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS="--release -j 8"`` in a new clone of ``474ebb1``
+whose ``build`` links to an empty folder, started beside
+``release_1_2_1_b``: releases 1.1, 1.2 and 1.2.1 from their committed
+sources to GDS and views, the three levels' sign-off and every project
+check, in one make.
+
+State: running when this record was written; its result is added here when
+it ends.

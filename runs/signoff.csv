@@ -55,6 +55,6 @@ adwa_acq_eco3,max_delays_ns,48.138
 adwa_acq_eco3,period_ns,8.138
 adwa_acq_eco3,power_mw,52.7281
 adwa_acq_eco3,setup_slack_ns,0.150556
-adwa_acq_eco3,synth_cells,59494
+adwa_acq_eco3,synth_cells,59511
 adwa_acq_eco3,timed_endpoints,53964
 adwa_acq_eco3,wire_length_um,5.76905e+06

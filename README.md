@@ -8,26 +8,25 @@ accumulated, and a peak scan reports the four strongest code phases of every
 bin. The block is closed as one flat level, `adwa_acq`, on IHP SG13G2 at
 122.88 MHz, with eight SRAM macros.
 
-![Adwa-ACQ release 1.2 placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit, the ECO's cells in black](runs/images/release_1_2_a.png)
+![Adwa-ACQ release 1.2.1 placed and routed: eight SRAMs outlined in four rows at the west and east edges and the centre column, standard cells coloured by unit, the ECO's cells in black](runs/images/release_1_2_1_a.png)
 
-*Release 1.2's final database, run `release_1_2_a` (`94f0c4a`), byte-equal to `release_1_2_clean` (`8599dca`), signed off in `release_1_2_signoff` at `96164e8`: cells coloured by unit, the ECO's cells black, routing hidden.*
+*Release 1.2.1's final database, drawn by `make eco3-image` in run `release_1_2_1_a` (`6f363bf`) and drawn again with the same bytes in `release_1_2_1_b` (`474ebb1`), signed off in `release_1_2_1_signoff_b` at `474ebb1`: cells coloured by unit, the 37 cells of release 1.2.1's ECO black, routing hidden.*
 
 ## Status
 
-**Signed off: release 1.2**, which the chip takes (views in
-`views/release_1_2`, integration notes in `doc/integration.rst`). Rebuilt
-from an empty folder on this machine, it passes again (`release_1_2_1_signoff`,
-`f42f2ff`: `adwa_acq` 31 checks, `adwa_acq_eco` 32).
-
-**Built, not signed off: release 1.2.1**, release 1.2 with the request fields
-held while their valid is low (specification, Release 1.2.1). Its ECO on
-release 1.2's database (`make eco3-gds`, run `release_1_2_1_a`, `6f363bf`) adds 37
-cells and removes 2, and `adwa_acq_eco3` passes 30 checks in
-`release_1_2_1_signoff` (`f42f2ff`), setup and hold, DRC and LVS among them.
-`equiv` leaves 5 wipe-off registers of the sample loader undecided, so the
-level fails and the item stands open in `signoff/pending`; the `rtl` check
-of the same run passes. Views are in `views/release_1_2_1`
+**Signed off: release 1.2.1**, which the chip takes (views in
+`views/release_1_2_1`, integration notes in `doc/integration.rst`): release
+1.2 with the request fields held while their valid is low (specification,
+Release 1.2.1). Its ECO on release 1.2's database (`make eco3-gds`, run
+`release_1_2_1_b`, `474ebb1`) adds 37 cells and removes 2, and
+`adwa_acq_eco3` reads SIGNOFF PASS with 32 checks in
+`release_1_2_1_signoff_b` (`474ebb1`), with every project check
 (`runs/release_1_2_1.rst`).
+
+**Signed off: release 1.2** (views in `views/release_1_2`), and release 1.1
+(`views/`). Rebuilt from an empty folder on this machine, both pass again
+(`release_1_2_1_signoff`, `f42f2ff`: `adwa_acq` 31 checks, `adwa_acq_eco`
+32).
 
 **Stopped: release 1.3**, requirement 8 for every detection. Its bench passes
 (`release_1_3_function_f`, `e4257ca`), but its ECO did not close: the best
@@ -44,7 +43,7 @@ tree, outside `make signoff` and CI; they were last part of the build at
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.2.1 | not released | `release_1_2_1_a` (`6f363bf`, empty folder, with 1.1 and 1.2), `release_1_2_1_signoff` (`f42f2ff`) | SIGNOFF FAIL on `equiv` (undecided), 30 checks pass |
+| 1.2.1 | `474ebb1` | `release_1_2_1_a` (`6f363bf`, empty folder, with 1.1 and 1.2), `release_1_2_1_b` (ECO again on the grafted netlist), `release_1_2_1_signoff_b` | SIGNOFF PASS, `adwa_acq_eco3` 32 checks (2026-12-27) |
 | 1.3 | stopped | `release_1_3_function_f` (bench), `release_1_3_a` to `_n` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
@@ -55,39 +54,38 @@ Each release's story and figures are in its run record: `runs/release_1_0.rst`,
 
 Release 1.2.1's targets are release 1.2's, taken against release 1.2
 (specification, Targets of release 1.2), with the requirements' targets that
-its bench measures. State is "met" only against the target; release 1.2.1 as a whole is not
-signed off while `equiv` fails.
+its bench measures. The sign-off figures are those of `release_1_2_1_signoff_b`
+(`474ebb1`), which equal those of `release_1_2_1_signoff` (`f42f2ff`) on the
+same database.
 
 | Target | Limit | Release 1.2.1 | Run, commit | State |
 |---|---|---|---|---|
 | Qualified fields held while their valid is low | every compute edge, every run | held; both abort cases fail without the mend | `release_1_2_1_function`, `release_1_2_1_unmended`, `543447e` | met |
-| Detection hand-off (requirement 8) | at most 6 cycles | 5 in the bench; three cases missed, listed below | `release_1_2_1_signoff`, `f42f2ff` | missed, listed |
-| Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_2_1_signoff`, `f42f2ff` | met |
-| Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_2_1_signoff`, `f42f2ff` | met |
+| Detection hand-off (requirement 8) | at most 6 cycles | 5 in the bench; three cases missed, listed below | `release_1_2_1_signoff_b`, `474ebb1` | missed, listed |
+| Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_2_1_signoff_b`, `474ebb1` | met |
 | Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_2_1_function`, `543447e` | met |
 | RTL coverage | 90% of lines and of branches | 99.04%, 97.12% | `release_1_2_1_function`, `543447e` | met |
-| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 37 added, 2 removed, none resized | `release_1_2_1_signoff`, `f42f2ff` | met |
-| Start cells moved; `[frozen]` | none; only listed changes | none; passes, 2 removed cells and 8 clock-tree changes listed | `release_1_2_1_signoff`, `f42f2ff` | met |
-| ECO netlist equal to the patched synthesis (`equiv`) | no difference, nothing undecided | 5 of 10,495 registers undecided; `rtl` passes | `release_1_2_1_signoff`, `f42f2ff` | missed, listed |
-| Setup and hold, every corner and mode | at least 0 | +0.150556 ns, +0.053373 ns | `release_1_2_1_signoff`, `f42f2ff` | met |
-| Capacitance and slew, every net and corner | 5% under the limit | 284 of 300 fF (5.3%); slew 2.357 of 2.507 ns (6.0%) | `release_1_2_1_signoff`, `f42f2ff` | met |
-| Clock slew at typical; port skew | 150 ps; 500 ps | 101.2 ps; 0.461 ns | `release_1_2_1_signoff`, `f42f2ff` | met |
-| Full-load standard-cell power; idle and partial shares | within 2% of 34.497 mW; 10%, 43% | 34.505 mW (+0.02%); 8.1%, 41.7% | `release_1_2_1_signoff` (`make eco3-power-ratio`), `f42f2ff` | met |
-| Power, IR, DRC, LVS, antenna, routing | as release 1.2 | 52.73 mW, IR 0.142%; all pass | `release_1_2_1_signoff`, `f42f2ff` | met |
+| Cells added, removed and resized against release 1.2 | under 1% of 59,499 | 37 added, 2 removed, none resized | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| Start cells moved; `[frozen]` | none; only listed changes | none; passes, 2 removed cells and 8 clock-tree changes listed | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| ECO netlist equal to the patched synthesis (`equiv`) | no difference, nothing undecided | 6 of 6 items pass; `rtl` passes (13 of 34,033 points on random runs) | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| Setup and hold, every corner and mode | at least 0 | +0.150556 ns, +0.053373 ns | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| Capacitance and slew, every net and corner | 5% under the limit | 284 of 300 fF (5.3%); slew 2.357 of 2.507 ns (6.0%) | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| Clock slew at typical; port skew | 150 ps; 500 ps | 101.2 ps; 0.461 ns | `release_1_2_1_signoff_b`, `474ebb1` | met |
+| Full-load standard-cell power; idle and partial shares | within 2% of 34.497 mW; 10%, 43% | 34.505 mW (+0.02%); 8.1%, 41.7% | `release_1_2_1_signoff_b` (`make eco3-power-ratio`), `474ebb1` | met |
+| Power, IR, DRC, LVS, antenna, routing | as release 1.2 | 52.73 mW, IR 0.142%; all pass | `release_1_2_1_signoff_b`, `474ebb1` | met |
 
 ## Open items
 
-- **Release 1.2.1 is not signed off.** Its `equiv` leaves 5 registers
-  undecided (`u_engine.samples.wiped_i[0][34]` to `[38]`, run
-  `release_1_2_1_signoff`, `f42f2ff`): the spliced synthesis holds the whole
-  sample loader synthesized anew, while the ECO kept release 1.2's wipe-off
-  cones. The splice must keep a changed module's unchanged cones from
-  release 1.2's synthesis; that fix, the ECO after it and a new sign-off are
-  not yet run. Its port skew, 0.461 ns of 0.5, has 39 ps of margin (same run).
-- **Release 1.2.1's build ran in steps**: releases 1.1 and 1.2 from an empty
-  folder (`release_1_2_1_a`, `804b17e`), then release 1.2.1's ECO
-  (`6f363bf`) and `make signoff` (`f42f2ff`) in the same folder. No single
-  `make signoff` from an empty folder has run at one commit.
+- **Release 1.2.1's port skew**, 0.461 ns of 0.5, has 39 ps of margin
+  (`release_1_2_1_signoff_b`, `474ebb1`): the replica loader's clock gate
+  sits behind seven gate-skew buffers.
+- **Release 1.2.1's sign-off ran in the build folder of `release_1_2_1_a`**:
+  releases 1.1 and 1.2 from an empty folder (`804b17e`), release 1.2.1's ECO
+  (`6f363bf`, then again at `474ebb1`), and `adwa_acq_eco3`'s sign-off
+  (`474ebb1`) in the same folder. A single `make signoff` from an empty
+  folder at `474ebb1` (`release_1_2_1_empty`) is listed in
+  `runs/release_1_2_1.rst` with its state.
 - **Not run for release 1.2.1**: other mutant draws than the default, and the
   kit's extra DRC decks (sign-off leaves them out for a block of over 10,000
   cells).
