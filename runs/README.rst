@@ -846,3 +846,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``ci_963c95c`` (:doc:`release_1_2_1`)
+     - ``963c95c``
+     - ``.ci/run`` in a clean clone with an empty home folder, beside ``release_1_2_1_empty``: passed, 716 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -96,7 +96,9 @@ CI
 (``ci_543447e``), beside release 1.1's ECO rounds at 8 threads, passed in
 1,092 s. It runs the benches of releases 1.1, 1.2 and 1.2.1 and the early
 checks of their three levels; release 1.3's targets are no longer part of it.
-At ``587c34c`` it passed again in 747 s on an idle machine (``ci_587c34c``).
+At ``587c34c`` it passed again in 747 s on an idle machine (``ci_587c34c``),
+and at ``963c95c``, with the grafted splice in release 1.2.1's early check,
+in 716 s beside the empty-folder build at eight threads (``ci_963c95c``).
 
 Build: ``release_1_2_1_a``
 --------------------------
@@ -262,7 +264,9 @@ to registers and input ports; release 1.2's cells that then drive nothing are
 swept, and the result must simulate as the patched module at every sink. An
 output port that changes, or registers that differ, leave the module as the
 patched synthesis with the reason printed. The simulation only decides what
-is copied; ``equiv`` and ``rtl`` judge the result.
+is copied; ``equiv`` and ``rtl`` judge the result. The script's last
+comparison guards its own copying, which no input makes wrong while the
+copying is right, so it has not been seen to fail.
 
 .. code-block:: text
 
