@@ -12,7 +12,8 @@ Release 1.2.1) is the one that the chip takes: its hand-off views are those
 in ``views/release_1_2_1/``, written from the final database of its ECO by
 ``make eco3-views`` (runs ``release_1_2_1_a`` and ``release_1_2_1_b``, whose
 views are byte-equal) and signed off at the level ``adwa_acq_eco3`` in run
-``release_1_2_1_signoff_b`` (``runs/release_1_2_1.rst``). It is an ECO on
+``release_1_2_1_signoff_b``, and again in ``release_1_2_1_empty``, one
+``make signoff`` from an empty folder (``runs/release_1_2_1.rst``). It is an ECO on
 release 1.2's layout that changes the enables of two clock gates, and keeps
 release 1.2's ports, pins, supplies, resets and scan. Against release 1.2,
 its replica loader's registers, ``replica_request_valid`` and

@@ -855,3 +855,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``release_1_2_1_empty`` (:doc:`release_1_2_1`)
+     - ``474ebb1``
+     - one ``make signoff --release -j 8`` from an empty folder: releases 1.1, 1.2 and 1.2.1 built, every committed view byte-equal, ``adwa_acq`` PASS 31, ``adwa_acq_eco`` PASS 32, ``adwa_acq_eco3`` PASS 32, every project check passed
+     - +0.150556 (1.2.1)
+     - 0
+     - +0.053373 (1.2.1)
+     - n/a
+     - 0 (drc pass)
+     - 1,332,191 (cells, 1.2.1)

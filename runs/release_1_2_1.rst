@@ -337,10 +337,29 @@ Empty folder: ``release_1_2_1_empty``
 -------------------------------------
 
 ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a new clone of ``474ebb1``
-whose ``build`` links to an empty folder, started beside
-``release_1_2_1_b``: releases 1.1, 1.2 and 1.2.1 from their committed
+whose ``build`` links to an empty folder, with the locked limits linked
+beside the checkout: releases 1.1, 1.2 and 1.2.1 from their committed
 sources to GDS and views, the three levels' sign-off and every project
 check, in one make.
 
-State: running when this record was written; its result is added here when
-it ends.
+It ran from 16:44 to 20:39 UTC (about 3 h 55 min), with release 1.2.1's
+ECO and sign-off (``release_1_2_1_b``, ``release_1_2_1_signoff_b``) and CI
+(``ci_963c95c``) beside it for part of the time, and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS adwa_acq: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS adwa_acq_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS adwa_acq_eco3: 32 passed; not applicable: levels, faults
+   signoff: all checks passed
+
+Every committed view of the three releases (``views/``,
+``views/release_1_2`` and ``views/release_1_2_1``) equals the one built, byte
+for byte, and the three levels' figures equal those of the runs above:
+setup +0.134641, +0.166703 and +0.150556 ns, hold +0.052685, +0.052671 and
++0.053373 ns, port skew 0.395, 0.386 and 0.461 ns, power 52.715, 52.720 and
+52.728 mW, synthesized cells 59,475, 59,499 and 59,511. Stage times at four
+threads (placement) and eight (routing, ECOs): release 1.1's detailed route
+1,450 s, its four repair rounds 634 to 1,034 s each and the port-skew round
+312 s; release 1.2's functional stage 615 s and rounds 354 and 292 s;
+release 1.2.1's functional stage 554 s and rounds 621 and 610 s.

@@ -21,12 +21,14 @@ Release 1.2.1). Its ECO on release 1.2's database (`make eco3-gds`, run
 `release_1_2_1_b`, `474ebb1`) adds 37 cells and removes 2, and
 `adwa_acq_eco3` reads SIGNOFF PASS with 32 checks in
 `release_1_2_1_signoff_b` (`474ebb1`), with every project check
-(`runs/release_1_2_1.rst`).
+(`runs/release_1_2_1.rst`). A single `make signoff SIGNOFF_ARGS="--release
+-j 8"` from an empty folder at `474ebb1` (`release_1_2_1_empty`, about
+3 h 55 min) built releases 1.1, 1.2 and 1.2.1 with every committed view
+byte-equal and passed all three levels (`adwa_acq` 31 checks, `adwa_acq_eco`
+32, `adwa_acq_eco3` 32) and every project check.
 
 **Signed off: release 1.2** (views in `views/release_1_2`), and release 1.1
-(`views/`). Rebuilt from an empty folder on this machine, both pass again
-(`release_1_2_1_signoff`, `f42f2ff`: `adwa_acq` 31 checks, `adwa_acq_eco`
-32).
+(`views/`). Both pass again in `release_1_2_1_empty` (`474ebb1`).
 
 **Stopped: release 1.3**, requirement 8 for every detection. Its bench passes
 (`release_1_3_function_f`, `e4257ca`), but its ECO did not close: the best
@@ -43,7 +45,7 @@ tree, outside `make signoff` and CI; they were last part of the build at
 | 1.0 | `71bbfcc` | `release_1_0` | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.1 | `6391c80` | `release_1_1`, `release_1_1_clean` (empty folder) | SIGNOFF PASS, 31 checks (2026-12-25) |
 | 1.2 | `96164e8` (built from `8599dca`) | `release_1_2_clean` (empty folder), `release_1_2_signoff` | SIGNOFF PASS, `adwa_acq` 31 and `adwa_acq_eco` 32 checks (2026-12-26) |
-| 1.2.1 | `474ebb1` | `release_1_2_1_a` (`6f363bf`, empty folder, with 1.1 and 1.2), `release_1_2_1_b` (ECO again on the grafted netlist), `release_1_2_1_signoff_b` | SIGNOFF PASS, `adwa_acq_eco3` 32 checks (2026-12-27) |
+| 1.2.1 | `474ebb1` | `release_1_2_1_a` (`6f363bf`, empty folder, with 1.1 and 1.2), `release_1_2_1_b` (ECO again on the grafted netlist), `release_1_2_1_signoff_b`, `release_1_2_1_empty` (empty folder, one `make signoff`) | SIGNOFF PASS, `adwa_acq_eco3` 32 checks (2026-12-27) |
 | 1.3 | stopped | `release_1_3_function_f` (bench), `release_1_3_a` to `_n` (ECO) | not signed off |
 
 Each release's story and figures are in its run record: `runs/release_1_0.rst`,
@@ -56,7 +58,7 @@ Release 1.2.1's targets are release 1.2's, taken against release 1.2
 (specification, Targets of release 1.2), with the requirements' targets that
 its bench measures. The sign-off figures are those of `release_1_2_1_signoff_b`
 (`474ebb1`), which equal those of `release_1_2_1_signoff` (`f42f2ff`) on the
-same database.
+same database and of `release_1_2_1_empty` (`474ebb1`, empty folder).
 
 | Target | Limit | Release 1.2.1 | Run, commit | State |
 |---|---|---|---|---|
@@ -80,12 +82,6 @@ same database.
 - **Release 1.2.1's port skew**, 0.461 ns of 0.5, has 39 ps of margin
   (`release_1_2_1_signoff_b`, `474ebb1`): the replica loader's clock gate
   sits behind seven gate-skew buffers.
-- **Release 1.2.1's sign-off ran in the build folder of `release_1_2_1_a`**:
-  releases 1.1 and 1.2 from an empty folder (`804b17e`), release 1.2.1's ECO
-  (`6f363bf`, then again at `474ebb1`), and `adwa_acq_eco3`'s sign-off
-  (`474ebb1`) in the same folder. A single `make signoff` from an empty
-  folder at `474ebb1` (`release_1_2_1_empty`) is listed in
-  `runs/release_1_2_1.rst` with its state.
 - **Not run for release 1.2.1**: other mutant draws than the default, and the
   kit's extra DRC decks (sign-off leaves them out for a block of over 10,000
   cells).
