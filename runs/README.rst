@@ -864,3 +864,12 @@ area that OpenROAD reports.
      - n/a
      - 0 (drc pass)
      - 1,332,191 (cells, 1.2.1)
+   * - ``ci_16efcd5`` (:doc:`release_1_2_1`)
+     - ``16efcd5``
+     - ``.ci/run`` in a clean clone with an empty home folder, nothing beside it: passed, 700 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
