@@ -84,7 +84,8 @@ same database and of `release_1_2_1_empty` (`474ebb1`, empty folder).
   sits behind seven gate-skew buffers.
 - **Not run for release 1.2.1**: other mutant draws than the default, and the
   kit's extra DRC decks (sign-off leaves them out for a block of over 10,000
-  cells).
+  cells). The last self-comparison of `scripts/eco_graft.py`, which guards
+  its own copying, has not been seen to fail (`runs/release_1_2_1.rst`).
 - **Requirement 8 is missed by releases 1.2 and 1.2.1 in three cases**,
   listed in `signoff/pending`: three aborted replay requests draining (R39,
   no bound), a clear of the settled pick's enable presented in D or D + 1
