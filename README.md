@@ -63,7 +63,7 @@ same database and of `release_1_2_1_empty` (`474ebb1`, empty folder).
 | Target | Limit | Release 1.2.1 | Run, commit | State |
 |---|---|---|---|---|
 | Qualified fields held while their valid is low | every compute edge, every run | held; both abort cases fail without the mend | `release_1_2_1_function`, `release_1_2_1_unmended`, `543447e` | met |
-| Detection hand-off (requirement 8) | at most 6 cycles | 5 in the bench; three cases missed, listed below | `release_1_2_1_signoff_b`, `474ebb1` | missed, listed |
+| Detection hand-off (requirement 8) | at most 6 cycles | 3 in the usual case, as each of the four detection hand-offs measured at the ports in `detect` and `backpressure` (the bench's `handoff_cycles`, 5, also counts cleared-enable hand-offs); three cases missed, listed below | `release_1_2_1_signoff_b`, `474ebb1` | missed, listed |
 | Cleared-enable hand-off, stated conditions | at most 6 cycles | 5 | `release_1_2_1_signoff_b`, `474ebb1` | met |
 | Transform, bin, slot setup (requirements 3, 8) | 11,600, 26,000, 12,400 cycles | 11,404, 23,330, 11,913 | `release_1_2_1_signoff_b`, `474ebb1` | met |
 | Mutants caught, default draw | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | `release_1_2_1_function`, `543447e` | met |
