@@ -873,3 +873,12 @@ area that OpenROAD reports.
      - n/a
      - n/a
      - n/a
+   * - ``ci_2bb0bbd`` (:doc:`release_1_2_1`)
+     - ``2bb0bbd``
+     - ``.ci/run`` in a clean clone with an empty home folder, nothing beside it: passed, 702 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -99,7 +99,9 @@ checks of their three levels; release 1.3's targets are no longer part of it.
 At ``587c34c`` it passed again in 747 s on an idle machine (``ci_587c34c``),
 and at ``963c95c``, with the grafted splice in release 1.2.1's early check,
 in 716 s beside the empty-folder build at eight threads (``ci_963c95c``); at
-``16efcd5``, with nothing beside it, in 700 s (``ci_16efcd5``). Later commits
+``16efcd5``, with nothing beside it, in 700 s (``ci_16efcd5``), and at
+``2bb0bbd``, whose README gives the detection hand-off as 3 cycles in the
+usual case, in 702 s with nothing beside it (``ci_2bb0bbd``). Later commits
 change records only.
 
 Build: ``release_1_2_1_a``
